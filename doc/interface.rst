@@ -29,7 +29,7 @@ Name                          Value    Meaning
 ``XBAR_REQ_DEPTH``            4        crossbar request queue entries per (input, slice)
 ``XBAR_RSP_DEPTH``            4        crossbar response queue entries per (input, slice)
 ``SCAN_CHAINS``               16       scan chains of a partition
-``TOP_SCAN_CHAINS``           32       scan chains of the top's own registers
+``TOP_SCAN_CHAINS``           40       scan chains of the top's own registers
 ``ERROR_VALUE``               all 1s   read data of a refused access
 ============================  =======  ==========================================
 
@@ -44,7 +44,9 @@ Flit and slot format
 
 A 256-byte flit arrives as four 512-bit beats. The first beat has ``sof``
 set. Beats of one flit need not be in consecutive cycles, and a beat with
-``sof`` clear that follows no flit start is still processed. Each beat holds
+``sof`` clear that follows no flit start is still processed. A flit carries at
+most four headers. This is a rule of the link layer that the partition does not
+check, and the bank write queues are sized for it. Each beat holds
 four 128-bit slots, slot k in ``data[128k+127:128k]``, and ``slot_kind`` gives
 each slot's kind in bits ``[2k+1:2k]``:
 
@@ -298,8 +300,8 @@ Port                          Dir    Width   Clock         Meaning
 ``ring_rst_n``                in     1       async         ring reset
 ``reg_rst_n``                 in     1       async         register reset
 ``scan_en``                   in     1       \-            scan shift enable
-``scan_in``                   in     160     own domain    chain inputs
-``scan_out``                  out    160     own domain    chain outputs
+``scan_in``                   in     168     own domain    chain inputs
+``scan_out``                  out    168     own domain    chain outputs
 ``flit<p>_valid``             in     1       ``clk``       as at the partition
 ``flit<p>_sof``               in     1       ``clk``
 ``flit<p>_slot_kind``         in     8       ``clk``
@@ -326,7 +328,7 @@ Port                          Dir    Width   Clock         Meaning
 ``reg_rdata``                 out    32      ``reg_clk``
 ============================  =====  ======  ============  ===============================
 
-Scan chain ``16p + c`` is chain c of ``u_port<p>``, and chains 128 to 159 are
+Scan chain ``16p + c`` is chain c of ``u_port<p>``, and chains 128 to 167 are
 the top's own. Scan outputs are 0 in the RTL.
 
 The ``flit<p>_``, ``crd<p>_`` and ``data<p>_`` ports connect to ``u_port<p>``
@@ -336,12 +338,13 @@ Header outputs
 ~~~~~~~~~~~~~~
 
 A lane message is ``{port[2:0], message[111:0]}``. The two lanes of a slice
-are one in-order interface. Lane L transfers in a cycle in which
-``hdr<s>_valid[L]`` is high and ``hdr<s>_ready`` is high for the class of its
-channel. Valid and message are registers and do not depend on ready in the same
-cycle. A lane holds its message until it transfers. When both lanes are valid,
-lane 0 holds the older header; when lane 0 transfers and lane 1 does not, the
-lane 1 header is in lane 0 in the next cycle.
+are one in-order interface with a ready latency of two cycles for each class.
+When ``hdr<s>_ready[c]`` is high in cycle t, the slice takes every class-c
+header presented in cycle t+2, on either lane. The crossbar presents a class-c
+header in cycle t+2 only if ``hdr<s>_ready[c]`` was high in cycle t, so every
+lane with its valid high transfers in that cycle and no lane ever holds a
+header. Valid and message are registers. When both lanes are valid, lane 0
+holds the older header.
 
 At each slice:
 
@@ -349,8 +352,8 @@ At each slice:
   they arrived at the port;
 - an H2D Req from port p is presented only after every H2D Rsp that arrived
   at port p before it, and that goes to the same slice, has transferred;
-- a request whose class is not ready never stops a response from transferring,
-  and the reverse.
+- a class that is not ready never stops the other class, since no lane is
+  loaded with a header that the slice has not accepted in advance.
 
 A slice takes at most two headers a cycle, at most one of them from one port.
 With no contention, a header reaches ``hdr<s>_*`` 3 cycles after it leaves the

@@ -1,0 +1,217 @@
+Glaucodot-RCM design review
+===========================
+
+The architecture plan was reviewed against the requirements by working
+concrete cases through it, and each fault shown is listed here with its
+failing case. Findings R1 to R13 come from that review and S1 to S4 from the
+second review of the plan. A1 to A6 are the later changes to the
+architecture, each with the case worked through it. The fix is the one now in
+the Glaucodot-RCM plan, and the last column names the bench run, model or flow
+run that tests the case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 32 17
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - R1
+     - With one register per crossbar input, a header for a busy slice holds
+       back the next header for an idle slice, and eight ports with random
+       slices fall well short of the 0.943 headers a cycle a port that the
+       link rate needs.
+     - serious
+     - Queues for each (input, slice) with credit flow control, sized by the
+       queue model, and a random-address workload whose goal is 512 Gb/s.
+     - queue model, ``rcm_top_tb +test=random``
+   * - R2
+     - A grant that reloads the single input register in the same cycle runs
+       from the register to the arbiter of slice 3, 800 um away, and back to
+       the load enable, which takes longer than the 943 ps period.
+     - serious
+     - Credits return on registered pulses, every crossing of the strip is
+       registered at both ends, and queues and arbiters are placed by the
+       track count.
+     - top placement run (worst crossbar path at the slow corner)
+   * - R3
+     - An H2D Rsp or H2D Data routed by the hash of an address that it does not
+       carry reaches a slice that never issued the request, which then never
+       completes.
+     - serious
+     - The slice of H2D Rsp and H2D Data is taken from CQID[11:10], which the
+       issuing slice sets.
+     - ``rcm_top_tb +test=stalls``
+   * - R4
+     - With a ready for each lane, lane 1 can transfer a later header of one
+       queue while lane 0 waits, so the slice sees the two out of order.
+     - serious
+     - The two lanes are one in-order interface with lane 0 the older, at most
+       one header from an input enters a slice a cycle, and both lanes of a
+       class share its ready.
+     - ``rcm_top_tb +test=stalls``
+   * - R5
+     - With three banks full, the last beat of one flit and the first of the
+       next send eight headers to the fourth bank in two cycles, which
+       overflows a write queue of four, and a rotating pointer can give two
+       headers to a bank with one free entry.
+     - serious
+     - Banks are chosen by free-entry count and never given more headers than
+       free entries, with a write queue of seven and eight prefetched entries
+       a bank, both derived in the plan.
+     - ``rcm_port_tb +test=bank_full``, model rcm_pipe
+   * - R6
+     - A core reset alone clears stored messages without returning their
+       credits, so the sender hangs or is granted its credits twice, and a data
+       header ignored in reset leaves its chunks to fill the next header's
+       line.
+     - serious
+     - No flit is taken from ``rst_n`` until the port is enabled, enable
+       returns every advertised credit, the partner restarts its credits, and
+       a chunk with no pending line is discarded and counted.
+     - ``rcm_top_tb +test=resets``, ``rcm_port_tb +test=core_reset``, model
+       rcm_link
+   * - R7
+     - Credits moved between contexts while old messages wait let the store's
+       occupancy exceed 256 entries, and a cut in advertised credits drops a
+       sender's legal headers.
+     - serious
+     - CREDIT can be written only while the port is disabled and drained, and
+       other writes return the error value.
+     - ``rcm_top_tb +test=registers``, ``rcm_port_tb +test=registers``
+   * - R8
+     - A core reset during a read clears ``reg_ack`` and the read data before
+       the splitter has synchronized them, and a partition held in reset
+       blocks the register port.
+     - serious
+     - The handshake side is reset by ``reg_rst_n`` only, a partition in core
+       reset answers at once with the error value, and read data is held while
+       ``reg_ack`` is high.
+     - ``rcm_port_tb +test=registers``, ``rcm_top_tb +test=reset_min``,
+       clock-domain crossing check
+   * - R9
+     - The 16 macros are 492.8 um tall in all against 320 um of west and east
+       edge in a 160 um partition, so at most ten can stand flush.
+     - serious
+     - Two columns of four on each side, the outer one flush and the inner one
+       3 um in behind a placement blockage, with the outer pins escaping on M5
+       and M6.
+     - floorplan check, partition placement run (global route overflow)
+   * - R10
+     - The fourth header of a beat drains at edge 8 and, after the crossbar,
+       reaches ``hdr`` at edge 10 or later, beyond the 9-cycle latency.
+     - serious
+     - The 9-cycle latency is held at the partition's drain outputs, and the
+       crossbar's 3 cycles are stated separately.
+     - ``rcm_port_tb +test=latency``
+   * - R11
+     - With ``ring_clk`` at the west and stage 2 at two thirds of the width,
+       the wire from stage 2 to ``ring_out_`` takes too much of the 50% budget.
+     - minor
+     - Stage 1 at mid-width and stage 2 next to the east edge, with budgets
+       counted from the mean clock arrival.
+     - top sign-off timing run
+   * - R12
+     - B0 cannot change the clock tree, so the slice 2 and 3 lane registers
+       must already meet 55% at their east-edge pin places.
+     - serious
+     - Those registers sit next to the north-east corner, and the A0 flow also
+       times them against their B0 pin places at 55%.
+     - top placement run with the B0 pin places
+   * - R13
+     - The flops of the plan take about 2,850 um2 as scan flops, which leaves
+       less than a NAND2 for each other cell within the 4,700 um2 estimate.
+     - minor
+     - A core of about 16,900 um2 (106 x 160 um), redone from the first
+       synthesis.
+     - partition synthesis run
+   * - S1
+     - A snoop whose queue head is eligible leaves the drain arbiter before an
+       earlier GO of the same port that waits for its crossbar credit, and it
+       can also pass the GO in the crossbar, where the two use different
+       queues.
+     - serious
+     - Each H2D Req stores the count of H2D Rsp accepted before it and drains
+       only when that many have drained, and the crossbar applies the same
+       rule for each (input, slice) with the count of GOs transferred at the
+       slice (see A3 and A4).
+     - ``rcm_port_tb +test=snoop_order``, ``rcm_top_tb +test=stalls``, model
+       rcm_pipe
+   * - S2
+     - A request that its slice does not take holds a crossbar queue and the
+       single ready that responses also use, so a response behind it waits, and
+       a slice that needs that response to free its request buffer deadlocks.
+     - serious
+     - Separate crossbar queues, crossbar credits and ready bits for the
+       request and response classes (A1).
+     - ``rcm_top_tb +test=class_block``, queue model
+   * - S3
+     - A data tag that repeats while an earlier line's header still waits in
+       the crossbar lets the slice match a later line to that header.
+     - serious
+     - The tag is {channel is M2S RwD, slice}, and the slice matches lines to
+       data-carrying headers in order within each (port, slice, channel),
+       which the drain and the crossbar keep.
+     - ``rcm_top_tb +test=stalls``
+   * - S4
+     - A port re-enabled after a disable grants every advertised credit again
+       while the partner still holds its old ones, so the partner's headers
+       beyond the grant are dropped as overruns.
+     - serious
+     - A link re-initialization is required between every disable or core
+       reset and the next enable, as the port enable sequence of the plan
+       states.
+     - ``rcm_top_tb +test=reenable``, ``rcm_port_tb +test=reenable``, model
+       rcm_link
+   * - A1
+     - Class split of the crossbar: both lanes of a slice can hold requests
+       when the slice lowers its request ready, and a response then waits for
+       a lane until one of those requests is taken.
+     - serious
+     - None in the crossbar, because a lane for each class would limit a slice
+       to one header of a class a cycle against up to 1.89 headers a cycle at
+       the link rate. No header is loaded for a class that is not ready, and
+       the slice must not make its request ready wait for a response while
+       both lanes hold requests.
+     - ``rcm_top_tb +test=class_block``
+   * - A2
+     - Crossbar pipeline: the transport register and the three credit return
+       stages make a credit's round trip 8 cycles, so four credits carry at
+       most 0.5 headers a cycle from one input to one (slice, class).
+     - minor
+     - None needed, since one input sends 0.24 headers a cycle to one slice on
+       average and the queue model includes the loop.
+     - queue model, ``rcm_top_tb +test=random``, top placement run
+   * - A3
+     - Snoop count: with H2D Rsp in a queue for each context, a later GO of
+       another context can drain first, and the drained count then lets the
+       snoop pass the earlier GO.
+     - serious
+     - The H2D Rsp of all contexts share one queue, so they drain in the order
+       in which they were accepted.
+     - ``rcm_port_tb +test=snoop_order``, model rcm_pipe
+   * - A4
+     - Snoop count: a request that waits while 256 or more later H2D Rsp drain
+       reads as not eligible once the 9-bit difference wraps, and it waits for
+       good if no further GO drains.
+     - serious
+     - A request is also eligible when no H2D Rsp is held, and in the crossbar
+       when no H2D Rsp of its input lies between its queue and the slice.
+     - ``rcm_port_tb +test=backpressure``, ``rcm_top_tb +test=class_block``
+   * - A5
+     - Reset pipeline: a core reset shorter than the prefetch refill or the
+       credit return stages would end with the allocator or the crossbar
+       credits out of step.
+     - minor
+     - Minimum lengths of 16 ``clk``, 4 ``ring_clk`` and 4 ``reg_clk`` cycles,
+       derived in the plan.
+     - ``rcm_top_tb +test=reset_min``, ``rcm_top_tb +test=resets``
+   * - A6
+     - Pending lines: a sender that lets more data-carrying headers owe chunks
+       than the pending list holds would overrun the list.
+     - minor
+     - The list holds 16 headers, and a 17th is dropped, counted as malformed,
+       takes no credit and is owed no chunks.
+     - ``rcm_port_tb +test=chunks``, ``rcm_top_tb +test=overrun``

@@ -1,0 +1,776 @@
+Glaucodot-RCM plan
+==================
+
+Glaucodot-RCM is the receive credit manager for the eight CXL ports of the
+accelerator. Each port has its own partition, ``rcm_port``, which takes
+256-byte flits from the link layer as four 512-bit beats, stores their
+messages, drains them towards the four slices of the coherence engine and
+returns freed credits to the transmit side. The block top, ``rcm_top``, holds
+eight copies of the hardened partition (``u_port0`` to ``u_port7``), the header
+crossbar to the slices, the register splitter, the two fabric ring stages and
+the reset pipelines. The block is built in the ASAP7 PDK with
+OpenROAD-flow-scripts through synthesis and the project's Tcl stages after it.
+
+Ports, message formats, register offsets, outcomes and latencies are given in
+the Glaucodot-RCM interface specification and are not repeated here. The
+Murphi models of the link protocol and of the partition pipeline, and the
+queue model of the crossbar, are described in Glaucodot-RCM protocol models.
+
+Levels and sizes
+----------------
+
+=============================  ================================================
+Item                           Value
+=============================  ================================================
+Partitions                     8 copies of ``rcm_port``, one a port
+Source contexts (``SRC_CTX``)  8, with 4 to 12 accepted at the same throughput
+Channels                       5, in two classes
+Header store                   4 banks, each one ``rcm_hdr_ram`` of 64 x 128 bits
+Line store                     one ``rcm_line_ram`` of 128 x 512 bits
+Macros                         16 a partition, 128 in all
+Crossbar queues                64, one for each (input, slice, class)
+Core clock                     943 ps (1.06 GHz)
+=============================  ================================================
+
+Each ``rcm_hdr_ram`` is two ``fakeregfile_64x64``, and the ``rcm_line_ram`` is
+eight ``fakeregfile_128x64``, in which macros 2k and 2k+1 hold chunk position
+k of every line. Every macro is behind its wrapper, and so are the clock gates
+(``rcm_clock_gate``) and the synchronizers (``rcm_sync``). The register files
+have a typical timing view only, so they carry a 10% derate, and every timing
+or power figure that rests on them is an estimate.
+
+A x8 link at 64 GT/s delivers 512 Gb/s. One 512-bit beat a cycle at 1.06 GHz
+is 543 Gb/s, so a partition that takes a flit every four cycles has 6% in
+hand over the link. A flit carries at most four headers, so a port receives at
+most 512/543 = 0.943 headers a cycle on average, and the drain, at one header
+a cycle, keeps up. The limit of four headers a flit is the link layer's and is
+not checked by the partition. The depths derived under the partition pipeline
+rest on it, and a flit with more headers is outside the design's range.
+
+Messages and credits
+--------------------
+
+Flits and channels
+~~~~~~~~~~~~~~~~~~
+
+A beat holds four 128-bit slots, each of which is empty, a header, a 16-byte
+data chunk or reserved. A header carries a 112-bit message with its channel,
+source context, CQID and line address. H2D Data and M2S RwD carry a 64-byte
+line, which follows the header as four chunks in later slots. H2D Req, M2S Req
+and M2S RwD form the request class, and H2D Rsp and H2D Data the response
+class. The class decides the crossbar queue, the crossbar credit and the
+slice's ready bit that a message uses.
+
+Credits
+~~~~~~~
+
+One credit covers one message, header and line together, and is kept for each
+(channel, context). The partition holds the advertised count of every pair in
+a CREDIT register and its outstanding count, the messages accepted and not yet
+drained. The flit input has no ready, so credits are the only flow control and
+an accepted message must always find room. An accepted message holds one
+header entry, and one line if it carries data, from its allocation at edge 2
+until its drain. Because no pair's outstanding count exceeds its advertised
+count, the header store never holds more messages than the sum of all
+advertised counts, and the line store never more lines than the sum over
+channels 2 and 4. Enable is refused when these sums exceed 256 headers or 128
+lines. Allocation therefore never meets a full store and has no failure path.
+
+Entries return to their free vectors at the drain edge, in the same cycle as
+the outstanding count falls. The credit reaches ``crd_field`` one cycle or
+more after the drain, so an entry is always free before the sender can spend
+the credit again.
+
+The reset values fill the line store exactly. With eight contexts, channels 2
+and 4 get 128 / (2 x 8) = 8 credits a context, and channels 0, 1 and 3 share
+the remaining 128 header entries at 5 a context, so 248 headers are advertised
+in all and eight entries are left over.
+
+Partition pipeline
+------------------
+
+Edges are counted from the edge that captures a beat in the input register.
+
+====  ============================  ==========================================================
+Edge  Unit                          Work
+====  ============================  ==========================================================
+0     input register                beat and sideband captured next to the south pins
+1     slot unpacker                 slots decoded, headers compacted in slot order and tagged
+                                    with their slice, chunks assigned and rotated
+2     credit tracker and allocator  credits checked and counted, header entries and lines
+                                    allocated, queue links written
+3     buffer manager                bank write queues, line chunk writes, entries marked written
+4     drain arbiter                 round-robin choice of an eligible queue, SRAM read address
+5     output registers              header to ``hdr_*``, line to ``data_*``
+====  ============================  ==========================================================
+
+Unpacking and slice tagging
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The unpacker decodes the four slot kinds of a beat, compacts its headers in
+slot order and tags each header with its coherence-engine slice. H2D Req, M2S
+Req and M2S RwD take the address hash of the interface specification. H2D Rsp
+and H2D Data carry no address. The slice that issued the request writes its
+own number into CQID[11:10], so these two channels are tagged from those bits
+and every completion goes back to the slice that holds its request. An address
+hash would send a GO or its data to a slice that never issued the request, and
+the request would never complete (Glaucodot-RCM design review, R3). A header with a channel code of 5 to 7 is
+dropped here and counted.
+
+Chunk assignment
+~~~~~~~~~~~~~~~~
+
+Data-carrying headers enter a pending list in header order, and each chunk,
+taken in slot order, goes to the oldest header in the list at that header's
+next chunk position. A header leaves the list with its fourth chunk. The list
+holds 16 headers. A data-carrying header that finds it full is dropped,
+counted as malformed, takes no credit and is owed no chunks. A chunk that finds
+the list empty is discarded and counted.
+
+Chunk assignment does not depend on credits, so it is complete at edge 1. A
+header found to be an overrun at edge 2 keeps its place in the list, and its
+four chunks are discarded as they arrive instead of being written. A dropped
+header therefore never shifts the payload of the headers after it.
+
+Within one beat, the chunks that are kept go to different chunk positions,
+because a position can recur only after four kept chunks. Each macro pair of
+the line store therefore takes at most one write a cycle, and chunk writes
+need no queue.
+
+Credit check and allocation
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Edge 2 is the one-cycle loop of the design. A beat may arrive in every cycle,
+and its headers must be checked against credits and given entries before the
+next beat's state is known. The loop is kept to counting, compaction and a
+pop.
+
+Each (channel, context) holds its remaining credits (advertised less
+outstanding) as a count, together with registered flags that say whether at
+least one, two, three or four credits remain. The flags for the next cycle are
+decoded from the next count at the end of each cycle, so the check reads flags
+and never a comparator. The unpacker gives each header the number of headers
+of the same pair ahead of it in the beat, and the header with n ahead is
+accepted when the flag for n + 1 is set. A header whose context is
+``SRC_CTX`` or more is an overrun.
+
+The accepted headers are compacted into ranks 0 to 3 by a prefix count over
+their slot order. The ranks are dealt to the banks in order of free-entry
+count, most first, with ties to the lower bank. This order is computed one
+cycle early from the registered counts. Each bank in turn takes as many ranks
+as it can take in this cycle, which is the smallest of four, the entries in
+its prefetch list and the room in its write queue. A bank is never given more
+headers than it has free entries, because its prefetch list holds only free
+entries. The one-cycle-old order can only choose a different bank, never
+overfill one, since the limits are read from the current counts.
+
+Each rank pops the next entry from the prefetch list of its bank, and each
+accepted data-carrying header pops a line from the line prefetch list in the
+same way. The entry is linked to the tail of its queue in the link table in
+the same cycle, so the order of a queue holds however its entries are spread
+over the banks. The updates of the remaining counts, the free counts and the
+bank order are outside the loop.
+
+Each accepted H2D Req also stores the number of H2D Rsp accepted before it,
+counting those earlier in the same beat, as a 9-bit count in the spare bits of
+its header entry. Its use is given under the drain arbiter.
+
+Write queue and prefetch depths
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A bank writes one header a cycle, and a beat can send all four of its headers
+to one bank, as it must when the other three banks are full. Because a flit carries at most four headers, the
+number of headers H(w) that w consecutive beats can bring to one bank is four
+for each flit that the window touches. A window that starts at the last beat
+of a flit touches two flits in 2 to 5 beats, three in 6 to 9 and so on, so
+H(w) rises by four at w = 2, 6, 10 and every fourth beat after.
+
+A header allocated at edge k waits in the bank's write queue, and the first
+write of the window is at edge k + 1. Within w beats the bank writes w - 1
+headers, so the queue holds at most H(w) - (w - 1) headers.
+
+A prefetched entry that is popped at edge t is replaced at edge t + 1 from the
+candidate that the free-vector search holds, and the new entry can be popped
+at edge t + 2. The search finds one free entry a cycle, so within w beats
+w - 2 refills can be used, and the list must hold H(w) - (w - 2) entries at
+the start of the window.
+
+==========  ======  ===================  ================
+Window w    H(w)    Write queue entries  Prefetch entries
+==========  ======  ===================  ================
+1           4       4                    4
+2           8       7                    8
+5           8       4                    5
+6           12      7                    8
+9           12      4                    5
+10          16      7                    8
+==========  ======  ===================  ================
+
+The maxima give a write queue of seven entries and a prefetch list of eight
+entries a bank. The list needs one entry more than the queue because its
+refill takes one cycle longer than a write. The line store allocates at most
+four lines a beat under the same flit limit, so its prefetch list also holds
+eight lines. With all four headers of a beat in one bank, they are written at
+edges 3 to 6 and the last of them leaves at edge 8, so the latency of the
+interface specification holds in this case too.
+
+Buffer manager
+~~~~~~~~~~~~~~
+
+At edge 3 each bank writes the header at the head of its write queue, and the
+line store writes the chunks of the beat into their macro pairs. A header
+entry is marked written after its write, and a line is complete when its four
+chunk bits are set. The drain arbiter sees these marks one edge after the
+write, so an entry is never read in the cycle in which it is written.
+
+Drain arbiter
+~~~~~~~~~~~~~
+
+At edge 4 the arbiter chooses one queue a cycle by round robin and sends its
+head's read address to the bank and, for a data-carrying message, to the line
+store. The queues are one for each (channel, context), except that the H2D Rsp
+of all contexts share one queue, so there are 4 x ``SRC_CTX`` + 1 queues. A
+queue head is eligible when all of the following hold:
+
+- its header entry is marked written
+- for H2D Data and M2S RwD, its line is complete and the line output has room
+- the partition holds a crossbar credit for the head's (slice, class)
+- for an H2D Req, every H2D Rsp accepted before it has been drained
+
+The partition holds ``XBAR_REQ_DEPTH`` request credits and ``XBAR_RSP_DEPTH``
+response credits for each slice. A credit is spent at the drain decision and
+returned by a pulse on ``hdr_credit``.
+
+The last rule keeps a snoop behind an earlier GO of the same port. The
+partition counts the H2D Rsp that it accepts and those that it drains, in 9
+bits. An H2D Req head is eligible when no H2D Rsp is held, or when the drained
+count less the count stored with the request, taken modulo 512, is below 256.
+The drained count names the right GOs only if H2D Rsp leave in the order in
+which they were accepted, which is why they share one queue. With separate
+queues a later GO of another context could drain first and let the snoop pass
+the earlier one.
+
+At most 255 H2D Rsp can be held beside the request, so a request that is still
+waiting for a GO always gives a difference of 257 or more and is never taken
+early. A request that waits while 256 or more later H2D Rsp are drained can
+read as not eligible even though its GOs have gone. It then waits until no
+H2D Rsp is held or until 256 more are drained. This costs time only, and it
+never depends on a request being taken.
+
+Output and credit return
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+At edge 5 the header is loaded into ``hdr_*`` and the line, when there is one,
+into the line output, which presents it on ``data_*`` with its tag and holds it
+until ``data_ready``. Lines leave in drain order.
+
+The credit freed at a drain is added to a count of pending returns for its
+(channel, context) in the bundler. The bundler fills ``crd_field`` with up to
+four returns of up to 15 credits each and clears what the transmit side takes.
+Enabling the port loads every advertised count into the pending returns, which
+is the first grant. While the port is disabled, freed credits are discarded
+and ``crd_valid`` is 0.
+
+Latency
+~~~~~~~
+
+With no contention, the first header of a beat leaves at edge 5 and the
+fourth at edge 8, which meets the bound of 9 cycles at the partition's drain
+outputs. A data-carrying message is complete when its last chunk is captured,
+and its header waits only for that chunk's write. The crossbar adds 3 cycles
+(below), so a header reaches its slice at most 12 cycles after the beat that
+completes it.
+
+Header crossbar
+---------------
+
+Structure
+~~~~~~~~~
+
+The eight partitions send at most one header a cycle each, and the four slices
+take at most two a cycle each. Each input has a transport register in the
+strip directly above its partition, loaded from ``hdr_*`` at edge E + 1 when
+the partition's register is loaded at E. At E + 2 the header is written into
+the queue of its (input, slice, class). The 16 queues of one slice (eight
+inputs, two classes) stand with that slice's arbiter and its two lane
+registers in one group, and the lane registers sit next to the slice's pins.
+The groups of slices 0 and 1 are in the west half of the strip and those of
+slices 2 and 3 next to the north-east corner. The arbiter loads the lanes at
+E + 3 at the earliest, so the crossbar takes three cycles.
+
+Queues for each (input, slice) remove the head-of-line blocking of a single
+register per input, in which a header for a busy slice holds back the next
+header for an idle one. The split by class keeps a request that its slice does
+not take from holding back a response, and the reverse.
+
+Lanes
+~~~~~
+
+The arbiter of a slice loads at most two headers a cycle, at most one from an
+input, choosing round robin over the inputs among the eligible queue heads.
+Lane 0 always holds the older header. When lane 0 transfers and lane 1 does
+not, the header in lane 1 moves to lane 0. A lane transfers when its valid and
+the ready bit of its message's class are both high, so lanes of different
+classes transfer independently, and two headers of one class from one input
+transfer together or in order. The arbiter does not load a header whose class
+is not ready in that cycle.
+
+Both classes use the same two lanes, so both lanes can hold requests at the
+moment the slice lowers ``hdr<s>_ready[0]``. A response for that slice then
+waits for a lane until one of the two requests is taken. A slice must not make
+the rise of its request ready depend on a response while both lanes hold
+requests. One lane for each class would remove the case, but it would limit a
+class to one header a cycle at a slice, and a slice receives up to
+8 x 0.943 / 4 = 1.89 headers a cycle at the link rate.
+
+Credit loop
+~~~~~~~~~~~
+
+Every signal that crosses the strip between a partition's column and a slice
+group is registered at both ends. The header crosses from the transport
+register to the queue, and the credit crosses from the slice's pulse register
+to the return register above the partition.
+
+=========  ===========================================================
+Edge       Event
+=========  ===========================================================
+E - 1      drain decision in the partition spends the credit
+E          partition's ``hdr_*`` register loaded
+E + 1      transport register
+E + 2      queue entry written
+E + 3      earliest lane load, the entry leaves its queue
+E + 4      credit pulse registered in the slice group
+E + 5      return register above the partition drives ``hdr_credit``
+E + 6      partition's credit counter incremented
+E + 7      earliest drain decision that spends the credit again
+=========  ===========================================================
+
+A credit therefore goes round in 8 cycles. With 4 credits for each (slice,
+class), one input can send 0.5 headers a cycle to one (slice, class) without
+any contention, against an average of 0.943 / 4 = 0.24 headers a cycle from
+one input to one slice at the link rate with uniform slices.
+
+Queue sizing
+~~~~~~~~~~~~
+
+The depths ``XBAR_REQ_DEPTH`` and ``XBAR_RSP_DEPTH`` of four are the result
+of the queue model in Glaucodot-RCM protocol models, which includes the credit
+loop above and runs eight ports at 0.943 headers a cycle with uniformly random
+slices. The partition's crossbar credits start at the same values. The
+top bench's random run (``rcm_top_tb +test=random``) measures the figure
+``random_gbps`` against the goal of 512 Gb/s on the RTL.
+
+The crossbar's storage is 64 queues of four entries of 112 bits. Its place in
+the strip follows from the horizontal track count, which is derived under the
+floorplan.
+
+Snoop after GO in the crossbar
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The partition sends an H2D Req after the earlier H2D Rsp of its port, but the
+two use different queues in the crossbar. For each (input, slice), the slice
+group counts the H2D Rsp that enter the response queue and the H2D Rsp that
+transfer at the slice, in 4 bits. Each request-queue entry stores the entered
+count at its enqueue. An H2D Req at a request-queue head may move to a lane
+when no H2D Rsp of its input is between the queue and the slice, or when the
+transferred count less the stored count, modulo 16, is below 8. At most
+``XBAR_RSP_DEPTH`` + 2 H2D Rsp of one input lie in the queue and the lanes, so
+a request still waiting for a GO gives a difference of 10 or more. The slice
+therefore sees the GO transferred before the snoop.
+
+Data tags and line matching
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Lines do not pass the crossbar. Each leaves its partition on ``data<p>_`` with
+the tag {channel is M2S RwD, slice[1:0]}. The partition drains a header and
+its line together and presents lines in drain order, and the crossbar keeps
+the order of each (input, slice, class). Each data channel lies in one class,
+so the lines of one (port, slice, channel) leave in the order in which their
+headers reach that slice. The slice matches them in that order to the
+data-carrying headers that it takes.
+
+Lines run ahead of their headers, so the line sink must accept lines without
+waiting for headers. It must hold room for the lines of a port whose headers
+have not transferred. Those headers are in the partition's ``hdr_*`` register,
+the transport register or a queue, which together hold at most the port's
+4 x (``XBAR_REQ_DEPTH`` + ``XBAR_RSP_DEPTH``) = 32 crossbar credits, or in
+a lane, at most two at each of four slices. The bound is 40 lines a port.
+
+Register port
+-------------
+
+The splitter decodes ``reg_addr[15:12]`` and carries out one access at a time,
+with a four-phase handshake to the selected partition or to its own
+registers. In the partition, ``reg_req`` passes a two-stage synchronizer into
+``clk``, and the acknowledge passes a two-stage synchronizer back into
+``reg_clk`` in the splitter, which captures the read data with it. Address and
+data are stable while ``reg_req`` is high, and the read data is held while
+``reg_ack`` is high, so only the request and the acknowledge are
+synchronized. Each wire from the splitter to a partition must settle within
+one ``clk`` period, of which the partition takes half, and the acknowledge and
+read data within one ``reg_clk`` period.
+
+The partition's handshake side is reset by ``reg_rst_n`` only. A core reset
+during an access therefore never clears ``reg_ack``, and a partition whose
+core is in reset answers at once with the error value, so the register port is
+never blocked by a core reset.
+
+CREDIT can be written only while the port is disabled and drained, because a
+change during traffic could raise the occupancy above the store or drop a
+sender's legal headers. Enable is refused when the sums exceed 256 headers or
+128 lines. The counters saturate and are cleared by ``rst_n``. A refused
+access, an access to an unmapped offset and an access during core reset all
+return ``ERROR_VALUE`` and change nothing.
+
+Resets
+------
+
+Each clock domain has one active-low reset, which passes two synchronizer
+stages at the top and one distribution stage near the logic that it feeds, all
+in its own domain. Every flop that needs a reset value takes it
+synchronously. A reset's effect reaches the logic three cycles after the input
+falls and ends three cycles after it rises.
+
+Each reset alone
+~~~~~~~~~~~~~~~~
+
+``rst_n`` alone drops every stored message, credit count, pending line and
+crossbar queue, clears the counters and CTRL, and leaves every port disabled.
+No beat is taken and no ``crd``, ``hdr`` or ``data`` valid is raised while it
+lasts. The link partner must restart its credits through the port enable
+sequence below. The ring and the register port keep running, and accesses to a
+partition in core reset are answered with the error value.
+
+``ring_rst_n`` alone clears the valids of the two ring stages. Data already in
+the stages is dropped, ``ring_in_`` is ignored while the reset lasts, and the
+core and the register port are not affected.
+
+``reg_rst_n`` alone resets the splitter, the top registers and the handshake
+side of every partition. An access in progress ends without an acknowledge,
+no access is taken while the reset lasts, and SCRATCH is cleared. Traffic,
+credits and the core registers are kept.
+
+Resets together
+~~~~~~~~~~~~~~~
+
+Any overlap of the three resets is allowed, and they may end in any order.
+When ``reg_rst_n`` ends before ``rst_n``, accesses to a partition are answered
+with the error value until the core reset has passed its pipeline. When
+``rst_n`` ends first, the core waits with its ports disabled until software
+enables them.
+
+Minimum lengths
+~~~~~~~~~~~~~~~
+
+Each minimum length counts the three pipeline stages of its reset and adds
+what the logic behind it needs while it is held.
+
+=============================================  ======
+Term of the core reset                         Cycles
+=============================================  ======
+synchronizer and distribution stages           3
+free-vector search latency                     2
+refill of eight prefetched entries a bank      8
+crossbar credit return stages                  3
+``rst_n``, in ``clk`` cycles                   16
+=============================================  ======
+
+The refill term allows the prefetch lists to be filled by the search during
+reset rather than loaded by it. The credit term covers the three return
+stages, whether the reset clears them or they empty while the partition's
+counters are still held. The terms are added as if they ran one after another,
+which holds a margin, since the refill and the credit return overlap.
+
+``ring_rst_n`` needs its three stages and one ``ring_clk`` cycle in which the
+stage valids are cleared, so its minimum length is 4 ``ring_clk`` cycles.
+
+``reg_rst_n`` needs its three stages and one ``reg_clk`` cycle that covers the
+partitions' two-stage synchronizer of ``reg_rst_n`` in ``clk``. One
+``reg_clk`` cycle (5 ns) lasts more than three ``clk`` cycles (2.83 ns), so the
+minimum length is 4 ``reg_clk`` cycles.
+
+Port enable sequence
+--------------------
+
+Credits restart only through a re-initialization of the link. Between every
+disable or core reset and the next enable, the sequence is:
+
+1. The port is disabled by a write of 0 to CTRL bit 0 or by the core reset.
+2. Software waits for STATUS to show the port drained.
+3. The link layer re-initializes the link, so that the partner clears its
+   credits and no flit sent on old credits is still in flight.
+4. Software writes the CREDIT registers as needed.
+5. Software sets CTRL bit 0, and the first grant returns every advertised
+   credit.
+
+While the port is disabled, beats are dropped and counted, ``crd_valid`` is 0
+and the credits freed by messages still draining are discarded. A partner that
+keeps its old credits across an enable holds more credits than the partition
+has granted, and its extra headers are dropped as overruns.
+
+Clocking
+--------
+
+===============  ========  =====================================================
+Clock            Period    Logic
+===============  ========  =====================================================
+``clk``          943 ps    partitions, crossbar, core reset pipeline
+``ring_clk``     833 ps    ring stages and their reset pipeline
+``reg_clk``      5 ns      register splitter, top registers and their reset pipeline
+===============  ========  =====================================================
+
+The three clocks are asynchronous to each other, and the only crossings are
+the register handshake and the reset synchronizers. Every clock has an
+uncertainty of 30 ps for setup and 8 ps for hold. In mode ``shift``,
+``scan_en`` is 1 and every clock runs at 10 ns.
+
+Clock trees
+~~~~~~~~~~~
+
+Each level builds one tree for each of its clocks. In the partition, the clock
+pins of the 16 macros are leaves of the register tree and are balanced with
+the registers, so an SRAM path sees the same skew as a register path. At the
+top, the ``clk`` tree feeds the eight partition clock pins and the top's own
+registers. It is balanced against each partition's insertion delay so that
+the skew between any two registers of the block, across the hierarchy, is at
+most 100 ps.
+
+Clock gates are ``rcm_clock_gate`` instances of the kit's integrated clock
+gate, whose test enable is tied to ``scan_en`` so that every gate is open
+during shift. The ring's data registers are gated by the valid that they
+hold.
+
+Port budgets
+~~~~~~~~~~~~
+
+Every port budget is the share of its clock's period that lies outside the
+level, counted from the mean clock arrival at that level's registers. The
+place of the clock pin therefore does not enter a budget, but the wire from
+the port register to its pin does, and every port register is placed next to
+its pin.
+
+==========================  ===========  ==============  =====  =====
+Top ports                   Edge         Clock           A0     B0
+==========================  ===========  ==============  =====  =====
+``flit<p>_``                south        ``clk``         40%    50%
+``crd<p>_``                 south        ``clk``         40%    40%
+``data<p>_``                north        ``clk``         45%    45%
+``hdr0_``, ``hdr1_``        north        ``clk``         45%    45%
+``hdr2_``, ``hdr3_``        north, east  ``clk``         45%    55%
+``ring_in_``                west         ``ring_clk``    50%    50%
+``ring_out_``               east         ``ring_clk``    50%    50%
+``reg_``                    west         ``reg_clk``     50%    50%
+``scan_in``, ``scan_out``   west         chain's clock   50%    50%
+==========================  ===========  ==============  =====  =====
+
+Scan ports are timed in mode ``shift``, each against the clock of its chain.
+The three reset inputs go straight into their synchronizers, so each is
+bounded to one period of its own clock and has no hold check.
+
+The partition's budgets are derived from the top's B0 figures, so the
+partition master does not change in the B0 revision. A partition port either
+leads to a top pin through a route across the top, or meets a top register
+placed right above or beside the partition. The top's share is the part of the
+period that its route needs, and the partition's budget is the top's budget
+plus that share.
+
+===============  ========  ========================================  =========  =========
+Partition port   Top B0    Route across the top                      Top share  Partition
+===============  ========  ========================================  =========  =========
+``flit_``        50%       south pin to the partition's south edge   5%         55%
+``crd_``         40%       partition's south edge to the south pin   5%         45%
+``data_``        45%       across the strip to the north pin         15%        60%
+``hdr_``         internal  up to the transport register              55%        55%
+``hdr_credit``   internal  down from the return register             55%        55%
+``rst_n``        internal  from the distribution stage beside it     50%        50%
+===============  ========  ========================================  =========  =========
+
+The south routes are a few microns long with one buffer at the pin, and 5%
+(47 ps) covers them. The ``data_`` route crosses the strip, 70 to 100 um tall,
+with one repeater, for which 15% (141 ps) is allowed. The header, credit and
+reset paths end at top registers next to the partition, so their budgets
+split the period between the two levels. The partition keeps 45% (424 ps) for
+its header output register and its credit counter, and half the period for
+the reset's fanout to every flop. The partition's scan ports are budgeted at
+50% like ``rst_n``.
+
+The difference between the two levels' mean clock arrivals is bounded by the
+100 ps skew across the hierarchy and is not budgeted at either level. It is
+taken from the partition's share, which its port registers next to the pins
+leave mostly unused, and it is checked by the flat timing run across the
+hierarchy.
+
+Scan
+----
+
+Scan is full scan with multiplexed scan flops. Each chain stays within one
+clock domain and holds at most about 1,000 flops. The scan ports are in the
+RTL with their outputs tied to 0, and the chains are stitched in the flow.
+
+The partition has 16 chains in ``clk``, for about 7,800 flops counted in the
+architecture's first cut, or about 490 a chain. The top has 160 chains. Chain
+16p + c is chain c of ``u_port<p>``, and chains 128 to 159 are the top's own.
+Of these, 128 to 156 are ``clk`` chains, 157 and 158 ``ring_clk`` chains and
+159 the ``reg_clk`` chain, by the flop count of each domain.
+The crossbar's queues make up most of the top's ``clk`` flops (see the size
+table below), and 29 chains put about 1,100 of them in each chain, at the
+upper end of the chain length. The top synthesis run gives the count that
+decides the split.
+
+Floorplan
+---------
+
+Die and partition row
+~~~~~~~~~~~~~~~~~~~~~
+
+Data flows from south to north. The eight partitions stand in one row along
+the south edge, in port order from west to east, 12 um apart. A strip above
+them holds the crossbar, the ring stages, the splitter and the reset
+pipelines, and carries the 4,096 data bits, the header lanes and the ring. The
+die outline is about 4:1 and is fixed at RTL freeze.
+
+Partition
+~~~~~~~~~
+
+The flit input register and the unpacker sit along the south edge, and the
+drain arbiter and the output registers along the north edge, so that data
+crosses the partition once. The 16 macros stand in two columns of four on
+each side, because 8 x 28.0 um and 8 x 33.6 um are too tall for one column a
+side in a 160 um partition. The line macros (33.6 um) form the outer columns,
+flush with the core edge, and the header banks (28.0 um) the inner columns,
+3 um further in, with a placement blockage in the gap. Every macro has its
+pins on its left edge on M4, and each is oriented so that its pins face the
+logic. The outer column's pins escape on M5 and M6 over the inner macro, whose
+LEF obstructs M1 to M4 only. No row shorter than 14 um is left beside a macro.
+
+==================  ============================================
+Partition edge      Pins
+==================  ============================================
+south               ``flit_*``, ``crd_*``
+north               ``data_*``, ``hdr_*``, ``hdr_credit``
+west                ``rst_n``, ``reg_*``, ``reg_rst_n``, scan
+==================  ============================================
+
+Top
+~~~
+
+Above each partition, the strip holds that port's transport and return
+registers and carries its ``data<p>_`` bits straight north to the pins over
+the port. The crossbar groups of slices 0 and 1 are in the west half of the
+strip and those of slices 2 and 3 next to the north-east corner. Ring stage 1
+is at mid-width and stage 2 next to the east edge, so that the wire from stage
+2 to ``ring_out_`` is short. The splitter is at the west edge beside the
+register pins.
+
+=======  ===================================================================
+Edge     Pins
+=======  ===================================================================
+south    ``flit<p>_`` and ``crd<p>_`` under port p, ``clk`` at the centre
+north    ``data<p>_`` over port p, ``hdr0_`` and ``hdr1_`` in the west half,
+         ``hdr2_`` and ``hdr3_`` at the east end
+west     ``ring_in_``, ``reg_*``, ``ring_clk``, ``reg_clk``, resets, scan
+east     ``ring_out_``, and a span kept free for ``hdr2_`` and ``hdr3_`` in B0
+=======  ===================================================================
+
+The east span must take the 468 pins of ``hdr2_`` and ``hdr3_`` beside the
+513 of ``ring_out_``. An 80 um strip holds 1,458 pins on M4 and M6 at every
+second track, so both fit within the height of the strip.
+
+The strip's height is set by its horizontal tracks. The estimate below is
+taken at mid-width, where the most wires cross.
+
+=================================================  =====
+Horizontal wires at mid-width                      Count
+=================================================  =====
+headers of inputs 4 to 7 to the west groups        480
+headers of inputs 0 to 3 to the north-east groups  480
+credit pulses to the return registers              32
+ring data and valid                                513
+register bus and the returns of four partitions    180
+total                                              1,685
+=================================================  =====
+
+Each input carries about 120 wires to a group (the message and the decoded
+queue write enables). An 80 um strip offers 1,666 tracks on M4 and 1,250 on
+M6, so the estimate uses about 58% of them before power straps. This places
+the strip in the 70 to 100 um range of the first cut. The top floorplan run and
+its global route give the height that is used.
+
+Layers and power
+~~~~~~~~~~~~~~~~
+
+Partitions route on M1 to M6 and the top on M1 to M7. The partition's supply
+straps are on M6 and the top's on M7, which join them over each partition. The
+static IR-drop limit of 3% a rail is split into 1.5% in the partition and 1.5%
+at the top, because the drops of the two levels add. Each register file counts
+1.5 mW, so a partition's macros draw 24 mW and the block's 128 macros 192 mW.
+The top is fed at points that model the chip grid rather than along every
+strap.
+
+SLVT cells are at most 32% of the cells at each level. Spare cells, about 2%
+of the cells at the top and 0.5% in the partition, are placed evenly after
+global placement, for use by the B0 revision.
+
+Sizes and margins
+-----------------
+
+The partition's core area is the placed area divided by the starting
+utilization of 52%. The placed area is the cell area of the partition's
+synthesis, with every flop counted as a scan flop and the spare cells added,
+plus the 16 macros. The height is kept at 160 um, which holds the 134.4 um
+line column with room for rows above and below it, and the width is the core
+area divided by the height. The die width is eight partition widths, seven
+12 um channels and the margins, and the die height is the partition height,
+the strip and the margins. The outline is then checked against 4:1.
+
+The architecture's first cut, which the flow uses until the partition
+synthesis run gives the cell area, is this:
+
+=========================================  ===================================
+Quantity                                   First cut
+=========================================  ===================================
+partition cells                            26,000, about 4,700 um2 (estimate)
+eight ``fakeregfile_64x64``                8 x 8.36 x 28.0 = 1,873 um2
+eight ``fakeregfile_128x64``               8 x 8.36 x 33.6 = 2,247 um2
+placed area                                8,820 um2
+core at 52%                                16,960 um2, 106 x 160 um
+macro columns                              134.4 um (lines), 112.0 um (headers)
+logic width between the columns            106 - 2 x (8.36 + 3.0 + 8.36) = 66.6 um
+die                                        about 950 x 240 um
+=========================================  ===================================
+
+The 4,700 um2 of the first cut is low. The architecture counts about 7,800
+flops, which take about 2,850 um2 as scan flops and leave too little area for
+the other cells. The partition synthesis run therefore sets the area, and the
+partition placement run gives the utilization reached. The run records hold
+both figures.
+
+The top's first estimate of 16,000 cells leaves out the crossbar storage,
+which is derived here. The top synthesis run gives the top's cell count.
+
+==========================================  ======================  =======
+Top flops                                   Size                    Flops
+==========================================  ======================  =======
+queue entries                               256 x 112 bits          28,672
+counts stored in request-queue entries      128 x 4 bits            512
+transport registers                         8 x 120 bits            960
+lane registers                              4 x 2 x 116 bits        928
+ring stages (``ring_clk``)                  2 x 513 bits            1,026
+==========================================  ======================  =======
+
+The B0 revision
+---------------
+
+B0 is an ECO on the routed A0 top, with its own sign-off configuration, the
+same limits, a ``[frozen]`` table and its own targets. ``hdr2_*`` and
+``hdr3_*`` move to the kept span of the east edge beside ``ring_out_``, with an
+output budget of 55%, and every ``flit<p>_`` input tightens to 50%. The A0 flow
+already places the slice 2 and 3 lane registers next to the north-east corner
+and times them against their B0 pin places at 55%, and the partition's
+budgets are the B0 figures, so the partition master is not expected to change.
+
+Clock trees, macros, partition placements, the power grid and every other pin
+stay as in A0. At most 6% of the top's cells and 1% of the partition's may be
+added or moved, and the spare cells are placed for this. The ECO netlist is
+proved equivalent to the frozen RTL with the memories as black boxes and
+``scan_en`` held at 0.
