@@ -52,7 +52,14 @@ model-bugs:
 	$(call model_check,pipe_bug2,model/murphi/rcm_pipe.m,RUN=0 BUG=2,fail)
 	$(call model_check,pipe_bug3,model/murphi/rcm_pipe.m,RUN=1 BUG=3,fail)
 	$(call model_check,pipe_bug4,model/murphi/rcm_pipe.m,RUN=0 BUG=4,fail)
+	@if python3 model/queue/xbar_queue.py --cycles 5000 --single-register-rate 0.60 \
+	    > $(MODEL_BUILD)/xbar_queue_bad.log; then \
+	  echo "xbar_queue: FAIL, a wrong single-register rate was accepted"; exit 1; \
+	else \
+	  echo "xbar_queue: check fails as expected: $$(tail -1 $(MODEL_BUILD)/xbar_queue_bad.log)"; \
+	fi
 
 queue-model:
 	@mkdir -p $(MODEL_BUILD)
-	python3 model/queue/xbar_queue.py | tee $(MODEL_BUILD)/xbar_queue.log
+	@python3 model/queue/xbar_queue.py > $(MODEL_BUILD)/xbar_queue.log; rc=$$?; \
+	cat $(MODEL_BUILD)/xbar_queue.log; exit $$rc

@@ -1,6 +1,3 @@
--- Queue 0 is a channel without a line in context 0. Queues 1 and 2 are a
--- channel that carries a line, in contexts 0 and 1.
-
 const
   QUEUES: 3;
   HDR_ENTRIES: 3;
@@ -82,6 +79,8 @@ var
   reinit_needed: boolean;
   events_left: 0..CONTROL_EVENTS;
 
+-- queue 0 is a channel without a line in context 0. Queues 1 and 2 are a
+-- channel that carries a line, in contexts 0 and 1.
 function carries_line(q: queue_t): boolean;
 begin
   return q >= 1;
@@ -202,7 +201,7 @@ begin
   clear_returns();
 end;
 
--- Messages still owed chunks are dropped at disable, because their chunks
+-- messages still owed chunks are dropped at disable, because their chunks
 -- arrive in beats that the disabled port drops and they could never drain.
 procedure drop_incomplete();
 var keep: credit_t;

@@ -1,9 +1,3 @@
--- One rule firing is one clk cycle. Every stage computes from the registers
--- as they stand at the start of the cycle.
---
--- Queues: 0 H2D Req context 0, 1 H2D Rsp context 0, 2 H2D Rsp context 1,
--- 3 M2S RwD context 0. One slice, so crossbar credits are per class.
-
 const
   QUEUES: 4;
   BANKS: 2;
@@ -20,13 +14,13 @@ const
   SEQUENCES: 2;
   RSP_COUNT: 8;
 
-  -- Run 0 gives one credit to H2D Req and to each H2D Rsp queue and none to
+  -- run 0 gives one credit to H2D Req and to each H2D Rsp queue and none to
   -- M2S RwD. Run 1 gives H2D Rsp context 0 two credits, M2S RwD one and the
   -- other queues none.
   RUN: 0;
 
   -- 0 is the design. 1 counts every drained H2D Rsp, out of order, 2 compares
-  -- the snoop count without the sticky mark, 3 updates the queue links
+  -- the snoop count without the frontier mark, 3 updates the queue links
   -- without the drain-and-append rule, 4 makes the bank write queue too short.
   BUG: 0;
 
@@ -153,6 +147,9 @@ var
   -- reference
   snoop_waits: array [queue_t] of boolean;
 
+-- queues are 0 H2D Req context 0, 1 H2D Rsp context 0, 2 H2D Rsp context 1
+-- and 3 M2S RwD context 0. There is one slice, so crossbar credits are per
+-- class.
 function advertised(q: queue_t): credit_t;
 begin
   if RUN = 0 then
@@ -205,7 +202,7 @@ begin
   return WRITE_QUEUE;
 end;
 
--- Every header entry and line must be in exactly one place: the free
+-- every header entry and line must be in exactly one place: the free
 -- vector, the search register, the prefetch list or a queue.
 function ownership_ok(): boolean;
 var entry_uses: array [entry_t] of 0..ENTRIES;
@@ -284,7 +281,7 @@ begin
   return n;
 end;
 
--- Counters and sequence numbers are stored relative to the oldest value in
+-- counters and sequence numbers are stored relative to the oldest value in
 -- use. Only their differences are seen by the design and the checks, and the
 -- state count drops by the number of offsets.
 procedure normalize_responses();
@@ -407,7 +404,7 @@ begin
     undefine chunk_write[i].message;
   endfor;
 
-  -- prefetch lists start full and the search holds the next free entry
+  -- prefetch lists start full
   for e: entry_t do
     free_entry[e] := false;
     written[e] := false;
@@ -498,11 +495,12 @@ begin
   return true;
 end;
 
--- Inputs of one cycle: the beat from the partner (slot kinds s0 and s1, 0
--- empty, 1 to 4 a header of queue s - 1, 5 a chunk) and at most one other
--- input event (0 none, 1 a request credit pulse, 2 a response credit pulse,
--- 3 data_ready, 4 crd_take). Events that real inputs give in one cycle are
--- spread over consecutive cycles.
+-- one firing is one clk cycle, and every stage computes from the registers
+-- as they stand at the start of the cycle. The inputs of a cycle are the
+-- partner's beat (slot kinds s0 and s1, 0 empty, 1 to 4 a header of queue
+-- s - 1, 5 a chunk) and at most one other event (0 none, 1 a request credit
+-- pulse, 2 a response credit pulse, 3 data_ready, 4 crd_take). Events that
+-- real inputs give in one cycle are spread over consecutive cycles.
 
 ruleset s0: 0..5; s1: 0..5; event: 0..4 do
   rule "cycle"
@@ -513,7 +511,6 @@ ruleset s0: 0..5; s1: 0..5; event: 0..4 do
     & beat_legal(s0, s1)
   ==>
   var new_beat: array [slot_index_t] of slot_t;
-  var legal: boolean;
   var kind: 0..5;
   var q: queue_t;
   var e: entry_t;
@@ -542,12 +539,12 @@ ruleset s0: 0..5; s1: 0..5; event: 0..4 do
   var take: boolean;
   begin
 
-    -- partner builds a legal beat
     credit0 := event = 1;
     credit1 := event = 2;
     data_ready := event = 3;
     take := event = 4;
-    legal := true;
+
+    -- partner's beat, legal by the guard
     credit_left := partner_credit;
     seq_left := partner_seq;
     held_start := held;
@@ -560,378 +557,366 @@ ruleset s0: 0..5; s1: 0..5; event: 0..4 do
       if kind = 0 then
         new_beat[i].kind := EMPTY;
       elsif kind = 5 then
-        if owed_left_count = 0 then
-          legal := false;
+        new_beat[i].kind := CHUNK;
+        new_beat[i].message := owed_left[0].message;
+        new_beat[i].chunk := owed_left[0].chunk;
+        if owed_left[0].chunk = CHUNKS - 1 then
+          for j: pending_index_t do
+            if j + 1 < owed_left_count then
+              owed_left[j] := owed_left[j + 1];
+            endif;
+          endfor;
+          owed_left_count := owed_left_count - 1;
+          undefine owed_left[owed_left_count];
         else
-          new_beat[i].kind := CHUNK;
-          new_beat[i].message := owed_left[0].message;
-          new_beat[i].chunk := owed_left[0].chunk;
-          if owed_left[0].chunk = CHUNKS - 1 then
-            for j: pending_index_t do
-              if j + 1 < owed_left_count then
-                owed_left[j] := owed_left[j + 1];
-              endif;
-            endfor;
-            owed_left_count := owed_left_count - 1;
-            undefine owed_left[owed_left_count];
-          else
-            owed_left[0].chunk := owed_left[0].chunk + 1;
-          endif;
+          owed_left[0].chunk := owed_left[0].chunk + 1;
         endif;
       else
         q := kind - 1;
-        if credit_left[q] = 0 | carries_line(q) & owed_left_count = PENDING_LIMIT then
-          legal := false;
-        else
-          credit_left[q] := credit_left[q] - 1;
-          new_beat[i].kind := HEADER;
-          new_beat[i].message.queue := q;
-          new_beat[i].message.seq := seq_left[q];
-          seq_left[q] := (seq_left[q] + 1) % SEQUENCES;
-          if carries_line(q) then
-            owed_left[owed_left_count].message := new_beat[i].message;
-            owed_left[owed_left_count].chunk := 0;
-            owed_left_count := owed_left_count + 1;
-          endif;
+        credit_left[q] := credit_left[q] - 1;
+        new_beat[i].kind := HEADER;
+        new_beat[i].message.queue := q;
+        new_beat[i].message.seq := seq_left[q];
+        seq_left[q] := (seq_left[q] + 1) % SEQUENCES;
+        if carries_line(q) then
+          owed_left[owed_left_count].message := new_beat[i].message;
+          owed_left[owed_left_count].chunk := 0;
+          owed_left_count := owed_left_count + 1;
         endif;
       endif;
     endfor;
 
-    if legal then
+    -- edge 5: header and line reads
+    output_valid := read.valid;
+    if read.valid then
+      output_queue := read.queue;
+      e := read.entry;
+      assert !exists k: bank_t do write_count[k] > 0 & write_queue[k][0].entry = e end
+        "entry read in the cycle it is written";
+      assert stored[e].queue = read.queue "drained header is not the one written";
+      assert stored[e].seq = 0 "queue order";
+      if read.queue = 0 then
+        assert forall r: queue_t do !snoop_waits[r] end "snoop overtakes GO";
+      endif;
+      if is_rsp(read.queue) then
+        snoop_waits[read.queue] := false;
+      endif;
+      if read.has_line then
+        assert !exists k: slot_index_t do chunk_write[k].valid & chunk_write[k].line = read.line end
+          "line read in the cycle it is written";
+        for c: chunk_t do
+          assert line_data[read.line][c] = stored[e] "drained line is not the one written";
+        endfor;
+        undefine line_data[read.line];
+        line_chunks[read.line] := 0;
+      endif;
+      undefine stored[e];
+      written[e] := false;
+    endif;
+    if line_out & data_ready then
+      line_out := false;
+    endif;
+    if read.valid & read.has_line then
+      line_out := true;
+    endif;
 
-      -- edge 5: header and line reads
-      output_valid := read.valid;
-      if read.valid then
-        output_queue := read.queue;
-        e := read.entry;
-        assert !exists k: bank_t do write_count[k] > 0 & write_queue[k][0].entry = e end
-          "entry read in the cycle it is written";
-        assert stored[e].queue = read.queue "drained header is not the one written";
-        assert stored[e].seq = 0 "queue order";
-        if read.queue = 0 then
-          assert forall r: queue_t do !snoop_waits[r] end "snoop overtakes GO";
-        endif;
-        if is_rsp(read.queue) then
-          snoop_waits[read.queue] := false;
-        endif;
-        if read.has_line then
-          assert !exists k: slot_index_t do chunk_write[k].valid & chunk_write[k].line = read.line end
-            "line read in the cycle it is written";
-          for c: chunk_t do
-            assert line_data[read.line][c] = stored[e] "drained line is not the one written";
-          endfor;
-          undefine line_data[read.line];
-          line_chunks[read.line] := 0;
-        endif;
-        undefine stored[e];
-        written[e] := false;
-      endif;
-      if line_out & data_ready then
-        line_out := false;
-      endif;
-      if read.valid & read.has_line then
-        line_out := true;
-      endif;
-
-      -- bundler
+    -- bundler
+    for r: queue_t do
+      returned[r] := 0;
+    endfor;
+    if take then
+      returned := field;
       for r: queue_t do
-        returned[r] := 0;
+        field[r] := 0;
       endfor;
-      if take then
-        returned := field;
-        for r: queue_t do
-          field[r] := 0;
-        endfor;
-      elsif forall r: queue_t do field[r] = 0 end then
-        field := freed;
-        for r: queue_t do
-          freed[r] := 0;
-        endfor;
-      endif;
+    elsif forall r: queue_t do field[r] = 0 end then
+      field := freed;
+      for r: queue_t do
+        freed[r] := 0;
+      endfor;
+    endif;
 
-      -- edge 4: drain arbiter
-      found := false;
-      for k: 0..QUEUES-1 do
-        q := (round_robin + k) % QUEUES;
-        if !found & head_ready(q) then
-          found := true;
-          winner := q;
+    -- edge 4: drain arbiter
+    found := false;
+    for k: 0..QUEUES-1 do
+      q := (round_robin + k) % QUEUES;
+      if !found & head_ready(q) then
+        found := true;
+        winner := q;
+      endif;
+    endfor;
+    drained := false;
+    read.valid := false;
+    undefine read.queue;
+    undefine read.entry;
+    read.has_line := false;
+    undefine read.line;
+    if found then
+      drained := true;
+      q := winner;
+      drained_entry := head[q];
+      read.valid := true;
+      read.queue := q;
+      read.entry := drained_entry;
+      read.has_line := carries_line(q);
+      if carries_line(q) then
+        read.line := line_of[drained_entry];
+      endif;
+      round_robin := (q + 1) % QUEUES;
+      xbar_credit[class_of(q)] := xbar_credit[class_of(q)] - 1;
+      xbar_held[class_of(q)] := xbar_held[class_of(q)] + 1;
+      remaining[q] := remaining[q] + 1;
+      freed[q] := freed[q] + 1;
+      if q = 1 | q = 2 then
+        if BUG = 1 then
+          rsp_retired := (rsp_retired + 1) % RSP_COUNT;
+        else
+          assert !rsp_drained[rsp_number[drained_entry]] "response drained twice";
+          rsp_drained[rsp_number[drained_entry]] := true;
         endif;
-      endfor;
-      drained := false;
-      read.valid := false;
-      undefine read.queue;
-      undefine read.entry;
-      read.has_line := false;
-      undefine read.line;
-      if found then
-        drained := true;
-        q := winner;
-        drained_entry := head[q];
-        read.valid := true;
-        read.queue := q;
-        read.entry := drained_entry;
-        read.has_line := carries_line(q);
-        if carries_line(q) then
-          read.line := line_of[drained_entry];
-        endif;
-        round_robin := (q + 1) % QUEUES;
-        xbar_credit[class_of(q)] := xbar_credit[class_of(q)] - 1;
-        xbar_held[class_of(q)] := xbar_held[class_of(q)] + 1;
-        remaining[q] := remaining[q] + 1;
-        freed[q] := freed[q] + 1;
-        if q = 1 | q = 2 then
-          if BUG = 1 then
-            rsp_retired := (rsp_retired + 1) % RSP_COUNT;
-          else
-            assert !rsp_drained[rsp_number[drained_entry]] "response drained twice";
-            rsp_drained[rsp_number[drained_entry]] := true;
+      endif;
+    endif;
+
+    -- crossbar credit pulses
+    if credit0 then
+      xbar_held[0] := xbar_held[0] - 1;
+      xbar_credit[0] := xbar_credit[0] + 1;
+    endif;
+    if credit1 then
+      xbar_held[1] := xbar_held[1] - 1;
+      xbar_credit[1] := xbar_credit[1] + 1;
+    endif;
+
+    -- edge 3: bank writes and line chunk writes
+    for k: bank_t do
+      if write_count[k] > 0 then
+        e := write_queue[k][0].entry;
+        assert !written[e] "entry written twice";
+        stored[e] := write_queue[k][0].message;
+        written[e] := true;
+        for j: write_index_t do
+          if j + 1 < write_count[k] then
+            write_queue[k][j] := write_queue[k][j + 1];
           endif;
+        endfor;
+        write_count[k] := write_count[k] - 1;
+        undefine write_queue[k][write_count[k]];
+      endif;
+    endfor;
+    for i: slot_index_t do
+      if chunk_write[i].valid then
+        l := chunk_write[i].line;
+        assert isundefined(line_data[l][chunk_write[i].chunk].queue) "chunk written twice";
+        line_data[l][chunk_write[i].chunk] := chunk_write[i].message;
+        line_chunks[l] := line_chunks[l] + 1;
+      endif;
+      chunk_write[i].valid := false;
+      undefine chunk_write[i].line;
+      undefine chunk_write[i].chunk;
+      undefine chunk_write[i].message;
+    endfor;
+
+    -- snoop count advances over responses in allocation order
+    if BUG != 1 & rsp_drained[rsp_retired] then
+      rsp_drained[rsp_retired] := false;
+      rsp_retired := (rsp_retired + 1) % RSP_COUNT;
+    endif;
+    if held[0] > 0 & BUG != 2 then
+      if reached(rsp_retired, rsp_before[head[0]]) then
+        go_seen[head[0]] := true;
+      endif;
+    endif;
+
+    -- edge 2: credit check, bank choice and allocation
+    for k: bank_t do
+      taken[k] := 0;
+    endfor;
+    drain_open := drained;
+    line_pops := 0;
+    chunk_index := 0;
+    for i: slot_index_t do
+      if beat[i].kind = HEADER then
+        q := beat[i].message.queue;
+        assert remaining[q] > 0 "legal header flagged as overrun";
+        remaining[q] := remaining[q] - 1;
+
+        b := 0;
+        if prefetch_count[1] - taken[1] > prefetch_count[0] - taken[0] then
+          b := 1;
         endif;
-      endif;
+        assert prefetch_count[b] > taken[b] "no prefetched header entry";
+        e := prefetch[b][taken[b]];
+        taken[b] := taken[b] + 1;
 
-      -- crossbar credit pulses
-      if credit0 then
-        xbar_held[0] := xbar_held[0] - 1;
-        xbar_credit[0] := xbar_credit[0] + 1;
-      endif;
-      if credit1 then
-        xbar_held[1] := xbar_held[1] - 1;
-        xbar_credit[1] := xbar_credit[1] + 1;
-      endif;
+        assert write_count[b] < write_limit() "bank write queue overflow";
+        write_queue[b][write_count[b]].entry := e;
+        write_queue[b][write_count[b]].message := beat[i].message;
+        write_count[b] := write_count[b] + 1;
 
-      -- edge 3: bank writes and line chunk writes
-      for k: bank_t do
-        if write_count[k] > 0 then
-          e := write_queue[k][0].entry;
-          assert !written[e] "entry written twice";
-          stored[e] := write_queue[k][0].message;
-          written[e] := true;
-          for j: write_index_t do
-            if j + 1 < write_count[k] then
-              write_queue[k][j] := write_queue[k][j + 1];
+        if carries_line(q) then
+          assert line_prefetch_count > line_pops "no prefetched line";
+          l := line_prefetch[line_pops];
+          line_pops := line_pops + 1;
+          line_of[e] := l;
+          assert pending_count < PENDING_LIMIT "pending data header limit exceeded";
+          pending[pending_count] := l;
+          pending_count := pending_count + 1;
+        endif;
+
+        if is_rsp(q) then
+          rsp_number[e] := rsp_allocated;
+          rsp_allocated := (rsp_allocated + 1) % RSP_COUNT;
+        endif;
+        if q = 0 then
+          rsp_before[e] := rsp_allocated;
+          go_seen[e] := false;
+          for r: queue_t do
+            snoop_waits[r] := false;
+          endfor;
+          for r: queue_t do
+            if is_rsp(r) & held[r] > 0 then
+              snoop_waits[r] := true;
             endif;
           endfor;
-          write_count[k] := write_count[k] - 1;
-          undefine write_queue[k][write_count[k]];
         endif;
-      endfor;
-      for i: slot_index_t do
-        if chunk_write[i].valid then
-          l := chunk_write[i].line;
-          assert isundefined(line_data[l][chunk_write[i].chunk].queue) "chunk written twice";
-          line_data[l][chunk_write[i].chunk] := chunk_write[i].message;
-          line_chunks[l] := line_chunks[l] + 1;
-        endif;
-        chunk_write[i].valid := false;
-        undefine chunk_write[i].line;
-        undefine chunk_write[i].chunk;
-        undefine chunk_write[i].message;
-      endfor;
 
-      -- snoop count advances over responses in allocation order
-      if BUG != 1 & rsp_drained[rsp_retired] then
-        rsp_drained[rsp_retired] := false;
-        rsp_retired := (rsp_retired + 1) % RSP_COUNT;
-      endif;
-      if held[0] > 0 & BUG != 2 then
-        if reached(rsp_retired, rsp_before[head[0]]) then
-          go_seen[head[0]] := true;
-        endif;
-      endif;
-
-      -- edge 2: credit check, bank choice and allocation
-      for k: bank_t do
-        taken[k] := 0;
-      endfor;
-      drain_open := drained;
-      line_pops := 0;
-      chunk_index := 0;
-      for i: slot_index_t do
-        if beat[i].kind = HEADER then
-          q := beat[i].message.queue;
-          assert remaining[q] > 0 "legal header flagged as overrun";
-          remaining[q] := remaining[q] - 1;
-
-          b := 0;
-          if prefetch_count[1] - taken[1] > prefetch_count[0] - taken[0] then
-            b := 1;
-          endif;
-          assert prefetch_count[b] > taken[b] "no prefetched header entry";
-          e := prefetch[b][taken[b]];
-          taken[b] := taken[b] + 1;
-
-          assert write_count[b] < write_limit() "bank write queue overflow";
-          write_queue[b][write_count[b]].entry := e;
-          write_queue[b][write_count[b]].message := beat[i].message;
-          write_count[b] := write_count[b] + 1;
-
-          if carries_line(q) then
-            assert line_prefetch_count > line_pops "no prefetched line";
-            l := line_prefetch[line_pops];
-            line_pops := line_pops + 1;
-            line_of[e] := l;
-            assert pending_count < PENDING_LIMIT "pending data header limit exceeded";
-            pending[pending_count] := l;
-            pending_count := pending_count + 1;
-          endif;
-
-          if is_rsp(q) then
-            rsp_number[e] := rsp_allocated;
-            rsp_allocated := (rsp_allocated + 1) % RSP_COUNT;
-          endif;
-          if q = 0 then
-            rsp_before[e] := rsp_allocated;
-            go_seen[e] := false;
-            for r: queue_t do
-              snoop_waits[r] := false;
-            endfor;
-            for r: queue_t do
-              if is_rsp(r) & held[r] > 0 then
-                snoop_waits[r] := true;
-              endif;
-            endfor;
-          endif;
-
-          -- queue links, with a drain of the same queue in this cycle
-          if drain_open & winner = q & BUG != 3 then
-            drain_open := false;
-            if held[q] = 1 then
-              head[q] := e;
-            else
-              head[q] := next[head[q]];
-              next[tail[q]] := e;
-            endif;
-            undefine next[drained_entry];
-            held[q] := held[q] - 1;
-          elsif held[q] = 0 then
+        -- queue links, with a drain of the same queue in this cycle
+        if drain_open & winner = q & BUG != 3 then
+          drain_open := false;
+          if held[q] = 1 then
             head[q] := e;
           else
+            head[q] := next[head[q]];
             next[tail[q]] := e;
           endif;
-          tail[q] := e;
-          held[q] := held[q] + 1;
-        elsif beat[i].kind = CHUNK then
-          assert pending_count > 0 "chunk with no pending line";
-          chunk_write[chunk_index].valid := true;
-          chunk_write[chunk_index].line := pending[0];
-          chunk_write[chunk_index].chunk := pending_chunk;
-          chunk_write[chunk_index].message := beat[i].message;
-          assert beat[i].chunk = pending_chunk "chunk in the wrong position";
-          chunk_index := chunk_index + 1;
-          if pending_chunk = CHUNKS - 1 then
-            pending_chunk := 0;
-            for j: pending_index_t do
-              if j + 1 < pending_count then
-                pending[j] := pending[j + 1];
-              endif;
-            endfor;
-            pending_count := pending_count - 1;
-            undefine pending[pending_count];
-          else
-            pending_chunk := pending_chunk + 1;
-          endif;
-        endif;
-      endfor;
-
-      -- drain of a queue that took no new entry
-      if drain_open then
-        q := winner;
-        if held_start[q] = 1 then
-          if BUG != 3 | held[q] = 1 then
-            undefine head[q];
-            undefine tail[q];
-          endif;
+          undefine next[drained_entry];
+          held[q] := held[q] - 1;
+        elsif held[q] = 0 then
+          head[q] := e;
         else
-          head[q] := next[head[q]];
+          next[tail[q]] := e;
         endif;
-        undefine next[drained_entry];
-        held[q] := held[q] - 1;
-      endif;
-
-      -- prefetch refill, pipelined search of the free vectors
-      for k: bank_t do
-        for j: prefetch_index_t do
-          if j + taken[k] < prefetch_count[k] then
-            prefetch[k][j] := prefetch[k][j + taken[k]];
-          endif;
-        endfor;
-        prefetch_count[k] := prefetch_count[k] - taken[k];
-        for j: prefetch_index_t do
-          if j >= prefetch_count[k] then
-            undefine prefetch[k][j];
-          endif;
-        endfor;
-        if !isundefined(search[k]) & prefetch_count[k] < PREFETCH then
-          prefetch[k][prefetch_count[k]] := search[k];
-          prefetch_count[k] := prefetch_count[k] + 1;
-          undefine search[k];
-        endif;
-        if isundefined(search[k]) then
-          for j: 0..BANK_ENTRIES-1 do
-            if isundefined(search[k]) & free_entry[k * BANK_ENTRIES + j] then
-              search[k] := k * BANK_ENTRIES + j;
-              free_entry[k * BANK_ENTRIES + j] := false;
+        tail[q] := e;
+        held[q] := held[q] + 1;
+      elsif beat[i].kind = CHUNK then
+        assert pending_count > 0 "chunk with no pending line";
+        chunk_write[chunk_index].valid := true;
+        chunk_write[chunk_index].line := pending[0];
+        chunk_write[chunk_index].chunk := pending_chunk;
+        chunk_write[chunk_index].message := beat[i].message;
+        assert beat[i].chunk = pending_chunk "chunk in the wrong position";
+        chunk_index := chunk_index + 1;
+        if pending_chunk = CHUNKS - 1 then
+          pending_chunk := 0;
+          for j: pending_index_t do
+            if j + 1 < pending_count then
+              pending[j] := pending[j + 1];
             endif;
           endfor;
+          pending_count := pending_count - 1;
+          undefine pending[pending_count];
+        else
+          pending_chunk := pending_chunk + 1;
         endif;
-      endfor;
-
-      for j: line_prefetch_index_t do
-        if j + line_pops < line_prefetch_count then
-          line_prefetch[j] := line_prefetch[j + line_pops];
-        endif;
-      endfor;
-      line_prefetch_count := line_prefetch_count - line_pops;
-      for j: line_prefetch_index_t do
-        if j >= line_prefetch_count then
-          undefine line_prefetch[j];
-        endif;
-      endfor;
-      if !isundefined(line_search) & line_prefetch_count < LINE_PREFETCH then
-        line_prefetch[line_prefetch_count] := line_search;
-        line_prefetch_count := line_prefetch_count + 1;
-        undefine line_search;
       endif;
-      if isundefined(line_search) then
-        for j: line_t do
-          if isundefined(line_search) & free_line[j] then
-            line_search := j;
-            free_line[j] := false;
+    endfor;
+
+    -- drain of a queue that took no new entry
+    if drain_open then
+      q := winner;
+      if held_start[q] = 1 then
+        if BUG != 3 | held[q] = 1 then
+          undefine head[q];
+          undefine tail[q];
+        endif;
+      else
+        head[q] := next[head[q]];
+      endif;
+      undefine next[drained_entry];
+      held[q] := held[q] - 1;
+    endif;
+
+    -- prefetch refill, pipelined search of the free vectors
+    for k: bank_t do
+      for j: prefetch_index_t do
+        if j + taken[k] < prefetch_count[k] then
+          prefetch[k][j] := prefetch[k][j + taken[k]];
+        endif;
+      endfor;
+      prefetch_count[k] := prefetch_count[k] - taken[k];
+      for j: prefetch_index_t do
+        if j >= prefetch_count[k] then
+          undefine prefetch[k][j];
+        endif;
+      endfor;
+      if !isundefined(search[k]) & prefetch_count[k] < PREFETCH then
+        prefetch[k][prefetch_count[k]] := search[k];
+        prefetch_count[k] := prefetch_count[k] + 1;
+        undefine search[k];
+      endif;
+      if isundefined(search[k]) then
+        for j: 0..BANK_ENTRIES-1 do
+          if isundefined(search[k]) & free_entry[k * BANK_ENTRIES + j] then
+            search[k] := k * BANK_ENTRIES + j;
+            free_entry[k * BANK_ENTRIES + j] := false;
           endif;
         endfor;
       endif;
+    endfor;
 
-      -- frees of the drained entry and line, seen by the search next cycle
-      if drained then
-        if carries_line(winner) then
-          l := line_of[drained_entry];
-          assert !free_line[l] "line freed twice";
-          free_line[l] := true;
-          undefine line_of[drained_entry];
-        endif;
-        assert !free_entry[drained_entry] "entry freed twice";
-        free_entry[drained_entry] := true;
-        undefine rsp_number[drained_entry];
-        undefine rsp_before[drained_entry];
-        go_seen[drained_entry] := false;
+    for j: line_prefetch_index_t do
+      if j + line_pops < line_prefetch_count then
+        line_prefetch[j] := line_prefetch[j + line_pops];
       endif;
-
-      normalize_responses();
-
-      -- edges 0 and 1: the partner's beat reaches the unpacker register
-      beat := new_beat;
-      partner_seq := seq_left;
-      for r: queue_t do
-        partner_credit[r] := credit_left[r] + returned[r];
-      endfor;
-      if output_valid then
-        normalize_sequence(output_queue);
+    endfor;
+    line_prefetch_count := line_prefetch_count - line_pops;
+    for j: line_prefetch_index_t do
+      if j >= line_prefetch_count then
+        undefine line_prefetch[j];
       endif;
-      owed := owed_left;
-      owed_count := owed_left_count;
-
+    endfor;
+    if !isundefined(line_search) & line_prefetch_count < LINE_PREFETCH then
+      line_prefetch[line_prefetch_count] := line_search;
+      line_prefetch_count := line_prefetch_count + 1;
+      undefine line_search;
     endif;
+    if isundefined(line_search) then
+      for j: line_t do
+        if isundefined(line_search) & free_line[j] then
+          line_search := j;
+          free_line[j] := false;
+        endif;
+      endfor;
+    endif;
+
+    -- frees of the drained entry and line, seen by the search next cycle
+    if drained then
+      if carries_line(winner) then
+        l := line_of[drained_entry];
+        assert !free_line[l] "line freed twice";
+        free_line[l] := true;
+        undefine line_of[drained_entry];
+      endif;
+      assert !free_entry[drained_entry] "entry freed twice";
+      free_entry[drained_entry] := true;
+      undefine rsp_number[drained_entry];
+      undefine rsp_before[drained_entry];
+      go_seen[drained_entry] := false;
+    endif;
+
+    normalize_responses();
+
+    -- edges 0 and 1: the partner's beat reaches the unpacker register
+    beat := new_beat;
+    partner_seq := seq_left;
+    for r: queue_t do
+      partner_credit[r] := credit_left[r] + returned[r];
+    endfor;
+    if output_valid then
+      normalize_sequence(output_queue);
+    endif;
+    owed := owed_left;
+    owed_count := owed_left_count;
   end;
 end;
 

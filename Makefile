@@ -1,0 +1,37 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -eu -o pipefail -c
+.DEFAULT_GOAL := help
+
+export TMPDIR := /tmp
+export NUM_CORES ?= 6
+
+SIGNOFF ?= signoff
+SIGNOFF_JOBS ?= 8
+LEVELS := rcm_port rcm_top
+
+help:
+	@echo "make ci            checks run on every landing"
+	@echo "make bench-port    partition testbench, every run"
+	@echo "make bench-top     top testbench, every run"
+	@echo "make model         protocol models (outside CI)"
+	@echo "make port-place    partition flow through detailed placement"
+	@echo "make top-place     top flow through detailed placement"
+
+-include tb/tb.mk
+-include model/model.mk
+-include flow/rcm_port/port.mk
+-include flow/rcm_top/top.mk
+
+# function checks of both levels
+function-%:
+	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out build/signoff-ci/$*.function
+
+early-rcm_port: port-gpl
+	$(SIGNOFF) run signoff/rcm_port.toml -j $(SIGNOFF_JOBS) --early $(PORT_GPL_ODB)
+
+early-rcm_top: top-synth
+	$(SIGNOFF) run signoff/rcm_top.toml -j $(SIGNOFF_JOBS) --early $(TOP_SYNTH_NETLIST)
+
+ci: $(addprefix function-,$(LEVELS)) early-rcm_port early-rcm_top check-floorplan check-floorplan-fails
+
+.PHONY: help ci

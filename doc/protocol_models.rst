@@ -1,0 +1,352 @@
+Protocol models
+===============
+
+Credit flow control and per-queue order are checked in two Murphi models
+before the credit tracker, buffer manager, drain arbiter and bundler are
+written. The link model holds the messages between the link partner and one
+partition. The pipeline model holds one partition cycle by cycle, with the
+tables of the Glaucodot-RCM plan (section Partition pipeline). Both are
+explicit-state models checked with Rumur. A third model, in Python, sizes
+the crossbar queues.
+
+``make model`` builds and checks both Murphi models and fails on any error,
+time-out or missing summary. ``make model-bugs`` checks the deliberate-bug
+variants listed below and fails if any of them passes. ``make queue-model``
+runs the crossbar queue model. None of them runs in CI.
+
+Link model
+----------
+
+The link model contains a link partner that holds credits per queue and sends
+headers and data chunks in order over a link of three slots, the partition's
+credit check, its per-queue message store, its list of data-carrying headers
+that still owe chunks, the drain, the bundler's freed counts and credit
+field, the transmit side's ``crd_take``, and returns in flight back to the
+partner. Software and the link layer add four actions: disable, core reset,
+link re-initialization and CREDIT writes, and enable.
+
+A message that a state does not expect is an error. The partner is legal, so
+an overrun, a chunk with no pending line, a seventeenth pending data header,
+a full header store or a full line store are all errors.
+
+=======================  ==============  ===================================
+Size                     Model           Design
+=======================  ==============  ===================================
+queues                   3               40 (5 channels, 8 contexts)
+advertised credits       0 to 2          0 to 511
+header entries           3               256
+lines                    2               128
+chunks a line            2               4
+pending data headers     2               16
+link slots in flight     3               any
+control events a run     2               any
+=======================  ==============  ===================================
+
+Queue 0 is a channel without a line in context 0, and queues 1 and 2 are one
+data-carrying channel in contexts 0 and 1. Every queue starts with one
+advertised credit. A CREDIT write may set any queue to 0, 1 or 2 while the
+port is disabled and drained, and enable is refused while the sums exceed the
+store.
+
+Properties:
+
+- credit conservation: while the port is enabled and the link is initialized,
+  for every queue the partner's credits, headers on the link, held messages,
+  freed counts, the credit field and returns in flight add up to the
+  advertised count;
+- at quiescence the partner holds exactly the advertised credits;
+- no legal header is flagged as overrun, and the header and line stores never
+  overflow;
+- each chunk lands in the line of the header that owes it, at its position;
+- messages of a queue drain in the order that the partner sent them;
+- a quiescent enabled state can be reached from every reachable state, which
+  is the deadlock check.
+
+The model leaves out the crossbar, slices and the drain's eligibility rules,
+malformed and reserved slots, the 15-credit limit of one return and the
+choice among more returns than the field holds (the field here holds every
+queue), and the register handshake. Each slot is its own beat, so a disable
+takes effect between any two slots.
+
+Pipeline model
+--------------
+
+One rule firing of the pipeline model is one ``clk`` cycle. The partner
+chooses a beat of two slots, each empty, a header or a chunk, within its
+credits and its owed chunks. Every stage then computes from the registers as
+they stand at the start of the cycle:
+
+=====  ===============================================================
+Edge   Model content
+=====  ===============================================================
+0, 1   the beat, already unpacked, in one register
+2      remaining credits per queue, bank choice by prefetched-entry
+       count, a prefetch list and a search register per bank over its
+       free vector, the same for lines, the pending-chunk list, queue
+       links (head, tail, next), the response sequence number or the
+       response count of each header
+3      one write a bank a cycle from its write queue, chunk writes,
+       written marks, line chunk counts
+4      round robin over queues whose head is written, whose line is
+       complete, whose (slice, class) has a crossbar credit, with line
+       output space and the snoop rule met, entry and line freed
+5      header and line read, line output register with ``data_ready``
+=====  ===============================================================
+
+The bundler takes freed credits into a field, and ``crd_take`` returns them
+to the partner. Crossbar credits come back as pulses at any time after the
+header leaves, which covers the fixed three-cycle return.
+
+The model has one slice, so crossbar credits are per class, with one credit
+each. Its queues are H2D Req context 0, H2D Rsp contexts 0 and 1, and M2S RwD
+context 0. It is checked in two runs, because all four queues at once exceed
+five minutes:
+
+======  ==============================================  =====================
+Run     Advertised credits (Req, Rsp 0, Rsp 1, RwD)     Purpose
+======  ==============================================  =====================
+0       1, 1, 1, 0                                      snoop after GO
+1       0, 2, 0, 1                                      order within a queue,
+                                                        lines and chunks
+======  ==============================================  =====================
+
+=========================  ======  ===========================================
+Size                       Model   Design
+=========================  ======  ===========================================
+banks                      2       4
+entries a bank             2       64
+prefetched entries a bank  2       8
+bank write queue           2       7
+lines                      2       128
+prefetched lines           1       not stated
+slots a beat               2       4
+chunks a line              2       4
+pending data headers       2       16
+response counters          3 bits  9 bits
+=========================  ======  ===========================================
+
+The write queue is scaled from its derivation. The design's bank receives at
+most eight headers in two cycles and writes one a cycle, so it holds seven. In
+the model a beat carries two headers, but a bank of two entries never holds
+more than two unwritten entries, because a bank never gets more headers than
+its prefetched entries. Its write queue therefore holds two. The response
+counters are scaled so that their half range exceeds the three responses that
+can be outstanding.
+
+Properties:
+
+- every header entry and every line is in exactly one place (free vector,
+  search register, prefetch list or one queue), and none is freed twice;
+- no legal header is flagged as overrun, and no allocation finds its prefetch
+  list empty;
+- the header and line read at edge 5 are the ones written for the drained
+  message, and no entry or line is read in the cycle in which it is written;
+- messages of each queue leave in arrival order;
+- an H2D Req leaves only after every H2D Rsp that arrived before it;
+- the snoop rule never holds an H2D Req whose earlier responses have all left;
+- no bank write queue overflows;
+- the remaining credits equal the advertised count less the held messages,
+  and credits are conserved between partner, pipeline and bundler;
+- a state with every queue empty and every credit at the partner can be
+  reached from every reachable state.
+
+The model leaves out port disable and core reset (the link model has them),
+more than one slice, a run with all four queues, a second H2D Req, so the
+snoop rule is checked only for an H2D Req at its queue head, overrun and
+malformed headers, the flit limit of four headers, and the early decode of
+low credit counts, which is taken to equal the count. At most one of a
+crossbar credit pulse, ``data_ready`` and ``crd_take`` occurs in a cycle.
+
+Runs
+----
+
+Run of ``make model`` on 2026-12-24, two verifier threads:
+
+==============  ===========  ============  ==========
+Model           States       Rules fired   Time
+==============  ===========  ============  ==========
+link            1,344,245    10,942,287    36 s
+pipeline run 0  47,582       169,324       10 s
+pipeline run 1  94,522       651,851       36 s
+==============  ===========  ============  ==========
+
+All three report no error. Run of ``make model-bugs`` on 2026-12-24, in which
+every variant gives a counterexample:
+
+=========================  ====================================================  =========================================
+Variant                    Change                                                Counterexample
+=========================  ====================================================  =========================================
+link 1                     enable without link re-initialization                 partner credits above advertised at
+                                                                                 quiescence
+link 2                     enable before the port has drained                    credit conservation
+link 3                     chunk list kept across a disable                      pending data header limit exceeded
+pipeline 1 (run 0)         snoop count of every drained H2D Rsp                  snoop overtakes GO
+pipeline 2 (run 0)         snoop count compared without the frontier mark        H2D Req held after its GOs have left
+pipeline 3 (run 1)         queue links without the drain-and-append rule         entry held in no queue
+pipeline 4 (run 0)         bank write queue of one                               bank write queue overflow
+=========================  ====================================================  =========================================
+
+Rules settled by the models
+---------------------------
+
+The plan and the interface specification leave the following open. The models
+use these rules, and the RTL must follow them.
+
+Snoop count in allocation order. Counting every drained H2D Rsp is not
+enough, because H2D Rsp queues of different contexts drain out of order. A
+snoop can then find its count reached by a later response while an earlier
+GO is still held (pipeline variant 1). Each H2D Rsp therefore takes a
+sequence number at allocation, its drain sets a drained flag for that
+number, and the retired count advances over set flags in sequence order, one
+a cycle. An H2D Req stores the number of H2D Rsp allocated before it, in slot
+order within a beat, and is compared with the retired count.
+
+Snoop frontier. While an H2D Req waits for a request credit, responses keep
+draining, and after half the counter range a modulo comparison turns false
+again (pipeline variant 2). With the 9-bit counters that is 256 responses,
+and a request can then wait until another 256 arrive, or for good. Each H2D
+Req queue therefore keeps a frontier: the first entry whose stored count the
+retired count has not reached. Each cycle the frontier entry is compared, and
+when it is reached it is marked eligible and the frontier moves to the next
+entry. Marked entries stay eligible. Since the frontier entry is compared in
+every cycle and the retired count moves by one at most, the comparison always
+lies within half the range. The model covers the frontier for a single H2D
+Req entry only.
+
+Drain and append in one cycle. When the drain takes the only entry of a queue
+in the cycle in which the allocator links a new entry to it, head and tail
+both take the new entry. Otherwise the new entry is written to the next field
+of the old tail, and head takes the next field of the drained entry. Updating
+the two halves separately loses the new entry (pipeline variant 3).
+
+Disable with incomplete messages. A message still owed chunks at disable can
+never complete, because its chunks arrive in beats that the disabled port
+drops, so STATUS bit 1 would never rise. At disable such messages are dropped
+with their lines, their credits are discarded as for any credit freed while
+disabled, and the pending-chunk list is cleared. Keeping the list makes the
+first chunks after the next enable fill a stale line (link variant 3).
+
+Enable after drained. Enable returns every advertised credit, so enabling
+while messages are still held gives the partner credits for entries that
+are still in use (link variant 2). The enable sequence therefore waits for
+STATUS bit 1 after the link re-initialization and before CTRL bit 0 is set.
+The interface specification does not refuse such an enable, so the model
+treats the wait as part of the sequence.
+
+Freed credits across disable. At disable the bundler's freed counts and its
+field are cleared, and at enable the advertised counts become the freed
+counts. A core reset also restores CREDIT to its reset values.
+
+Allocation details. A header goes to the bank with the most prefetched
+entries, ties to the lower bank, and a bank never receives more headers in a
+beat than its prefetched entries. A search result enters the prefetch list in
+the cycle after it is found, and the list may pop and push in one cycle. An
+entry or line freed by the drain at edge 4 is seen by the search in the next
+cycle. It cannot be allocated again before edge 7, so the read at edge 5 is
+safe. A data-carrying message is drained only when neither the line read
+register nor the line output register holds a line.
+
+Partner limit on pending data headers. A partner that never has more than 16
+data-carrying headers whose chunks it has not all sent never makes the
+partition hold a seventeenth, because the link keeps order.
+
+Bench cases from the counterexamples
+------------------------------------
+
+Each counterexample is a directed testbench case. Crossbar credits are
+withheld by not pulsing ``hdr_credit`` after the initial credits are used.
+
+=============================  =============================================================
+Case                           Stimulus and expected result
+=============================  =============================================================
+snoop after GO across contexts  H2D Rsp X of context 1 to slice 1, with the response credits of
+                               slice 1 already used and withheld. Then in one later beat an
+                               H2D Req R and an H2D Rsp Y of context 0 to slice 2, whose
+                               credits are available. Y leaves, and R must not leave before X.
+                               Return the slice 1 credits, and X then R leave.
+snoop count wrap               An H2D Req R to slice 0 with the request credits of slice 0
+                               withheld. Send 300 H2D Rsp after R, to other slices, with their
+                               credits returned, then stop responses and return the slice 0
+                               credits. R must leave.
+drain and append               One H2D Rsp of (channel 1, context 0), and two cycles later a
+                               beat with a second header of the same queue, every credit
+                               available. The first is drained in the cycle in which the
+                               second is allocated. Both must leave, in order.
+enable before drained          A message held by withheld crossbar credits, disable, link
+                               re-initialization, enable before STATUS bit 1. The partner
+                               then uses the full grant and sees overruns, as the
+                               interface specification states for a wrong sequence.
+disable with chunks owed       An M2S RwD header in the last beat before the disable and its
+                               chunks in the next beats. After re-initialization and enable,
+                               the next M2S RwD lines must hold their own chunks, and STATUS
+                               bit 1 must rise before the enable.
+re-enable without re-init      Enable, disable, enable again without clearing the partner's
+                               credits: the partner holds more than the advertised count.
+two headers to one bank        Covered by the bank-full case of finding R5.
+=============================  =============================================================
+
+Crossbar queue sizing
+---------------------
+
+The queue model is a cycle model of the header crossbar with its credit loop
+(plan, section Top logic). Each of eight ports receives four-header flits at
+one flit every 4.24 cycles, which is 0.943 headers a cycle or 512 Gb/s. A
+header has a uniformly random channel, so 3/5 are requests and 2/5 responses,
+a random context of eight and a uniformly random slice. The partition drains
+one header a cycle, round robin over its 40 queues, and sends a header only
+with a credit for its (slice, class). A header decided at edge X is in the
+``hdr_*`` register at X+1, the transport register at X+2 and its (input,
+slice, class) queue at X+3, and it can take a lane at X+4. A header that
+leaves its queue at edge t returns its credit to the partition's counter at
+t+3. Each slice takes at most two headers a cycle, at most one from an input,
+in round robin over inputs, and the older class head of that input. Slices
+are always ready. One header a cycle at a port is 543 Gb/s.
+
+The model is first checked against the single-register crossbar of finding
+R1. With one register per input, saturated ports and reload in the cycle of
+the grant, it gives 0.738 headers a cycle a port against 0.739 in the
+finding, and the script fails if the two differ by more than 3%.
+
+The figures below are from ``make queue-model`` on 2026-12-24, 60,000
+cycles with the first 2,000 not measured, seed 1. Each depth pair is run at
+the link's offered load and with saturated ports. The worst port's rate at
+saturation is the crossbar's capacity, and the depths must give 3% above the
+offered load, which is 0.972 headers a cycle (527 Gb/s). Backlog is the
+largest number of headers held in one partition.
+
+=====  =====  ===========  ========  =======  ===========  ==========
+Req    Rsp    Offered      Gb/s      Backlog  Saturated    Gb/s
+=====  =====  ===========  ========  =======  ===========  ==========
+2      2      0.943        512       46       0.966        524
+2      3      0.943        512       40       0.964        523
+2      4      0.943        512       42       0.960        521
+2      5      0.943        512       41       0.962        522
+2      6      0.943        512       45       0.958        520
+3      2      0.943        512       32       0.980        532
+3      3      0.943        512       26       0.980        532
+3      4      0.943        512       30       0.977        530
+3      5      0.943        512       30       0.977        530
+3      6      0.943        512       26       0.976        530
+4      2      0.943        512       28       0.978        531
+4      3      0.943        512       25       0.984        534
+4      4      0.943        512       25       0.982        533
+4      5      0.943        512       26       0.980        532
+4      6      0.943        512       26       0.981        533
+5      2      0.943        512       27       0.977        530
+5      3      0.943        512       26       0.983        533
+5      4      0.943        512       22       0.985        535
+5      5      0.943        512       23       0.983        534
+5      6      0.943        512       23       0.981        532
+6      2      0.943        512       26       0.975        529
+6      3      0.943        512       22       0.979        532
+6      4      0.943        512       20       0.981        532
+6      5      0.943        512       21       0.982        533
+6      6      0.943        512       22       0.983        534
+=====  =====  ===========  ========  =======  ===========  ==========
+
+Every pair carries the offered 512 Gb/s at every port. A request depth of two
+leaves less than the margin at saturation, and from three on the capacity is
+flat within the model's spread of about 0.005. The smallest pair with the
+margin is a request depth of 3 and a response depth of 2. The figures do not
+include slice ``ready`` stalls, the crossbar's snoop-after-GO rule or the
+partition's snoop rule, all of which hold headers longer.

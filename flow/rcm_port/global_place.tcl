@@ -1,0 +1,22 @@
+source flow/common/load.tcl
+source flow/common/scan_stitch.tcl
+source flow/common/cells.tcl
+
+read_stage 2_3_pdn.odb
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+# A first placement without the pins gives the flops a location, and the
+# chains are stitched by it before the real placement.
+global_placement -skip_io -density $::env(PLACE_DENSITY)
+scan_stitch $::env(PORT_SCAN_CHAINS) $::env(PORT_SCAN_MAX_CHAIN) \
+  $::env(STAGE_REPORTS)/scan_chains.txt
+
+buffer_ports
+global_placement -density $::env(PLACE_DENSITY) -timing_driven -routability_driven
+
+estimate_parasitics -placement
+report_cells $::env(STAGE_REPORTS)/3_1_gpl_cells.txt
+report_worst_slack -max
+report_tns
+write_stage 3_1_gpl.odb

@@ -1,0 +1,99 @@
+PORT_DIR := build/rcm_port
+PORT_RESULTS := $(PORT_DIR)/results
+PORT_REPORTS := $(PORT_DIR)/reports
+PORT_LOGS := $(PORT_DIR)/logs
+PORT_WORK := $(abspath $(PORT_DIR))/orfs
+PORT_ORFS_RESULTS := $(PORT_WORK)/results/asap7/rcm_port/base
+PORT_VARS := $(PORT_WORK)/objects/asap7/rcm_port/base/vars.tcl
+PORT_RTL := rtl/rcm_pkg.sv $(wildcard rtl/common/*.sv) $(wildcard rtl/port/*.sv)
+PORT_SOURCES := $(if $(PORT_VERILOG),$(PORT_VERILOG),$(PORT_RTL))
+PORT_GPL_ODB := $(PORT_RESULTS)/3_1_gpl.odb
+PORT_PLACED_ODB := $(PORT_RESULTS)/3_3_detail.odb
+
+# The platform sets DONT_USE_CELLS after the design's config, so the list is
+# given on make's command line. DFFHQx4 has no scan twin.
+PORT_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+PORT_ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=flow/rcm_port/config.mk WORK_HOME=$(PORT_WORK) \
+  DONT_USE_CELLS='$(PORT_DONT_USE)' \
+  $(if $(PORT_VERILOG),VERILOG_FILES='$(abspath $(PORT_VERILOG))')
+
+PORT_OPENROAD := STAGE_VARS=$(PORT_VARS) STAGE_RESULTS=$(PORT_RESULTS) \
+  STAGE_REPORTS=$(PORT_REPORTS) openroad -exit -no_init -threads 6
+
+.PHONY: port-synth port-floorplan port-gpl port-place port-abstract port-picture \
+  check-floorplan check-floorplan-fails
+
+$(PORT_VARS): flow/rcm_port/config.mk flow/rcm_port/port.mk
+	$(PORT_ORFS) vars
+
+# synthesis
+$(PORT_RESULTS)/1_synth.odb: $(PORT_SOURCES) $(PORT_VARS) constraints/rcm_port.sdc
+	$(PORT_ORFS) synth
+	mkdir -p $(PORT_RESULTS) $(PORT_REPORTS) $(PORT_LOGS)
+	cp $(PORT_ORFS_RESULTS)/1_2_yosys.v $(PORT_RESULTS)/1_synth.v
+	cp $(PORT_ORFS_RESULTS)/1_synth.odb $@
+	$(PORT_OPENROAD) -log $(PORT_LOGS)/1_synth_cells.log flow/rcm_port/synth_report.tcl
+
+port-synth: $(PORT_RESULTS)/1_synth.odb
+
+# physical stages, each from the database of the one before
+define port_stage
+$(PORT_RESULTS)/$(1).odb: $(PORT_RESULTS)/$(2).odb flow/rcm_port/$(3).tcl constraints/rcm_port.sdc \
+  $(wildcard flow/common/*.tcl) flow/rcm_port/config.mk
+	mkdir -p $(PORT_REPORTS) $(PORT_LOGS)
+	$(PORT_OPENROAD) -log $(PORT_LOGS)/$(1).log flow/rcm_port/$(3).tcl
+endef
+
+$(eval $(call port_stage,2_1_scan,1_synth,scan))
+$(eval $(call port_stage,2_2_floorplan,2_1_scan,floorplan))
+$(eval $(call port_stage,2_3_pdn,2_2_floorplan,pdn))
+$(eval $(call port_stage,3_1_gpl,2_3_pdn,global_place))
+$(eval $(call port_stage,3_2_repair,3_1_gpl,repair))
+$(eval $(call port_stage,3_3_detail,3_2_repair,detail_place))
+
+port-floorplan: $(PORT_RESULTS)/2_3_pdn.odb
+
+# The gate fails on an unconstrained endpoint, a name in the SDC that matches
+# nothing in any mode, an illegal or overlapping macro, or an open supply pin.
+port-gpl: $(PORT_GPL_ODB)
+	for mode in flow func shift; do \
+	  SIGNOFF_MODE=$$mode GATE_ODB=3_1_gpl.odb $(PORT_OPENROAD) \
+	    -log $(PORT_LOGS)/gate_$$mode.log flow/common/gate.tcl || exit 1; \
+	  if grep -E 'WARNING STA-03[3-6][0-9]\].* not found' $(PORT_LOGS)/gate_$$mode.log; then \
+	    echo "gate: the SDC names objects that do not exist in mode $$mode"; exit 1; \
+	  fi; \
+	done
+
+port-place: $(PORT_PLACED_ODB)
+
+# floorplan and scan targets, and a broken case that must fail them
+check-floorplan: port-gpl
+	CHECK_FLOORPLAN=2_3_pdn.odb CHECK_PLACED=3_1_gpl.odb $(PORT_OPENROAD) \
+	  -log $(PORT_LOGS)/check_floorplan.log scripts/check_floorplan.tcl
+
+check-floorplan-fails: port-gpl
+	if CHECK_FLOORPLAN=2_3_pdn.odb CHECK_PLACED=3_1_gpl.odb \
+	  CHECK_CASE=tests/cases/floorplan_flipped_macro.def $(PORT_OPENROAD) \
+	  -log $(PORT_LOGS)/check_floorplan_fails.log scripts/check_floorplan.tcl; then \
+	  echo "check_floorplan passed a macro turned away from the logic"; exit 1; \
+	fi
+	grep -q 'FAIL macro_pins_face_logic' $(PORT_LOGS)/check_floorplan_fails.log
+
+# abstract for the top, one session a corner
+PORT_VIEWS := $(PORT_DIR)/views
+PORT_VIEW_FILES := $(PORT_VIEWS)/rcm_port.lef $(foreach corner,slow typical fast,$(PORT_VIEWS)/rcm_port_$(corner).lib)
+
+$(PORT_VIEWS)/rcm_port_%.lib: $(PORT_PLACED_ODB) flow/rcm_port/abstract.tcl constraints/rcm_port.sdc
+	mkdir -p $(PORT_VIEWS) $(PORT_LOGS)
+	PORT_VIEW=1 VIEW_CORNER=$* VIEW_DIR=$(PORT_VIEWS) $(PORT_OPENROAD) \
+	  -log $(PORT_LOGS)/abstract_$*.log flow/rcm_port/abstract.tcl
+
+$(PORT_VIEWS)/rcm_port.lef: $(PORT_VIEWS)/rcm_port_typical.lib
+
+port-abstract: $(PORT_VIEW_FILES)
+
+port-picture: $(PORT_PLACED_ODB)
+	PICTURE_ODB=3_3_detail.odb PICTURE_FILE=$(PORT_REPORTS)/3_3_detail.png \
+	  $(PORT_OPENROAD) -log $(PORT_LOGS)/picture.log flow/common/picture.tcl

@@ -1,0 +1,113 @@
+source $::env(TOP_FLOW)/open.tcl
+source $::env(TOP_FLOW)/pin_places.tcl
+source $::env(TOP_FLOW)/regions.tcl
+source $::env(TOP_FLOW)/stitch.tcl
+open_stage 2_6_scan
+
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set west [expr {[ord::dbu_to_microns [$core xMin]] + 6.048}]
+set east [expr {[ord::dbu_to_microns [$core xMax]] - 6.048}]
+lassign [strip_band] strip_bottom strip_top
+set strip_bottom [expr {$strip_bottom + 2.0}]
+set region_density 0.5
+
+# crossbar inputs, each just above its partition's header pins
+set input_top [expr {$strip_bottom + 8.0}]
+for {set port 0} {$port < 8} {incr port} {
+  set pins [lsearch -all -inline -glob [lmap iterm [[$block findInst u_port$port] getITerms] {
+    list [[$iterm getMTerm] getName] $iterm}] {hdr_*}]
+  set low 1e9
+  set high 0
+  foreach entry $pins {
+    set box [[lindex $entry 1] getBBox]
+    set low [expr {min($low, [ord::dbu_to_microns [$box xMin]])}]
+    set high [expr {max($high, [ord::dbu_to_microns [$box xMax]])}]
+  }
+  set input_width [expr {max($high - $low + 8.0, [cell_area "u_xbar/u_input$port/*"] / ($region_density * ($input_top - $strip_bottom)))}]
+  set centre [expr {($low + $high) / 2}]
+  place_region input$port "u_xbar/u_input$port/*" \
+    [list [expr {$centre - $input_width / 2}] $strip_bottom [expr {$centre + $input_width / 2}] $input_top]
+}
+
+# slice groups, 0 and 1 about the west quarter, 3 and 2 in from the north-east
+# corner, above the inputs and as wide as their cells need
+set slice_bottom [expr {$input_top + 2.0}]
+set slice_height [expr {$strip_top - $slice_bottom}]
+foreach slice {0 1 2 3} {
+  set width($slice) [expr {[cell_area "u_xbar/u_slice$slice/*"] / ($region_density * $slice_height)}]
+}
+set quarter [expr {($west + $east) / 4}]
+set ring_column 14.0
+set slice_x(0) [expr {$quarter - $width(0)}]
+set slice_x(1) $quarter
+set slice_x(3) [expr {$east - $ring_column - $width(3)}]
+set slice_x(2) [expr {$slice_x(3) - $width(2)}]
+foreach slice {0 1 2 3} {
+  place_region slice$slice "u_xbar/u_slice$slice/*" \
+    [list $slice_x($slice) $slice_bottom [expr {$slice_x($slice) + $width($slice)}] $strip_top]
+}
+
+# ring stage 1 at mid-width, stage 2 in the column at the east edge next to ring_out_
+set middle [expr {($west + $east) / 2}]
+place_region stage1 "u_ring/u_stage1/*" \
+  [list [expr {$middle - $ring_column / 2}] [expr {$strip_bottom + 20.0}] [expr {$middle + $ring_column / 2}] [expr {$strip_bottom + 62.0}]]
+place_region stage2 "u_ring/u_stage2/*" \
+  [list [expr {$east - $ring_column}] $strip_bottom $east [expr {$strip_bottom + 34.0}]]
+
+global_placement -density 0.55 -pad_left 1 -pad_right 1 -routability_driven
+
+stitch_top_chains
+
+# spare cells
+# Clusters of six gates share a tie cell and are spread evenly over the strip after
+# global placement. They are dont_touch so that repair leaves them alone, and no
+# spare flop is made, since a dont_touch flop stops the clock tree builder.
+set db [ord::get_db]
+set logic 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock] && [[$inst getMaster] getType] eq "CORE"} {
+    incr logic
+  }
+}
+set spare_masters {NAND2x1 NOR2x1 INVx2 BUFx2 AOI21x1 OAI21x1}
+set clusters [expr {int(ceil(0.02 * $logic / [llength $spare_masters]))}]
+set columns [expr {int(ceil(sqrt($clusters * ($east - $west) / ($strip_top - $strip_bottom))))}]
+set rows [expr {int(ceil(double($clusters) / $columns))}]
+set dx [expr {($east - $west) / $columns}]
+set dy [expr {($strip_top - $strip_bottom) / $rows}]
+set made 0
+set spares {}
+for {set cluster 0} {$cluster < $clusters} {incr cluster} {
+  set x [expr {$west + ($cluster % $columns + 0.5) * $dx}]
+  set y [expr {$strip_bottom + ($cluster / $columns + 0.5) * $dy}]
+  set tie [odb::dbInst_create $block [$db findMaster TIELOx1_ASAP7_75t_L] spare_tie_$cluster]
+  set tie_net [odb::dbNet_create $block spare_low_$cluster]
+  [$tie findITerm L] connect $tie_net
+  $tie setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+  $tie setPlacementStatus PLACED
+  lappend spares $tie
+  set offset 1.0
+  foreach gate $spare_masters {
+    set spare [odb::dbInst_create $block [$db findMaster ${gate}_ASAP7_75t_L] spare_${cluster}_$gate]
+    foreach iterm [$spare getITerms] {
+      if {[$iterm isInputSignal]} {
+        $iterm connect $tie_net
+      }
+    }
+    $spare setLocation [ord::microns_to_dbu [expr {$x + $offset}]] [ord::microns_to_dbu $y]
+    $spare setPlacementStatus PLACED
+    lappend spares $spare
+    set offset [expr {$offset + 1.0}]
+    incr made
+  }
+  $tie_net setDoNotTouch 1
+}
+puts "spare cells: $made in $clusters clusters, for $logic placed cells"
+
+# supplies first, since global_connect skips dont_touch cells
+global_connect
+foreach spare $spares {
+  $spare setDoNotTouch 1
+}
+save_stage 3_1_global_place

@@ -1,0 +1,215 @@
+#!/usr/bin/env python3
+import argparse
+import collections
+import multiprocessing
+import random
+import sys
+
+PORTS = 8
+SLICES = 4
+LANES = 2
+CHANNELS = 5
+CONTEXTS = 8
+RESPONSE_CHANNELS = (1, 2)
+HEADERS_PER_FLIT = 4
+FLIT_CYCLES = 4.24
+CLOCK_GHZ = 1.06
+FLIT_BITS = 2048
+GBPS_PER_HEADER_CYCLE = FLIT_BITS / HEADERS_PER_FLIT * CLOCK_GHZ
+LINK_GBPS = 512.0
+
+SINGLE_REGISTER_RATE = 0.739
+SINGLE_REGISTER_TOLERANCE = 0.03
+MARGIN = 0.03
+DEPTHS = range(2, 7)
+
+# cycles from a partition decision to the queue write: hdr register,
+# transport register, queue
+DECISION_TO_QUEUE = 3
+# cycles from an entry leaving its queue to the credit at the partition
+# counter: slice pulse register, return register, counter
+LEAVE_TO_CREDIT = 3
+
+
+def single_register_rate(cycles, seed):
+    rng = random.Random(seed)
+    head = [rng.randrange(SLICES) for _ in range(PORTS)]
+    pointer = [0] * SLICES
+    granted = [0] * PORTS
+    for _ in range(cycles):
+        requests = list(head)
+        for s in range(SLICES):
+            waiting = [p for p in range(PORTS) if requests[p] == s]
+            waiting.sort(key=lambda p: (p - pointer[s]) % PORTS)
+            for p in waiting[:LANES]:
+                granted[p] += 1
+                head[p] = rng.randrange(SLICES)
+                pointer[s] = (p + 1) % PORTS
+    return [g / cycles for g in granted]
+
+
+def simulate(req_depth, rsp_depth, saturated, cycles, warmup, seed):
+    rng = random.Random(seed)
+    depth = (req_depth, rsp_depth)
+    queue_ids = [(c, x) for c in range(CHANNELS) for x in range(CONTEXTS)]
+
+    # partition side
+    backlog = [{q: collections.deque() for q in queue_ids} for _ in range(PORTS)]
+    held = [0] * PORTS
+    drain_pointer = [0] * PORTS
+    credit = [[list(depth) for _ in range(SLICES)] for _ in range(PORTS)]
+    next_flit = [rng.uniform(0.0, FLIT_CYCLES) for _ in range(PORTS)]
+
+    # crossbar side
+    xbar = [[[collections.deque(), collections.deque()] for _ in range(SLICES)]
+            for _ in range(PORTS)]
+    slice_pointer = [0] * SLICES
+    queue_writes = collections.defaultdict(list)
+    credit_returns = collections.defaultdict(list)
+
+    delivered = [0] * PORTS
+    peak_backlog = [0] * PORTS
+    order = 0
+
+    def new_header(p):
+        nonlocal order
+        channel = rng.randrange(CHANNELS)
+        context = rng.randrange(CONTEXTS)
+        klass = 1 if channel in RESPONSE_CHANNELS else 0
+        backlog[p][(channel, context)].append((rng.randrange(SLICES), klass, order))
+        order += 1
+        held[p] += 1
+
+    for n in range(cycles):
+        measuring = n >= warmup
+
+        # link arrivals
+        for p in range(PORTS):
+            if saturated:
+                while held[p] < 2 * CHANNELS * CONTEXTS:
+                    new_header(p)
+            else:
+                while next_flit[p] <= n:
+                    for _ in range(HEADERS_PER_FLIT):
+                        new_header(p)
+                    next_flit[p] += FLIT_CYCLES
+            if measuring:
+                peak_backlog[p] = max(peak_backlog[p], held[p])
+
+        # partition drain decisions, one a cycle, round robin over queues
+        for p in range(PORTS):
+            queues = backlog[p]
+            start = drain_pointer[p]
+            for k in range(len(queue_ids)):
+                index = (start + k) % len(queue_ids)
+                entries = queues[queue_ids[index]]
+                if not entries:
+                    continue
+                s, klass, tag = entries[0]
+                if credit[p][s][klass] == 0:
+                    continue
+                entries.popleft()
+                held[p] -= 1
+                credit[p][s][klass] -= 1
+                queue_writes[n + DECISION_TO_QUEUE].append((p, s, klass, tag))
+                drain_pointer[p] = (index + 1) % len(queue_ids)
+                break
+
+        # slice arbiters see entries written at earlier edges
+        for s in range(SLICES):
+            taken = 0
+            start = slice_pointer[s]
+            for k in range(PORTS):
+                if taken == LANES:
+                    break
+                p = (start + k) % PORTS
+                pair = xbar[p][s]
+                heads = [c for c in (0, 1) if pair[c] and pair[c][0][1] < n]
+                if not heads:
+                    continue
+                klass = min(heads, key=lambda c: pair[c][0][0])
+                pair[klass].popleft()
+                credit_returns[n + LEAVE_TO_CREDIT].append((p, s, klass))
+                taken += 1
+                slice_pointer[s] = (p + 1) % PORTS
+                if measuring:
+                    delivered[p] += 1
+
+        for p, s, klass, tag in queue_writes.pop(n, ()):
+            xbar[p][s][klass].append((tag, n))
+            if len(xbar[p][s][klass]) > depth[klass]:
+                raise RuntimeError("crossbar queue overflow")
+
+        for p, s, klass in credit_returns.pop(n, ()):
+            credit[p][s][klass] += 1
+
+    window = cycles - warmup
+    return [d / window for d in delivered], peak_backlog
+
+
+def run_point(arguments):
+    req_depth, rsp_depth, saturated, cycles, warmup, seed = arguments
+    rates, peaks = simulate(req_depth, rsp_depth, saturated, cycles, warmup, seed)
+    return req_depth, rsp_depth, saturated, min(rates), max(peaks)
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--cycles", type=int, default=60000)
+    parser.add_argument("--warmup", type=int, default=2000)
+    parser.add_argument("--seeds", type=int, default=3)
+    parser.add_argument("--jobs", type=int, default=2)
+    parser.add_argument("--single-register-rate", type=float, default=SINGLE_REGISTER_RATE)
+    options = parser.parse_args()
+
+    # model check against the single-register crossbar
+    rates = single_register_rate(options.cycles, 1)
+    mean = sum(rates) / len(rates)
+    expected = options.single_register_rate
+    error = abs(mean - expected) / expected
+    print(f"single register per input, saturated: {mean:.3f} headers a cycle a port "
+          f"(expected {expected}, off by {100 * error:.1f}%)")
+    if error > SINGLE_REGISTER_TOLERANCE:
+        print("FAIL: single-register case not reproduced")
+        return 1
+
+    # the worst port over every seed, so that one lucky run does not choose
+    points = [(r, q, saturated, options.cycles, options.warmup, seed)
+              for saturated in (False, True) for r in DEPTHS for q in DEPTHS
+              for seed in range(1, options.seeds + 1)]
+    with multiprocessing.Pool(options.jobs) as pool:
+        results = pool.map(run_point, points)
+    table = {}
+    for r, q, saturated, rate, peak in results:
+        old_rate, old_peak = table.get((r, q, saturated), (rate, peak))
+        table[(r, q, saturated)] = (min(rate, old_rate), max(peak, old_peak))
+
+    offered = HEADERS_PER_FLIT / FLIT_CYCLES
+    need = offered * (1.0 + MARGIN)
+    print(f"offered {offered:.3f} headers a cycle a port ({LINK_GBPS:.0f} Gb/s), "
+          f"capacity needed {need:.3f} ({need * GBPS_PER_HEADER_CYCLE:.0f} Gb/s)")
+    print(f"{options.cycles} cycles, first {options.warmup} not measured, "
+          f"worst port over seeds 1 to {options.seeds}")
+    print()
+    print("req  rsp  offered load          saturated")
+    print("          worst  Gb/s  backlog  worst  Gb/s")
+    chosen = None
+    for r in DEPTHS:
+        for q in DEPTHS:
+            rate, peak = table[(r, q, False)]
+            capacity, _ = table[(r, q, True)]
+            print(f"{r:3d}  {q:3d}  {rate:.3f}  {rate * GBPS_PER_HEADER_CYCLE:4.0f}  {peak:7d}"
+                  f"  {capacity:.3f}  {capacity * GBPS_PER_HEADER_CYCLE:4.0f}")
+            good = capacity >= need and rate * GBPS_PER_HEADER_CYCLE >= LINK_GBPS * 0.99
+            if good and (chosen is None or r + q < sum(chosen)):
+                chosen = (r, q)
+    print()
+    if chosen is None:
+        print("FAIL: no depth pair reaches the capacity needed")
+        return 1
+    print(f"smallest depths with the margin: XBAR_REQ_DEPTH {chosen[0]}, XBAR_RSP_DEPTH {chosen[1]}")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,217 @@
+module rcm_port_drain
+  import rcm_pkg::*;
+  import rcm_port_pkg::*;
+(
+  input  logic                                 clk,
+  input  logic                                 rst_n,
+  input  logic                                 abandon,
+
+  input  logic [DRAIN_QUEUES-1:0]              queue_valid,
+  input  logic [DRAIN_QUEUES-1:0]              head_written,
+  input  logic [DRAIN_QUEUES-1:0]              head_complete,
+  input  logic [DRAIN_QUEUES-1:0]              head_snoop_ok,
+  input  logic [DRAIN_QUEUES-1:0][ENTRY_W-1:0] head_entry,
+  input  logic [DRAIN_QUEUES-1:0][1:0]         head_slice,
+  input  logic [DRAIN_QUEUES-1:0][AUX_W-1:0]   head_aux,
+
+  input  logic [2*NUM_SLICES-1:0]              hdr_credit,
+  input  logic                                 line_taken,
+
+  output logic                                 drain_valid,
+  output logic [DRAIN_QUEUES-1:0]              drain_queue,
+
+  output logic [HDR_BANKS-1:0]                 bank_rd_en,
+  output logic [5:0]                           bank_rd_addr,
+  output logic                                 line_rd_en,
+  output logic [LINE_W-1:0]                    line_rd_addr,
+
+  output logic                                 read_valid,
+  output logic [1:0]                           read_bank,
+  output logic [1:0]                           read_slice,
+  output logic                                 read_line,
+  output logic                                 read_rwd,
+
+  output logic                                 free_valid,
+  output logic [2:0]                           free_channel,
+  output logic [CTX_W-1:0]                     free_context,
+  output logic [ENTRY_W-1:0]                   free_entry,
+  output logic                                 free_line_valid,
+  output logic [LINE_W-1:0]                    free_line,
+  output logic                                 busy
+);
+
+  // the line register and its queue of two, with the read in flight
+  localparam logic [1:0] LINE_SPACE = 2'd3;
+
+  logic [2*NUM_SLICES-1:0][2:0]   xbar_credit;
+  logic [2*NUM_SLICES-1:0]        xbar_used;
+  logic [1:0]                     lines_out;
+  logic                           line_room;
+  logic [DRAIN_QUEUES-1:0]        eligible;
+  logic [DRAIN_QUEUES-1:0]        silent;
+  logic [DRAIN_QUEUES-1:0]        priority_mask;
+  logic [DRAIN_QUEUES-1:0]        winner;
+  logic [ENTRY_W-1:0]             winner_entry;
+  logic [1:0]                     winner_slice;
+  logic [AUX_W-1:0]               winner_aux;
+  logic                           winner_silent;
+  logic [DRAIN_W-1:0]             winner_index;
+
+  logic                           held_valid;
+  logic                           held_silent;
+  logic [DRAIN_W-1:0]             held_queue;
+  logic [ENTRY_W-1:0]             held_entry;
+  logic [1:0]                     held_slice;
+  logic [LINE_W-1:0]              held_aux;
+
+  assign line_room = lines_out < LINE_SPACE;
+
+  // eligibility
+  // While the port is disabled and idle no chunk can arrive, so a data-carrying
+  // head still owed chunks is dropped here without output to let the port drain.
+  always_comb begin
+    for (int q = 0; q < DRAIN_QUEUES; q++) begin
+      logic [2:0] channel;
+      logic       credit;
+      channel = channel_of_queue(q);
+      credit = xbar_credit[2 * head_slice[q] + 2'(is_response(channel))] != 3'd0;
+      silent[q] = abandon && carries_line(channel) && queue_valid[q] && head_written[q] && !head_complete[q];
+      eligible[q] = queue_valid[q] && head_written[q] && credit && head_snoop_ok[q];
+      if (carries_line(channel)) begin
+        eligible[q] = eligible[q] && head_complete[q] && line_room;
+      end
+      eligible[q] = eligible[q] || silent[q];
+    end
+  end
+
+  // round robin, starting after the last winner
+  always_comb begin
+    logic found;
+    winner = '0;
+    found = 1'b0;
+    for (int q = 0; q < DRAIN_QUEUES; q++) begin
+      if (!found && eligible[q] && priority_mask[q]) begin
+        winner[q] = 1'b1;
+        found = 1'b1;
+      end
+    end
+    for (int q = 0; q < DRAIN_QUEUES; q++) begin
+      if (!found && eligible[q]) begin
+        winner[q] = 1'b1;
+        found = 1'b1;
+      end
+    end
+  end
+
+  assign drain_valid = |eligible;
+  assign drain_queue = winner;
+
+  always_comb begin
+    winner_entry = '0;
+    winner_slice = '0;
+    winner_aux = '0;
+    winner_silent = 1'b0;
+    winner_index = '0;
+    for (int q = 0; q < DRAIN_QUEUES; q++) begin
+      if (winner[q]) begin
+        winner_entry = winner_entry | head_entry[q];
+        winner_slice = winner_slice | head_slice[q];
+        winner_aux = winner_aux | head_aux[q];
+        winner_silent = winner_silent | silent[q];
+        winner_index = winner_index | DRAIN_W'(q);
+      end
+    end
+  end
+
+  // store reads
+  always_comb begin
+    for (int b = 0; b < HDR_BANKS; b++) begin
+      bank_rd_en[b] = drain_valid && !winner_silent && winner_entry[7:6] == 2'(b);
+    end
+  end
+
+  assign bank_rd_addr = winner_entry[5:0];
+  assign line_rd_addr = winner_aux[LINE_W-1:0];
+
+  always_comb begin
+    line_rd_en = 1'b0;
+    for (int q = 0; q < DRAIN_QUEUES; q++) begin
+      if (winner[q] && !silent[q] && carries_line(channel_of_queue(q))) begin
+        line_rd_en = 1'b1;
+      end
+    end
+  end
+
+  // crossbar credits and line space
+  always_comb begin
+    xbar_used = '0;
+    for (int q = 0; q < DRAIN_QUEUES; q++) begin
+      if (winner[q] && !silent[q]) begin
+        xbar_used[2 * head_slice[q] + 2'(is_response(channel_of_queue(q)))] = 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int s = 0; s < NUM_SLICES; s++) begin
+        xbar_credit[2*s] <= 3'(XBAR_REQ_DEPTH);
+        xbar_credit[2*s+1] <= 3'(XBAR_RSP_DEPTH);
+      end
+      lines_out <= '0;
+      priority_mask <= '1;
+    end else begin
+      for (int i = 0; i < 2 * NUM_SLICES; i++) begin
+        xbar_credit[i] <= xbar_credit[i] + 3'(hdr_credit[i]) - 3'(xbar_used[i]);
+      end
+      lines_out <= lines_out + 2'(line_rd_en) - 2'(line_taken);
+      if (drain_valid) begin
+        for (int q = 0; q < DRAIN_QUEUES; q++) begin
+          priority_mask[q] <= q > int'(winner_index);
+        end
+      end
+    end
+  end
+
+  // drain register at edge 4
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      held_valid <= 1'b0;
+      held_silent <= 1'b0;
+    end else begin
+      held_valid <= drain_valid;
+      held_silent <= winner_silent;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (drain_valid) begin
+      held_queue <= winner_index;
+      held_entry <= winner_entry;
+      held_slice <= winner_slice;
+      held_aux <= winner_aux[LINE_W-1:0];
+    end
+  end
+
+  assign read_valid = held_valid && !held_silent;
+  assign read_bank = held_entry[7:6];
+  assign read_slice = held_slice;
+  assign read_line = carries_line(channel_of_queue(int'(held_queue)));
+  assign read_rwd = channel_of_queue(int'(held_queue)) == CH_M2S_RWD;
+
+  // frees at the edge after the drain
+  always_comb begin
+    free_valid = held_valid;
+    free_channel = channel_of_queue(int'(held_queue));
+    free_context = CTX_W'(int'(held_queue) - drain_queue_of(free_channel, '0));
+    if (free_channel == CH_H2D_RSP) begin
+      free_context = held_aux[CTX_W-1:0];
+    end
+    free_entry = held_entry;
+    free_line_valid = held_valid && carries_line(free_channel);
+    free_line = held_aux[LINE_W-1:0];
+  end
+
+  assign busy = held_valid;
+
+endmodule

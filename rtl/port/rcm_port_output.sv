@@ -1,0 +1,135 @@
+module rcm_port_output
+  import rcm_pkg::*;
+(
+  input  logic                             clk,
+  input  logic                             rst_n,
+  input  logic                             scan_en,
+
+  input  logic                             read_valid,
+  input  logic [1:0]                       read_bank,
+  input  logic [1:0]                       read_slice,
+  input  logic                             read_line,
+  input  logic                             read_rwd,
+  input  logic [HDR_BANKS-1:0][SLOT_W-1:0] bank_data,
+  input  logic [BEAT_W-1:0]                line_data,
+
+  output logic                             hdr_valid,
+  output logic [1:0]                       hdr_slice,
+  output logic [MSG_W-1:0]                 hdr_msg,
+
+  output logic                             data_valid,
+  output logic [DATA_TAG_W-1:0]            data_tag,
+  output logic [BEAT_W-1:0]                data_line,
+  input  logic                             data_ready,
+
+  output logic                             line_taken,
+  output logic                             line_waiting
+);
+
+  localparam int QUEUE_DEPTH = 2;
+
+  logic                                     msg_clk;
+  logic                                     arrive;
+  logic [DATA_TAG_W-1:0]                    arrive_tag;
+  logic                                     out_free;
+  logic                                     out_load;
+  logic                                     pop;
+  logic                                     push;
+  logic [1:0]                               queue_count;
+  logic [1:0]                               queue_count_after_pop;
+  logic [QUEUE_DEPTH-1:0]                   slot_load;
+  logic [QUEUE_DEPTH-1:0]                   slot_clk;
+  logic [QUEUE_DEPTH-1:0][DATA_TAG_W-1:0]   slot_tag;
+  logic [QUEUE_DEPTH-1:0][BEAT_W-1:0]       slot_line;
+  logic                                     line_clk;
+
+  // header register
+  rcm_clock_gate u_msg_gate (
+    .clk         (clk),
+    .enable      (read_valid),
+    .test_enable (scan_en),
+    .gated_clk   (msg_clk)
+  );
+
+  always_ff @(posedge msg_clk) begin
+    hdr_msg <= bank_data[read_bank][MSG_W-1:0];
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      hdr_valid <= 1'b0;
+      hdr_slice <= '0;
+    end else begin
+      hdr_valid <= read_valid;
+      hdr_slice <= read_slice;
+    end
+  end
+
+  // line register and its queue
+  assign arrive = read_valid && read_line;
+  assign arrive_tag = {read_rwd, read_slice};
+  assign line_taken = data_valid && data_ready;
+  assign out_free = !data_valid || data_ready;
+  assign pop = out_free && queue_count != 2'd0;
+  assign out_load = out_free && (queue_count != 2'd0 || arrive);
+  assign push = arrive && !(out_free && queue_count == 2'd0);
+  assign queue_count_after_pop = queue_count - 2'(pop);
+  assign line_waiting = data_valid || queue_count != 2'd0;
+
+  assign slot_load[0] = (pop && (queue_count == 2'd2 || push)) || (!pop && push && queue_count == 2'd0);
+  assign slot_load[1] = push && queue_count_after_pop == 2'd1;
+
+  for (genvar i = 0; i < QUEUE_DEPTH; i++) begin : g_slot_gate
+    rcm_clock_gate u_slot_gate (
+      .clk         (clk),
+      .enable      (slot_load[i]),
+      .test_enable (scan_en),
+      .gated_clk   (slot_clk[i])
+    );
+  end
+
+  always_ff @(posedge slot_clk[0]) begin
+    if (pop && queue_count == 2'd2) begin
+      slot_tag[0] <= slot_tag[1];
+      slot_line[0] <= slot_line[1];
+    end else begin
+      slot_tag[0] <= arrive_tag;
+      slot_line[0] <= line_data;
+    end
+  end
+
+  always_ff @(posedge slot_clk[1]) begin
+    slot_tag[1] <= arrive_tag;
+    slot_line[1] <= line_data;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      queue_count <= '0;
+      data_valid <= 1'b0;
+    end else begin
+      queue_count <= queue_count_after_pop + 2'(push);
+      if (out_free) begin
+        data_valid <= queue_count != 2'd0 || arrive;
+      end
+    end
+  end
+
+  rcm_clock_gate u_line_gate (
+    .clk         (clk),
+    .enable      (out_load),
+    .test_enable (scan_en),
+    .gated_clk   (line_clk)
+  );
+
+  always_ff @(posedge line_clk) begin
+    if (queue_count != 2'd0) begin
+      data_tag <= slot_tag[0];
+      data_line <= slot_line[0];
+    end else begin
+      data_tag <= arrive_tag;
+      data_line <= line_data;
+    end
+  end
+
+endmodule

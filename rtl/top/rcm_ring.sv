@@ -1,0 +1,38 @@
+module rcm_ring
+  import rcm_pkg::*;
+(
+  input  logic              clk,
+  input  logic              rst_n,
+  input  logic              scan_en,
+  input  logic              in_valid,
+  input  logic [BEAT_W-1:0] in_data,
+  output logic              out_valid,
+  output logic [BEAT_W-1:0] out_data
+);
+
+  logic              middle_valid;
+  logic [BEAT_W-1:0] middle_data;
+
+  // placed at mid-width
+  rcm_ring_stage u_stage1 (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .scan_en   (scan_en),
+    .in_valid  (in_valid),
+    .in_data   (in_data),
+    .out_valid (middle_valid),
+    .out_data  (middle_data)
+  );
+
+  // placed next to the east edge
+  rcm_ring_stage u_stage2 (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .scan_en   (scan_en),
+    .in_valid  (middle_valid),
+    .in_data   (middle_data),
+    .out_valid (out_valid),
+    .out_data  (out_data)
+  );
+
+endmodule

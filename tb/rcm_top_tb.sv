@@ -1,0 +1,1114 @@
+module rcm_top_tb;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import rcm_pkg::*;
+  import rcm_ref_pkg::*;
+  import rcm_tb_pkg::*;
+
+  real period_ns = 0.943;
+  real ring_period_ns = 0.833;
+  real reg_period_ns = 5.0;
+  string test = "workload";
+  int seed = 1;
+
+  logic clk = 0;
+  logic ring_clk = 0;
+  logic reg_clk = 0;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  initial
+    forever #(ring_period_ns / 2.0) ring_clk = ~ring_clk;
+
+  initial
+    forever #(reg_period_ns / 2.0) reg_clk = ~reg_clk;
+
+  logic rst_n = 0;
+  logic ring_rst_n = 0;
+  logic reg_rst_n = 0;
+  logic scan_en = 0;
+  logic [ALL_SCAN_CHAINS-1:0] scan_in = '0;
+  logic [ALL_SCAN_CHAINS-1:0] scan_out;
+
+  logic flit_valid [NUM_PORTS];
+  logic flit_sof [NUM_PORTS];
+  logic [7:0] flit_slot_kind [NUM_PORTS];
+  logic [BEAT_W-1:0] flit_data [NUM_PORTS];
+  logic crd_valid [NUM_PORTS];
+  logic [CRD_FIELD_W-1:0] crd_field [NUM_PORTS];
+  logic crd_take [NUM_PORTS];
+  logic data_valid [NUM_PORTS];
+  logic [DATA_TAG_W-1:0] data_tag [NUM_PORTS];
+  logic [BEAT_W-1:0] data_line [NUM_PORTS];
+  logic data_ready [NUM_PORTS];
+  logic [1:0] hdr_valid [NUM_SLICES];
+  logic [2*LANE_W-1:0] hdr_msg [NUM_SLICES];
+  logic [1:0] hdr_ready [NUM_SLICES];
+
+  logic ring_in_valid = 0;
+  logic [BEAT_W-1:0] ring_in_data = '0;
+  logic ring_out_valid;
+  logic [BEAT_W-1:0] ring_out_data;
+  logic reg_req = 0;
+  logic reg_write = 0;
+  logic [15:0] reg_addr = '0;
+  logic [31:0] reg_wdata = '0;
+  logic reg_ack;
+  logic [31:0] reg_rdata;
+
+  initial begin
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      flit_valid[p] = 0;
+      flit_sof[p] = 0;
+      flit_slot_kind[p] = '0;
+      flit_data[p] = '0;
+      crd_take[p] = 0;
+      data_ready[p] = 1;
+    end
+    for (int s = 0; s < NUM_SLICES; s++)
+      hdr_ready[s] = 2'b11;
+  end
+
+  rcm_top dut (
+    .clk                 (clk),
+    .ring_clk            (ring_clk),
+    .reg_clk             (reg_clk),
+    .rst_n               (rst_n),
+    .ring_rst_n          (ring_rst_n),
+    .reg_rst_n           (reg_rst_n),
+    .scan_en             (scan_en),
+    .scan_in             (scan_in),
+    .scan_out            (scan_out),
+    .flit0_valid      (flit_valid[0]),
+    .flit0_sof        (flit_sof[0]),
+    .flit0_slot_kind  (flit_slot_kind[0]),
+    .flit0_data       (flit_data[0]),
+    .crd0_valid       (crd_valid[0]),
+    .crd0_field       (crd_field[0]),
+    .crd0_take        (crd_take[0]),
+    .data0_valid      (data_valid[0]),
+    .data0_tag        (data_tag[0]),
+    .data0_line       (data_line[0]),
+    .data0_ready      (data_ready[0]),
+    .flit1_valid      (flit_valid[1]),
+    .flit1_sof        (flit_sof[1]),
+    .flit1_slot_kind  (flit_slot_kind[1]),
+    .flit1_data       (flit_data[1]),
+    .crd1_valid       (crd_valid[1]),
+    .crd1_field       (crd_field[1]),
+    .crd1_take        (crd_take[1]),
+    .data1_valid      (data_valid[1]),
+    .data1_tag        (data_tag[1]),
+    .data1_line       (data_line[1]),
+    .data1_ready      (data_ready[1]),
+    .flit2_valid      (flit_valid[2]),
+    .flit2_sof        (flit_sof[2]),
+    .flit2_slot_kind  (flit_slot_kind[2]),
+    .flit2_data       (flit_data[2]),
+    .crd2_valid       (crd_valid[2]),
+    .crd2_field       (crd_field[2]),
+    .crd2_take        (crd_take[2]),
+    .data2_valid      (data_valid[2]),
+    .data2_tag        (data_tag[2]),
+    .data2_line       (data_line[2]),
+    .data2_ready      (data_ready[2]),
+    .flit3_valid      (flit_valid[3]),
+    .flit3_sof        (flit_sof[3]),
+    .flit3_slot_kind  (flit_slot_kind[3]),
+    .flit3_data       (flit_data[3]),
+    .crd3_valid       (crd_valid[3]),
+    .crd3_field       (crd_field[3]),
+    .crd3_take        (crd_take[3]),
+    .data3_valid      (data_valid[3]),
+    .data3_tag        (data_tag[3]),
+    .data3_line       (data_line[3]),
+    .data3_ready      (data_ready[3]),
+    .flit4_valid      (flit_valid[4]),
+    .flit4_sof        (flit_sof[4]),
+    .flit4_slot_kind  (flit_slot_kind[4]),
+    .flit4_data       (flit_data[4]),
+    .crd4_valid       (crd_valid[4]),
+    .crd4_field       (crd_field[4]),
+    .crd4_take        (crd_take[4]),
+    .data4_valid      (data_valid[4]),
+    .data4_tag        (data_tag[4]),
+    .data4_line       (data_line[4]),
+    .data4_ready      (data_ready[4]),
+    .flit5_valid      (flit_valid[5]),
+    .flit5_sof        (flit_sof[5]),
+    .flit5_slot_kind  (flit_slot_kind[5]),
+    .flit5_data       (flit_data[5]),
+    .crd5_valid       (crd_valid[5]),
+    .crd5_field       (crd_field[5]),
+    .crd5_take        (crd_take[5]),
+    .data5_valid      (data_valid[5]),
+    .data5_tag        (data_tag[5]),
+    .data5_line       (data_line[5]),
+    .data5_ready      (data_ready[5]),
+    .flit6_valid      (flit_valid[6]),
+    .flit6_sof        (flit_sof[6]),
+    .flit6_slot_kind  (flit_slot_kind[6]),
+    .flit6_data       (flit_data[6]),
+    .crd6_valid       (crd_valid[6]),
+    .crd6_field       (crd_field[6]),
+    .crd6_take        (crd_take[6]),
+    .data6_valid      (data_valid[6]),
+    .data6_tag        (data_tag[6]),
+    .data6_line       (data_line[6]),
+    .data6_ready      (data_ready[6]),
+    .flit7_valid      (flit_valid[7]),
+    .flit7_sof        (flit_sof[7]),
+    .flit7_slot_kind  (flit_slot_kind[7]),
+    .flit7_data       (flit_data[7]),
+    .crd7_valid       (crd_valid[7]),
+    .crd7_field       (crd_field[7]),
+    .crd7_take        (crd_take[7]),
+    .data7_valid      (data_valid[7]),
+    .data7_tag        (data_tag[7]),
+    .data7_line       (data_line[7]),
+    .data7_ready      (data_ready[7]),
+    .hdr0_valid       (hdr_valid[0]),
+    .hdr0_msg         (hdr_msg[0]),
+    .hdr0_ready       (hdr_ready[0]),
+    .hdr1_valid       (hdr_valid[1]),
+    .hdr1_msg         (hdr_msg[1]),
+    .hdr1_ready       (hdr_ready[1]),
+    .hdr2_valid       (hdr_valid[2]),
+    .hdr2_msg         (hdr_msg[2]),
+    .hdr2_ready       (hdr_ready[2]),
+    .hdr3_valid       (hdr_valid[3]),
+    .hdr3_msg         (hdr_msg[3]),
+    .hdr3_ready       (hdr_ready[3]),
+    .ring_in_valid       (ring_in_valid),
+    .ring_in_data        (ring_in_data),
+    .ring_out_valid      (ring_out_valid),
+    .ring_out_data       (ring_out_data),
+    .reg_req             (reg_req),
+    .reg_write           (reg_write),
+    .reg_addr            (reg_addr),
+    .reg_wdata           (reg_wdata),
+    .reg_ack             (reg_ack),
+    .reg_rdata           (reg_rdata)
+  );
+
+  rcm_top_model model;
+  rcm_slice_monitor monitor [NUM_SLICES];
+  rcm_link_partner link [NUM_PORTS];
+  rcm_random random;
+
+  longint cycle = 0;
+  longint watchdog_cycles = 40000;
+
+  // controls, written on the falling edge and applied on the rising edge
+  bit core_reset_request = 1;
+  longint beats_from = 0;
+  bit traffic_on = 0;
+  bit monitor_on = 0;
+  int hdr_ready_percent [NUM_SLICES][2];
+  bit hdr_hold [NUM_SLICES][2];
+  int data_ready_percent = 100;
+  longint crd_quiet_from [NUM_PORTS];
+
+  // ready bits driven k + 1 rising edges ago
+  logic [1:0] ready_driven [NUM_SLICES][4];
+
+  // core reset input sampled k edges ago
+  bit core_low [8];
+  bit reset_cleared = 0;
+  bit data_held [NUM_PORTS];
+  logic [BEAT_W-1:0] data_line_before [NUM_PORTS];
+  logic [DATA_TAG_W-1:0] data_tag_before [NUM_PORTS];
+
+  function automatic bit core_quiet();
+    return core_low[4] && core_low[5];
+  endfunction
+
+  function automatic void clear_after_reset();
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      model.ports[p].core_reset();
+      data_held[p] = 0;
+    end
+  endfunction
+
+  always @(posedge clk) begin
+    beat_t b;
+
+    cycle++;
+    for (int k = 7; k > 0; k--)
+      core_low[k] = core_low[k-1];
+    core_low[0] = !rst_n;
+
+    if (cycle > watchdog_cycles) begin
+      report($sformatf("watchdog: run %s passed %0d cycles", test, watchdog_cycles));
+      finish_run();
+    end
+
+    if (monitor_on) begin
+      if (core_quiet()) begin
+        if (!reset_cleared) begin
+          clear_after_reset();
+          reset_cleared = 1;
+        end
+        for (int p = 0; p < NUM_PORTS; p++)
+          if (crd_valid[p] || data_valid[p])
+            report($sformatf("port %0d: valid during core reset, crd %0b data %0b", p, crd_valid[p], data_valid[p]));
+        for (int s = 0; s < NUM_SLICES; s++)
+          if (hdr_valid[s] != 0)
+            report($sformatf("slice %0d: lane valid during core reset", s));
+      end else begin
+        reset_cleared = 0;
+
+        for (int s = 0; s < NUM_SLICES; s++)
+          monitor[s].sample(hdr_valid[s], hdr_msg[s], ready_driven[s][2], cycle - 1);
+
+        for (int p = 0; p < NUM_PORTS; p++) begin
+          // a reset that is reaching the outputs may drop the line they hold
+          if (data_held[p] && !core_low[3] && !core_low[4] && !(data_valid[p] && data_line[p] === data_line_before[p] && data_tag[p] === data_tag_before[p]))
+            report($sformatf("port %0d: data_* changed or dropped before it transferred", p));
+          if (data_valid[p] && data_ready[p])
+            model.ports[p].line_in(data_tag[p], data_line[p]);
+          data_held[p] = data_valid[p] && !data_ready[p];
+          data_line_before[p] = data_line[p];
+          data_tag_before[p] = data_tag[p];
+
+          if (crd_valid[p] && !model.ports[p].enabled && cycle >= crd_quiet_from[p])
+            report($sformatf("port %0d: crd_valid while the port is disabled", p));
+          if (crd_valid[p] && crd_take[p]) begin
+            link[p].take(crd_field[p]);
+            model.ports[p].take(crd_field[p]);
+          end
+        end
+      end
+    end
+
+    // inputs for the next edge
+    rst_n <= core_reset_request;
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      if (!core_reset_request)
+        link[p].restart();
+      if (traffic_on && core_reset_request && cycle >= beats_from && link[p].next_beat(cycle, b)) begin
+        flit_valid[p] <= 1;
+        flit_sof[p] <= b.sof;
+        flit_slot_kind[p] <= b.kind;
+        flit_data[p] <= b.data;
+        model.ports[p].beat(b.kind, b.data, cycle + 1);
+      end else begin
+        flit_valid[p] <= 0;
+        flit_sof[p] <= random.below(2);
+        flit_slot_kind[p] <= 8'(random.below(256));
+        flit_data[p] <= {8{random.next()}};
+      end
+      crd_take[p] <= link[p].take_period <= 1 || ((cycle + p) % link[p].take_period) == 0;
+      data_ready[p] <= data_ready_percent >= 100 || random.percent(data_ready_percent);
+    end
+    for (int s = 0; s < NUM_SLICES; s++) begin
+      logic [1:0] ready;
+      for (int c = 0; c < 2; c++)
+        ready[c] = !hdr_hold[s][c] && (hdr_ready_percent[s][c] >= 100 || random.percent(hdr_ready_percent[s][c]));
+      for (int k = 3; k > 0; k--)
+        ready_driven[s][k] = ready_driven[s][k-1];
+      ready_driven[s][0] = ready;
+      hdr_ready[s] <= ready;
+    end
+  end
+
+  // ring checker
+  bit ring_traffic = 0;
+  int ring_valid_percent = 60;
+  bit ring_reset_request = 1;
+  longint ring_cycle = 0;
+  bit ring_low [8];
+  bit ring_sent_valid [4];
+  logic [BEAT_W-1:0] ring_sent_data [4];
+  logic [BEAT_W-1:0] ring_data_before = '0;
+  bit ring_checked = 0;
+  longint ring_words = 0;
+  rcm_random ring_random;
+
+  always @(posedge ring_clk) begin
+    bit early_valid;
+    bit late_valid;
+    bit reset_near;
+    ring_cycle++;
+    for (int k = 7; k > 0; k--)
+      ring_low[k] = ring_low[k-1];
+    ring_low[0] = !ring_rst_n;
+
+    // The valid seen now entered at edge n - 2. A reset pipeline one cycle longer is also accepted.
+    early_valid = ring_sent_valid[2] && !ring_low[4] && !ring_low[5];
+    late_valid = early_valid && !ring_low[6];
+    reset_near = 0;
+    for (int k = 3; k < 8; k++)
+      reset_near |= ring_low[k];
+    if (monitor_on && ring_checked) begin
+      if (ring_low[4] && ring_low[5] && ring_out_valid)
+        report("ring_out_valid during ring reset");
+      else if (early_valid == late_valid && ring_out_valid !== early_valid)
+        report($sformatf("ring_out_valid %0b, expected %0b", ring_out_valid, early_valid));
+      else if (ring_out_valid && ring_out_data !== ring_sent_data[2])
+        report($sformatf("ring_out_data %h..., expected %h...", ring_out_data[63:0], ring_sent_data[2][63:0]));
+      else if (!reset_near && !ring_out_valid && ring_out_data !== ring_data_before)
+        report("ring_out_data changed while ring_out_valid is 0");
+      if (ring_out_valid)
+        ring_words++;
+    end
+    ring_data_before = ring_out_data;
+    ring_checked = !ring_low[0] && !ring_low[1] && !ring_low[2] && !ring_low[3];
+
+    for (int k = 3; k > 0; k--) begin
+      ring_sent_valid[k] = ring_sent_valid[k-1];
+      ring_sent_data[k] = ring_sent_data[k-1];
+    end
+    ring_sent_valid[0] = ring_traffic && ring_random.percent(ring_valid_percent);
+    ring_sent_data[0] = {8{ring_random.next()}};
+    ring_rst_n <= ring_reset_request;
+    ring_in_valid <= ring_sent_valid[0];
+    ring_in_data <= ring_sent_data[0];
+  end
+
+  // register port, four-phase in reg_clk
+  int reg_longest = 0;
+
+  task automatic reg_access(input bit write, input logic [15:0] address, input logic [31:0] wdata,
+                            output logic [31:0] rdata, output logic [31:0] expected);
+    int waited = 0;
+    @(posedge reg_clk);
+    reg_write <= write;
+    reg_addr <= address;
+    reg_wdata <= wdata;
+    reg_req <= 1;
+    expected = model.access(write, address, wdata, !core_reset_request);
+    @(posedge reg_clk);
+    while (!reg_ack) begin
+      @(posedge reg_clk);
+      if (++waited > 64) begin
+        report($sformatf("no reg_ack for address %04h", address));
+        break;
+      end
+    end
+    if (waited > reg_longest)
+      reg_longest = waited;
+    if (address[15:12] < NUM_PORTS && waited > 16)
+      report($sformatf("access to %04h took %0d reg_clk cycles", address, waited));
+    rdata = reg_rdata;
+    reg_req <= 0;
+    waited = 0;
+    @(posedge reg_clk);
+    while (reg_ack) begin
+      if (reg_rdata !== rdata)
+        report($sformatf("reg_rdata changed while reg_ack was high after %04h", address));
+      @(posedge reg_clk);
+      if (++waited > 64) begin
+        report($sformatf("reg_ack stuck high after %04h", address));
+        break;
+      end
+    end
+  endtask
+
+  task automatic reg_check(input bit write, input logic [15:0] address, input logic [31:0] wdata = 0);
+    logic [31:0] rdata;
+    logic [31:0] expected;
+    reg_access(write, address, wdata, rdata, expected);
+    if (rdata !== expected)
+      report($sformatf("%s %04h: expected %08h, seen %08h", write ? "write" : "read", address, expected, rdata));
+  endtask
+
+  function automatic logic [15:0] port_reg(int p, int offset);
+    return 16'((p << 12) | offset);
+  endfunction
+
+  task automatic wait_cycles(input int count);
+    repeat (count) @(negedge clk);
+  endtask
+
+  task automatic core_reset(input int length);
+    @(negedge clk);
+    core_reset_request = 0;
+    wait_cycles(length);
+    core_reset_request = 1;
+    beats_from = cycle + 5;
+  endtask
+
+  function automatic int credits_missing();
+    int missing = 0;
+    for (int p = 0; p < NUM_PORTS; p++)
+      if (model.ports[p].enabled)
+        missing += model.ports[p].credit_sum(0) - link[p].credit_total();
+    return missing;
+  endfunction
+
+  task automatic enable_ports(input int first = 0, input int last = NUM_PORTS - 1);
+    int waited = 0;
+    for (int p = first; p <= last; p++)
+      reg_check(1, port_reg(p, REG_CTRL), 1);
+    while (credits_missing() != 0 && waited < 400) begin
+      wait_cycles(1);
+      waited++;
+    end
+    if (waited >= 400)
+      report($sformatf("first grant incomplete, %0d credits missing", credits_missing()));
+  endtask
+
+  task automatic disable_ports(input int first = 0, input int last = NUM_PORTS - 1);
+    for (int p = first; p <= last; p++) begin
+      crd_quiet_from[p] = 64'h7FFF_FFFF_FFFF_FFFF;
+      reg_check(1, port_reg(p, REG_CTRL), 0);
+    end
+    for (int p = first; p <= last; p++)
+      crd_quiet_from[p] = cycle + 2;
+  endtask
+
+  function automatic bit busy();
+    for (int p = 0; p < NUM_PORTS; p++)
+      if (!link[p].idle() || model.ports[p].held != 0)
+        return 1;
+    return credits_missing() != 0;
+  endfunction
+
+  task automatic wait_quiet(input int limit = 3000);
+    int waited = 0;
+    while (busy() && waited < limit) begin
+      wait_cycles(1);
+      waited++;
+    end
+    wait_cycles(12);
+    if (waited >= limit)
+      for (int p = 0; p < NUM_PORTS; p++)
+        if (model.ports[p].held != 0 || !link[p].idle())
+          report($sformatf("port %0d: no quiescence after %0d cycles, %0d messages held", p, limit, model.ports[p].held));
+  endtask
+
+  task automatic send_beats();
+    traffic_on = 1;
+    for (int p = 0; p < NUM_PORTS; p++)
+      while (!link[p].idle())
+        wait_cycles(1);
+    wait_cycles(4);
+  endtask
+
+  task automatic check_counters(input int p);
+    for (int offset = REG_CTRL; offset <= REG_BEAT_DROP; offset++)
+      reg_check(0, port_reg(p, offset));
+  endtask
+
+  task automatic check_quiescent(string where);
+    for (int p = 0; p < NUM_PORTS; p++)
+      model.ports[p].check_quiescent(where);
+  endtask
+
+  task automatic set_ready(input int percent);
+    foreach (hdr_ready_percent[s, c]) begin
+      hdr_ready_percent[s][c] = percent;
+      hdr_hold[s][c] = 0;
+    end
+  endtask
+
+  task automatic traffic_profile(input int slice_mode, input int period_cycles, input int period_flits, input int gap);
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      link[p].channel_weight = '{2, 2, 2, 1, 2};
+      link[p].slice_mode = slice_mode;
+      link[p].flit_period_cycles = period_cycles;
+      link[p].flit_period_flits = period_flits;
+      link[p].gap_percent = gap;
+    end
+  endtask
+
+  task automatic start_all(input longint warm = 0, input longint window = 0);
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      link[p].start(cycle + 1);
+      link[p].set_window(cycle + 1 + warm, cycle + 1 + warm + window);
+    end
+    traffic_on = 1;
+  endtask
+
+  task automatic stop_all();
+    for (int p = 0; p < NUM_PORTS; p++)
+      link[p].stop();
+    send_beats();
+  endtask
+
+  // one class of a slice must keep moving while the other is held
+  function automatic void check_class_moves(int slice, int traffic_class, int age);
+    for (int p = 0; p < NUM_PORTS; p++)
+      for (int ch = 0; ch < NUM_CHANNELS; ch++)
+        // an H2D Req may rightly wait for an earlier GO that is held
+        if (class_of(ch) == traffic_class && ch != CH_H2D_REQ)
+          for (int ctx = 0; ctx < SRC_CTX; ctx++)
+            if (model.ports[p].slice_queue[ch][ctx][slice].size() > 0) begin
+              rcm_message head = model.ports[p].slice_queue[ch][ctx][slice].head();
+              if (head.complete_edge >= 0 && head.complete_edge < cycle - age)
+                report($sformatf("slice %0d: port %0d class %0d id %0h waits %0d cycles while the other class is held",
+                                 slice, p, traffic_class, head.id, cycle - head.complete_edge));
+            end
+  endfunction
+
+  // runs
+
+  task automatic run_workload();
+    real worst = 0.0;
+    enable_ports();
+    set_ready(100);
+
+    // one port at a time, every header within the crossbar's latency
+    for (int s = 0; s < NUM_SLICES; s++)
+      monitor[s].latency_bound = DRAIN_LATENCY + XBAR_LATENCY;
+    traffic_on = 1;
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      link[p].put_header(CH_H2D_REQ, p, 0);
+      link[p].put_header(CH_H2D_RSP, p, 1);
+      link[p].put_header(CH_M2S_REQ, p, 2);
+      link[p].put_header(CH_M2S_RWD, p, 3);
+      link[p].put_chunks(4);
+      link[p].end_flit();
+      link[p].put_header(CH_H2D_DATA, p, p % 4);
+      link[p].put_chunks(4);
+      link[p].end_flit();
+      send_beats();
+      wait_cycles(14);
+    end
+    wait_quiet();
+    for (int s = 0; s < NUM_SLICES; s++)
+      monitor[s].latency_bound = 0;
+
+    // sustained: a four-header flit every four cycles on every port
+    traffic_profile(SLICE_EVEN, 4, 1, 0);
+    start_all(200, 1200);
+    wait_cycles(1400);
+    stop_all();
+    wait_quiet();
+    check_quiescent("after workload");
+    check_counters(0);
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      real flit_cycles = link[p].window_flits ? 1200.0 / real'(link[p].window_flits) : 1.0e9;
+      if (flit_cycles > worst)
+        worst = flit_cycles;
+    end
+    $display("FIGURE flit_cycles %0.3f", worst);
+  endtask
+
+  task automatic run_random();
+    real worst = 1.0e9;
+    longint window = 20 * 106;
+    enable_ports();
+    set_ready(100);
+    traffic_profile(SLICE_RANDOM, 106, 25, 0);
+    start_all(3 * 106, window);
+    wait_cycles(3 * 106 + window);
+    stop_all();
+    wait_quiet();
+    check_quiescent("after random");
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      real gbps = real'(link[p].window_flits) * 2048.0 / (real'(window) * period_ns);
+      if (gbps < worst)
+        worst = gbps;
+    end
+    $display("FIGURE random_gbps %0.1f", worst);
+  endtask
+
+  task automatic run_stalls();
+    enable_ports();
+    traffic_profile(SLICE_RANDOM, 106, 25, 10);
+    for (int p = 0; p < NUM_PORTS; p++)
+      link[p].channel_weight = '{3, 3, 2, 1, 2};
+    start_all();
+    for (int phase = 0; phase < 12; phase++) begin
+      foreach (hdr_ready_percent[s, c])
+        hdr_ready_percent[s][c] = 20 + random.below(81);
+      data_ready_percent = 30 + random.below(71);
+      wait_cycles(180);
+    end
+    stop_all();
+    set_ready(100);
+    data_ready_percent = 100;
+    wait_quiet();
+    check_quiescent("after stalls");
+    check_counters(3);
+  endtask
+
+  task automatic run_class_block();
+    enable_ports();
+    set_ready(100);
+    traffic_profile(SLICE_RANDOM, 8, 1, 0);
+
+    // GOs outnumber the rest, so more than 256 pass a held snoop
+    for (int p = 0; p < NUM_PORTS; p++)
+      link[p].channel_weight = '{1, 5, 1, 1, 1};
+    start_all();
+    wait_cycles(100);
+    for (int round = 0; round < 2; round++) begin
+      int slice = round ? 2 : 1;
+      int held_class = round ? 1 : 0;
+      int steps = round ? 6 : 11;
+      int moved_before;
+      hdr_hold[slice][held_class] = 1;
+      wait_cycles(200);
+      moved_before = monitor[slice].class_transfers[1 - held_class];
+      for (int step = 0; step < steps; step++) begin
+        wait_cycles(100);
+        check_class_moves(slice, 1 - held_class, 300);
+      end
+      if (monitor[slice].class_transfers[1 - held_class] - moved_before < 100)
+        report($sformatf("slice %0d: only %0d headers of class %0d in %0d cycles with class %0d held",
+                         slice, monitor[slice].class_transfers[1 - held_class] - moved_before,
+                         1 - held_class, 100 * steps, held_class));
+      hdr_hold[slice][held_class] = 0;
+      wait_cycles(200);
+    end
+    stop_all();
+    wait_quiet();
+    check_quiescent("after class_block");
+  endtask
+
+  task automatic run_overrun();
+    enable_ports();
+    set_ready(100);
+    foreach (hdr_hold[s, c])
+      hdr_hold[s][c] = 1;
+
+    // fill every (port, slice, class) path until nothing more can drain
+    traffic_on = 1;
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      for (int n = 0; n < 28; n++) begin
+        link[p].put_header(CH_M2S_REQ, n % SRC_CTX, n % 4);
+        link[p].put_header(CH_H2D_RSP, n % SRC_CTX, n % 4);
+      end
+      link[p].end_flit();
+    end
+    send_beats();
+    wait_cycles(100);
+
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      // credits and one more on two queues, an out-of-range context
+      int count = link[p].credits[CH_M2S_REQ][6] + 1;
+      for (int n = 0; n < count; n++)
+        link[p].put_header(CH_M2S_REQ, 6, n % 4, n < count - 1);
+      count = link[p].credits[CH_M2S_RWD][5] + 1;
+      for (int n = 0; n < count; n++)
+        link[p].put_header(CH_M2S_RWD, 5, (n + p) % 4, n < count - 1);
+      link[p].put_chunks(4 * count);
+      link[p].put_header(CH_H2D_REQ, SRC_CTX + p, 1, 0);
+
+      // malformed slots and a stray chunk
+      link[p].put(SLOT_RESERVED, link[p].chunk_slot());
+      link[p].put_header(6, 0, 0, 0);
+      link[p].put_chunks(1);
+      link[p].end_flit();
+
+      // sixteen data headers owe chunks, the seventeenth is malformed
+      for (int n = 0; n < 16; n++)
+        link[p].put_header(CH_H2D_DATA, n / 8, (n + p) % 4);
+      link[p].put_header(CH_M2S_RWD, 7, 0, 0);
+      link[p].put_chunks(16 * 4 + 2);
+      link[p].end_flit();
+    end
+    send_beats();
+    wait_cycles(20);
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      reg_check(0, port_reg(p, REG_OVERRUN));
+      if (p % 3 == 0) begin
+        reg_check(0, port_reg(p, REG_DISCARD));
+        reg_check(0, port_reg(p, REG_MALFORMED));
+      end
+    end
+    foreach (hdr_hold[s, c])
+      hdr_hold[s][c] = 0;
+    wait_quiet();
+    check_quiescent("after overrun");
+    check_counters(7);
+  endtask
+
+  task automatic run_resets();
+    logic [31:0] rdata;
+    logic [31:0] expected;
+    enable_ports();
+    set_ready(90);
+    traffic_profile(SLICE_RANDOM, 106, 25, 5);
+    ring_traffic = 1;
+    start_all();
+    wait_cycles(300);
+
+    // core reset alone, in mid-traffic
+    core_reset(20);
+    traffic_on = 0;
+    for (int p = 0; p < NUM_PORTS; p++)
+      link[p].stop();
+    wait_cycles(3);
+    for (int p = 0; p < NUM_PORTS; p += 7) begin
+      link[p].restart();
+      link[p].push_beat(1, 8'b01, {4{link[p].header_slot(CH_H2D_REQ, 0, 0, 0)}});
+    end
+    traffic_on = 1;
+    reg_check(0, port_reg(7, REG_CTRL));
+    check_counters(0);
+    check_counters(7);
+    enable_ports();
+    start_all();
+    wait_cycles(300);
+
+    // ring reset alone
+    @(posedge ring_clk);
+    ring_reset_request = 0;
+    repeat (6) @(posedge ring_clk);
+    ring_reset_request = 1;
+    wait_cycles(200);
+
+    // register reset alone, during an access, then an access in its first cycle
+    reg_check(1, 16'h8001, 32'hA5C3_0F96);
+    fork
+      begin
+        @(posedge reg_clk);
+        reg_write <= 0;
+        reg_addr <= port_reg(4, REG_STATUS);
+        reg_req <= 1;
+      end
+    join
+    repeat (3) @(posedge reg_clk);
+    reg_rst_n <= 0;
+    reg_req <= 0;
+    repeat (5) @(posedge reg_clk);
+    reg_rst_n <= 1;
+    model.scratch = 0;
+    repeat (3) @(posedge reg_clk);
+    if (reg_ack !== 1'b0)
+      report("reg_ack high after a register reset ended an access");
+    reg_check(0, 16'h8001);
+    reg_check(0, port_reg(2, REG_CTRL));
+    wait_cycles(200);
+
+    stop_all();
+    ring_traffic = 0;
+    set_ready(100);
+    wait_quiet();
+    check_quiescent("after resets");
+    check_counters(3);
+  endtask
+
+  task automatic run_reset_min();
+    logic [31:0] rdata;
+    logic [31:0] expected;
+    int read_cycles;
+    longint start;
+
+    // random start state
+    for (int n = 0; n < 6; n++) begin
+      int p = random.below(NUM_PORTS);
+      int ch = random.below(NUM_CHANNELS);
+      reg_check(1, port_reg(p, REG_CREDIT + 16 * ch + random.below(SRC_CTX)), 1 + random.below(7));
+    end
+    reg_check(1, 16'h8001, 32'(random.next()));
+    enable_ports();
+    ring_traffic = 1;
+    traffic_profile(SLICE_RANDOM, 106, 25, 10);
+    set_ready(70);
+    start_all();
+    wait_cycles(200 + random.below(100));
+
+    // each reset alone at its minimum length, then all three together
+    for (int round = 0; round < 4; round++) begin
+      if (round == 0 || round == 3) begin
+        fork
+          core_reset(16);
+        join_none
+      end
+      if (round == 1 || round == 3) begin
+        fork
+          begin
+            @(posedge ring_clk);
+            ring_reset_request = 0;
+            repeat (4) @(posedge ring_clk);
+            ring_reset_request = 1;
+          end
+        join_none
+      end
+      if (round == 2 || round == 3) begin
+        fork
+          begin
+            @(posedge reg_clk);
+            reg_rst_n <= 0;
+            repeat (4) @(posedge reg_clk);
+            reg_rst_n <= 1;
+            model.scratch = 0;
+          end
+        join_none
+      end
+      wait_cycles(60);
+      if (round == 0 || round == 3) begin
+        for (int p = 0; p < NUM_PORTS; p++)
+          link[p].stop();
+        for (int p = 0; p < NUM_PORTS; p++)
+          for (int ch = 0; ch < NUM_CHANNELS; ch++)
+            for (int ctx = 0; ctx < SRC_CTX; ctx++)
+              if (model.ports[p].credit_before_reset[ch][ctx] != model.ports[p].reset_credit(ch) && !model.ports[p].credit_known) begin
+                reg_access(0, port_reg(p, REG_CREDIT + 16 * ch + ctx), 0, rdata, expected);
+                model.ports[p].learn_credit(ch, ctx, rdata);
+              end
+        for (int p = 0; p < NUM_PORTS; p++)
+          model.ports[p].credit_known = 1;
+        check_counters(random.below(NUM_PORTS));
+        enable_ports();
+        start_all();
+      end
+      reg_check(0, 16'h8001);
+      wait_cycles(150);
+    end
+    stop_all();
+    ring_traffic = 0;
+    set_ready(100);
+    wait_quiet();
+    check_quiescent("after minimum resets");
+
+    // core reset in each clk cycle of a read that crosses into a partition
+    start = cycle;
+    reg_access(0, port_reg(5, REG_CREDIT + 16 * CH_H2D_REQ + 2), 0, rdata, expected);
+    read_cycles = int'(cycle - start) + 4;
+    for (int offset = 0; offset < read_cycles; offset++) begin
+      fork
+        reg_access(0, port_reg(5, REG_CREDIT + 16 * CH_H2D_REQ + 2), 0, rdata, expected);
+        begin
+          @(posedge reg_req);
+          @(negedge clk);
+          wait_cycles(offset);
+          core_reset(16);
+        end
+      join
+      if (rdata !== expected && rdata !== ERROR_VALUE)
+        report($sformatf("read with core reset %0d cycles into it: seen %08h, expected %08h or %08h",
+                         offset, rdata, expected, ERROR_VALUE));
+      wait_cycles(8);
+    end
+    $display("reset_min: %0d read positions, longest access %0d reg_clk cycles", read_cycles, reg_longest);
+  endtask
+
+  task automatic run_registers();
+    int unmapped[8] = '{'h006, 'h00F, 'h0FF, 'h150, 'h108, 'h1FF, 'h800, 'hFFF};
+
+    // top registers and empty selects
+    reg_check(0, 16'h8000);
+    reg_check(1, 16'h8000, 32'h1234_5678);
+    reg_check(0, 16'h8001);
+    reg_check(1, 16'h8001, 32'hDEAD_BEEF);
+    reg_check(0, 16'h8001);
+    reg_check(0, 16'h8002);
+    reg_check(1, 16'h8FFF, 32'h1);
+    for (int select = 9; select < 16; select++)
+      reg_check(select % 2, 16'((select << 12) | (select * 37)), 32'h5);
+
+    // every register of one partition, CTRL and STATUS of all
+    check_counters(6);
+    for (int ch = 0; ch < NUM_CHANNELS; ch++)
+      for (int ctx = 0; ctx < CTX_SLOTS; ctx++)
+        reg_check(0, port_reg(6, REG_CREDIT + 16 * ch + ctx));
+    foreach (unmapped[i])
+      reg_check(i % 2, port_reg(i, unmapped[i]), 32'h3);
+    for (int offset = REG_STATUS; offset <= REG_BEAT_DROP; offset++)
+      reg_check(1, port_reg(offset, offset), 32'h0);
+
+    // credit writes while disabled, enable refused and accepted
+    reg_check(1, port_reg(1, REG_CREDIT + 16 * CH_H2D_DATA + 3), 32'hFFFF_FE11);
+    reg_check(0, port_reg(1, REG_CREDIT + 16 * CH_H2D_DATA + 3));
+    reg_check(1, port_reg(1, REG_CTRL), 1);
+    reg_check(0, port_reg(1, REG_CTRL));
+    reg_check(1, port_reg(1, REG_CREDIT + 16 * CH_H2D_DATA + 3), 32'd7);
+    reg_check(1, port_reg(2, REG_CREDIT + 16 * CH_H2D_RSP + 0), 32'd14);
+    reg_check(1, port_reg(2, REG_CTRL), 1);
+    reg_check(1, port_reg(2, REG_CREDIT + 16 * CH_H2D_RSP + 0), 32'd13);
+    enable_ports();
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      reg_check(0, port_reg(p, REG_CTRL));
+      reg_check(0, port_reg(p, REG_STATUS));
+    end
+
+    // credit writes while enabled, and while disabled with messages held
+    reg_check(1, port_reg(4, REG_CREDIT + 16 * CH_M2S_REQ + 1), 32'd2);
+    foreach (hdr_hold[s, c])
+      hdr_hold[s][c] = 1;
+    traffic_profile(SLICE_RANDOM, 4, 1, 0);
+    start_all();
+    wait_cycles(150);
+    stop_all();
+    wait_cycles(20);
+    reg_check(0, port_reg(4, REG_STATUS));
+    disable_ports(4, 4);
+    reg_check(0, port_reg(4, REG_STATUS));
+    reg_check(1, port_reg(4, REG_CREDIT + 16 * CH_M2S_REQ + 1), 32'd2);
+    foreach (hdr_hold[s, c])
+      hdr_hold[s][c] = 0;
+    wait_quiet();
+    reg_check(0, port_reg(4, REG_STATUS));
+    reg_check(1, port_reg(4, REG_CREDIT + 16 * CH_M2S_REQ + 1), 32'd2);
+    reg_check(0, port_reg(4, REG_CREDIT + 16 * CH_M2S_REQ + 1));
+    link[4].restart();
+
+    // partitions in core reset, top registers still answer
+    @(negedge clk);
+    core_reset_request = 0;
+    wait_cycles(8);
+    reg_check(0, port_reg(0, REG_CTRL));
+    reg_check(1, port_reg(3, REG_CREDIT), 32'd1);
+    reg_check(0, 16'h8000);
+    reg_check(1, 16'h8001, 32'h0BAD_F00D);
+    reg_check(0, 16'h8001);
+    core_reset_request = 1;
+    beats_from = cycle + 5;
+    wait_cycles(8);
+    for (int p = 0; p < NUM_PORTS; p++)
+      model.ports[p].credit_known = 1;
+    reg_check(0, port_reg(0, REG_CTRL));
+    check_counters(5);
+    check_quiescent("after registers");
+    $display("registers: longest access %0d reg_clk cycles", reg_longest);
+  endtask
+
+  task automatic run_reenable();
+    enable_ports();
+    set_ready(100);
+    traffic_profile(SLICE_RANDOM, 106, 25, 0);
+    start_all();
+    wait_cycles(250);
+
+    // stop at a flit boundary with messages held, disable, let them drain without returns
+    foreach (hdr_hold[s, c])
+      hdr_hold[s][c] = 1;
+    stop_all();
+    disable_ports();
+    foreach (hdr_hold[s, c])
+      hdr_hold[s][c] = 0;
+    wait_cycles(40);
+
+    // beats while disabled are dropped and counted
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      link[p].restart();
+      link[p].put_header(CH_H2D_REQ, 0, 0, 0);
+      link[p].put_chunks(2);
+      link[p].end_flit();
+    end
+    send_beats();
+    wait_quiet();
+    check_counters(1);
+
+    // link re-initialization, credit change, enable
+    for (int p = 0; p < NUM_PORTS; p++)
+      link[p].restart();
+    reg_check(1, port_reg(1, REG_CREDIT + 16 * CH_H2D_REQ + 1), 32'd9);
+    reg_check(1, port_reg(6, REG_CREDIT + 16 * CH_M2S_RWD + 6), 32'd2);
+    enable_ports();
+    start_all();
+    wait_cycles(250);
+    stop_all();
+    wait_quiet();
+    check_quiescent("after re-enable");
+
+    // the wrong sequence on port 3: two old credits kept across the enable
+    disable_ports(3, 3);
+    link[3].restart();
+    enable_ports(3, 3);
+    hdr_hold[2][0] = 1;
+    for (int n = 0; n < 8; n++)
+      link[3].put_header(CH_H2D_REQ, n, 2);
+    link[3].end_flit();
+    send_beats();
+    wait_cycles(60);
+    link[3].credits[CH_M2S_REQ][4] += 2;
+    while (link[3].credits[CH_M2S_REQ][4] > 0)
+      link[3].put_header(CH_M2S_REQ, 4, 2);
+    link[3].end_flit();
+    send_beats();
+    hdr_hold[2][0] = 0;
+    wait_quiet();
+    reg_check(0, port_reg(3, REG_OVERRUN));
+    if (model.ports[3].overrun_count != 2)
+      report($sformatf("reenable: model counted %0d overruns on port 3, the sequence makes 2", model.ports[3].overrun_count));
+    check_quiescent("after the wrong sequence");
+  endtask
+
+  task automatic run_ring();
+    ring_traffic = 1;
+    for (int round = 0; round < 6; round++) begin
+      ring_valid_percent = 20 + random.below(81);
+      repeat (100 + random.below(100)) @(posedge ring_clk);
+      @(posedge ring_clk);
+      ring_reset_request = 0;
+      repeat (4 + round) @(posedge ring_clk);
+      ring_reset_request = 1;
+    end
+    repeat (100) @(posedge ring_clk);
+    ring_traffic = 0;
+    repeat (10) @(posedge ring_clk);
+    if (ring_words < 300)
+      report($sformatf("ring: only %0d words passed", ring_words));
+  endtask
+
+  function automatic void finish_run();
+    int messages = 0;
+    int lines = 0;
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      messages += model.ports[p].messages_checked;
+      lines += model.ports[p].lines_checked;
+    end
+    $display("run %s: %0d headers, %0d lines and %0d ring words checked, %0d cycles, %0d errors",
+             test, messages, lines, ring_words, cycle, error_count);
+    if (error_count == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL: %0d errors", error_count);
+    $finish;
+  endfunction
+
+  initial begin
+    void'($value$plusargs("test=%s", test));
+    void'($value$plusargs("seed=%d", seed));
+    model = new();
+    random = new(seed + 17);
+    ring_random = new(seed + 29);
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      link[p] = new(p, seed);
+      crd_quiet_from[p] = 0;
+      data_held[p] = 0;
+    end
+    for (int s = 0; s < NUM_SLICES; s++) begin
+      monitor[s] = new(s, model);
+      for (int k = 0; k < 4; k++)
+        ready_driven[s][k] = 2'b11;
+    end
+    set_ready(100);
+    foreach (core_low[k])
+      core_low[k] = 1;
+    foreach (ring_low[k])
+      ring_low[k] = 1;
+
+    // every reset from time zero
+    core_reset_request = 0;
+    ring_reset_request = 0;
+    reg_rst_n = 0;
+    repeat (6) @(posedge reg_clk);
+    reg_rst_n <= 1;
+    ring_reset_request = 1;
+    wait_cycles(4);
+    core_reset_request = 1;
+    beats_from = cycle + 5;
+    wait_cycles(8);
+    monitor_on = 1;
+    repeat (4) @(posedge reg_clk);
+
+    case (test)
+      "workload": run_workload();
+      "random": run_random();
+      "stalls": run_stalls();
+      "class_block": run_class_block();
+      "overrun": run_overrun();
+      "resets": run_resets();
+      "reset_min": run_reset_min();
+      "registers": run_registers();
+      "reenable": run_reenable();
+      "ring": run_ring();
+      default: report($sformatf("unknown run %s", test));
+    endcase
+    finish_run();
+  end
+
+endmodule
