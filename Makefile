@@ -32,6 +32,17 @@ early-rcm_port: port-gpl
 early-rcm_top: top-synth
 	$(SIGNOFF) run signoff/rcm_top.toml -j $(SIGNOFF_JOBS) --early $(TOP_SYNTH_NETLIST)
 
-ci: $(addprefix function-,$(LEVELS)) early-rcm_port early-rcm_top check-floorplan check-floorplan-fails
+# four-state reset check of the synthesized partition, and a start without reset that must fail it
+check-four-state: port-synth
+	scripts/four_state.sh $(PORT_RESULTS)/1_synth.v build/four_state/rcm_port
 
-.PHONY: help ci
+check-four-state-fails: port-synth
+	if scripts/four_state.sh $(PORT_RESULTS)/1_synth.v build/four_state/rcm_port_no_reset \
+	  tests/cases/four_state_no_reset.plusargs > /dev/null; then \
+	  echo "four-state check passed a partition that was never reset"; exit 1; \
+	fi
+
+ci: $(addprefix function-,$(LEVELS)) early-rcm_port early-rcm_top check-floorplan check-floorplan-fails \
+  check-four-state check-four-state-fails
+
+.PHONY: help ci check-four-state check-four-state-fails

@@ -1,0 +1,51 @@
+include = "signoff/rcm_top.limits.toml"
+design = "designs/rcm_top.json"
+patience = 6
+
+[files]
+synth = "build/rcm_top/results/1_synth.v"
+odb = "build/rcm_top/results/6_final.odb"
+gds = "build/rcm_top/results/6_final.gds"
+
+[[macro]]
+name = "rcm_port"
+lef = "build/rcm_port/views/rcm_port.lef"
+gds = "build/rcm_port/results/6_final.gds"
+lib = { slow = "build/rcm_port/views/rcm_port_slow.lib", typical = "build/rcm_port/views/rcm_port_typical.lib", fast = "build/rcm_port/views/rcm_port_fast.lib" }
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["models/fakeregfile_64x64.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.sv"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/rcm_top.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rcm_top.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and chains stitched after synthesis"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_n", "ring_rst_n", "reg_rst_n"]
+reason = "each reset is asynchronous and passes two synchronizer stages in its own domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_split.port_req*", "u_port*.reg_ack"]
+reason = "four-phase register handshake between reg_clk and clk, request and acknowledge synchronized at the receiver"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_split.port_write", "u_reg_split.port_addr*", "u_reg_split.port_wdata*", "u_port*.reg_rdata*"]
+reason = "held stable while the synchronized request or acknowledge is high and sampled only after it"
