@@ -4,7 +4,7 @@ Glaucodot-RCM design review
 The architecture plan was reviewed against the requirements by working
 concrete cases through it, and each fault shown is listed here with its
 failing case. Findings R1 to R13 come from that review and S1 to S4 from the
-second review of the plan. A1 to A6 are the later changes to the
+second review of the plan. A1 to A8 are the later changes to the
 architecture, each with the case worked through it. The fix is the one now in
 the Glaucodot-RCM plan, and the last column names the bench run, model or flow
 run that tests the case.
@@ -35,7 +35,8 @@ run that tests the case.
      - Credits return on registered pulses, every crossing of the strip is
        registered at both ends, and queues and arbiters are placed by the
        track count.
-     - top placement run (worst crossbar path at the slow corner)
+     - ``runs/rcm_top_placement.rst`` (worst crossbar path at the slow
+       corner)
    * - R3
      - An H2D Rsp or H2D Data routed by the hash of an address that it does not
        carry reaches a slice that never issued the request, which then never
@@ -98,7 +99,8 @@ run that tests the case.
      - Two columns of four on each side, the outer one flush and the inner one
        3 um in behind a placement blockage, with the outer pins escaping on M5
        and M6.
-     - floorplan check, partition placement run (global route overflow)
+     - floorplan check, ``runs/rcm_port_placement.rst`` (global route
+       overflow)
    * - R10
      - The fourth header of a beat drains at edge 8 and, after the crossbar,
        reaches ``hdr`` at edge 10 or later, beyond the 9-cycle latency.
@@ -112,31 +114,34 @@ run that tests the case.
      - minor
      - Stage 1 at mid-width and stage 2 next to the east edge, with budgets
        counted from the mean clock arrival.
-     - top sign-off timing run
+     - ``runs/rcm_top_placement.rst`` (``ring_out_`` timing)
    * - R12
      - B0 cannot change the clock tree, so the slice 2 and 3 lane registers
        must already meet 55% at their east-edge pin places.
      - serious
      - Those registers sit next to the north-east corner, and the A0 flow also
        times them against their B0 pin places at 55%.
-     - top placement run with the B0 pin places
+     - ``runs/rcm_top_placement.rst`` (B0 pin places at 55%),
+       ``runs/rcm_top_b0.rst``
    * - R13
      - The flops of the plan take about 2,850 um2 as scan flops, which leaves
        less than a NAND2 for each other cell within the 4,700 um2 estimate.
      - minor
      - A core of about 16,900 um2 (106 x 160 um), redone from the first
        synthesis.
-     - partition synthesis run
+     - ``runs/rcm_port_synthesis.rst``
    * - S1
      - A snoop whose queue head is eligible leaves the drain arbiter before an
        earlier GO of the same port that waits for its crossbar credit, and it
        can also pass the GO in the crossbar, where the two use different
        queues.
      - serious
-     - Each H2D Req stores the count of H2D Rsp accepted before it and drains
-       only when that many have drained, and the crossbar applies the same
-       rule for each (input, slice) with the count of GOs transferred at the
-       slice (see A3 and A4).
+     - The H2D Rsp of all contexts share one queue, so they drain in the
+       order in which they were accepted. Each H2D Req stores the count of
+       H2D Rsp accepted before it and drains only when the drained count has
+       reached it. The crossbar applies the same rule for each (input, slice)
+       with the count of GOs that have left the response queue (see A3 and
+       A4).
      - ``rcm_port_tb +test=snoop_order``, ``rcm_top_tb +test=stalls``, model
        rcm_pipe
    * - S2
@@ -166,16 +171,18 @@ run that tests the case.
      - ``rcm_top_tb +test=reenable``, ``rcm_port_tb +test=reenable``, model
        rcm_link
    * - A1
-     - Class split of the crossbar: both lanes of a slice can hold requests
-       when the slice lowers its request ready, and a response then waits for
-       a lane until one of those requests is taken.
+     - Class split of the crossbar: with a ready sampled in the cycle of the
+       transfer, both lanes of a slice can hold requests when the slice lowers
+       its request ready, and a response then waits for a lane until one of
+       those requests is taken.
      - serious
-     - None in the crossbar, because a lane for each class would limit a slice
-       to one header of a class a cycle against up to 1.89 headers a cycle at
-       the link rate. No header is loaded for a class that is not ready, and
-       the slice must not make its request ready wait for a response while
-       both lanes hold requests.
-     - ``rcm_top_tb +test=class_block``
+     - The header lanes take a ready latency of two. ``hdr<s>_ready[c]`` is
+       registered, a lane is loaded only with a class that was ready two
+       cycles before its presentation, and every presented lane transfers, so
+       no lane ever holds a header. A lane for each class was rejected,
+       because it would limit a slice to one header of a class a cycle against
+       up to 1.89 headers a cycle at the link rate.
+     - ``rcm_top_tb +test=class_block``, ``rcm_top_tb +test=stalls``
    * - A2
      - Crossbar pipeline: the transport register and the three credit return
        stages make a credit's round trip 8 cycles, so four credits carry at
@@ -197,8 +204,11 @@ run that tests the case.
        reads as not eligible once the 9-bit difference wraps, and it waits for
        good if no further GO drains.
      - serious
-     - A request is also eligible when no H2D Rsp is held, and in the crossbar
-       when no H2D Rsp of its input lies between its queue and the slice.
+     - In the partition, the head's mark is kept once set, and a request is
+       also eligible when no H2D Rsp is held. In the crossbar every
+       request-queue entry compares its count in every cycle and clears its
+       wait for good once the count is reached, so the 4-bit difference never
+       wraps.
      - ``rcm_port_tb +test=backpressure``, ``rcm_top_tb +test=class_block``
    * - A5
      - Reset pipeline: a core reset shorter than the prefetch refill or the
@@ -215,3 +225,37 @@ run that tests the case.
      - The list holds 16 headers, and a 17th is dropped, counted as malformed,
        takes no credit and is owed no chunks.
      - ``rcm_port_tb +test=chunks``, ``rcm_top_tb +test=overrun``
+   * - A7
+     - Parity groups in the slice arbiter: each slice has one pick a cycle
+       for each (class, group of four inputs of one parity), and two headers
+       of one cycle must come from different groups. A group then takes at
+       most one header a cycle at a slice, while its four inputs offer it
+       4 x 0.236 = 0.943 at the link rate, and a request and a response of
+       one group never leave together.
+     - serious
+     - None yet. With this arbiter the queue model gives a capacity of
+       510 Gb/s a port at depths of four and ``SRC_CTX`` = 4 (519 Gb/s at
+       8), against 512 Gb/s offered and 527 Gb/s with the 3% margin, which
+       needs a request depth of 16 (12 at 8 contexts). The random run's
+       2,120-cycle window is too short to show the shortfall, which the
+       partition's credits absorb. Open until the arbiter picks two headers
+       from any inputs or the request queues are deepened.
+     - queue model, ``rcm_top_tb +test=random``
+   * - A8
+     - Partition size: the first synthesis gives 157,018 cells, 17,282 of
+       them flops, and 18,529 um2 of standard cells at ``SRC_CTX`` = 8,
+       against the estimate of 26,000 cells and 4,700 um2, so the partition
+       no longer fits the 106 x 160 um first cut.
+     - serious
+     - ``SRC_CTX`` set to 4, within the accepted 4 to 12, which halves the
+       drain queues, credit counters and bundler counts. The reset credits
+       become 16 on channels 2 and 4 and 10 on the others (128 lines, 248
+       headers), and the floorplan is redone from the new synthesis. It only
+       partly helps. At 4 the partition still has 133,277 cells and 15,587
+       flops, because most of the storage does not depend on the contexts,
+       and it is open. With fewer drain queues the crossbar's capacity at
+       depths of four also falls from 519 to 510 Gb/s a port in the queue
+       model (see A7). The partition's bench runs ``snoop_order``,
+       ``chunks`` and ``overrun`` fail at 4 and are open.
+     - ``runs/rcm_port_synthesis.rst``, ``runs/rcm_port_placement.rst``,
+       every ``rcm_port_tb`` and ``rcm_top_tb`` run at ``SRC_CTX`` = 4

@@ -22,7 +22,7 @@ Shared constants, all held in ``rcm_pkg``:
 ============================  =======  ==========================================
 Name                          Value    Meaning
 ============================  =======  ==========================================
-``SRC_CTX``                   8        source contexts per channel (4 to 12 accepted)
+``SRC_CTX``                   4        source contexts per channel (4 to 12 accepted)
 ``NUM_CHANNELS``              5        channels, numbered as in the channel table
 ``HDR_ENTRIES``               256      header entries of a partition
 ``LINE_ENTRIES``              128      64-byte lines of a partition
@@ -249,10 +249,10 @@ Offset                     Name                   Access  Content
 =========================  =====================  ======  ==========================================
 
 Unused bits read 0. Counters and CTRL are cleared by ``rst_n``. CREDIT resets
-to 8 on channels 2 and 4 and to 5 on the others (with ``SRC_CTX`` = 8, 128
-lines and 248 headers in all). For other values of ``SRC_CTX`` the reset
-values are ``128 / (2 * SRC_CTX)`` and ``(256 - 128) / (3 * SRC_CTX)``,
-rounded down.
+to ``128 / (2 * SRC_CTX)`` on channels 2 and 4 and to
+``(256 - 128) / (3 * SRC_CTX)`` on the others, rounded down. With ``SRC_CTX``
+= 4 these are 16 and 10 (128 lines and 248 headers in all), and with 8 they
+are 8 and 5.
 
 An access ends with ``reg_ack`` and ``reg_rdata``. A read returns the
 register. A write that is carried out returns 0. The partition returns
@@ -267,7 +267,7 @@ register. A write that is carried out returns 0. The partition returns
 
 A write of 0 to CTRL bit 0 disables the port from the next beat. Messages
 already accepted still drain. ``drained`` is 1 when no message is held and no
-beat is in the pipeline.
+beat is in the pipeline, whether the port is enabled or not.
 
 Register handshake
 ~~~~~~~~~~~~~~~~~~
@@ -343,8 +343,8 @@ When ``hdr<s>_ready[c]`` is high in cycle t, the slice takes every class-c
 header presented in cycle t+2, on either lane. The crossbar presents a class-c
 header in cycle t+2 only if ``hdr<s>_ready[c]`` was high in cycle t, so every
 lane with its valid high transfers in that cycle and no lane ever holds a
-header. Valid and message are registers. When both lanes are valid, lane 0
-holds the older header.
+header. Valid and message are registers. Two headers presented in one cycle
+come from different ports, so their order is free.
 
 At each slice:
 
@@ -354,6 +354,17 @@ At each slice:
   at port p before it, and that goes to the same slice, has transferred;
 - a class that is not ready never stops the other class, since no lane is
   loaded with a header that the slice has not accepted in advance.
+
+The second rule makes one exception to the third. The requests of one (port,
+slice) share one crossbar queue, so an H2D Req that waits for an H2D Rsp of
+its port holds the requests of that port that follow it to the same slice. A
+slice that holds its response class can therefore stop the requests of a port
+whose snoop waits there for a GO. Responses never wait for requests.
+
+A message also waits while an earlier message of its partition queue waits,
+even when the two go to different slices, because each (channel, context)
+leaves the partition in order. This never stops the other class, since every
+queue lies in one class.
 
 A slice takes at most two headers a cycle, at most one of them from one port.
 With no contention, a header reaches ``hdr<s>_*`` 3 cycles after it leaves the

@@ -23,7 +23,7 @@ Levels and sizes
 Item                           Value
 =============================  ================================================
 Partitions                     8 copies of ``rcm_port``, one a port
-Source contexts (``SRC_CTX``)  8, with 4 to 12 accepted at the same throughput
+Source contexts (``SRC_CTX``)  4, with 4 to 12 accepted
 Channels                       5, in two classes
 Header store                   4 banks, each one ``rcm_hdr_ram`` of 64 x 128 bits
 Line store                     one ``rcm_line_ram`` of 128 x 512 bits
@@ -81,10 +81,16 @@ the outstanding count falls. The credit reaches ``crd_field`` one cycle or
 more after the drain, so an entry is always free before the sender can spend
 the credit again.
 
-The reset values fill the line store exactly. With eight contexts, channels 2
-and 4 get 128 / (2 x 8) = 8 credits a context, and channels 0, 1 and 3 share
-the remaining 128 header entries at 5 a context, so 248 headers are advertised
-in all and eight entries are left over.
+The reset values fill the line store exactly. With four contexts, channels 2
+and 4 get 128 / (2 x 4) = 16 credits a context, and channels 0, 1 and 3 share
+the remaining 128 header entries at 10 a context (128 / 12, rounded down), so
+248 headers are advertised in all and eight entries are left over.
+
+``SRC_CTX`` was planned at 8 and set to 4 after the first synthesis of the
+partition, which gave 157,018 cells at 8 (Glaucodot-RCM design review, A8).
+It sets the number of drain queues, credit counters and bundler counts.
+Values from 4 to 12 need no other change to the design, but fewer contexts
+lower the crossbar's capacity (see Queue sizing).
 
 Partition pipeline
 ------------------
@@ -243,8 +249,10 @@ returned by a pulse on ``hdr_credit``.
 
 The last rule keeps a snoop behind an earlier GO of the same port. The
 partition counts the H2D Rsp that it accepts and those that it drains, in 9
-bits. An H2D Req head is eligible when no H2D Rsp is held, or when the drained
-count less the count stored with the request, taken modulo 512, is below 256.
+bits. When an H2D Req becomes the head of its queue, and in every cycle after
+while it is not yet marked, it is marked eligible if no H2D Rsp is held, or if
+the drained count less the count stored with the request, taken modulo 512,
+is below 256. The mark is registered and is kept until the request drains.
 The drained count names the right GOs only if H2D Rsp leave in the order in
 which they were accepted, which is why they share one queue. With separate
 queues a later GO of another context could drain first and let the snoop pass
@@ -252,10 +260,12 @@ the earlier one.
 
 At most 255 H2D Rsp can be held beside the request, so a request that is still
 waiting for a GO always gives a difference of 257 or more and is never taken
-early. A request that waits while 256 or more later H2D Rsp are drained can
-read as not eligible even though its GOs have gone. It then waits until no
-H2D Rsp is held or until 256 more are drained. This costs time only, and it
-never depends on a request being taken.
+early. A head is compared in every cycle and the drained count rises by one
+at most, so a head's difference cannot pass 256 before it is marked. A
+request behind the head, while the head waits for its crossbar credit, can see
+256 or more later H2D Rsp drain and then read as not eligible when it becomes
+the head. It then waits until no H2D Rsp is held or until 256 more are
+drained. This costs time only, and it never depends on a request being taken.
 
 Output and credit return
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -306,22 +316,36 @@ not take from holding back a response, and the reverse.
 Lanes
 ~~~~~
 
-The arbiter of a slice loads at most two headers a cycle, at most one from an
-input, choosing round robin over the inputs among the eligible queue heads.
-Lane 0 always holds the older header. When lane 0 transfers and lane 1 does
-not, the header in lane 1 moves to lane 0. A lane transfers when its valid and
-the ready bit of its message's class are both high, so lanes of different
-classes transfer independently, and two headers of one class from one input
-transfer together or in order. The arbiter does not load a header whose class
-is not ready in that cycle.
+The arbiter of a slice splits its eight inputs by parity into two groups of
+four and keeps one round-robin pick for each (class, group). Every queue head
+then feeds exactly one pick, which halves the read multiplexers against a
+choice of two among all eight inputs. The arbiter loads at most two headers a
+cycle, always from different groups and therefore from different inputs:
 
-Both classes use the same two lanes, so both lanes can hold requests at the
-moment the slice lowers ``hdr<s>_ready[0]``. A response for that slice then
-waits for a lane until one of the two requests is taken. A slice must not make
-the rise of its request ready depend on a response while both lanes hold
-requests. One lane for each class would remove the case, but it would limit a
-class to one header a cycle at a slice, and a slice receives up to
-8 x 0.943 / 4 = 1.89 headers a cycle at the link rate.
+- when both classes have a candidate, a request and a response from
+  different groups, or, when every candidate pair lies in one group, a single
+  header, the two classes taking turns;
+- when only one class has candidates, one header from each group that has
+  one, with the group whose turn it is in lane 0.
+
+A request and a response that are loaded together take lanes 0 and 1. An
+input sends at most one header to a slice in a cycle, and each of its two
+queues is in order, so the order of each (input, channel, context) holds at
+the slice.
+
+The lanes have a ready latency of two. ``hdr<s>_ready`` is registered, and in
+the following cycle only the heads of a class that was ready are loaded. They
+are presented two cycles after the ready, and every presented lane transfers
+in that cycle. No lane ever holds a header, so a class that is not ready never
+holds back the other (Glaucodot-RCM design review, A1).
+
+A group takes at most one header a cycle at a slice. With uniform slices at
+the link rate, the four inputs of a group offer 4 x 0.943 / 4 = 0.943 headers
+a cycle to each slice, so each group runs close to its limit, and a cycle in
+which the only request and the only response lie in one group moves one
+header. The queue model gives the capacity that results (see Queue sizing).
+A choice of two among all eight inputs would take 1.89 headers a cycle at a
+slice against a limit of two.
 
 Credit loop
 ~~~~~~~~~~~
@@ -353,30 +377,80 @@ one input to one slice at the link rate with uniform slices.
 Queue sizing
 ~~~~~~~~~~~~
 
-The depths ``XBAR_REQ_DEPTH`` and ``XBAR_RSP_DEPTH`` of four are the result
-of the queue model in Glaucodot-RCM protocol models, which includes the credit
-loop above and runs eight ports at 0.943 headers a cycle with uniformly random
-slices. The partition's crossbar credits start at the same values. The
-top bench's random run (``rcm_top_tb +test=random``) measures the figure
-``random_gbps`` against the goal of 512 Gb/s on the RTL.
+``XBAR_REQ_DEPTH`` and ``XBAR_RSP_DEPTH`` are sized by the queue model of
+Glaucodot-RCM protocol models, section Crossbar queue sizing. It models the
+partition's drain, the credit loop above and the slice arbiter with its parity
+groups, with eight ports receiving four-header flits with uniformly random
+channels, contexts and slices. Each depth pair is run at the link's offered
+load of 0.943 headers a cycle a port and with saturated ports, and the worst
+port at saturation gives the crossbar's capacity. The goal is 3% above the
+offered load, 0.972 headers a cycle (527 Gb/s), to leave room for slice
+stalls and the snoop rules, which the model leaves out. The partition's
+crossbar credits start at the queue depths.
 
-The crossbar's storage is 64 queues of four entries of 112 bits. Its place in
-the strip follows from the horizontal track count, which is derived under the
-floorplan.
+The figures are from ``make queue-model`` (``python3
+model/queue/xbar_queue.py``, ``SRC_CTX`` = 4) and from the same script with
+``--contexts 8``, each 60,000 cycles with the first 2,000 not measured, worst
+port over seeds 1 to 3. Backlog is the most headers held in one partition at
+the offered load.
+
+==========  ==========  =========  =========  =========  =========  =========  =========
+Req depth   Rsp depth   Carried    Backlog    Capacity   Carried    Backlog    Capacity
+                        4 ctx      4 ctx      4 ctx      8 ctx      8 ctx      8 ctx
+==========  ==========  =========  =========  =========  =========  =========  =========
+2           2           501        1,245      492        509        385        504
+4           2           512        115        515        512        79         518
+4           4           512        113        510        512        74         519
+6           4           512        91         518        512        65         523
+8           4           512        80         523        512        66         524
+12          4           512        69         527        512        50         529
+16          4           512        50         528        512        40         529
+16          16          512        50         529        512        41         530
+==========  ==========  =========  =========  =========  =========  =========  =========
+
+Rates are in Gb/s. Every pair from a request depth of four carries the
+offered 512 Gb/s, but the design's depths of four give a capacity of 510 Gb/s
+at ``SRC_CTX`` = 4, below the link rate, and 519 Gb/s at 8. The 3% margin
+needs a request depth of 16 at 4 contexts and 12 at 8. The response depth
+matters little, because responses are 2/5 of the headers. Two limits add up.
+A parity group takes at most one header a cycle at a slice (see Lanes), and
+with four contexts the partition has 17 drain queues, so a head that waits for
+its crossbar credit holds back a larger share of the traffic. Results differ
+by up to about 0.01 headers a cycle between seeds. The sizing is open
+(Glaucodot-RCM design review, A7).
+
+The top bench's random run (``rcm_top_tb +test=random``) measures
+``random_gbps`` on the RTL against the goal of 512 Gb/s. Its window of 2,120
+cycles is short against the partition's 248 credits, which can absorb a
+shortfall of this size for the whole window, so the run can pass with a
+capacity below the link rate.
+
+The crossbar's storage at depths of four is 64 queues of four entries of 112
+bits. Its place in the strip follows from the horizontal track count, which
+is derived under the floorplan.
 
 Snoop after GO in the crossbar
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The partition sends an H2D Req after the earlier H2D Rsp of its port, but the
-two use different queues in the crossbar. For each (input, slice), the slice
-group counts the H2D Rsp that enter the response queue and the H2D Rsp that
-transfer at the slice, in 4 bits. Each request-queue entry stores the entered
-count at its enqueue. An H2D Req at a request-queue head may move to a lane
-when no H2D Rsp of its input is between the queue and the slice, or when the
-transferred count less the stored count, modulo 16, is below 8. At most
-``XBAR_RSP_DEPTH`` + 2 H2D Rsp of one input lie in the queue and the lanes, so
-a request still waiting for a GO gives a difference of 10 or more. The slice
-therefore sees the GO transferred before the snoop.
+two use different queues in the crossbar. For each input, the slice group
+counts in 4 bits the H2D Rsp written into the response queue and the H2D Rsp
+that leave it. A GO that leaves its queue is loaded into a lane and, with the
+ready latency of two, transfers when it is presented, so a request loaded in a
+later cycle reaches the slice after it.
+
+Each request-queue entry stores the entered count at its write, and an H2D
+Req waits until the left count less the stored count, modulo 16, is below 8.
+The comparison is made for every entry in every cycle, and the wait is cleared
+for good the first time it holds. At most ``XBAR_RSP_DEPTH`` H2D Rsp of one
+input lie in the response queue beside the request, so a request still waiting
+for a GO sees a difference of 12 or more. The left count rises by one a cycle
+at most, so the difference cannot wrap past the request before its wait is
+cleared, however long a stopped request class holds it.
+
+The queue registers its head's eligibility a cycle ahead, for both outcomes
+of a pop in that cycle, which keeps the fill and the count comparison out of
+the arbiter's path.
 
 Data tags and line matching
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -504,9 +578,19 @@ disable or core reset and the next enable, the sequence is:
    credit.
 
 While the port is disabled, beats are dropped and counted, ``crd_valid`` is 0
-and the credits freed by messages still draining are discarded. A partner that
-keeps its old credits across an enable holds more credits than the partition
-has granted, and its extra headers are dropped as overruns.
+and the credits freed by messages still draining are discarded. A
+data-carrying message still owed chunks at the disable can never complete,
+because its chunks arrive in beats that are dropped. Once no beat is left in
+the pipeline, the pending-chunk list is cleared and such a message is dropped
+with its line when it reaches its queue head, without output, so that the port
+can drain. STATUS shows the port drained whenever no message is held and no
+beat is in the pipeline, whether it is enabled or not.
+
+A partner that keeps its old credits across an enable holds more credits than
+the partition has granted, and its extra headers are dropped as overruns.
+Enabling before the port has drained grants credits for entries still in use,
+which the interface specification does not refuse, so step 2 is part of the
+sequence.
 
 Clocking
 --------
@@ -607,15 +691,16 @@ Scan is full scan with multiplexed scan flops. Each chain stays within one
 clock domain and holds at most about 1,000 flops. The scan ports are in the
 RTL with their outputs tied to 0, and the chains are stitched in the flow.
 
-The partition has 16 chains in ``clk``, for about 7,800 flops counted in the
-architecture's first cut, or about 490 a chain. The top has 160 chains. Chain
-16p + c is chain c of ``u_port<p>``, and chains 128 to 159 are the top's own.
-Of these, 128 to 156 are ``clk`` chains, 157 and 158 ``ring_clk`` chains and
-159 the ``reg_clk`` chain, by the flop count of each domain.
-The crossbar's queues make up most of the top's ``clk`` flops (see the size
-table below), and 29 chains put about 1,100 of them in each chain, at the
-upper end of the chain length. The top synthesis run gives the count that
-decides the split.
+The partition has 16 chains in ``clk``. The synthesis at ``SRC_CTX`` = 4
+counts 15,587 flops, or 974 a chain, just within the limit. At 8 it counted
+17,282, which 16 chains could not hold.
+
+The top has 168 chains. Chain 16p + c is chain c of ``u_port<p>``, and chains
+128 to 167 are the top's own, 40 in all, shared among the three domains by
+flop count. The 1,026 ring flops take chains 165 and 166 in ``ring_clk`` and
+the register splitter chain 167 in ``reg_clk``. Chains 128 to 164 take the
+``clk`` flops, about 31,000 of them (see the size table below), or about 840
+a chain.
 
 Floorplan
 ---------
@@ -628,6 +713,14 @@ the south edge, in port order from west to east, 12 um apart. A strip above
 them holds the crossbar, the ring stages, the splitter and the reset
 pipelines, and carries the 4,096 data bits, the header lanes and the ring. The
 die outline is about 4:1 and is fixed at RTL freeze.
+
+The arrangement in this section holds. Its sizes are the architecture's first
+cut, made before the first synthesis, and the following will be replaced by
+the figures of the partition and top placement runs: the partition's core
+area, width and height, the inner column offset and the logic width between
+the columns, the strip height and its track use, the east span's pin count
+against its height, and the die size. The first synthesis already puts the
+partition far above the first cut (see Sizes and margins).
 
 Partition
 ~~~~~~~~~
@@ -723,8 +816,8 @@ area divided by the height. The die width is eight partition widths, seven
 12 um channels and the margins, and the die height is the partition height,
 the strip and the margins. The outline is then checked against 4:1.
 
-The architecture's first cut, which the flow uses until the partition
-synthesis run gives the cell area, is this:
+The architecture's first cut is below. Every figure in it will be replaced
+by the partition placement run, and the die by the top placement run.
 
 =========================================  ===================================
 Quantity                                   First cut
@@ -739,11 +832,14 @@ logic width between the columns            106 - 2 x (8.36 + 3.0 + 8.36) = 66.6 
 die                                        about 950 x 240 um
 =========================================  ===================================
 
-The 4,700 um2 of the first cut is low. The architecture counts about 7,800
-flops, which take about 2,850 um2 as scan flops and leave too little area for
-the other cells. The partition synthesis run therefore sets the area, and the
-partition placement run gives the utilization reached. The run records hold
-both figures.
+The 4,700 um2 of the first cut is low. The first synthesis gave 157,018 cells,
+17,282 of them flops, and 18,529 um2 of standard cells at ``SRC_CTX`` = 8,
+about four times the estimate, which led to ``SRC_CTX`` = 4
+(Glaucodot-RCM design review, A8). At 4 the synthesis gives 133,277 cells,
+15,587 flops and 15,832 um2, or 16,969 um2 with every flop as a scan flop,
+because most of the storage does not depend on the number of contexts. The
+partition's synthesis and placement run records give the area and the
+utilization reached, and the floorplan is sized from them.
 
 The top's first estimate of 16,000 cells leaves out the crossbar storage,
 which is derived here. The top synthesis run gives the top's cell count.

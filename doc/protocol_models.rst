@@ -80,16 +80,17 @@ they stand at the start of the cycle:
 Edge   Model content
 =====  ===============================================================
 0, 1   the beat, already unpacked, in one register
-2      remaining credits per queue, bank choice by prefetched-entry
-       count, a prefetch list and a search register per bank over its
-       free vector, the same for lines, the pending-chunk list, queue
-       links (head, tail, next), the response sequence number or the
-       response count of each header
+2      remaining credits per (channel, context), bank choice by
+       prefetched-entry count, a prefetch list and a search register per
+       bank over its free vector, the same for lines, the pending-chunk
+       list, queue links (head, tail, next), the H2D Rsp allocated and
+       drained counts and the count stored with each H2D Req
 3      one write a bank a cycle from its write queue, chunk writes,
        written marks, line chunk counts
 4      round robin over queues whose head is written, whose line is
        complete, whose (slice, class) has a crossbar credit, with line
-       output space and the snoop rule met, entry and line freed
+       output space and the snoop mark set, entry and line freed, and the
+       snoop mark of the H2D Req head updated from this cycle's counts
 5      header and line read, line output register with ``data_ready``
 =====  ===============================================================
 
@@ -98,9 +99,10 @@ to the partner. Crossbar credits come back as pulses at any time after the
 header leaves, which covers the fixed three-cycle return.
 
 The model has one slice, so crossbar credits are per class, with one credit
-each. Its queues are H2D Req context 0, H2D Rsp contexts 0 and 1, and M2S RwD
-context 0. It is checked in two runs, because all four queues at once exceed
-five minutes:
+each. Credits are held for H2D Req context 0, H2D Rsp contexts 0 and 1, and
+M2S RwD context 0. As in the partition, both H2D Rsp contexts drain from one
+queue, so there are three drain queues. It is checked in two runs, because
+all four credit pairs at once exceed five minutes:
 
 ======  ==============================================  =====================
 Run     Advertised credits (Req, Rsp 0, Rsp 1, RwD)     Purpose
@@ -130,8 +132,8 @@ most eight headers in two cycles and writes one a cycle, so it holds seven. In
 the model a beat carries two headers, but a bank of two entries never holds
 more than two unwritten entries, because a bank never gets more headers than
 its prefetched entries. Its write queue therefore holds two. The response
-counters are scaled so that their half range exceeds the three responses that
-can be outstanding.
+counters are scaled so that their half range of four exceeds the two
+responses that can be held.
 
 Properties:
 
@@ -141,7 +143,7 @@ Properties:
   list empty;
 - the header and line read at edge 5 are the ones written for the drained
   message, and no entry or line is read in the cycle in which it is written;
-- messages of each queue leave in arrival order;
+- messages of each (channel, context) leave in arrival order;
 - an H2D Req leaves only after every H2D Rsp that arrived before it;
 - the snoop rule never holds an H2D Req whose earlier responses have all left;
 - no bank write queue overflows;
@@ -160,28 +162,31 @@ crossbar credit pulse, ``data_ready`` and ``crd_take`` occurs in a cycle.
 Runs
 ----
 
-Run of ``make model`` on 2026-12-24, two verifier threads:
+Run of ``make model`` on 2026-12-24 with Rumur 2025.02.02 and GCC 12.4
+(``-O2 -mcx16``), two verifier threads:
 
-==============  ===========  ============  ==========
-Model           States       Rules fired   Time
-==============  ===========  ============  ==========
-link            1,344,245    10,942,287    36 s
-pipeline run 0  47,582       169,324       10 s
-pipeline run 1  94,522       651,851       36 s
-==============  ===========  ============  ==========
+==============  ===========  ============  ==========  ========
+Model           States       Rules fired   Time        Verdict
+==============  ===========  ============  ==========  ========
+link            1,344,245    10,942,287    20 s        no error
+pipeline run 0  28,386       105,028       5 s         no error
+pipeline run 1  94,522       651,851       24 s        no error
+==============  ===========  ============  ==========  ========
 
-All three report no error. Run of ``make model-bugs`` on 2026-12-24, in which
-every variant gives a counterexample:
+Run of ``make model-bugs`` on 2026-12-24, in which every variant gives a
+counterexample. With two threads the first error found can change from run
+to run, and link variant 1 has given each of the three listed:
 
 =========================  ====================================================  =========================================
 Variant                    Change                                                Counterexample
 =========================  ====================================================  =========================================
-link 1                     enable without link re-initialization                 partner credits above advertised at
-                                                                                 quiescence
+link 1                     enable without link re-initialization                 credit duplicated, legal header
+                                                                                 flagged as overrun, or chunk with no
+                                                                                 pending line
 link 2                     enable before the port has drained                    credit conservation
 link 3                     chunk list kept across a disable                      pending data header limit exceeded
-pipeline 1 (run 0)         snoop count of every drained H2D Rsp                  snoop overtakes GO
-pipeline 2 (run 0)         snoop count compared without the frontier mark        H2D Req held after its GOs have left
+pipeline 1 (run 0)         a drain queue for each H2D Rsp context                snoop overtakes GO
+pipeline 2 (run 0)         snoop count compared without the kept mark            H2D Req held after its GOs have left
 pipeline 3 (run 1)         queue links without the drain-and-append rule         entry held in no queue
 pipeline 4 (run 0)         bank write queue of one                               bank write queue overflow
 =========================  ====================================================  =========================================
@@ -193,25 +198,26 @@ The plan and the interface specification leave the following open. The models
 use these rules, and the RTL must follow them.
 
 Snoop count in allocation order. Counting every drained H2D Rsp is not
-enough, because H2D Rsp queues of different contexts drain out of order. A
-snoop can then find its count reached by a later response while an earlier
-GO is still held (pipeline variant 1). Each H2D Rsp therefore takes a
-sequence number at allocation, its drain sets a drained flag for that
-number, and the retired count advances over set flags in sequence order, one
-a cycle. An H2D Req stores the number of H2D Rsp allocated before it, in slot
-order within a beat, and is compared with the retired count.
+enough when H2D Rsp queues of different contexts drain out of order. A snoop
+can then find its count reached by a later response while an earlier GO is
+still held (pipeline variant 1). The H2D Rsp of all contexts therefore share
+one drain queue, so the drained count follows allocation order. An H2D Req
+stores the number of H2D Rsp allocated before it, in slot order within a
+beat, and is compared with the drained count, which includes a response
+drained in the same cycle.
 
-Snoop frontier. While an H2D Req waits for a request credit, responses keep
+Snoop mark. While an H2D Req waits for a request credit, responses keep
 draining, and after half the counter range a modulo comparison turns false
 again (pipeline variant 2). With the 9-bit counters that is 256 responses,
-and a request can then wait until another 256 arrive, or for good. Each H2D
-Req queue therefore keeps a frontier: the first entry whose stored count the
-retired count has not reached. Each cycle the frontier entry is compared, and
-when it is reached it is marked eligible and the frontier moves to the next
-entry. Marked entries stay eligible. Since the frontier entry is compared in
-every cycle and the retired count moves by one at most, the comparison always
-lies within half the range. The model covers the frontier for a single H2D
-Req entry only.
+and a request can then wait until another 256 arrive, or for good. The queue
+head is therefore compared in every cycle, and once its count is reached it
+is marked eligible and stays so. Since the head is compared in every cycle
+and the count moves by one at most, its comparison always lies within half
+the range. A head is also marked when no H2D Rsp is held. The model has a
+single H2D Req entry, so it covers the head only. In the partition a request
+behind the head can still see its difference wrap before it becomes the head.
+It is then marked as soon as no H2D Rsp is held, so it waits longer but never
+for good, as the Glaucodot-RCM plan states under the drain arbiter.
 
 Drain and append in one cycle. When the drain takes the only entry of a queue
 in the cycle in which the allocator links a new entry to it, head and tail
@@ -256,97 +262,74 @@ Bench cases from the counterexamples
 Each counterexample is a directed testbench case. Crossbar credits are
 withheld by not pulsing ``hdr_credit`` after the initial credits are used.
 
-=============================  =============================================================
-Case                           Stimulus and expected result
-=============================  =============================================================
-snoop after GO across contexts  H2D Rsp X of context 1 to slice 1, with the response credits of
-                               slice 1 already used and withheld. Then in one later beat an
-                               H2D Req R and an H2D Rsp Y of context 0 to slice 2, whose
-                               credits are available. Y leaves, and R must not leave before X.
-                               Return the slice 1 credits, and X then R leave.
-snoop count wrap               An H2D Req R to slice 0 with the request credits of slice 0
-                               withheld. Send 300 H2D Rsp after R, to other slices, with their
-                               credits returned, then stop responses and return the slice 0
-                               credits. R must leave.
-drain and append               One H2D Rsp of (channel 1, context 0), and two cycles later a
-                               beat with a second header of the same queue, every credit
-                               available. The first is drained in the cycle in which the
-                               second is allocated. Both must leave, in order.
-enable before drained          A message held by withheld crossbar credits, disable, link
-                               re-initialization, enable before STATUS bit 1. The partner
-                               then uses the full grant and sees overruns, as the
-                               interface specification states for a wrong sequence.
-disable with chunks owed       An M2S RwD header in the last beat before the disable and its
-                               chunks in the next beats. After re-initialization and enable,
-                               the next M2S RwD lines must hold their own chunks, and STATUS
-                               bit 1 must rise before the enable.
-re-enable without re-init      Enable, disable, enable again without clearing the partner's
-                               credits: the partner holds more than the advertised count.
-two headers to one bank        Covered by the bank-full case of finding R5.
-=============================  =============================================================
+================================  =============================================================
+Case                              Stimulus and expected result
+================================  =============================================================
+snoop after GO across contexts    H2D Rsp X of context 1 to slice 1, with the response credits of
+                                  slice 1 already used and withheld. Then in one later beat an
+                                  H2D Req R and an H2D Rsp Y of context 0 to slice 2, whose
+                                  credits are available. Y leaves, and R must not leave before X.
+                                  Return the slice 1 credits, and X then R leave.
+snoop count wrap                  An H2D Req R to slice 0 with the request credits of slice 0
+                                  withheld. Send 300 H2D Rsp after R, to other slices, with their
+                                  credits returned, then stop responses and return the slice 0
+                                  credits. R must leave.
+drain and append                  One H2D Rsp of (channel 1, context 0), and two cycles later a
+                                  beat with a second header of the same queue, every credit
+                                  available. The first is drained in the cycle in which the
+                                  second is allocated. Both must leave, in order.
+enable before drained             A message held by withheld crossbar credits, disable, link
+                                  re-initialization, enable before STATUS bit 1. The partner
+                                  then uses the full grant and sees overruns, as the
+                                  interface specification states for a wrong sequence.
+disable with chunks owed          An M2S RwD header in the last beat before the disable and its
+                                  chunks in the next beats. After re-initialization and enable,
+                                  the next M2S RwD lines must hold their own chunks, and STATUS
+                                  bit 1 must rise before the enable.
+re-enable without re-init         Enable, disable, enable again without clearing the partner's
+                                  credits: the partner holds more than the advertised count.
+two headers to one bank           Covered by the bank-full case of finding R5.
+================================  =============================================================
 
 Crossbar queue sizing
 ---------------------
 
-The queue model is a cycle model of the header crossbar with its credit loop
-(plan, section Top logic). Each of eight ports receives four-header flits at
-one flit every 4.24 cycles, which is 0.943 headers a cycle or 512 Gb/s. A
-header has a uniformly random channel, so 3/5 are requests and 2/5 responses,
-a random context of eight and a uniformly random slice. The partition drains
-one header a cycle, round robin over its 40 queues, and sends a header only
-with a credit for its (slice, class). A header decided at edge X is in the
-``hdr_*`` register at X+1, the transport register at X+2 and its (input,
-slice, class) queue at X+3, and it can take a lane at X+4. A header that
-leaves its queue at edge t returns its credit to the partition's counter at
-t+3. Each slice takes at most two headers a cycle, at most one from an input,
-in round robin over inputs, and the older class head of that input. Slices
-are always ready. One header a cycle at a port is 543 Gb/s.
+The queue model is a cycle model of the partition's drain and the header
+crossbar with its credit loop (plan, section Header crossbar). Each of eight
+ports receives four-header flits at one flit every 4.24 cycles, which is
+0.943 headers a cycle or 512 Gb/s. A header has a uniformly random channel, so
+3/5 are requests and 2/5 responses, a random context and a uniformly random
+slice. The partition drains one header a cycle, round robin over its
+4 x ``SRC_CTX`` + 1 queues with the H2D Rsp of every context in one queue,
+and sends a header only with a credit for its (slice, class). A header decided
+at edge X is in the ``hdr_*`` register at X+1, the transport register at X+2
+and its (input, slice, class) queue at X+3, and it can take a lane at X+4. A
+header that leaves its queue at edge t returns its credit to the partition's
+counter at t+3. Each slice arbiter follows the RTL: one round-robin pick for
+each (class, group of inputs of one parity), at most two headers a cycle from
+different groups, a request and a response paired only across the groups, and
+the classes taking turns when no such pair exists. Slices are always ready.
+One header a cycle at a port is 543 Gb/s.
 
 The model is first checked against the single-register crossbar of finding
 R1. With one register per input, saturated ports and reload in the cycle of
 the grant, it gives 0.738 headers a cycle a port against 0.739 in the
 finding, and the script fails if the two differ by more than 3%.
+``make model-bugs`` also runs this check with a wrong expected rate and
+requires it to fail.
 
-The figures below are from ``make queue-model`` on 2026-12-24, 60,000
-cycles with the first 2,000 not measured, seed 1. Each depth pair is run at
-the link's offered load and with saturated ports. The worst port's rate at
-saturation is the crossbar's capacity, and the depths must give 3% above the
-offered load, which is 0.972 headers a cycle (527 Gb/s). Backlog is the
-largest number of headers held in one partition.
+``make queue-model`` runs every pair of request and response depths from 2,
+4, 6, 8, 12 and 16, each at the link's offered load and with saturated ports,
+for 60,000 cycles with the first 2,000 not measured, and takes the worst port
+over seeds 1 to 3. The rate of the worst port at saturation is the crossbar's
+capacity, and the depths must give 3% above the offered load, 0.972 headers
+a cycle (527 Gb/s). The script prints the smallest pair that reaches it and
+fails when none does. Its result is in the Glaucodot-RCM plan, section Queue
+sizing. ``--contexts`` sets ``SRC_CTX`` (4 by default).
 
-=====  =====  ===========  ========  =======  ===========  ==========
-Req    Rsp    Offered      Gb/s      Backlog  Saturated    Gb/s
-=====  =====  ===========  ========  =======  ===========  ==========
-2      2      0.943        512       46       0.966        524
-2      3      0.943        512       40       0.964        523
-2      4      0.943        512       42       0.960        521
-2      5      0.943        512       41       0.962        522
-2      6      0.943        512       45       0.958        520
-3      2      0.943        512       32       0.980        532
-3      3      0.943        512       26       0.980        532
-3      4      0.943        512       30       0.977        530
-3      5      0.943        512       30       0.977        530
-3      6      0.943        512       26       0.976        530
-4      2      0.943        512       28       0.978        531
-4      3      0.943        512       25       0.984        534
-4      4      0.943        512       25       0.982        533
-4      5      0.943        512       26       0.980        532
-4      6      0.943        512       26       0.981        533
-5      2      0.943        512       27       0.977        530
-5      3      0.943        512       26       0.983        533
-5      4      0.943        512       22       0.985        535
-5      5      0.943        512       23       0.983        534
-5      6      0.943        512       23       0.981        532
-6      2      0.943        512       26       0.975        529
-6      3      0.943        512       22       0.979        532
-6      4      0.943        512       20       0.981        532
-6      5      0.943        512       21       0.982        533
-6      6      0.943        512       22       0.983        534
-=====  =====  ===========  ========  =======  ===========  ==========
-
-Every pair carries the offered 512 Gb/s at every port. A request depth of two
-leaves less than the margin at saturation, and from three on the capacity is
-flat within the model's spread of about 0.005. The smallest pair with the
-margin is a request depth of 3 and a response depth of 2. The figures do not
-include slice ``ready`` stalls, the crossbar's snoop-after-GO rule or the
-partition's snoop rule, all of which hold headers longer.
+The model leaves out slice ``ready`` stalls, the crossbar's snoop-after-GO
+rule, the partition's snoop rule and line output stalls, all of which hold
+headers longer, so the capacity that it gives is an upper bound. It also
+leaves out the link's credits, which would stop a port whose backlog reached
+its 248 advertised headers. At depths of four or more the backlog stays below
+that.

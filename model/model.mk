@@ -7,6 +7,8 @@ MODEL_CFLAGS := -O2 -mcx16
 # $(1) run name, $(2) model source, $(3) constants as NAME=VALUE, $(4) pass or fail.
 # The verifier exits nonzero on an error, and a pass must also print its
 # summary, so a time-out, a crash or a missing tool never counts as a pass.
+# The exit code is caught with || because the top Makefile runs recipes
+# under bash -e, which would otherwise end the recipe at a variant's error.
 define model_check
 	@mkdir -p $(MODEL_BUILD)
 	@sed $(foreach c,$(3),-e 's/^  $(word 1,$(subst =, ,$(c))): [0-9]*;/  $(word 1,$(subst =, ,$(c))): $(word 2,$(subst =, ,$(c)));/') \
@@ -18,9 +20,9 @@ define model_check
 	@rumur $(RUMUR_FLAGS) -o $(MODEL_BUILD)/$(1).c $(MODEL_BUILD)/$(1).m
 	@gcc $(MODEL_CFLAGS) -o $(MODEL_BUILD)/$(1) $(MODEL_BUILD)/$(1).c -lpthread
 	@start=$$(date +%s); \
-	timeout $(MODEL_TIMEOUT) $(MODEL_BUILD)/$(1) > $(MODEL_BUILD)/$(1).log 2>&1; rc=$$?; \
+	rc=0; timeout $(MODEL_TIMEOUT) $(MODEL_BUILD)/$(1) > $(MODEL_BUILD)/$(1).log 2>&1 || rc=$$?; \
 	seconds=$$(( $$(date +%s) - start )); \
-	summary=$$(grep -A2 '^State Space Explored' $(MODEL_BUILD)/$(1).log | tail -1 | sed 's/^[[:space:]]*//'); \
+	summary=$$(grep -A2 '^State Space Explored' $(MODEL_BUILD)/$(1).log | tail -1 | sed 's/^[[:space:]]*//' || true); \
 	if [ $$rc -eq 124 ]; then echo "$(1): FAIL, time-out after $(MODEL_TIMEOUT) s"; exit 1; fi; \
 	if [ "$(4)" = pass ]; then \
 	  if [ $$rc -eq 0 ] && grep -q 'No error found' $(MODEL_BUILD)/$(1).log; then \
@@ -61,5 +63,5 @@ model-bugs:
 
 queue-model:
 	@mkdir -p $(MODEL_BUILD)
-	@python3 model/queue/xbar_queue.py > $(MODEL_BUILD)/xbar_queue.log; rc=$$?; \
+	@rc=0; python3 model/queue/xbar_queue.py > $(MODEL_BUILD)/xbar_queue.log || rc=$$?; \
 	cat $(MODEL_BUILD)/xbar_queue.log; exit $$rc

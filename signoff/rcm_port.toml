@@ -26,14 +26,12 @@ sdc = ["constraints/rcm_port.sdc"]
 # partition budgets, derived from the top's B0 figures
 [[timing.port]]
 name = ["flit*"]
-modes = ["func"]
 input_pct = [0, 55]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
 
 [[timing.port]]
 name = ["crd*"]
-modes = ["func"]
 input_pct = [0, 45]
 output_pct = [0, 45]
 driver = "BUFx2_ASAP7_75t_R"
@@ -41,7 +39,6 @@ load_ff = 10
 
 [[timing.port]]
 name = ["data*"]
-modes = ["func"]
 input_pct = [0, 60]
 output_pct = [0, 60]
 driver = "BUFx2_ASAP7_75t_R"
@@ -49,9 +46,22 @@ load_ff = 10
 
 [[timing.port]]
 name = ["hdr*"]
-modes = ["func"]
 input_pct = [0, 55]
 output_pct = [0, 55]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*", "scan_en"]
+input_pct = [0, 50]
+output_pct = [0, 50]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+# the core reset comes from the top's reset pipeline, in clk
+[[timing.port]]
+name = ["rst_n"]
+input_pct = [0, 50]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
 

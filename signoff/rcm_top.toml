@@ -29,6 +29,22 @@ sdc = ["constraints/rcm_top.sdc"]
 name = "shift"
 sdc = ["constraints/rcm_top.sdc"]
 
+# scan ports carry the shift path only, so their budget is the shift mode's
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+input_pct = [0, 50]
+output_pct = [0, 50]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

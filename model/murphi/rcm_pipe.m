@@ -19,9 +19,10 @@ const
   -- other queues none.
   RUN: 0;
 
-  -- 0 is the design. 1 counts every drained H2D Rsp, out of order, 2 compares
-  -- the snoop count without the frontier mark, 3 updates the queue links
-  -- without the drain-and-append rule, 4 makes the bank write queue too short.
+  -- 0 is the design. 1 gives each H2D Rsp context its own drain queue, so the
+  -- drained count runs out of allocation order, 2 compares the snoop count
+  -- without the kept mark, 3 updates the queue links without the
+  -- drain-and-append rule, 4 makes the bank write queue too short.
   BUG: 0;
 
 type
@@ -80,6 +81,7 @@ type
   read_t: record
     valid: boolean;
     queue: queue_t;
+    pair: queue_t;
     entry: entry_t;
     has_line: boolean;
     line: line_t;
@@ -108,13 +110,13 @@ var
   pending: array [pending_index_t] of line_t;
   pending_count: pending_count_t;
   pending_chunk: chunk_t;
+  outstanding: array [queue_t] of credit_t;
   head: array [queue_t] of entry_t;
   tail: array [queue_t] of entry_t;
   held: array [queue_t] of credit_t;
   next: array [entry_t] of entry_t;
   line_of: array [entry_t] of line_t;
   rsp_allocated: rsp_count_t;
-  rsp_number: array [entry_t] of rsp_count_t;
   rsp_before: array [entry_t] of rsp_count_t;
 
   -- edge 3, buffer manager
@@ -129,8 +131,7 @@ var
   -- edge 4, drain arbiter
   round_robin: queue_t;
   xbar_credit: array [class_t] of xbar_credit_t;
-  rsp_drained: array [rsp_count_t] of boolean;
-  rsp_retired: rsp_count_t;
+  rsp_drained: rsp_count_t;
   go_seen: array [entry_t] of boolean;
   read: read_t;
 
@@ -144,12 +145,14 @@ var
   -- crossbar, headers sent and not yet credited back
   xbar_held: array [class_t] of xbar_credit_t;
 
-  -- reference
-  snoop_waits: array [queue_t] of boolean;
+  -- reference, H2D Rsp of each context allocated before the H2D Req and
+  -- not yet read
+  rsp_owed: array [queue_t] of credit_t;
 
--- queues are 0 H2D Req context 0, 1 H2D Rsp context 0, 2 H2D Rsp context 1
--- and 3 M2S RwD context 0. There is one slice, so crossbar credits are per
--- class.
+-- credit pairs are 0 H2D Req context 0, 1 H2D Rsp context 0, 2 H2D Rsp
+-- context 1 and 3 M2S RwD context 0. Drain queues take the number of their
+-- first pair, and both H2D Rsp pairs drain from queue 1, so drain queue 2 is
+-- never used. There is one slice, so crossbar credits are per class.
 function advertised(q: queue_t): credit_t;
 begin
   if RUN = 0 then
@@ -164,6 +167,14 @@ begin
     return 0;
   endif;
   return 1;
+end;
+
+function drain_of(q: queue_t): queue_t;
+begin
+  if q = 2 & BUG != 1 then
+    return 1;
+  endif;
+  return q;
 end;
 
 function carries_line(q: queue_t): boolean;
@@ -281,24 +292,16 @@ begin
   return n;
 end;
 
--- counters and sequence numbers are stored relative to the oldest value in
--- use. Only their differences are seen by the design and the checks, and the
--- state count drops by the number of offsets.
+-- the snoop counts are stored relative to the drained count. Only their
+-- differences are seen by the design and the checks, and the state count
+-- drops by the number of offsets.
 procedure normalize_responses();
 var offset: rsp_count_t;
-var flags: array [rsp_count_t] of boolean;
 begin
-  offset := rsp_retired;
-  for n: rsp_count_t do
-    flags[n] := rsp_drained[(n + offset) % RSP_COUNT];
-  endfor;
-  rsp_drained := flags;
-  rsp_retired := 0;
+  offset := rsp_drained;
+  rsp_drained := 0;
   rsp_allocated := (rsp_allocated + RSP_COUNT - offset) % RSP_COUNT;
   for e: entry_t do
-    if !isundefined(rsp_number[e]) then
-      rsp_number[e] := (rsp_number[e] + RSP_COUNT - offset) % RSP_COUNT;
-    endif;
     if !isundefined(rsp_before[e]) then
       rsp_before[e] := (rsp_before[e] + RSP_COUNT - offset) % RSP_COUNT;
     endif;
@@ -350,7 +353,7 @@ end;
 function snoop_met(e: entry_t): boolean;
 begin
   if BUG = 2 then
-    return reached(rsp_retired, rsp_before[e]);
+    return reached(rsp_drained, rsp_before[e]);
   endif;
   return go_seen[e];
 end;
@@ -385,12 +388,13 @@ begin
     partner_credit[q] := 0;
     partner_seq[q] := 0;
     remaining[q] := advertised(q);
+    outstanding[q] := 0;
     held[q] := 0;
     undefine head[q];
     undefine tail[q];
     freed[q] := advertised(q);
     field[q] := 0;
-    snoop_waits[q] := false;
+    rsp_owed[q] := 0;
   endfor;
   undefine owed;
   owed_count := 0;
@@ -412,7 +416,6 @@ begin
   endfor;
   undefine next;
   undefine line_of;
-  undefine rsp_number;
   undefine rsp_before;
   undefine stored;
   for b: bank_t do
@@ -438,10 +441,7 @@ begin
   pending_chunk := 0;
 
   rsp_allocated := 0;
-  rsp_retired := 0;
-  for n: rsp_count_t do
-    rsp_drained[n] := false;
-  endfor;
+  rsp_drained := 0;
 
   round_robin := 0;
   for c: class_t do
@@ -450,6 +450,7 @@ begin
   endfor;
   read.valid := false;
   undefine read.queue;
+  undefine read.pair;
   undefine read.entry;
   read.has_line := false;
   undefine read.line;
@@ -532,7 +533,9 @@ ruleset s0: 0..5; s1: 0..5; event: 0..4 do
   var returned: array [queue_t] of credit_t;
   var drain_open: boolean;
   var output_valid: boolean;
-  var output_queue: queue_t;
+  var output_pair: queue_t;
+  var pair: queue_t;
+  var dq: queue_t;
   var credit0: boolean;
   var credit1: boolean;
   var data_ready: boolean;
@@ -589,17 +592,17 @@ ruleset s0: 0..5; s1: 0..5; event: 0..4 do
     -- edge 5: header and line reads
     output_valid := read.valid;
     if read.valid then
-      output_queue := read.queue;
+      output_pair := read.pair;
       e := read.entry;
       assert !exists k: bank_t do write_count[k] > 0 & write_queue[k][0].entry = e end
         "entry read in the cycle it is written";
-      assert stored[e].queue = read.queue "drained header is not the one written";
+      assert stored[e].queue = read.pair "drained header is not the one written";
       assert stored[e].seq = 0 "queue order";
       if read.queue = 0 then
-        assert forall r: queue_t do !snoop_waits[r] end "snoop overtakes GO";
+        assert forall r: queue_t do rsp_owed[r] = 0 end "snoop overtakes GO";
       endif;
-      if is_rsp(read.queue) then
-        snoop_waits[read.queue] := false;
+      if rsp_owed[read.pair] > 0 then
+        rsp_owed[read.pair] := rsp_owed[read.pair] - 1;
       endif;
       if read.has_line then
         assert !exists k: slot_index_t do chunk_write[k].valid & chunk_write[k].line = read.line end
@@ -648,6 +651,7 @@ ruleset s0: 0..5; s1: 0..5; event: 0..4 do
     drained := false;
     read.valid := false;
     undefine read.queue;
+    undefine read.pair;
     undefine read.entry;
     read.has_line := false;
     undefine read.line;
@@ -655,8 +659,10 @@ ruleset s0: 0..5; s1: 0..5; event: 0..4 do
       drained := true;
       q := winner;
       drained_entry := head[q];
+      pair := stored[drained_entry].queue;
       read.valid := true;
       read.queue := q;
+      read.pair := pair;
       read.entry := drained_entry;
       read.has_line := carries_line(q);
       if carries_line(q) then
@@ -665,15 +671,11 @@ ruleset s0: 0..5; s1: 0..5; event: 0..4 do
       round_robin := (q + 1) % QUEUES;
       xbar_credit[class_of(q)] := xbar_credit[class_of(q)] - 1;
       xbar_held[class_of(q)] := xbar_held[class_of(q)] + 1;
-      remaining[q] := remaining[q] + 1;
-      freed[q] := freed[q] + 1;
-      if q = 1 | q = 2 then
-        if BUG = 1 then
-          rsp_retired := (rsp_retired + 1) % RSP_COUNT;
-        else
-          assert !rsp_drained[rsp_number[drained_entry]] "response drained twice";
-          rsp_drained[rsp_number[drained_entry]] := true;
-        endif;
+      remaining[pair] := remaining[pair] + 1;
+      freed[pair] := freed[pair] + 1;
+      outstanding[pair] := outstanding[pair] - 1;
+      if is_rsp(pair) then
+        rsp_drained := (rsp_drained + 1) % RSP_COUNT;
       endif;
     endif;
 
@@ -716,17 +718,6 @@ ruleset s0: 0..5; s1: 0..5; event: 0..4 do
       undefine chunk_write[i].message;
     endfor;
 
-    -- snoop count advances over responses in allocation order
-    if BUG != 1 & rsp_drained[rsp_retired] then
-      rsp_drained[rsp_retired] := false;
-      rsp_retired := (rsp_retired + 1) % RSP_COUNT;
-    endif;
-    if held[0] > 0 & BUG != 2 then
-      if reached(rsp_retired, rsp_before[head[0]]) then
-        go_seen[head[0]] := true;
-      endif;
-    endif;
-
     -- edge 2: credit check, bank choice and allocation
     for k: bank_t do
       taken[k] := 0;
@@ -737,8 +728,10 @@ ruleset s0: 0..5; s1: 0..5; event: 0..4 do
     for i: slot_index_t do
       if beat[i].kind = HEADER then
         q := beat[i].message.queue;
+        dq := drain_of(q);
         assert remaining[q] > 0 "legal header flagged as overrun";
         remaining[q] := remaining[q] - 1;
+        outstanding[q] := outstanding[q] + 1;
 
         b := 0;
         if prefetch_count[1] - taken[1] > prefetch_count[0] - taken[0] then
@@ -764,40 +757,42 @@ ruleset s0: 0..5; s1: 0..5; event: 0..4 do
         endif;
 
         if is_rsp(q) then
-          rsp_number[e] := rsp_allocated;
           rsp_allocated := (rsp_allocated + 1) % RSP_COUNT;
         endif;
         if q = 0 then
           rsp_before[e] := rsp_allocated;
           go_seen[e] := false;
           for r: queue_t do
-            snoop_waits[r] := false;
-          endfor;
-          for r: queue_t do
-            if is_rsp(r) & held[r] > 0 then
-              snoop_waits[r] := true;
+            rsp_owed[r] := 0;
+            if is_rsp(r) then
+              rsp_owed[r] := outstanding[r];
+              if read.valid then
+                if read.pair = r then
+                  rsp_owed[r] := rsp_owed[r] + 1;
+                endif;
+              endif;
             endif;
           endfor;
         endif;
 
         -- queue links, with a drain of the same queue in this cycle
-        if drain_open & winner = q & BUG != 3 then
+        if drain_open & winner = dq & BUG != 3 then
           drain_open := false;
-          if held[q] = 1 then
-            head[q] := e;
+          if held[dq] = 1 then
+            head[dq] := e;
           else
-            head[q] := next[head[q]];
-            next[tail[q]] := e;
+            head[dq] := next[head[dq]];
+            next[tail[dq]] := e;
           endif;
           undefine next[drained_entry];
-          held[q] := held[q] - 1;
-        elsif held[q] = 0 then
-          head[q] := e;
+          held[dq] := held[dq] - 1;
+        elsif held[dq] = 0 then
+          head[dq] := e;
         else
-          next[tail[q]] := e;
+          next[tail[dq]] := e;
         endif;
-        tail[q] := e;
-        held[q] := held[q] + 1;
+        tail[dq] := e;
+        held[dq] := held[dq] + 1;
       elsif beat[i].kind = CHUNK then
         assert pending_count > 0 "chunk with no pending line";
         chunk_write[chunk_index].valid := true;
@@ -834,6 +829,15 @@ ruleset s0: 0..5; s1: 0..5; event: 0..4 do
       endif;
       undefine next[drained_entry];
       held[q] := held[q] - 1;
+    endif;
+
+    -- snoop mark of the H2D Req head, registered and kept once set. It sees
+    -- the drains and allocations of this cycle, as the partition does.
+    if held[0] > 0 & BUG != 2 then
+      e := head[0];
+      if rsp_allocated = rsp_drained | reached(rsp_drained, rsp_before[e]) then
+        go_seen[e] := true;
+      endif;
     endif;
 
     -- prefetch refill, pipelined search of the free vectors
@@ -899,7 +903,6 @@ ruleset s0: 0..5; s1: 0..5; event: 0..4 do
       endif;
       assert !free_entry[drained_entry] "entry freed twice";
       free_entry[drained_entry] := true;
-      undefine rsp_number[drained_entry];
       undefine rsp_before[drained_entry];
       go_seen[drained_entry] := false;
     endif;
@@ -913,7 +916,7 @@ ruleset s0: 0..5; s1: 0..5; event: 0..4 do
       partner_credit[r] := credit_left[r] + returned[r];
     endfor;
     if output_valid then
-      normalize_sequence(output_queue);
+      normalize_sequence(output_pair);
     endif;
     owed := owed_left;
     owed_count := owed_left_count;
@@ -926,17 +929,18 @@ invariant "every entry and line held exactly once"
   ownership_ok();
 
 invariant "remaining credits match held messages"
-  forall q: queue_t do remaining[q] + held[q] = advertised(q) end;
+  forall q: queue_t do remaining[q] + outstanding[q] = advertised(q) end;
 
 invariant "credits conserved"
   forall q: queue_t do
-    partner_credit[q] + beat_headers(q) + held[q] + freed[q] + field[q] = advertised(q)
+    partner_credit[q] + beat_headers(q) + outstanding[q] + freed[q] + field[q] = advertised(q)
   end;
 
 invariant "snoop rule holds no request that all its responses have passed"
-  held[0] > 0 & (forall r: queue_t do !snoop_waits[r] end)
-  & (forall n: rsp_count_t do !rsp_drained[n] end)
-  & !(read.valid & is_rsp(read.queue))
+  held[0] > 0
+  & (forall r: queue_t do
+       rsp_owed[r] = 0 | (rsp_owed[r] = 1 & read.valid & read.pair = r)
+     end)
   -> (!written[head[0]] | snoop_met(head[0]));
 
 liveness "pipeline empties"

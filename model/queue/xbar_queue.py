@@ -8,8 +8,10 @@ import sys
 PORTS = 8
 SLICES = 4
 LANES = 2
+GROUPS = 2
 CHANNELS = 5
-CONTEXTS = 8
+CONTEXTS = 4
+H2D_RSP = 1
 RESPONSE_CHANNELS = (1, 2)
 HEADERS_PER_FLIT = 4
 FLIT_CYCLES = 4.24
@@ -21,7 +23,7 @@ LINK_GBPS = 512.0
 SINGLE_REGISTER_RATE = 0.739
 SINGLE_REGISTER_TOLERANCE = 0.03
 MARGIN = 0.03
-DEPTHS = range(2, 7)
+DEPTHS = (2, 4, 6, 8, 12, 16)
 
 # cycles from a partition decision to the queue write: hdr register,
 # transport register, queue
@@ -48,10 +50,66 @@ def single_register_rate(cycles, seed):
     return [g / cycles for g in granted]
 
 
-def simulate(req_depth, rsp_depth, saturated, cycles, warmup, seed):
+def drain_queue(channel, context):
+    # the H2D Rsp of every context share one queue, as in the partition
+    return (channel, 0 if channel == H2D_RSP else context)
+
+
+class SliceArbiter:
+    # Inputs are split by parity into two groups, with one round-robin pick
+    # for each (class, group). Two headers of one cycle come from different
+    # groups, and a request and a response pair only across the groups, as
+    # in the slice's lane logic.
+
+    def __init__(self):
+        self.last = [[-1] * GROUPS for _ in range(2)]
+        self.turn = [0, 0]
+        self.class_turn = 0
+
+    def pick(self, klass, group, ready):
+        members = [p for p in range(group, PORTS, GROUPS) if ready[p][klass]]
+        if not members:
+            return None
+        after = [p for p in members if p // GROUPS > self.last[klass][group]]
+        return (after or members)[0]
+
+    def choose(self, ready):
+        picks = {(c, g): self.pick(c, g, ready) for c in (0, 1) for g in range(GROUPS)}
+
+        def avail(c, g):
+            return picks[(c, g)] is not None
+
+        single = [avail(c, 0) or avail(c, 1) for c in (0, 1)]
+        group = [self.turn[c] if avail(c, self.turn[c]) else 1 - self.turn[c] for c in (0, 1)]
+        loaded = []
+        if all(single):
+            turn = self.turn[0]
+            if avail(0, turn) and avail(1, 1 - turn):
+                loaded = [(0, turn), (1, 1 - turn)]
+            elif avail(0, 1 - turn) and avail(1, turn):
+                loaded = [(0, 1 - turn), (1, turn)]
+            else:
+                loaded = [(self.class_turn, group[self.class_turn])]
+                self.class_turn = 1 - self.class_turn
+        elif any(single):
+            c = 1 if single[1] else 0
+            loaded = [(c, g) for g in (group[c], 1 - group[c]) if avail(c, g)]
+
+        for c in (0, 1):
+            groups = [g for (k, g) in loaded if k == c]
+            if groups == [0]:
+                self.turn[c] = 1
+            elif groups == [1]:
+                self.turn[c] = 0
+        for c, g in loaded:
+            self.last[c][g] = picks[(c, g)] // GROUPS
+        return [(picks[(c, g)], c) for c, g in loaded]
+
+
+def simulate(req_depth, rsp_depth, saturated, cycles, warmup, seed, contexts):
     rng = random.Random(seed)
     depth = (req_depth, rsp_depth)
-    queue_ids = [(c, x) for c in range(CHANNELS) for x in range(CONTEXTS)]
+    queue_ids = sorted({drain_queue(c, x) for c in range(CHANNELS) for x in range(contexts)})
 
     # partition side
     backlog = [{q: collections.deque() for q in queue_ids} for _ in range(PORTS)]
@@ -63,21 +121,18 @@ def simulate(req_depth, rsp_depth, saturated, cycles, warmup, seed):
     # crossbar side
     xbar = [[[collections.deque(), collections.deque()] for _ in range(SLICES)]
             for _ in range(PORTS)]
-    slice_pointer = [0] * SLICES
+    arbiters = [SliceArbiter() for _ in range(SLICES)]
     queue_writes = collections.defaultdict(list)
     credit_returns = collections.defaultdict(list)
 
     delivered = [0] * PORTS
     peak_backlog = [0] * PORTS
-    order = 0
 
     def new_header(p):
-        nonlocal order
         channel = rng.randrange(CHANNELS)
-        context = rng.randrange(CONTEXTS)
+        context = rng.randrange(contexts)
         klass = 1 if channel in RESPONSE_CHANNELS else 0
-        backlog[p][(channel, context)].append((rng.randrange(SLICES), klass, order))
-        order += 1
+        backlog[p][drain_queue(channel, context)].append((rng.randrange(SLICES), klass))
         held[p] += 1
 
     for n in range(cycles):
@@ -86,7 +141,7 @@ def simulate(req_depth, rsp_depth, saturated, cycles, warmup, seed):
         # link arrivals
         for p in range(PORTS):
             if saturated:
-                while held[p] < 2 * CHANNELS * CONTEXTS:
+                while held[p] < 2 * CHANNELS * contexts:
                     new_header(p)
             else:
                 while next_flit[p] <= n:
@@ -105,38 +160,28 @@ def simulate(req_depth, rsp_depth, saturated, cycles, warmup, seed):
                 entries = queues[queue_ids[index]]
                 if not entries:
                     continue
-                s, klass, tag = entries[0]
+                s, klass = entries[0]
                 if credit[p][s][klass] == 0:
                     continue
                 entries.popleft()
                 held[p] -= 1
                 credit[p][s][klass] -= 1
-                queue_writes[n + DECISION_TO_QUEUE].append((p, s, klass, tag))
+                queue_writes[n + DECISION_TO_QUEUE].append((p, s, klass))
                 drain_pointer[p] = (index + 1) % len(queue_ids)
                 break
 
         # slice arbiters see entries written at earlier edges
         for s in range(SLICES):
-            taken = 0
-            start = slice_pointer[s]
-            for k in range(PORTS):
-                if taken == LANES:
-                    break
-                p = (start + k) % PORTS
-                pair = xbar[p][s]
-                heads = [c for c in (0, 1) if pair[c] and pair[c][0][1] < n]
-                if not heads:
-                    continue
-                klass = min(heads, key=lambda c: pair[c][0][0])
-                pair[klass].popleft()
+            ready = [[bool(xbar[p][s][c]) and xbar[p][s][c][0] < n for c in (0, 1)]
+                     for p in range(PORTS)]
+            for p, klass in arbiters[s].choose(ready):
+                xbar[p][s][klass].popleft()
                 credit_returns[n + LEAVE_TO_CREDIT].append((p, s, klass))
-                taken += 1
-                slice_pointer[s] = (p + 1) % PORTS
                 if measuring:
                     delivered[p] += 1
 
-        for p, s, klass, tag in queue_writes.pop(n, ()):
-            xbar[p][s][klass].append((tag, n))
+        for p, s, klass in queue_writes.pop(n, ()):
+            xbar[p][s][klass].append(n)
             if len(xbar[p][s][klass]) > depth[klass]:
                 raise RuntimeError("crossbar queue overflow")
 
@@ -148,8 +193,8 @@ def simulate(req_depth, rsp_depth, saturated, cycles, warmup, seed):
 
 
 def run_point(arguments):
-    req_depth, rsp_depth, saturated, cycles, warmup, seed = arguments
-    rates, peaks = simulate(req_depth, rsp_depth, saturated, cycles, warmup, seed)
+    req_depth, rsp_depth, saturated, cycles, warmup, seed, contexts = arguments
+    rates, peaks = simulate(req_depth, rsp_depth, saturated, cycles, warmup, seed, contexts)
     return req_depth, rsp_depth, saturated, min(rates), max(peaks)
 
 
@@ -159,6 +204,7 @@ def main():
     parser.add_argument("--warmup", type=int, default=2000)
     parser.add_argument("--seeds", type=int, default=3)
     parser.add_argument("--jobs", type=int, default=2)
+    parser.add_argument("--contexts", type=int, default=CONTEXTS)
     parser.add_argument("--single-register-rate", type=float, default=SINGLE_REGISTER_RATE)
     options = parser.parse_args()
 
@@ -174,7 +220,7 @@ def main():
         return 1
 
     # the worst port over every seed, so that one lucky run does not choose
-    points = [(r, q, saturated, options.cycles, options.warmup, seed)
+    points = [(r, q, saturated, options.cycles, options.warmup, seed, options.contexts)
               for saturated in (False, True) for r in DEPTHS for q in DEPTHS
               for seed in range(1, options.seeds + 1)]
     with multiprocessing.Pool(options.jobs) as pool:
@@ -188,7 +234,7 @@ def main():
     need = offered * (1.0 + MARGIN)
     print(f"offered {offered:.3f} headers a cycle a port ({LINK_GBPS:.0f} Gb/s), "
           f"capacity needed {need:.3f} ({need * GBPS_PER_HEADER_CYCLE:.0f} Gb/s)")
-    print(f"{options.cycles} cycles, first {options.warmup} not measured, "
+    print(f"{options.contexts} source contexts, {options.cycles} cycles, first {options.warmup} not measured, "
           f"worst port over seeds 1 to {options.seeds}")
     print()
     print("req  rsp  offered load          saturated")
