@@ -266,7 +266,11 @@ register. A write that is carried out returns 0. The partition returns
 - any access while ``rst_n`` is low.
 
 A write of 0 to CTRL bit 0 disables the port from the next beat. Messages
-already accepted still drain. ``drained`` is 1 when no message is held and no
+already accepted still drain. An accepted data-carrying message that still
+owes chunks can never complete, because the beats that would carry them are
+dropped. Once no beat is left in the pipeline, such a message is dropped
+without output when it reaches the head of its queue, and its credit is
+discarded with the others. ``drained`` is 1 when no message is held and no
 beat is in the pipeline, whether the port is enabled or not.
 
 Register handshake

@@ -1,7 +1,7 @@
 package rcm_pkg;
 
   // sizes
-  localparam int SRC_CTX = 8;
+  localparam int SRC_CTX = 4;
   localparam int CTX_W = 4;
   localparam int NUM_CHANNELS = 5;
   localparam int NUM_QUEUES = NUM_CHANNELS * SRC_CTX;

@@ -546,19 +546,67 @@ module rcm_port_tb;
       send_beats();
     end
 
+    // four GOs of one context in the last beat of a flit, the snoop for the
+    // fourth GO's slice in the first slot of the next flit, the fourth GO held
+    // by its slice's credits in odd rounds
+    for (int round = 0; round < 8; round++) begin
+      int ctx = round % SRC_CTX;
+      int last_slice = (round + 3) % 4;
+      xbar_hold[last_slice][1] = round % 2;
+      if (round % 2) begin
+        for (int n = 0; n < XBAR_RSP_DEPTH; n++)
+          link.put_header(CH_H2D_RSP, (ctx + 1) % SRC_CTX, last_slice);
+        link.end_flit();
+        send_beats();
+        wait_cycles(20);
+      end
+      link.put_empty(12);
+      for (int n = 0; n < 4; n++)
+        link.put_header(CH_H2D_RSP, ctx, (round + n) % 4);
+      link.end_flit();
+      link.put_header(CH_H2D_REQ, ctx, last_slice);
+      link.end_flit();
+      send_beats();
+      wait_cycles(30);
+      if (round % 2 && model.queue[CH_H2D_REQ][ctx].size() == 0)
+        report($sformatf("snoop_order: snoop of round %0d left while its GO was held", round));
+      xbar_hold[last_slice][1] = 0;
+      wait_quiet();
+    end
+
+    // a snoop leaves once its own GOs have drained, while a later GO waits for
+    // its slice's credit
+    for (int round = 0; round < 4; round++) begin
+      int held_slice = (round + 1) % 4;
+      int ctx = round % SRC_CTX;
+      xbar_hold[held_slice][1] = 1;
+      for (int n = 0; n < XBAR_RSP_DEPTH; n++)
+        link.put_header(CH_H2D_RSP, n % SRC_CTX, held_slice);
+      link.put_header(CH_H2D_RSP, ctx, (held_slice + 1) % 4);
+      link.put_header(CH_H2D_REQ, ctx, (held_slice + 2) % 4);
+      link.put_header(CH_H2D_RSP, (ctx + 1) % SRC_CTX, held_slice);
+      link.end_flit();
+      send_beats();
+      wait_cycles(30);
+      if (model.queue[CH_H2D_REQ][ctx].size() != 0)
+        report($sformatf("snoop_order: snoop of round %0d waits for a later GO", round));
+      xbar_hold[held_slice][1] = 0;
+      wait_quiet();
+    end
+
     // a GO waits for its slice's credit while a later GO of another slice drains
     for (int round = 0; round < 4; round++) begin
       int go_slice = round % 4;
       xbar_hold[go_slice][1] = 1;
       for (int n = 0; n < 4; n++)
-        link.put_header(CH_H2D_RSP, n, go_slice);
+        link.put_header(CH_H2D_RSP, n % SRC_CTX, go_slice);
       link.end_flit();
       send_beats();
       wait_cycles(20);
-      link.put_header(CH_H2D_RSP, 4, go_slice);
+      link.put_header(CH_H2D_RSP, 4 % SRC_CTX, go_slice);
       link.put_empty(3);
-      link.put_header(CH_H2D_REQ, 5, (go_slice + 1) % 4);
-      link.put_header(CH_H2D_RSP, 6, (go_slice + 2) % 4);
+      link.put_header(CH_H2D_REQ, 5 % SRC_CTX, (go_slice + 1) % 4);
+      link.put_header(CH_H2D_RSP, 6 % SRC_CTX, (go_slice + 2) % 4);
       link.end_flit();
       send_beats();
       wait_cycles(30);
@@ -569,9 +617,9 @@ module rcm_port_tb;
     // GO in the last slot of a flit, snoop in the first slot of the next
     for (int round = 0; round < 8; round++) begin
       link.put_empty(15);
-      link.put_header(CH_H2D_RSP, round, round % 4);
+      link.put_header(CH_H2D_RSP, round % SRC_CTX, round % 4);
       link.end_flit();
-      link.put_header(CH_H2D_REQ, round, round % 4);
+      link.put_header(CH_H2D_REQ, round % SRC_CTX, round % 4);
       link.end_flit();
     end
     send_beats();
@@ -601,10 +649,11 @@ module rcm_port_tb;
       for (int ctx = 0; ctx < SRC_CTX; ctx++) begin
         int count = link.credits[ch][ctx] + 1;
         link.put_empty(2);
-        for (int n = 0; n < count; n++)
+        for (int n = 0; n < count; n++) begin
           link.put_header(ch, ctx, random.below(4), n < count - 1);
-        if (has_line(ch))
-          link.put_chunks(4 * count);
+          if (has_line(ch))
+            link.put_chunks(4);
+        end
         link.end_flit();
         send_beats();
       end
@@ -647,21 +696,21 @@ module rcm_port_tb;
 
     // chunks split across beats and flits, with malformed headers between them
     for (int round = 0; round < 6; round++) begin
-      link.put_header(CH_H2D_DATA, round, 0);
+      link.put_header(CH_H2D_DATA, round % SRC_CTX, 0);
       link.put_chunks(1);
-      link.put_header(CH_M2S_RWD, round, 1);
+      link.put_header(CH_M2S_RWD, round % SRC_CTX, 1);
       link.put_chunks(1);
       link.put_header(5 + round % 3, round, 2, 0);
       link.put_chunks(1);
       link.put(SLOT_RESERVED, link.chunk_slot());
       link.put_chunks(3);
-      link.put_header(CH_H2D_DATA, round + 1, 3);
+      link.put_header(CH_H2D_DATA, (round + 1) % SRC_CTX, 3);
       link.put_chunks(2);
       link.put_empty(1);
       link.put_chunks(3);
       link.end_flit();
       link.put_chunks(3);
-      link.put_header(CH_H2D_RSP, round, round % 4);
+      link.put_header(CH_H2D_RSP, round % SRC_CTX, round % 4);
       link.put_chunks(1);
       link.end_flit();
     end
@@ -744,6 +793,27 @@ module rcm_port_tb;
       report("reg_ack rose after a register reset ended an access");
     reg_check(0, REG_CTRL);
     wait_cycles(60);
+
+    // a request raised during a register reset is not taken while it lasts
+    @(posedge reg_clk);
+    reg_rst_n <= 0;
+    @(posedge reg_clk);
+    reg_write <= 0;
+    reg_addr <= 12'(REG_STATUS);
+    reg_req <= 1;
+    repeat (6) begin
+      @(posedge reg_clk);
+      if (reg_ack !== 1'b0)
+        report("reg_ack rose during a register reset");
+    end
+    reg_req <= 0;
+    @(posedge reg_clk);
+    reg_rst_n <= 1;
+    repeat (8) @(posedge reg_clk);
+    if (reg_ack !== 1'b0)
+      report("reg_ack rose after a register reset with a request held in it");
+    reg_check(0, REG_STATUS);
+    wait_cycles(60);
     link.stop();
     wait_quiet();
     check_counters();
@@ -781,10 +851,10 @@ module rcm_port_tb;
     reg_check(1, REG_CTRL, 1);
     reg_check(0, REG_CTRL);
     reg_check(1, REG_CREDIT + 16 * CH_M2S_REQ + 1, header_credit_reset());
-    reg_check(1, REG_CREDIT + 16 * CH_M2S_RWD + 3, 32'd9);
+    reg_check(1, REG_CREDIT + 16 * CH_M2S_RWD + 3, line_credit_reset() + 1);
     reg_check(1, REG_CTRL, 1);
     reg_check(0, REG_STATUS);
-    reg_check(1, REG_CREDIT + 16 * CH_M2S_RWD + 3, 32'd7);
+    reg_check(1, REG_CREDIT + 16 * CH_M2S_RWD + 3, line_credit_reset() - 1);
     over = HDR_ENTRIES + 1 - (model.credit_sum(0) - model.adv[CH_H2D_REQ][0]);
     reg_check(1, REG_CREDIT + 16 * CH_H2D_REQ + 0, over);
     reg_check(1, REG_CTRL, 1);
@@ -889,7 +959,7 @@ module rcm_port_tb;
     // link re-initialization, credit change, enable
     link.restart();
     reg_check(1, REG_CREDIT + 16 * CH_H2D_REQ + 1, 32'd9);
-    reg_check(1, REG_CREDIT + 16 * CH_M2S_RWD + 6, 32'd3);
+    reg_check(1, REG_CREDIT + 16 * CH_M2S_RWD + (6 % SRC_CTX), 32'd3);
     reg_check(1, REG_CREDIT + 16 * CH_H2D_DATA + 0, 32'd12);
     enable_port();
     link.start(cycle);
@@ -905,9 +975,9 @@ module rcm_port_tb;
     enable_port();
     exhaust_xbar();
     wait_quiet();
-    link.credits[CH_M2S_REQ][4] += 2;
-    while (link.credits[CH_M2S_REQ][4] > 0)
-      link.put_header(CH_M2S_REQ, 4, 2);
+    link.credits[CH_M2S_REQ][SRC_CTX - 1] += 2;
+    while (link.credits[CH_M2S_REQ][SRC_CTX - 1] > 0)
+      link.put_header(CH_M2S_REQ, SRC_CTX - 1, 2);
     link.end_flit();
     send_beats();
     hold_all_xbar(0);
@@ -943,6 +1013,25 @@ module rcm_port_tb;
     data_ready_percent = 100;
     wait_quiet();
     check_counters();
+
+    // bursts of one queue, four headers a beat, drained while more arrive
+    xbar_delay_min = 3;
+    xbar_delay_max = 3;
+    for (int round = 0; round < 32; round++) begin
+      int ch = (round % 2) ? CH_M2S_REQ : CH_H2D_REQ;
+      int ctx = (round / 2) % SRC_CTX;
+      int count = link.credits[ch][ctx] < 8 ? link.credits[ch][ctx] : 8;
+      xbar_hold[round % NUM_SLICES][0] = round % 3 == 0;
+      for (int n = 0; n < count; n++)
+        link.put_header(ch, ctx, (round + n / 4) % NUM_SLICES);
+      link.end_flit();
+      send_beats();
+      wait_cycles(round % 5);
+      xbar_hold[round % NUM_SLICES][0] = 0;
+      if (round % 4 == 3)
+        wait_quiet();
+    end
+    wait_quiet();
 
     // a snoop waits for its credit while more than 256 later GOs drain
     xbar_delay_min = 3;

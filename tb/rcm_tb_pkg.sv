@@ -189,7 +189,7 @@ package rcm_tb_pkg;
         address[1:0] ^= 2'(hash_slice(address)) ^ 2'(slice);
         slot[27:20] = address;
       end
-      slot[ID_LSB +: ID_W] = ID_W'(next_id());
+      slot[ID_LSB +: ID_W] = ID_W'(next_id()) ^ {ID_W{slot[7]}};
       if (use_credit && channel < NUM_CHANNELS && source < CTX_SLOTS)
         credits[channel][source]--;
       return slot;

@@ -532,8 +532,10 @@ module rcm_top_tb;
     send_beats();
   endtask
 
-  // one class of a slice must keep moving while the other is held
-  function automatic void check_class_moves(int slice, int traffic_class, int age);
+  // One class of a slice must keep moving while the other is held. A wait is
+  // counted from the start of the hold, since before it the head may rightly
+  // have waited behind an earlier message of its partition queue.
+  function automatic void check_class_moves(int slice, int traffic_class, int age, longint held_from);
     for (int p = 0; p < NUM_PORTS; p++)
       for (int ch = 0; ch < NUM_CHANNELS; ch++)
         // an H2D Req may rightly wait for an earlier GO that is held
@@ -541,9 +543,10 @@ module rcm_top_tb;
           for (int ctx = 0; ctx < SRC_CTX; ctx++)
             if (model.ports[p].slice_queue[ch][ctx][slice].size() > 0) begin
               rcm_message head = model.ports[p].slice_queue[ch][ctx][slice].head();
-              if (head.complete_edge >= 0 && head.complete_edge < cycle - age)
+              longint since = head.complete_edge > held_from ? head.complete_edge : held_from;
+              if (head.complete_edge >= 0 && since < cycle - age)
                 report($sformatf("slice %0d: port %0d class %0d id %0h waits %0d cycles while the other class is held",
-                                 slice, p, traffic_class, head.id, cycle - head.complete_edge));
+                                 slice, p, traffic_class, head.id, cycle - since));
             end
   endfunction
 
@@ -559,13 +562,13 @@ module rcm_top_tb;
       monitor[s].latency_bound = DRAIN_LATENCY + XBAR_LATENCY;
     traffic_on = 1;
     for (int p = 0; p < NUM_PORTS; p++) begin
-      link[p].put_header(CH_H2D_REQ, p, 0);
-      link[p].put_header(CH_H2D_RSP, p, 1);
-      link[p].put_header(CH_M2S_REQ, p, 2);
-      link[p].put_header(CH_M2S_RWD, p, 3);
+      link[p].put_header(CH_H2D_REQ, p % SRC_CTX, 0);
+      link[p].put_header(CH_H2D_RSP, p % SRC_CTX, 1);
+      link[p].put_header(CH_M2S_REQ, p % SRC_CTX, 2);
+      link[p].put_header(CH_M2S_RWD, p % SRC_CTX, 3);
       link[p].put_chunks(4);
       link[p].end_flit();
-      link[p].put_header(CH_H2D_DATA, p, p % 4);
+      link[p].put_header(CH_H2D_DATA, p % SRC_CTX, p % 4);
       link[p].put_chunks(4);
       link[p].end_flit();
       send_beats();
@@ -630,7 +633,16 @@ module rcm_top_tb;
     check_counters(3);
   endtask
 
+  function automatic bit snoops_held();
+    for (int p = 0; p < NUM_PORTS; p++)
+      for (int ctx = 0; ctx < SRC_CTX; ctx++)
+        if (model.ports[p].queue[CH_H2D_REQ][ctx].size() != 0)
+          return 1;
+    return 0;
+  endfunction
+
   task automatic run_class_block();
+    int ahead_peak = 0;
     enable_ports();
     set_ready(100);
     traffic_profile(SLICE_RANDOM, 8, 1, 0);
@@ -645,12 +657,29 @@ module rcm_top_tb;
       int held_class = round ? 1 : 0;
       int steps = round ? 6 : 11;
       int moved_before;
+      longint held_from;
+
+      // Requests that follow a snoop waiting for a held GO wait with it, so
+      // every snoop has transferred before responses are held.
+      if (held_class == 1) begin
+        int waited = 0;
+        for (int p = 0; p < NUM_PORTS; p++)
+          link[p].channel_weight[CH_H2D_REQ] = 0;
+        while (snoops_held() && waited < 2000) begin
+          wait_cycles(1);
+          waited++;
+        end
+        if (waited >= 2000)
+          report("class_block: snoops still held after 2000 cycles");
+      end
+
       hdr_hold[slice][held_class] = 1;
+      held_from = cycle;
       wait_cycles(200);
       moved_before = monitor[slice].class_transfers[1 - held_class];
       for (int step = 0; step < steps; step++) begin
         wait_cycles(100);
-        check_class_moves(slice, 1 - held_class, 300);
+        check_class_moves(slice, 1 - held_class, 300, held_from);
       end
       if (monitor[slice].class_transfers[1 - held_class] - moved_before < 100)
         report($sformatf("slice %0d: only %0d headers of class %0d in %0d cycles with class %0d held",
@@ -661,7 +690,71 @@ module rcm_top_tb;
     end
     stop_all();
     wait_quiet();
+    for (int p = 0; p < NUM_PORTS; p++)
+      if (model.ports[p].lines_ahead_peak > ahead_peak)
+        ahead_peak = model.ports[p].lines_ahead_peak;
+    if (ahead_peak < 4)
+      report($sformatf("class_block: at most %0d lines ran ahead of their headers", ahead_peak));
+
+    // four GOs of one context in the last beat of a flit on every port, then
+    // the snoop for the fourth GO's slice and a request behind it, first with
+    // that slice's responses held and then free
+    for (int pass = 0; pass < 2; pass++) begin
+      hdr_hold[2][1] = pass == 0;
+      for (int p = 0; p < NUM_PORTS; p++) begin
+        link[p].put_empty(12);
+        for (int n = 0; n < 4; n++)
+          link[p].put_header(CH_H2D_RSP, p % SRC_CTX, n == 3 ? 2 : (p + n) % 4);
+        link[p].end_flit();
+        link[p].put_header(CH_H2D_REQ, p % SRC_CTX, 2);
+        link[p].put_header(CH_M2S_REQ, p % SRC_CTX, 2);
+        link[p].end_flit();
+      end
+      send_beats();
+      wait_cycles(40);
+      if (pass == 0)
+        for (int p = 0; p < NUM_PORTS; p++)
+          if (model.ports[p].queue[CH_H2D_REQ][p % SRC_CTX].size() == 0)
+            report($sformatf("class_block: port %0d snoop transferred while its GO was held", p));
+      hdr_hold[2][1] = 0;
+      wait_quiet();
+    end
+    // with both classes of every slice held, each port fills every response
+    // queue with GOs and every request queue with snoops behind them, so a
+    // snoop waits in each queue entry, then responses are released first
+    foreach (hdr_hold[s, c])
+      hdr_hold[s][c] = 1;
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      for (int s = 0; s < NUM_SLICES; s++)
+        for (int n = 0; n < XBAR_RSP_DEPTH; n++)
+          link[p].put_header(CH_H2D_RSP, n % SRC_CTX, s);
+      link[p].end_flit();
+      for (int s = 0; s < NUM_SLICES; s++)
+        for (int n = 0; n < XBAR_REQ_DEPTH; n++)
+          link[p].put_header(CH_H2D_REQ, (s + n) % SRC_CTX, s);
+      link[p].end_flit();
+    end
+    send_beats();
+    wait_cycles(60);
+    for (int s = 0; s < NUM_SLICES; s++)
+      hdr_hold[s][1] = 0;
+    wait_cycles(40);
+
+    // eight more GOs of each (port, slice) pass the held snoops, which turns a
+    // 4-bit count difference back past them
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      for (int s = 0; s < NUM_SLICES; s++)
+        for (int n = 0; n < 8; n++)
+          link[p].put_header(CH_H2D_RSP, n % SRC_CTX, s);
+      link[p].end_flit();
+    end
+    send_beats();
+    wait_cycles(60);
+    for (int s = 0; s < NUM_SLICES; s++)
+      hdr_hold[s][0] = 0;
+    wait_quiet();
     check_quiescent("after class_block");
+    $display("class_block: at most %0d lines ahead of their headers", ahead_peak);
   endtask
 
   task automatic run_overrun();
@@ -683,14 +776,16 @@ module rcm_top_tb;
     wait_cycles(100);
 
     for (int p = 0; p < NUM_PORTS; p++) begin
-      // credits and one more on two queues, an out-of-range context
-      int count = link[p].credits[CH_M2S_REQ][6] + 1;
+      // credits and one more on two queues, starting in slot p % 4, an out-of-range context
+      int count = link[p].credits[CH_M2S_REQ][SRC_CTX - 1] + 1;
+      link[p].put_empty(p % 4);
       for (int n = 0; n < count; n++)
-        link[p].put_header(CH_M2S_REQ, 6, n % 4, n < count - 1);
-      count = link[p].credits[CH_M2S_RWD][5] + 1;
-      for (int n = 0; n < count; n++)
-        link[p].put_header(CH_M2S_RWD, 5, (n + p) % 4, n < count - 1);
-      link[p].put_chunks(4 * count);
+        link[p].put_header(CH_M2S_REQ, SRC_CTX - 1, n % 4, n < count - 1);
+      count = link[p].credits[CH_M2S_RWD][SRC_CTX - 2] + 1;
+      for (int n = 0; n < count; n++) begin
+        link[p].put_header(CH_M2S_RWD, SRC_CTX - 2, (n + p) % 4, n < count - 1);
+        link[p].put_chunks(4);
+      end
       link[p].put_header(CH_H2D_REQ, SRC_CTX + p, 1, 0);
 
       // malformed slots and a stray chunk
@@ -702,7 +797,7 @@ module rcm_top_tb;
       // sixteen data headers owe chunks, the seventeenth is malformed
       for (int n = 0; n < 16; n++)
         link[p].put_header(CH_H2D_DATA, n / 8, (n + p) % 4);
-      link[p].put_header(CH_M2S_RWD, 7, 0, 0);
+      link[p].put_header(CH_M2S_RWD, SRC_CTX - 1, 0, 0);
       link[p].put_chunks(16 * 4 + 2);
       link[p].end_flit();
     end
@@ -908,15 +1003,25 @@ module rcm_top_tb;
     for (int offset = REG_STATUS; offset <= REG_BEAT_DROP; offset++)
       reg_check(1, port_reg(offset, offset), 32'h0);
 
+    // every data bit of a CREDIT register on every port, then its reset value
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      int offset = REG_CREDIT + 16 * (p % NUM_CHANNELS) + p % SRC_CTX;
+      reg_check(1, port_reg(p, offset), 32'h0000_01FF);
+      reg_check(0, port_reg(p, offset));
+      reg_check(1, port_reg(p, offset), 32'hFFFF_FE00);
+      reg_check(0, port_reg(p, offset));
+      reg_check(1, port_reg(p, offset), model.ports[p].reset_credit(p % NUM_CHANNELS));
+    end
+
     // credit writes while disabled, enable refused and accepted
     reg_check(1, port_reg(1, REG_CREDIT + 16 * CH_H2D_DATA + 3), 32'hFFFF_FE11);
     reg_check(0, port_reg(1, REG_CREDIT + 16 * CH_H2D_DATA + 3));
     reg_check(1, port_reg(1, REG_CTRL), 1);
     reg_check(0, port_reg(1, REG_CTRL));
     reg_check(1, port_reg(1, REG_CREDIT + 16 * CH_H2D_DATA + 3), 32'd7);
-    reg_check(1, port_reg(2, REG_CREDIT + 16 * CH_H2D_RSP + 0), 32'd14);
+    reg_check(1, port_reg(2, REG_CREDIT + 16 * CH_H2D_RSP + 0), header_credit_reset() + 9);
     reg_check(1, port_reg(2, REG_CTRL), 1);
-    reg_check(1, port_reg(2, REG_CREDIT + 16 * CH_H2D_RSP + 0), 32'd13);
+    reg_check(1, port_reg(2, REG_CREDIT + 16 * CH_H2D_RSP + 0), header_credit_reset() + 8);
     enable_ports();
     for (int p = 0; p < NUM_PORTS; p++) begin
       reg_check(0, port_reg(p, REG_CTRL));
@@ -971,11 +1076,26 @@ module rcm_top_tb;
     start_all();
     wait_cycles(250);
 
-    // stop at a flit boundary with messages held, disable, let them drain without returns
+    // stop at a flit boundary with messages held, leave four data headers owed
+    // chunks on every port, disable, let them drain without returns
     foreach (hdr_hold[s, c])
       hdr_hold[s][c] = 1;
     stop_all();
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      link[p].put_header(CH_H2D_DATA, p % SRC_CTX, p % 4);
+      link[p].put_chunks(4);
+      link[p].put_header(CH_M2S_RWD, p % SRC_CTX, 0);
+      link[p].put_header(CH_H2D_DATA, (p + 1) % SRC_CTX, 1);
+      link[p].put_chunks(3);
+      link[p].put_header(CH_M2S_RWD, (p + 2) % SRC_CTX, 2);
+      link[p].put_header(CH_H2D_DATA, (p + 3) % SRC_CTX, 3);
+      link[p].end_flit();
+    end
+    send_beats();
     disable_ports();
+    for (int p = 0; p < NUM_PORTS; p++)
+      if (model.ports[p].abandoned == 0)
+        report($sformatf("reenable: port %0d had no accepted data header owed chunks at the disable", p));
     foreach (hdr_hold[s, c])
       hdr_hold[s][c] = 0;
     wait_cycles(40);
@@ -995,7 +1115,7 @@ module rcm_top_tb;
     for (int p = 0; p < NUM_PORTS; p++)
       link[p].restart();
     reg_check(1, port_reg(1, REG_CREDIT + 16 * CH_H2D_REQ + 1), 32'd9);
-    reg_check(1, port_reg(6, REG_CREDIT + 16 * CH_M2S_RWD + 6), 32'd2);
+    reg_check(1, port_reg(6, REG_CREDIT + 16 * CH_M2S_RWD + (6 % SRC_CTX)), 32'd2);
     enable_ports();
     start_all();
     wait_cycles(250);
@@ -1009,13 +1129,13 @@ module rcm_top_tb;
     enable_ports(3, 3);
     hdr_hold[2][0] = 1;
     for (int n = 0; n < 8; n++)
-      link[3].put_header(CH_H2D_REQ, n, 2);
+      link[3].put_header(CH_H2D_REQ, n % SRC_CTX, 2);
     link[3].end_flit();
     send_beats();
     wait_cycles(60);
-    link[3].credits[CH_M2S_REQ][4] += 2;
-    while (link[3].credits[CH_M2S_REQ][4] > 0)
-      link[3].put_header(CH_M2S_REQ, 4, 2);
+    link[3].credits[CH_M2S_REQ][SRC_CTX - 1] += 2;
+    while (link[3].credits[CH_M2S_REQ][SRC_CTX - 1] > 0)
+      link[3].put_header(CH_M2S_REQ, SRC_CTX - 1, 2);
     link[3].end_flit();
     send_beats();
     hdr_hold[2][0] = 0;

@@ -13,7 +13,8 @@ package rcm_ref_pkg;
   localparam int COUNT_MAX = 16'hFFFF;
   localparam int CTX_SLOTS = 16;
 
-  // message identity in the forwarded bits
+  // Message identity in the forwarded bits, inverted when the reserved bit 7
+  // is set so that every identity bit takes both values on every port.
   localparam int ID_LSB = 66;
   localparam int ID_W = 28;
 
@@ -43,7 +44,7 @@ package rcm_ref_pkg;
   endfunction
 
   function automatic int message_id(logic [MSG_W-1:0] msg);
-    return int'(msg[ID_LSB +: ID_W]);
+    return int'(msg[ID_LSB +: ID_W] ^ {ID_W{msg[7]}});
   endfunction
 
   function automatic int hash_slice(logic [7:0] address);
@@ -193,6 +194,7 @@ package rcm_ref_pkg;
 
     int messages_checked;
     int lines_checked;
+    int abandoned;
     longint latency_worst;
 
     function new(int port_number, bit top = 0);
@@ -272,6 +274,20 @@ package rcm_ref_pkg;
         returned[ch][ctx] = 0;
         drained[ch][ctx] = 0;
       end
+    endfunction
+
+    // No chunk can reach a disabled port, so the accepted messages that still
+    // owe chunks are dropped without output.
+    function void abandon_owed();
+      foreach (owing[i])
+        if (owing[i].accepted) begin
+          queue[owing[i].channel][owing[i].source].remove(owing[i]);
+          slice_queue[owing[i].channel][owing[i].source][owing[i].slice].remove(owing[i]);
+          owing[i].lost = 1;
+          held--;
+          abandoned++;
+        end
+      owing.delete();
     endfunction
 
     function bit drained_now();
@@ -389,7 +405,7 @@ package rcm_ref_pkg;
         return null;
       end
       if (m.lost) begin
-        report($sformatf("port %0d %s: message id %0h was cleared by core reset", port, where, id));
+        report($sformatf("port %0d %s: message id %0h was dropped by a core reset or a disable", port, where, id));
         return null;
       end
       return m;
@@ -619,6 +635,7 @@ package rcm_ref_pkg;
           enable();
         end else if (!wdata[0]) begin
           enabled = 0;
+          abandon_owed();
         end
         return 32'h0;
       end
