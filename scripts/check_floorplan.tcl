@@ -28,7 +28,64 @@ proc cell_area {block} {
   set area 0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
+    if {![$master isBlock]} {
+      set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
+    }
+  }
+  return $area
+}
+
+# Area of the core closed to cells: every macro grown by its halo, and the
+# placement blockages, counted once where they overlap.
+proc blocked_area {block halo} {
+  set core [$block getCoreArea]
+  set grow [expr {round($halo * [$block getDbUnitsPerMicron])}]
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend boxes [list [expr {[$box xMin] - $grow}] [expr {[$box yMin] - $grow}] \
+        [expr {[$box xMax] + $grow}] [expr {[$box yMax] + $grow}]]
+    }
+  }
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  set clipped {}
+  set edges {}
+  foreach box $boxes {
+    lassign $box x1 y1 x2 y2
+    set x1 [expr {max($x1, [$core xMin])}]
+    set y1 [expr {max($y1, [$core yMin])}]
+    set x2 [expr {min($x2, [$core xMax])}]
+    set y2 [expr {min($y2, [$core yMax])}]
+    if {$x1 < $x2 && $y1 < $y2} {
+      lappend clipped [list $x1 $y1 $x2 $y2]
+      lappend edges $x1 $x2
+    }
+  }
+  set edges [lsort -integer -unique $edges]
+  set area 0.0
+  foreach left [lrange $edges 0 end-1] right [lrange $edges 1 end] {
+    set spans {}
+    foreach box $clipped {
+      lassign $box x1 y1 x2 y2
+      if {$x1 <= $left && $x2 >= $right} {
+        lappend spans [list $y1 $y2]
+      }
+    }
+    set covered 0
+    set reach -1
+    foreach span [lsort -integer -index 0 $spans] {
+      lassign $span y1 y2
+      set y1 [expr {max($y1, $reach)}]
+      if {$y2 > $y1} {
+        incr covered [expr {$y2 - $y1}]
+        set reach $y2
+      }
+    }
+    set area [expr {$area + double($right - $left) * $covered}]
   }
   return $area
 }
@@ -54,7 +111,13 @@ judge setting_max_chain $::env(PORT_SCAN_MAX_CHAIN) \
 set start [odb::dbDatabase_create]
 odb::read_db $start $::env(STAGE_RESULTS)/$::env(CHECK_FLOORPLAN)
 set start_block [[$start getChip] getBlock]
-set utilization [expr {100.0 * [cell_area $start_block] / [box_area [$start_block getCoreArea]]}]
+set start_core [box_area [$start_block getCoreArea]]
+set start_cells [cell_area $start_block]
+set start_blocked [blocked_area $start_block $halo]
+set utilization [expr {100.0 * ($start_cells + $start_blocked) / $start_core}]
+set um2 [expr {double([$start_block getDbUnitsPerMicron]) ** 2}]
+puts [format "INFO start_cells_um2 %.1f blocked_um2 %.1f core_um2 %.1f" \
+  [expr {$start_cells / $um2}] [expr {$start_blocked / $um2}] [expr {$start_core / $um2}]]
 judge start_utilization_pct [format %.1f $utilization] \
   [expr {abs($utilization - $target_utilization) <= $utilization_margin}] \
   "$target_utilization +/- $utilization_margin"
@@ -74,7 +137,7 @@ if {[info exists ::env(CHECK_CASE)]} {
 set core [$block getCoreArea]
 set die [$block getDieArea]
 set middle [expr {([$core xMin] + [$core xMax]) / 2}]
-set utilization [expr {100.0 * [cell_area $block] / [box_area $core]}]
+set utilization [expr {100.0 * ([cell_area $block] + [blocked_area $block $halo]) / [box_area $core]}]
 puts [format "INFO placed_utilization_pct     %.1f" $utilization]
 
 # macros: outer columns flush, inner columns one gap in, pins towards the logic

@@ -1,10 +1,11 @@
-# Worst slack and total negative slack at each corner, then the worst paths at
-# the slow corner with their logic depth.
+# Worst setup and hold slack at each corner, then the worst paths at the slow
+# corner with their logic depth.
 proc report_stage_timing {file {count 30}} {
   set out [open $file w]
   foreach corner {slow fast} {
-    puts $out [format "%s wns_ps %.1f tns_ps %.1f" $corner \
-      [sta::worst_slack -corner $corner -max] [sta::total_negative_slack -corner $corner -max]]
+    puts $out [format "%s wns_ps %.1f tns_ps %.1f hold_ps %.1f" $corner \
+      [sta::worst_slack -corner $corner -max] [sta::total_negative_slack -corner $corner -max] \
+      [sta::worst_slack -corner $corner -min]]
   }
   puts $out "slack_ps levels startpoint endpoint"
   foreach path_end [find_timing_paths -path_delay max -corner slow -group_path_count $count -endpoint_path_count 1 -sort_by_slack] {

@@ -18,6 +18,9 @@ export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
 export SYNTH_HIERARCHICAL = 0
 export SYNTH_REPEATABLE_BUILD = 1
+# The area script gave 5% fewer cells but 120 ps more worst slack and 16 times
+# the negative slack before placement.
+export ABC_AREA = 0
 
 # the line and header stores are the kit's register files, typical view only
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef \
@@ -32,16 +35,30 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
-# floorplan, fixed from the first synthesis at 52% (derived in the plan)
-export PORT_CORE_WIDTH = 105.948
-export PORT_CORE_HEIGHT = 159.84
+# floorplan
+# Cell area of the SRC_CTX=4 synthesis (15,832 um2) with every flop as a scan
+# flop (15,587 x 0.073 um2) and 0.5% for spares.
+export PORT_CELL_AREA = 17053
+# The 16 macros with their 1 um halo and the 3 um gaps between the columns.
+export PORT_BLOCKED_AREA = 5146
+# Starting utilization of the specification.
 export PORT_TARGET_UTILIZATION = 52
+# (17,053 + 5,146) / 0.52 = 42,690 um2, split so that eight partitions, seven
+# 12 um channels and the top's 84 um strip and 7 um sides make a 4:1 die
+# (width = height / 2 + 30.26 um), on whole rows and sites.
+export PORT_CORE_HEIGHT = 263.52
+export PORT_CORE_WIDTH = 162.0
+# Two rows between core and die keep the rail vias clear of the edge pins.
 export PORT_CORE_MARGIN = 0.54
+# Room for the outer column's pins to escape on M5 and M6 over the inner one.
 export PORT_INNER_GAP = 3.0
+# Shorter rows beside a macro would need taps of their own for a few cells.
 export PORT_MIN_ROW = 14.0
+# Partition layers of the specification, clocks kept off the thin layers.
 export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M6
+# 15,587 flops in 16 chains is about 975 a chain.
 export PORT_SCAN_CHAINS = 16
 export PORT_SCAN_MAX_CHAIN = 1000
 

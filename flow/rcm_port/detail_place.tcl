@@ -14,4 +14,6 @@ check_power_grid -net VSS -error_file $::env(STAGE_REPORTS)/3_3_detail_VSS.rpt
 estimate_parasitics -placement
 report_cells $::env(STAGE_REPORTS)/3_3_detail_cells.txt
 report_stage_timing $::env(STAGE_REPORTS)/3_3_detail_timing.txt
+report_checks -path_delay max -corner slow -fields {fanout cap} -digits 1 \
+  > $::env(STAGE_REPORTS)/3_3_detail_worst.txt
 write_stage 3_3_detail.odb

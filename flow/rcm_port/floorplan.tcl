@@ -5,6 +5,12 @@ read_stage 2_1_scan.odb
 set block [ord::get_db_block]
 
 # outline
+set core_area [expr {$::env(PORT_CORE_WIDTH) * $::env(PORT_CORE_HEIGHT)}]
+set sized_area [expr {($::env(PORT_CELL_AREA) + $::env(PORT_BLOCKED_AREA)) * 100.0 / $::env(PORT_TARGET_UTILIZATION)}]
+if {abs($core_area / $sized_area - 1.0) > 0.01} {
+  error "core of $core_area um2 is not the $sized_area um2 of the configured utilization"
+}
+
 # The core stands two rows in from every die edge. The M1 and M2 rails then end
 # inside it, so that the only supply pins are the M6 straps, and the outer rails
 # keep their vias clear of the signal pins on the die edge.

@@ -13,7 +13,11 @@ scan_stitch $::env(PORT_SCAN_CHAINS) $::env(PORT_SCAN_MAX_CHAIN) \
   $::env(STAGE_REPORTS)/scan_chains.txt
 
 buffer_ports
-global_placement -density $::env(PLACE_DENSITY) -timing_driven -routability_driven
+
+# Timing-driven placement rebuffers every net in each of its timing passes,
+# and its first pass had not ended after 13 minutes at 136,000 cells. The
+# placement is routability-driven only, and timing is repaired in its own stage.
+global_placement -density $::env(PLACE_DENSITY) -routability_driven
 
 estimate_parasitics -placement
 report_cells $::env(STAGE_REPORTS)/3_1_gpl_cells.txt

@@ -19,8 +19,9 @@ PORT_ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DONT_USE_CELLS='$(PORT_DONT_USE)' \
   $(if $(PORT_VERILOG),VERILOG_FILES='$(abspath $(PORT_VERILOG))')
 
+PORT_THREADS ?= 6
 PORT_OPENROAD := STAGE_VARS=$(PORT_VARS) STAGE_RESULTS=$(PORT_RESULTS) \
-  STAGE_REPORTS=$(PORT_REPORTS) openroad -exit -no_init -threads 6
+  STAGE_REPORTS=$(PORT_REPORTS) openroad -exit -no_init -threads $(PORT_THREADS)
 
 .PHONY: port-synth port-floorplan port-gpl port-place port-abstract port-picture \
   check-floorplan check-floorplan-fails
@@ -82,7 +83,7 @@ check-floorplan-fails: port-gpl
 	grep -q 'FAIL macro_pins_face_logic' $(PORT_LOGS)/check_floorplan_fails.log
 
 # abstract for the top, one session a corner
-PORT_VIEWS := $(PORT_DIR)/views
+PORT_VIEWS := $(PORT_DIR)/abstract
 PORT_VIEW_FILES := $(PORT_VIEWS)/rcm_port.lef $(foreach corner,slow typical fast,$(PORT_VIEWS)/rcm_port_$(corner).lib)
 
 $(PORT_VIEWS)/rcm_port_%.lib: $(PORT_PLACED_ODB) flow/rcm_port/abstract.tcl constraints/rcm_port.sdc
