@@ -142,8 +142,8 @@ run that tests the case.
        reached it. The crossbar applies the same rule for each (input, slice)
        with the count of GOs that have left the response queue (see A3 and
        A4).
-     - ``rcm_port_tb +test=snoop_order``, ``rcm_top_tb +test=stalls``, model
-       rcm_pipe
+     - ``rcm_port_tb +test=snoop_order``, ``rcm_top_tb +test=class_block``,
+       ``rcm_top_tb +test=stalls``, model rcm_pipe
    * - S2
      - A request that its slice does not take holds a crossbar queue and the
        single ready that responses also use, so a response behind it waits, and
@@ -159,7 +159,7 @@ run that tests the case.
      - The tag is {channel is M2S RwD, slice}, and the slice matches lines to
        data-carrying headers in order within each (port, slice, channel),
        which the drain and the crossbar keep.
-     - ``rcm_top_tb +test=stalls``
+     - ``rcm_top_tb +test=class_block``, ``rcm_top_tb +test=stalls``
    * - S4
      - A port re-enabled after a disable grants every advertised credit again
        while the partner still holds its old ones, so the partner's headers
@@ -233,14 +233,14 @@ run that tests the case.
        4 x 0.236 = 0.943 at the link rate, and a request and a response of
        one group never leave together.
      - serious
-     - None yet. With this arbiter the queue model gives a capacity of
-       510 Gb/s a port at depths of four and ``SRC_CTX`` = 4 (519 Gb/s at
-       8), against 512 Gb/s offered and 527 Gb/s with the 3% margin, which
-       needs a request depth of 16 (12 at 8 contexts). The random run's
-       2,120-cycle window is too short to show the shortfall, which the
-       partition's credits absorb. Open until the arbiter picks two headers
-       from any inputs or the request queues are deepened.
-     - queue model, ``rcm_top_tb +test=random``
+     - The slice takes its two headers from any of the eight inputs, with
+       one round-robin order a class. The queue model gives a capacity of
+       525 Gb/s a port at depths of four and ``SRC_CTX`` = 4, against
+       510 Gb/s with the parity groups, so the link's 512 Gb/s is carried.
+       The 3% margin of 527 Gb/s needs a request depth of 8 at four contexts
+       and stays open, because the top cannot afford the storage.
+     - queue model with ``--arbiter parity`` and ``--arbiter any``,
+       ``rcm_top_tb +test=random``
    * - A8
      - Partition size: the first synthesis gives 157,018 cells, 17,282 of
        them flops, and 18,529 um2 of standard cells at ``SRC_CTX`` = 8,
@@ -255,7 +255,6 @@ run that tests the case.
        flops, because most of the storage does not depend on the contexts,
        and it is open. With fewer drain queues the crossbar's capacity at
        depths of four also falls from 519 to 510 Gb/s a port in the queue
-       model (see A7). The partition's bench runs ``snoop_order``,
-       ``chunks`` and ``overrun`` fail at 4 and are open.
+       model (see A7). Every run of both benches passes at 4 and at 8.
      - ``runs/rcm_port_synthesis.rst``, ``runs/rcm_port_placement.rst``,
        every ``rcm_port_tb`` and ``rcm_top_tb`` run at ``SRC_CTX`` = 4

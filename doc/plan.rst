@@ -316,17 +316,14 @@ not take from holding back a response, and the reverse.
 Lanes
 ~~~~~
 
-The arbiter of a slice splits its eight inputs by parity into two groups of
-four and keeps one round-robin pick for each (class, group). Every queue head
-then feeds exactly one pick, which halves the read multiplexers against a
-choice of two among all eight inputs. The arbiter loads at most two headers a
-cycle, always from different groups and therefore from different inputs:
+The arbiter of a slice keeps one round-robin order over its eight inputs for
+each class and finds the first and second candidate of each class in that
+order. It loads at most two headers a cycle, always from different inputs:
 
-- when both classes have a candidate, a request and a response from
-  different groups, or, when every candidate pair lies in one group, a single
-  header, the two classes taking turns;
-- when only one class has candidates, one header from each group that has
-  one, with the group whose turn it is in lane 0.
+- when both classes have a candidate, the first request and the first
+  response, or, when these share an input, the first of one class and the
+  second of the other, the classes taking turns to give way;
+- when only one class has candidates, its first and second candidate.
 
 A request and a response that are loaded together take lanes 0 and 1. An
 input sends at most one header to a slice in a cycle, and each of its two
@@ -339,48 +336,21 @@ are presented two cycles after the ready, and every presented lane transfers
 in that cycle. No lane ever holds a header, so a class that is not ready never
 holds back the other (Glaucodot-RCM design review, A1).
 
-A group takes at most one header a cycle at a slice. With uniform slices at
-the link rate, the four inputs of a group offer 4 x 0.943 / 4 = 0.943 headers
-a cycle to each slice, so each group runs close to its limit, and a cycle in
-which the only request and the only response lie in one group moves one
-header. The queue model gives the capacity that results (see Queue sizing).
-A choice of two among all eight inputs would take 1.89 headers a cycle at a
-slice against a limit of two.
-
-Credit loop
-~~~~~~~~~~~
-
-Every signal that crosses the strip between a partition's column and a slice
-group is registered at both ends. The header crosses from the transport
-register to the queue, and the credit crosses from the slice's pulse register
-to the return register above the partition.
-
-=========  ===========================================================
-Edge       Event
-=========  ===========================================================
-E - 1      drain decision in the partition spends the credit
-E          partition's ``hdr_*`` register loaded
-E + 1      transport register
-E + 2      queue entry written
-E + 3      earliest lane load, the entry leaves its queue
-E + 4      credit pulse registered in the slice group
-E + 5      return register above the partition drives ``hdr_credit``
-E + 6      partition's credit counter incremented
-E + 7      earliest drain decision that spends the credit again
-=========  ===========================================================
-
-A credit therefore goes round in 8 cycles. With 4 credits for each (slice,
-class), one input can send 0.5 headers a cycle to one (slice, class) without
-any contention, against an average of 0.943 / 4 = 0.24 headers a cycle from
-one input to one slice at the link rate with uniform slices.
+With uniform slices at the link rate, the eight inputs offer
+8 x 0.943 / 4 = 1.89 headers a cycle to a slice against its limit of two, so
+only a cycle in which one input holds every candidate moves a single header.
+The queue model gives the capacity that results (see Queue sizing). An earlier
+arbiter split the inputs by parity into two groups with one pick each, which
+halved the read multiplexers but let a group of four inputs take only one
+header a cycle at a slice. Its modeled capacity is also given under Queue
+sizing.
 
 Queue sizing
 ~~~~~~~~~~~~
 
 ``XBAR_REQ_DEPTH`` and ``XBAR_RSP_DEPTH`` are sized by the queue model of
 Glaucodot-RCM protocol models, section Crossbar queue sizing. It models the
-partition's drain, the credit loop above and the slice arbiter with its parity
-groups, with eight ports receiving four-header flits with uniformly random
+partition's drain, the credit loop above and the slice arbiter, with eight ports receiving four-header flits with uniformly random
 channels, contexts and slices. Each depth pair is run at the link's offered
 load of 0.943 headers a cycle a port and with saturated ports, and the worst
 port at saturation gives the crossbar's capacity. The goal is 3% above the
@@ -408,16 +378,56 @@ Req depth   Rsp depth   Carried    Backlog    Capacity   Carried    Backlog    C
 16          16          512        50         529        512        41         530
 ==========  ==========  =========  =========  =========  =========  =========  =========
 
+The table above is for the earlier parity-group arbiter (``--arbiter parity``).
 Rates are in Gb/s. Every pair from a request depth of four carries the
-offered 512 Gb/s, but the design's depths of four give a capacity of 510 Gb/s
+offered 512 Gb/s, but depths of four give a capacity of only 510 Gb/s
 at ``SRC_CTX`` = 4, below the link rate, and 519 Gb/s at 8. The 3% margin
 needs a request depth of 16 at 4 contexts and 12 at 8. The response depth
 matters little, because responses are 2/5 of the headers. Two limits add up.
 A parity group takes at most one header a cycle at a slice (see Lanes), and
 with four contexts the partition has 17 drain queues, so a head that waits for
 its crossbar credit holds back a larger share of the traffic. Results differ
-by up to about 0.01 headers a cycle between seeds. The sizing is open
-(Glaucodot-RCM design review, A7).
+by up to about 0.01 headers a cycle between seeds.
+
+The slice arbiter of the design takes its two headers from any of the eight
+inputs, and ``make queue-model`` runs it (``--arbiter any``). Each class keeps one round-robin
+order over all inputs and offers its first and second candidate. A request and
+a response are paired when they lie on different inputs, and two headers of
+one class are taken otherwise. When the first request and the first response
+share an input, one class gives way to its second candidate, the classes
+taking turns, so only a cycle in which one input holds every candidate moves a
+single header. The figures below are from the script with ``--arbiter any
+--depths 2,3,4,6,8,12,16``, at four and at eight contexts, with the same
+cycles and seeds as above.
+
+==========  ==========  ==========  ==========
+Req depth   Rsp depth   Capacity    Capacity
+                        4 ctx       8 ctx
+==========  ==========  ==========  ==========
+2           2           508         520
+3           3           521         526
+4           2           523         523
+4           3           525         528
+4           4           525         529
+6           3           528         528
+6           4           525         530
+8           4           530         533
+16          16          533         533
+==========  ==========  ==========  ==========
+
+Every pair carries the offered 512 Gb/s from a request depth of three. At
+depths of four the capacity rises from 510 to 525 Gb/s at ``SRC_CTX`` = 4 and
+from 519 to 529 Gb/s at 8, where depths of 4 and 3 already reach the margin.
+At four contexts no pair up to 4 and 4 reaches 527 Gb/s, and seeds 1 to 6 give
+the same 525 Gb/s. The pairs with a request depth of 6 lie on either side of
+the goal, and a request depth of 8 clears it with any response depth from 3.
+What remains is the credit loop of a (slice, class), as the gain with deeper
+request queues shows. With a response depth of 2 the capacity stays between
+522 and 525 Gb/s at every request depth from four. The design keeps depths
+of four, which carry the link's 512 Gb/s with a capacity of 525 Gb/s at
+``SRC_CTX`` = 4. The 3% margin of 527 Gb/s is not reached at four contexts
+without deeper request queues, whose storage the top cannot afford (see Sizes
+and margins), and it stays open (Glaucodot-RCM design review, A7).
 
 The top bench's random run (``rcm_top_tb +test=random``) measures
 ``random_gbps`` on the RTL against the goal of 512 Gb/s. Its window of 2,120

@@ -308,7 +308,9 @@ header that leaves its queue at edge t returns its credit to the partition's
 counter at t+3. Each slice arbiter follows the RTL: one round-robin pick for
 each (class, group of inputs of one parity), at most two headers a cycle from
 different groups, a request and a response paired only across the groups, and
-the classes taking turns when no such pair exists. Slices are always ready.
+the classes taking turns when no such pair exists. ``--arbiter any`` puts in
+its place an arbiter that takes two headers from any of the eight inputs
+(Glaucodot-RCM plan, section Queue sizing). Slices are always ready.
 One header a cycle at a port is 543 Gb/s.
 
 The model is first checked against the single-register crossbar of finding
@@ -325,7 +327,8 @@ over seeds 1 to 3. The rate of the worst port at saturation is the crossbar's
 capacity, and the depths must give 3% above the offered load, 0.972 headers
 a cycle (527 Gb/s). The script prints the smallest pair that reaches it and
 fails when none does. Its result is in the Glaucodot-RCM plan, section Queue
-sizing. ``--contexts`` sets ``SRC_CTX`` (4 by default).
+sizing. ``--contexts`` sets ``SRC_CTX`` (4 by default), and ``--depths`` takes
+another list of depths.
 
 The model leaves out slice ``ready`` stalls, the crossbar's snoop-after-GO
 rule, the partition's snoop rule and line output stalls, all of which hold

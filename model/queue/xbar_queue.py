@@ -106,7 +106,55 @@ class SliceArbiter:
         return [(picks[(c, g)], c) for c, g in loaded]
 
 
-def simulate(req_depth, rsp_depth, saturated, cycles, warmup, seed, contexts):
+class AnyInputArbiter:
+    # Two heads from any of the eight inputs, with a round-robin order for
+    # each class that offers its first and second candidate. A request and a
+    # response are paired from different inputs, and otherwise the two first
+    # candidates of one class are taken. When the first request and the first
+    # response lie on one input, the class without the turn gives way to its
+    # second candidate, and its order stays where it was so that the input it
+    # passed keeps its place.
+
+    def __init__(self):
+        self.start = [0, 0]
+        self.class_turn = 0
+
+    def candidates(self, klass, ready):
+        order = [(self.start[klass] + k) % PORTS for k in range(PORTS)]
+        return [p for p in order if ready[p][klass]][:2]
+
+    def choose(self, ready):
+        picks = [self.candidates(c, ready) for c in (0, 1)]
+        loaded = []
+        if picks[0] and picks[1]:
+            if picks[0][0] != picks[1][0]:
+                loaded = [(picks[0][0], 0), (picks[1][0], 1)]
+                self.start[0] = (picks[0][0] + 1) % PORTS
+                self.start[1] = (picks[1][0] + 1) % PORTS
+            else:
+                first = self.class_turn
+                spare = [c for c in (1 - first, first) if len(picks[c]) > 1]
+                if spare:
+                    giving_way = spare[0]
+                    keeping = 1 - giving_way
+                    loaded = [(picks[keeping][0], keeping), (picks[giving_way][1], giving_way)]
+                    self.start[keeping] = (picks[keeping][0] + 1) % PORTS
+                else:
+                    loaded = [(picks[first][0], first)]
+                    self.start[first] = (picks[first][0] + 1) % PORTS
+                self.class_turn = 1 - self.class_turn
+        else:
+            for c in (0, 1):
+                if picks[c]:
+                    loaded = [(p, c) for p in picks[c]]
+                    self.start[c] = (picks[c][-1] + 1) % PORTS
+        return loaded
+
+
+ARBITERS = {"parity": SliceArbiter, "any": AnyInputArbiter}
+
+
+def simulate(req_depth, rsp_depth, saturated, cycles, warmup, seed, contexts, arbiter):
     rng = random.Random(seed)
     depth = (req_depth, rsp_depth)
     queue_ids = sorted({drain_queue(c, x) for c in range(CHANNELS) for x in range(contexts)})
@@ -121,7 +169,7 @@ def simulate(req_depth, rsp_depth, saturated, cycles, warmup, seed, contexts):
     # crossbar side
     xbar = [[[collections.deque(), collections.deque()] for _ in range(SLICES)]
             for _ in range(PORTS)]
-    arbiters = [SliceArbiter() for _ in range(SLICES)]
+    arbiters = [ARBITERS[arbiter]() for _ in range(SLICES)]
     queue_writes = collections.defaultdict(list)
     credit_returns = collections.defaultdict(list)
 
@@ -193,8 +241,8 @@ def simulate(req_depth, rsp_depth, saturated, cycles, warmup, seed, contexts):
 
 
 def run_point(arguments):
-    req_depth, rsp_depth, saturated, cycles, warmup, seed, contexts = arguments
-    rates, peaks = simulate(req_depth, rsp_depth, saturated, cycles, warmup, seed, contexts)
+    req_depth, rsp_depth, saturated, cycles, warmup, seed, contexts, arbiter = arguments
+    rates, peaks = simulate(req_depth, rsp_depth, saturated, cycles, warmup, seed, contexts, arbiter)
     return req_depth, rsp_depth, saturated, min(rates), max(peaks)
 
 
@@ -205,6 +253,8 @@ def main():
     parser.add_argument("--seeds", type=int, default=3)
     parser.add_argument("--jobs", type=int, default=2)
     parser.add_argument("--contexts", type=int, default=CONTEXTS)
+    parser.add_argument("--arbiter", choices=sorted(ARBITERS), default="any")
+    parser.add_argument("--depths", type=lambda s: tuple(int(d) for d in s.split(",")), default=DEPTHS)
     parser.add_argument("--single-register-rate", type=float, default=SINGLE_REGISTER_RATE)
     options = parser.parse_args()
 
@@ -220,8 +270,9 @@ def main():
         return 1
 
     # the worst port over every seed, so that one lucky run does not choose
-    points = [(r, q, saturated, options.cycles, options.warmup, seed, options.contexts)
-              for saturated in (False, True) for r in DEPTHS for q in DEPTHS
+    depths = options.depths
+    points = [(r, q, saturated, options.cycles, options.warmup, seed, options.contexts, options.arbiter)
+              for saturated in (False, True) for r in depths for q in depths
               for seed in range(1, options.seeds + 1)]
     with multiprocessing.Pool(options.jobs) as pool:
         results = pool.map(run_point, points)
@@ -234,14 +285,14 @@ def main():
     need = offered * (1.0 + MARGIN)
     print(f"offered {offered:.3f} headers a cycle a port ({LINK_GBPS:.0f} Gb/s), "
           f"capacity needed {need:.3f} ({need * GBPS_PER_HEADER_CYCLE:.0f} Gb/s)")
-    print(f"{options.contexts} source contexts, {options.cycles} cycles, first {options.warmup} not measured, "
-          f"worst port over seeds 1 to {options.seeds}")
+    print(f"{options.arbiter} slice arbiter, {options.contexts} source contexts, {options.cycles} cycles, "
+          f"first {options.warmup} not measured, worst port over seeds 1 to {options.seeds}")
     print()
     print("req  rsp  offered load          saturated")
     print("          worst  Gb/s  backlog  worst  Gb/s")
     chosen = None
-    for r in DEPTHS:
-        for q in DEPTHS:
+    for r in depths:
+        for q in depths:
             rate, peak = table[(r, q, False)]
             capacity, _ = table[(r, q, True)]
             print(f"{r:3d}  {q:3d}  {rate:.3f}  {rate * GBPS_PER_HEADER_CYCLE:4.0f}  {peak:7d}"

@@ -14,15 +14,8 @@ module rcm_xbar_slice
   input  logic [1:0]                      hdr_ready
 );
 
-  // Inputs are split by parity into two groups, and each (class, group) has
-  // one pick a cycle. Every queue entry then feeds exactly one pick, which
-  // halves the read multiplexers against a pick of two from all eight inputs.
-  // Pick {c, g} serves class c and group g.
-  localparam int GROUPS     = 2;
-  localparam int PICKS      = 2 * GROUPS;
-  localparam int GROUP_SIZE = NUM_PORTS / GROUPS;
-  localparam int PORT_W     = $clog2(NUM_PORTS);
-  localparam int COUNT_W    = $clog2(XBAR_RSP_DEPTH + 2) + 1;
+  localparam int PORT_W  = $clog2(NUM_PORTS);
+  localparam int COUNT_W = $clog2(XBAR_RSP_DEPTH + 2) + 1;
 
   logic [NUM_PORTS-1:0][COUNT_W-1:0]    go_entered;
   logic [NUM_PORTS-1:0][COUNT_W-1:0]    go_transferred;
@@ -31,34 +24,29 @@ module rcm_xbar_slice
   logic [NUM_PORTS-1:0][1:0]            pop;
   logic [NUM_PORTS-1:0][1:0]            popped;
 
-  logic [PICKS-1:0][GROUP_SIZE-1:0]     mask;
-  logic [PICKS-1:0][GROUP_SIZE-1:0]     pick_grant;
-  logic [PICKS-1:0]                     pick_valid;
-  logic [PICKS-1:0][LANE_W-1:0]         pick_msg;
-
   logic [1:0]                           ready_q;
-  logic [PICKS-1:0]                     avail;
-  logic [1:0]                           turn;
+  logic [1:0][NUM_PORTS-1:0]            candidate;
+  logic [1:0][NUM_PORTS-1:0]            mask;
+  logic [1:0][NUM_PORTS-1:0]            first_grant;
+  logic [1:0][NUM_PORTS-1:0]            second_grant;
+  logic [1:0]                           first_valid;
+  logic [1:0]                           second_valid;
+  logic [1:0][LANE_W-1:0]               first_msg;
+  logic [1:0][LANE_W-1:0]               second_msg;
+
   logic                                 class_turn;
-  logic [1:0]                           single_group;
-  logic [1:0]                           single_valid;
-  logic                                 pair_preferred;
-  logic                                 pair_other;
-  logic                                 pair_valid;
-  logic                                 pair_request_group;
-  logic                                 pair_response_group;
-  logic                                 only_class;
+  logic                                 both_classes;
+  logic                                 same_input;
   logic                                 conflict;
-  logic [PICKS-1:0]                     lane0_from_pick;
-  logic [PICKS-1:0]                     lane1_from_pick;
-  logic [PICKS-1:0]                     loaded;
-  logic [1:0][LANE_W-1:0]               lane_msg;
-  logic [1:0]                           lane_valid;
-  logic [LANE_W-1:0]                    lane0_next;
-  logic [LANE_W-1:0]                    lane1_next;
+  logic                                 yield_class;
+  logic                                 request_taken;
+  logic [1:0]                           take_first;
+  logic [1:0]                           take_second;
+  logic [1:0][LANE_W-1:0]               lane_next;
   logic [1:0]                           lane_load;
   logic [1:0]                           lane_clk;
-  logic [1:0][LANE_W-1:0]               lane_next;
+  logic [1:0][LANE_W-1:0]               lane_msg;
+  logic [1:0]                           lane_valid;
 
   // queues
   for (genvar p = 0; p < NUM_PORTS; p++) begin : gen_port
@@ -113,35 +101,6 @@ module rcm_xbar_slice
     end
   end
 
-  // round-robin picks, the mask marking the members after the last one taken
-  for (genvar i = 0; i < PICKS; i++) begin : gen_pick
-    logic [GROUP_SIZE-1:0]             candidate;
-    logic [GROUP_SIZE-1:0]             masked;
-    logic [GROUP_SIZE-1:0]             chosen;
-    logic [GROUP_SIZE-1:0][LANE_W-1:0] term;
-    logic [LANE_W-1:0]                 msg;
-
-    for (genvar k = 0; k < GROUP_SIZE; k++) begin : gen_member
-      assign candidate[k]             = head_ready[GROUPS * k + i % GROUPS][i / GROUPS];
-      assign term[k][MSG_W-1:0]       = {MSG_W{pick_grant[i][k]}} & head_msg[GROUPS * k + i % GROUPS][i / GROUPS];
-      assign term[k][MSG_W +: PORT_W] = {PORT_W{pick_grant[i][k]}} & PORT_W'(GROUPS * k + i % GROUPS);
-    end
-
-    assign masked        = candidate & mask[i];
-    assign chosen        = |masked ? masked : candidate;
-    assign pick_valid[i] = |candidate;
-    assign pick_grant[i] = chosen & (~chosen + 1'b1);
-
-    always_comb begin
-      msg = '0;
-      for (int k = 0; k < GROUP_SIZE; k++) begin
-        msg = msg | term[k];
-      end
-    end
-
-    assign pick_msg[i] = msg;
-  end
-
   // Ready latency of two: hdr_ready of cycle t is registered, and in cycle
   // t + 1 only heads of the classes that were ready are loaded, so they are
   // presented in cycle t + 2 and every presented lane transfers.
@@ -153,63 +112,108 @@ module rcm_xbar_slice
     end
   end
 
-  for (genvar i = 0; i < PICKS; i++) begin : gen_avail
-    assign avail[i] = pick_valid[i] && ready_q[i / GROUPS];
+  // first and second candidate of each class
+  for (genvar c = 0; c < 2; c++) begin : gen_class
+    logic [2*NUM_PORTS-1:0] order;
+    logic [2*NUM_PORTS-1:0] seen_one;
+    logic [2*NUM_PORTS-1:0] seen_two;
+    logic [2*NUM_PORTS-1:0] first;
+    logic [2*NUM_PORTS-1:0] second;
+    logic [LANE_W-1:0]      first_read;
+    logic [LANE_W-1:0]      second_read;
+
+    for (genvar p = 0; p < NUM_PORTS; p++) begin : gen_candidate
+      assign candidate[c][p] = head_ready[p][c] && ready_q[c];
+    end
+
+    // The inputs after the last one taken come first and the others follow,
+    // so every candidate appears once, in round-robin order.
+    assign order = {candidate[c] & ~mask[c], candidate[c] & mask[c]};
+
+    assign seen_one[0] = 1'b0;
+    assign seen_two[0] = 1'b0;
+
+    for (genvar k = 1; k < 2 * NUM_PORTS; k++) begin : gen_seen
+      assign seen_one[k] = |order[k-1:0];
+      assign seen_two[k] = |(order[k-1:0] & seen_one[k-1:0]);
+    end
+
+    assign first  = order & ~seen_one;
+    assign second = order & seen_one & ~seen_two;
+
+    assign first_grant[c]  = first[NUM_PORTS-1:0] | first[2*NUM_PORTS-1:NUM_PORTS];
+    assign second_grant[c] = second[NUM_PORTS-1:0] | second[2*NUM_PORTS-1:NUM_PORTS];
+    assign first_valid[c]  = |candidate[c];
+    assign second_valid[c] = |second;
+
+    // both candidates are read out while the lanes are chosen
+    always_comb begin
+      first_read  = '0;
+      second_read = '0;
+      for (int p = 0; p < NUM_PORTS; p++) begin
+        first_read  = first_read | ({LANE_W{first_grant[c][p]}} & {PORT_W'(p), head_msg[p][c]});
+        second_read = second_read | ({LANE_W{second_grant[c][p]}} & {PORT_W'(p), head_msg[p][c]});
+      end
+    end
+
+    assign first_msg[c]  = first_read;
+    assign second_msg[c] = second_read;
   end
 
-  assign single_valid[0] = |avail[1:0];
-  assign single_valid[1] = |avail[3:2];
-  assign single_group[0] = avail[{1'b0, turn[0]}] ? turn[0] : !turn[0];
-  assign single_group[1] = avail[{1'b1, turn[1]}] ? turn[1] : !turn[1];
-  assign only_class      = single_valid[1];
+  // choice of at most two heads, never two from one input
+  assign both_classes = &first_valid;
+  assign same_input   = |(first_grant[0] & first_grant[1]);
+  assign conflict     = both_classes && same_input;
 
-  // a request and a response are paired across the groups only, so that
-  // they never come from one input
-  assign pair_preferred      = avail[{1'b0, turn[0]}] && avail[{1'b1, !turn[0]}];
-  assign pair_other          = avail[{1'b0, !turn[0]}] && avail[{1'b1, turn[0]}];
-  assign pair_valid          = pair_preferred || pair_other;
-  assign pair_request_group  = pair_preferred ? turn[0] : !turn[0];
-  assign pair_response_group = !pair_request_group;
-
-  assign conflict = &single_valid && !pair_valid;
+  // When the first request and the first response share an input, the class
+  // without the turn gives way to its second candidate if it has one.
+  assign yield_class = second_valid[!class_turn] ? !class_turn : class_turn;
 
   always_comb begin
-    lane0_from_pick = '0;
-    lane1_from_pick = '0;
-    if (&single_valid) begin
-      if (pair_valid) begin
-        lane0_from_pick[{1'b0, pair_request_group}]  = 1'b1;
-        lane1_from_pick[{1'b1, pair_response_group}] = 1'b1;
-      end else begin
-        lane0_from_pick[{class_turn, single_group[class_turn]}] = 1'b1;
-      end
-    end else if (|single_valid) begin
-      lane0_from_pick[{only_class, single_group[only_class]}]  = 1'b1;
-      lane1_from_pick[{only_class, !single_group[only_class]}] = avail[{only_class, !single_group[only_class]}];
+    take_first  = '0;
+    take_second = '0;
+    if (both_classes && !same_input) begin
+      take_first = 2'b11;
+    end else if (conflict && |second_valid) begin
+      take_first[!yield_class] = 1'b1;
+      take_second[yield_class] = 1'b1;
+    end else if (conflict) begin
+      take_first[class_turn] = 1'b1;
+    end else begin
+      take_first  = first_valid;
+      take_second = second_valid;
     end
   end
-
-  assign loaded       = lane0_from_pick | lane1_from_pick;
-  assign lane_load[0] = |lane0_from_pick;
-  assign lane_load[1] = |lane1_from_pick;
 
   for (genvar p = 0; p < NUM_PORTS; p++) begin : gen_pop
-    assign pop[p][0] = loaded[p % GROUPS] && pick_grant[p % GROUPS][p / GROUPS];
-    assign pop[p][1] = loaded[GROUPS + p % GROUPS] && pick_grant[GROUPS + p % GROUPS][p / GROUPS];
+    assign pop[p][0] = (take_first[0] && first_grant[0][p]) || (take_second[0] && second_grant[0][p]);
+    assign pop[p][1] = (take_first[1] && first_grant[1][p]) || (take_second[1] && second_grant[1][p]);
   end
 
-  // lanes
+  // lanes, the request in lane 0 when one is taken
+  assign request_taken = take_first[0] || take_second[0];
+
   always_comb begin
-    lane0_next = '0;
-    lane1_next = '0;
-    for (int i = 0; i < PICKS; i++) begin
-      lane0_next = lane0_next | ({LANE_W{lane0_from_pick[i]}} & pick_msg[i]);
-      lane1_next = lane1_next | ({LANE_W{lane1_from_pick[i]}} & pick_msg[i]);
+    lane_next[0] = '0;
+    lane_next[1] = '0;
+    if (take_first[0]) begin
+      lane_next[0] = first_msg[0];
+    end else if (take_second[0]) begin
+      lane_next[0] = second_msg[0];
+    end else begin
+      lane_next[0] = first_msg[1];
+    end
+    if (take_first[0] && take_second[0]) begin
+      lane_next[1] = second_msg[0];
+    end else if (request_taken && take_first[1]) begin
+      lane_next[1] = first_msg[1];
+    end else begin
+      lane_next[1] = second_msg[1];
     end
   end
 
-  assign lane_next[0] = lane0_next;
-  assign lane_next[1] = lane1_next;
+  assign lane_load[0] = |first_valid;
+  assign lane_load[1] = |take_second || &take_first;
 
   for (genvar l = 0; l < 2; l++) begin : gen_lane
     logic [LANE_W-1:0] msg_q;
@@ -243,20 +247,13 @@ module rcm_xbar_slice
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       mask       <= '1;
-      turn       <= '0;
       class_turn <= 1'b0;
     end else begin
-      for (int i = 0; i < PICKS; i++) begin
-        if (loaded[i]) begin
-          mask[i] <= ~((pick_grant[i] << 1) - 1'b1);
-        end
-      end
       for (int c = 0; c < 2; c++) begin
-        if (loaded[2 * c +: 2] == 2'b01) begin
-          turn[c] <= 1'b1;
-        end
-        if (loaded[2 * c +: 2] == 2'b10) begin
-          turn[c] <= 1'b0;
+        if (take_first[c] && take_second[c]) begin
+          mask[c] <= ~((second_grant[c] << 1) - 1'b1);
+        end else if (take_first[c]) begin
+          mask[c] <= ~((first_grant[c] << 1) - 1'b1);
         end
       end
       if (conflict) begin
