@@ -93,6 +93,7 @@
   "spec": "doc/interface.rst",
   "model": "model/ref/rcm_ref_pkg.sv",
   "macros": [
+    "rcm_port",
     "fakeregfile_64x64",
     "fakeregfile_128x64"
   ],
