@@ -97,10 +97,10 @@ set_output_delay {*}$register -max [expr {0.50 * $reg_period}] [get_ports {reg_a
 set_output_delay {*}$register -min 0 [get_ports {reg_ack reg_rdata*}]
 
 # scan chains
-# Chains 0 to 127 are the partitions' and run on clk. Of the top's own chains,
-# 128 to 156 hold clk registers, 157 and 158 ring_clk and 159 reg_clk, and the
-# stitching must keep to that split.
-foreach {first last launch period} [list 0 156 $core $clk_period 157 158 $ring $ring_period 159 159 $register $reg_period] {
+# Chains 0 to 127 are the partitions' and run on clk. Of the top's own 40 chains,
+# 128 to 164 hold clk registers, 165 and 166 ring_clk and 167 reg_clk, split by
+# the flop count of each domain in top synthesis, and the stitching keeps to it.
+foreach {first last launch period} [list 0 164 $core $clk_period 165 166 $ring $ring_period 167 167 $register $reg_period] {
   for {set chain $first} {$chain <= $last} {incr chain} {
     set_input_delay {*}$launch -max [expr {0.50 * $period}] [get_ports "scan_in\[$chain\]"]
     set_input_delay {*}$launch -min 0 [get_ports "scan_in\[$chain\]"]
@@ -134,11 +134,21 @@ set partition_outputs [get_pins {u_port*/reg_ack u_port*/reg_rdata*}]
 set_max_delay -ignore_clock_latency 5000 -from [get_clocks clk] -through $partition_outputs -to [get_clocks reg_clk]
 set_false_path -hold -from [get_clocks clk] -through $partition_outputs -to [get_clocks reg_clk]
 
-# scan enable in the flow
-# Left free in the flow so that repair sees the shift paths. It is bounded like an
-# asynchronous input, since it only changes with every clock stopped.
+# scan enable and shift paths in the flow
+# scan_en is left free in the flow so that repair sees the shift paths. It only
+# changes with every clock stopped, so it is bounded by one shift period.
 if {$mode eq "flow"} {
   set_input_delay {*}$core 0 [get_ports scan_en]
-  set_max_delay -ignore_clock_latency 943 -from [get_ports scan_en]
+  set_max_delay -ignore_clock_latency 10000 -from [get_ports scan_en]
   set_false_path -hold -from [get_ports scan_en]
+}
+
+# The flow times the chains at the functional periods, where links between
+# groups far apart and the partitions' chains across the die cannot meet them.
+# Their setup is left to mode shift, in which sign-off times them at 10 ns, and
+# the flow repairs only their hold.
+if {$mode eq "flow"} {
+  set_false_path -setup -to [get_pins -hierarchical */SI]
+  set_false_path -setup -from [get_ports scan_in*]
+  set_false_path -setup -to [get_ports scan_out*]
 }

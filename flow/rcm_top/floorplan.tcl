@@ -2,6 +2,7 @@ source $::env(TOP_FLOW)/open.tcl
 
 read_verilog $::env(TOP_NETLIST)
 link_design rcm_top
+set_dont_use $dont_use
 source $platform/setRC.tcl
 read_sdc $::env(TOP_SDC)
 
@@ -11,8 +12,9 @@ set port_master [[ord::get_db] findMaster rcm_port]
 set port_width [ord::dbu_to_microns [$port_master getWidth]]
 set port_height [ord::dbu_to_microns [$port_master getHeight]]
 
-# Column pitch is kept on 0.432 um, the common multiple of the site and the M5
-# track pitch, so that every partition's pins sit on the top's own tracks.
+# Column pitch and the first column's x are kept on 0.432 um, the common
+# multiple of the site and the M5 track pitch, so that every partition's pins
+# sit on the top's own tracks.
 set grid_x 0.432
 set row_height 0.27
 set channel 12.0
@@ -20,15 +22,18 @@ set column_pitch [expr {floor(($port_width + $channel) / $grid_x) * $grid_x}]
 
 # outline
 set core_margin 1.08
-set side_margin 6.048
+set side_margin 6.264
 # About 1,800 signals cross the middle of the strip from west to east (two
 # crossbar halves of 480, the ring's 513, the register bus and the partitions'
 # scan chains). M4 and M6 give 35 tracks a micron beside the M6 straps, so 84 um
 # fills about 60% of them.
 set strip_height 84.0
+# The buffers of the flit and credit pins stand in a band of rows under the
+# partitions, beyond the 2 um row halo.
+set south_band 4.2
 set die_width [expr {2 * ($core_margin + $side_margin) + 7 * $column_pitch + $port_width}]
 set die_width [expr {ceil($die_width / $grid_x) * $grid_x}]
-set core_height [expr {ceil(($port_height + $strip_height) / $row_height) * $row_height}]
+set core_height [expr {ceil(($south_band + $port_height + $strip_height) / $row_height) * $row_height}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 
 initialize_floorplan \

@@ -6,8 +6,8 @@ open_stage 2_6_scan
 
 set block [ord::get_db_block]
 set core [$block getCoreArea]
-set west [expr {[ord::dbu_to_microns [$core xMin]] + 6.048}]
-set east [expr {[ord::dbu_to_microns [$core xMax]] - 6.048}]
+set west [expr {[ord::dbu_to_microns [$core xMin]] + 6.264}]
+set east [expr {[ord::dbu_to_microns [$core xMax]] - 6.264}]
 lassign [strip_band] strip_bottom strip_top
 set strip_bottom [expr {$strip_bottom + 2.0}]
 set region_density 0.5

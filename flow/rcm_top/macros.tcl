@@ -5,7 +5,7 @@ set block [ord::get_db_block]
 set core [$block getCoreArea]
 set grid_x 0.432
 set channel 12.0
-set side_margin 6.048
+set side_margin 6.264
 
 # partitions in port order, west to east along the south edge
 set ports {}
@@ -22,7 +22,9 @@ if {[llength $ports] != 8} {
 set port_width [ord::dbu_to_microns [[[lindex $ports 0 1] getMaster] getWidth]]
 set column_pitch [expr {floor(($port_width + $channel) / $grid_x) * $grid_x}]
 set west [expr {[ord::dbu_to_microns [$core xMin]] + $side_margin}]
-set south [ord::dbu_to_microns [$core yMin]]
+# above the band of port buffers, on an M4 track so that the west pins line up
+set south_band 4.2
+set south [expr {ceil(([ord::dbu_to_microns [$core yMin]] + $south_band) / 0.048) * 0.048}]
 foreach entry $ports {
   lassign $entry index inst
   set x [expr {$west + $index * $column_pitch}]

@@ -7,11 +7,6 @@ proc box_line {kind box} {
 }
 
 puts $out [box_line die [$block getDieArea]]
-foreach region [$block getRegions] {
-  foreach box [$region getBoundaries] {
-    puts $out [box_line region $box]
-  }
-}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock]} {
@@ -20,8 +15,10 @@ foreach inst [$block getInsts] {
     continue
   } elseif {[string match spare_* [$inst getName]]} {
     set kind spare
-  } elseif {[$inst getGroup] ne "NULL"} {
-    set kind [[$inst getGroup] getName]
+  } elseif {[regexp {^u_xbar/u_(slice|input)(\d)/} [$inst getName] -> unit index]} {
+    set kind $unit$index
+  } elseif {[regexp {^u_ring/u_(stage\d)/} [$inst getName] -> stage]} {
+    set kind $stage
   } else {
     set kind cell
   }

@@ -1,5 +1,5 @@
 # chains of the top's own flops, by clock domain and by place
-set chain_ranges {clk {128 156} ring_clk {157 158} reg_clk {159 159}}
+set chain_ranges {clk {128 164} ring_clk {165 166} reg_clk {167 167}}
 
 proc clock_root {iterm} {
   for {set depth 0} {$depth < 16} {incr depth} {
