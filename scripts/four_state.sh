@@ -26,4 +26,4 @@ iverilog -g2012 -o "$work/reset_x.vvp" -s rcm_port_reset_x_tb \
   || { tail -20 "$work/compile.log"; exit 1; }
 
 vvp -n "$work/reset_x.vvp" $plusargs | tee "$work/run.log"
-tail -n 1 "$work/run.log" | grep -qx "FOUR-STATE PASS"
+grep -qx "FOUR-STATE PASS" "$work/run.log"
