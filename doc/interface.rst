@@ -430,6 +430,10 @@ Resets and modes
 Each reset input is asynchronous. It passes two synchronizer stages in its
 own domain at the top and one distribution stage near the logic that it feeds.
 Deassertion therefore reaches the logic three cycles after the input rises.
+Inside a partition the units behind the input register take the core reset
+through one more register stage, so their reset starts and ends one cycle
+later. The partition's input register, output registers, credit return and
+register block take it directly, so nothing changes at its ports.
 
 ==================  ==========================================  =========================  ==========================================
 Reset               Clears                                      Minimum length             During reset
@@ -442,7 +446,7 @@ Reset               Clears                                      Minimum length  
                     handshake sides
 ==================  ==========================================  =========================  ==========================================
 
-The core reset's length covers its three-stage pipeline, the refill of the
+The core reset's length covers its four stages, the refill of the
 prefetched free entries (eight entries a bank, one a cycle) and the crossbar's
 credit pipeline. The register reset's length covers its pipeline and the
 partitions' two-stage synchronizer in ``clk``, which is faster. A reset of one

@@ -1144,6 +1144,26 @@ module rcm_top_tb;
     if (model.ports[3].overrun_count != 2)
       report($sformatf("reenable: model counted %0d overruns on port 3, the sequence makes 2", model.ports[3].overrun_count));
     check_quiescent("after the wrong sequence");
+
+    // one message on each queue in turn, its credit back with nothing else pending
+    for (int ch = 0; ch < NUM_CHANNELS; ch++)
+      for (int ctx = 0; ctx < SRC_CTX; ctx++) begin
+        int waited = 0;
+        for (int p = 0; p < NUM_PORTS; p++) begin
+          link[p].put_header(ch, ctx, (p + ctx) % NUM_SLICES);
+          if (has_line(ch))
+            link[p].put_chunks(4);
+          link[p].end_flit();
+        end
+        send_beats();
+        while (credits_missing() != 0 && waited < 60) begin
+          wait_cycles(1);
+          waited++;
+        end
+        if (waited >= 60)
+          report($sformatf("reenable: credit of (%0d,%0d) not returned alone, %0d missing", ch, ctx, credits_missing()));
+      end
+    check_quiescent("after single returns");
   endtask
 
   task automatic run_ring();
