@@ -24,7 +24,7 @@ help:
 
 # function checks of both levels
 function-%:
-	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out build/signoff-ci/$*.function
+	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants,coverage --out build/signoff-ci/$*.function
 
 early-rcm_port: port-gpl
 	$(SIGNOFF) run signoff/rcm_port.toml -j $(SIGNOFF_JOBS) --early $(PORT_GPL_ODB)

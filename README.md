@@ -50,7 +50,7 @@ Open:
 
     make ci
 
-It runs, for each level, `signoff run --only lock,design,bench,mutants`;
+It runs, for each level, `signoff run --only lock,design,bench,mutants,coverage`;
 the partition flow through global placement with its gate (an unconstrained
 endpoint, an SDC name that matches nothing, an illegal macro or an open supply
 fails it); `signoff run --early` on both levels; the floorplan and scan check
