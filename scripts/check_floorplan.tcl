@@ -465,6 +465,23 @@ foreach inst [$block getInsts] {
 }
 judge flops_without_scan $plain [expr {$plain == 0}] "= 0"
 
+# threshold-voltage mix of the placed standard cells
+set max_slvt_pct 32.0
+set logic_cells 0
+set slvt_cells 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] != "CORE"} {
+    continue
+  }
+  incr logic_cells
+  if {[string match "*_ASAP7_75t_SL" [$master getName]]} {
+    incr slvt_cells
+  }
+}
+set slvt_pct [expr {$logic_cells ? 100.0 * $slvt_cells / $logic_cells : 100.0}]
+judge slvt_share_pct [format %.1f $slvt_pct] [expr {$logic_cells > 0 && $slvt_pct <= $max_slvt_pct}] "<= $max_slvt_pct"
+
 puts "check_floorplan: $failures failed"
 if {$failures} {
   exit 1
