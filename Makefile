@@ -21,6 +21,7 @@ help:
 -include model/model.mk
 -include flow/rcm_port/port.mk
 -include flow/rcm_top/top.mk
+-include scripts/scan.mk
 
 # function checks of both levels
 function-%:
@@ -43,6 +44,6 @@ check-four-state-fails: port-synth
 	fi
 
 ci: $(addprefix function-,$(LEVELS)) early-rcm_port early-rcm_top check-floorplan check-floorplan-fails \
-  check-four-state check-four-state-fails
+  check-four-state check-four-state-fails check-scan-port check-scan-port-fails
 
 .PHONY: help ci check-four-state check-four-state-fails

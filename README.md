@@ -55,8 +55,8 @@ the partition flow through global placement with its gate (an unconstrained
 endpoint, an SDC name that matches nothing, an illegal macro or an open supply
 fails it); `signoff run --early` on both levels; the floorplan and scan check
 (`scripts/check_floorplan.tcl`) with a broken case that must fail it; and the
-four-state reset check of the synthesized partition with a case that must fail
-it. `.ci/run` installs what it needs and calls it.
+four-state reset check of the synthesized partition and the scan shift
+simulation of the partition's 16 chains, each with a case that must fail it. `.ci/run` installs what it needs and calls it.
 
 ## Tools
 
@@ -74,4 +74,5 @@ Python 3.
 | `make queue-model` | crossbar queue sizing model |
 | `make port-place`, `make port-abstract` | partition through detailed placement, and its LEF and Liberty |
 | `make top-synth`, `make top-place` | top synthesis and placement with the partition abstract |
+| `make check-scan-top` | scan shift simulation of the top's own 40 chains |
 | `make ci` | the checks run on every landing |
