@@ -73,6 +73,16 @@ set_output_delay {*}$outside -min 0 $hdr_out
 set west_in [get_ports {rst_n scan_en scan_in[*]}]
 set_input_delay {*}$outside -max [expr {0.50 * $period}] $west_in
 set_input_delay {*}$outside -min 0 $west_in
+
+# In mode flow scan_en gets six cycles for setup, about the 5 ns that mode
+# shift leaves it after its input delay at 10 ns. It is held at 0 in func and
+# only changes between shift and capture, so a single-cycle 943 ps budget
+# would only make repair build a tree to 15,900 scan flops that no mode needs.
+# Hold stays on the launch edge.
+if {$mode eq "flow"} {
+  set_multicycle_path -setup 6 -from [get_ports scan_en]
+  set_multicycle_path -hold 5 -from [get_ports scan_en]
+}
 set_output_delay {*}$outside -max [expr {0.50 * $period}] [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
 

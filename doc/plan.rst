@@ -515,6 +515,16 @@ in its own domain. Every flop that needs a reset value takes it
 synchronously. A reset's effect reaches the logic three cycles after the input
 falls and ends three cycles after it rises.
 
+Inside each partition the core reset passes one more register stage before
+the units behind the input register (unpacker, credit tracker, free lists,
+write queues, bank choice, line list, queues and drain arbiter). That stage
+gives the reset tree to about 15,000 flops a whole cycle. The input register,
+the output registers, the bundler and the register block take the reset
+directly, so the partition's ports enter and leave reset on the same edges as
+the crossbar. The inner units stay in reset for one cycle after the input
+register leaves it, which is harmless because the first beat reaches the
+unpacker only one edge after its capture.
+
 Each reset alone
 ~~~~~~~~~~~~~~~~
 
@@ -546,24 +556,25 @@ enables them.
 Minimum lengths
 ~~~~~~~~~~~~~~~
 
-Each minimum length counts the three pipeline stages of its reset and adds
-what the logic behind it needs while it is held.
+Each minimum length counts the pipeline stages of its reset and adds what
+the logic behind it needs while it is held.
 
-=============================================  ======
-Term of the core reset                         Cycles
-=============================================  ======
-synchronizer and distribution stages           3
-free-vector search latency                     2
-refill of eight prefetched entries a bank      8
-crossbar credit return stages                  3
-``rst_n``, in ``clk`` cycles                   16
-=============================================  ======
+===============================================  ======
+Term of the core reset                           Cycles
+===============================================  ======
+synchronizer, distribution and partition stages  4
+free-vector search latency                       2
+refill of eight prefetched entries a bank        8
+crossbar credit return stages                    3
+``rst_n``, in ``clk`` cycles                     16
+===============================================  ======
 
 The refill term allows the prefetch lists to be filled by the search during
 reset rather than loaded by it. The credit term covers the three return
 stages, whether the reset clears them or they empty while the partition's
-counters are still held. The terms are added as if they ran one after another,
-which holds a margin, since the refill and the credit return overlap.
+counters are still held. The terms add up to 17 cycles, but the credit return
+runs during the refill, so 14 cycles are needed one after another and the
+length of 16 keeps a margin of two.
 
 ``ring_rst_n`` needs its three stages and one ``ring_clk`` cycle in which the
 stage valids are cleared, so its minimum length is 4 ``ring_clk`` cycles.

@@ -138,6 +138,8 @@ Open
 - ``rst_n`` and ``scan_en`` each reach about 15,900 flops within half a
   period. A local reset register stage, or a shift-mode budget for
   ``scan_en`` in mode ``flow``, needs a decision on the specification first.
+  Both were taken, with the refill and output changes, in the run record
+  "rcm_port placement after the refill, output and reset changes".
 - The routing estimate of 1.43 suggests that global routing will overflow.
   Global routing and the clock tree were not run.
 - Hold (-8.5 ps at the fast corner) was read with ideal clocks and was not

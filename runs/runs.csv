@@ -6,3 +6,11 @@ rcm_port_gpl_timing,rcm_port,global placement,,,,,,,2c5d927,timing-driven placem
 rcm_port_repair_nofanout,rcm_port,repair,-1083.0,,,,,,2c5d927,no fanout limit; scan enable 2141 ps late after repair_design; stopped in repair_timing
 rcm_port_fence,rcm_port,repair,-1151.2,,,,,,2c5d927,link table fenced between the header banks; congestion 2.53 against 1.43; stopped in repair_timing
 rcm_port_place,rcm_port,detailed placement,-787.6,-4982471,-8.5,0.0995,,19879.2,2c5d927,943 ps slow corner ideal clocks; hold at fast; overflow is the placer's; routing congestion estimate 1.43
+rcm_top_synth_standin,rcm_top,synthesis,-53.6,-14370,,,,16835.9,2c5d927,108674 cells 33433 flops; slack without wires against the interface stand-in of rcm_port; only the partitions' scan chains fail
+rcm_top_synth,rcm_top,synthesis,-531.5,-5149,,,,16816.0,d69e32a,110316 cells 33425 flops; slack without wires against the placed partition's views; data_ready setup inside the partition view is 1017 ps
+rcm_port_marks_in_links,rcm_port,global placement,,,,,,,b129853,successor marks kept in the link rows; 16149 flops; scan_stitch chains of 1010 over 1000; dropped
+rcm_port_place_r1,rcm_port,detailed placement,-544.3,-2414568,-11.6,0.0988,,18603.4,b129853,refill row copies per group; output ring; core_rst_n stage; scan_en 6 cycles in mode flow; 142165 cells; congestion estimate 1.25
+rcm_top_place_repair,rcm_top,repair,-580.0,-345260,,,,,d69e32a,mode flow; partition views of 04:17 UTC; after repair_design -713.1 ps and 5290 failing endpoints; worst u_port7/data_ready inside the partition view
+rcm_top_place,rcm_top,detailed placement,-1748.9,-461468,,,,27365,d69e32a,mode func; partition views of 05:30 UTC on the same placement; worst are shift paths; functional worst -299.1 ps crossbar input0 to slice3 (1244 um); 147061 cells; die 1402.7 x 355.1 um; no overflow measured (global route cut off)
+rcm_top_b0_pins,rcm_top,detailed placement,-300.1,-339316,,,,,d69e32a,B0 pin places before the ECO; hdr2/hdr3 at 55% -1.9 ps (210 um); flit at 50% +183.2 ps; whole-design worst is the A0 crossbar
+rcm_port_place_r2,rcm_port,detailed placement,-546.7,-2308988,-9.8,0.0997,,18688.3,b129853,round 1 plus drain round robin as a parallel first-one; 143764 cells; congestion estimate 1.35; port-gpl 14 min 25 s from empty; abstract from this run

@@ -142,8 +142,18 @@ module rcm_port
   logic [BEAT_W-1:0]                    line_rd_data;
   logic                                 line_taken;
   logic                                 line_waiting;
+  logic                                 core_rst_n;
 
   assign scan_out = '0;
+
+  // core reset
+  // The units behind the input register take rst_n one edge later from a
+  // register of their own, so its tree has a whole cycle. The input register,
+  // the outputs and the register block keep rst_n, so the ports leave and
+  // enter reset on the same edges as before.
+  always_ff @(posedge clk) begin
+    core_rst_n <= rst_n;
+  end
 
   // port state
   // With the port disabled and no beat left in the pipeline, no chunk can come for
@@ -204,7 +214,7 @@ module rcm_port
   // edge 1
   rcm_port_unpacker u_unpacker (
     .clk             (clk),
-    .rst_n           (rst_n),
+    .rst_n           (core_rst_n),
     .flush           (flush),
     .beat_valid      (beat_valid),
     .beat_slot_kind  (beat_slot_kind),
@@ -237,7 +247,7 @@ module rcm_port
 
   rcm_port_credit u_credit (
     .clk             (clk),
-    .rst_n           (rst_n),
+    .rst_n           (core_rst_n),
     .reload          (!port_enabled && drained),
     .advertised      (advertised),
     .hdr_valid       (hdr_kept),
@@ -254,7 +264,7 @@ module rcm_port
       .ENTRIES (BANK_ENTRIES)
     ) u_free_list (
       .clk            (clk),
-      .rst_n          (rst_n),
+      .rst_n          (core_rst_n),
       .pop_count      (bank_pop[b]),
       .release_valid  (free_valid && free_entry[7:6] == 2'(b)),
       .release_index  (free_entry[5:0]),
@@ -267,7 +277,7 @@ module rcm_port
       .BANK (2'(b))
     ) u_write_queue (
       .clk          (clk),
-      .rst_n        (rst_n),
+      .rst_n        (core_rst_n),
       .scan_en      (scan_en),
       .ranked_valid (ranked_valid),
       .rank_bank    (rank_bank),
@@ -291,7 +301,7 @@ module rcm_port
     .ENTRIES (LINE_ENTRIES)
   ) u_line_free_list (
     .clk            (clk),
-    .rst_n          (rst_n),
+    .rst_n          (core_rst_n),
     .pop_count      (line_pop),
     .release_valid  (free_line_valid),
     .release_index  (free_line),
@@ -302,7 +312,7 @@ module rcm_port
 
   rcm_port_bank_choice u_bank_choice (
     .clk            (clk),
-    .rst_n          (rst_n),
+    .rst_n          (core_rst_n),
     .free_count     (bank_free_count),
     .prefetch_count (bank_prefetch_count),
     .queue_room     (queue_room),
@@ -340,7 +350,7 @@ module rcm_port
   // edge 3
   rcm_port_line_list u_line_list (
     .clk            (clk),
-    .rst_n          (rst_n),
+    .rst_n          (core_rst_n),
     .scan_en        (scan_en),
     .flush          (flush),
     .hdr_valid      (hdr_kept),
@@ -361,7 +371,7 @@ module rcm_port
 
   rcm_port_queues u_queues (
     .clk             (clk),
-    .rst_n           (rst_n),
+    .rst_n           (core_rst_n),
     .scan_en         (scan_en),
     .accept          (accept),
     .hdr_drain_queue (unpack_drain_queue),
@@ -442,7 +452,7 @@ module rcm_port
   // edge 4
   rcm_port_drain u_drain (
     .clk             (clk),
-    .rst_n           (rst_n),
+    .rst_n           (core_rst_n),
     .abandon         (flush),
     .queue_valid     (queue_valid),
     .head_written    (head_written),

@@ -51,6 +51,9 @@ module rcm_port_drain
   logic [DRAIN_QUEUES-1:0]        silent;
   logic [DRAIN_QUEUES-1:0]        priority_mask;
   logic [DRAIN_QUEUES-1:0]        winner;
+  logic [DRAIN_QUEUES-1:0]        masked;
+  logic [DRAIN_QUEUES-1:0]        first_masked;
+  logic [DRAIN_QUEUES-1:0]        first_eligible;
   logic [ENTRY_W-1:0]             winner_entry;
   logic [1:0]                     winner_slice;
   logic [AUX_W-1:0]               winner_aux;
@@ -85,22 +88,18 @@ module rcm_port_drain
   end
 
   // round robin, starting after the last winner
+  // Each queue checks all lower queues at once rather than through a chain,
+  // which keeps the choice a few gates deep.
+  assign masked = eligible & priority_mask;
+
   always_comb begin
-    logic found;
-    winner = '0;
-    found = 1'b0;
     for (int q = 0; q < DRAIN_QUEUES; q++) begin
-      if (!found && eligible[q] && priority_mask[q]) begin
-        winner[q] = 1'b1;
-        found = 1'b1;
-      end
+      logic [DRAIN_QUEUES-1:0] lower;
+      lower = DRAIN_QUEUES'((2 ** q) - 1);
+      first_masked[q] = masked[q] && !(|(masked & lower));
+      first_eligible[q] = eligible[q] && !(|(eligible & lower));
     end
-    for (int q = 0; q < DRAIN_QUEUES; q++) begin
-      if (!found && eligible[q]) begin
-        winner[q] = 1'b1;
-        found = 1'b1;
-      end
-    end
+    winner = (|masked) ? first_masked : first_eligible;
   end
 
   assign drain_valid = |eligible;

@@ -37,6 +37,8 @@ module rcm_port_output
   logic                                     push;
   logic [1:0]                               queue_count;
   logic [1:0]                               queue_count_after_pop;
+  logic                                     slot_read;
+  logic                                     slot_write;
   logic [QUEUE_DEPTH-1:0]                   slot_load;
   logic [QUEUE_DEPTH-1:0]                   slot_clk;
   logic [QUEUE_DEPTH-1:0][DATA_TAG_W-1:0]   slot_tag;
@@ -76,39 +78,34 @@ module rcm_port_output
   assign queue_count_after_pop = queue_count - 2'(pop);
   assign line_waiting = data_valid || queue_count != 2'd0;
 
-  assign slot_load[0] = (pop && (queue_count == 2'd2 || push)) || (!pop && push && queue_count == 2'd0);
-  assign slot_load[1] = push && queue_count_after_pop == 2'd1;
+  // The queue is a ring, so that data_ready reaches the gate enables and
+  // pointers but never the data multiplexers of the 512-bit registers.
+  for (genvar i = 0; i < QUEUE_DEPTH; i++) begin : g_slot
+    assign slot_load[i] = push && slot_write == 1'(i);
 
-  for (genvar i = 0; i < QUEUE_DEPTH; i++) begin : g_slot_gate
     rcm_clock_gate u_slot_gate (
       .clk         (clk),
       .enable      (slot_load[i]),
       .test_enable (scan_en),
       .gated_clk   (slot_clk[i])
     );
-  end
 
-  always_ff @(posedge slot_clk[0]) begin
-    if (pop && queue_count == 2'd2) begin
-      slot_tag[0] <= slot_tag[1];
-      slot_line[0] <= slot_line[1];
-    end else begin
-      slot_tag[0] <= arrive_tag;
-      slot_line[0] <= line_data;
+    always_ff @(posedge slot_clk[i]) begin
+      slot_tag[i] <= arrive_tag;
+      slot_line[i] <= line_data;
     end
-  end
-
-  always_ff @(posedge slot_clk[1]) begin
-    slot_tag[1] <= arrive_tag;
-    slot_line[1] <= line_data;
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       queue_count <= '0;
+      slot_read <= 1'b0;
+      slot_write <= 1'b0;
       data_valid <= 1'b0;
     end else begin
       queue_count <= queue_count_after_pop + 2'(push);
+      slot_read <= slot_read ^ pop;
+      slot_write <= slot_write ^ push;
       if (out_free) begin
         data_valid <= queue_count != 2'd0 || arrive;
       end
@@ -124,8 +121,8 @@ module rcm_port_output
 
   always_ff @(posedge line_clk) begin
     if (queue_count != 2'd0) begin
-      data_tag <= slot_tag[0];
-      data_line <= slot_line[0];
+      data_tag <= slot_tag[slot_read];
+      data_line <= slot_line[slot_read];
     end else begin
       data_tag <= arrive_tag;
       data_line <= line_data;

@@ -35,6 +35,9 @@ module rcm_port_queues
 );
 
   localparam int ROWS = HDR_ENTRIES;
+  localparam int GROUPS = 8;
+  localparam int GROUP_ROWS = ROWS / GROUPS;
+  localparam int LOW_W = $clog2(GROUP_ROWS);
 
   typedef struct packed {
     logic [ENTRY_W-1:0] entry;
@@ -68,6 +71,9 @@ module rcm_port_queues
   logic                                 refill_valid_next;
   logic [DRAIN_QUEUES-1:0]              refill_queue_next;
   logic [ENTRY_W-1:0]                   refill_row_next;
+  logic [GROUPS-1:0]                    refill_group;
+  logic [GROUPS-1:0][LOW_W-1:0]         refill_low;
+  link_t [GROUPS-1:0]                   group_link;
   link_t                                refill;
   logic                                 refill_written;
   logic                                 refill_complete;
@@ -206,8 +212,21 @@ module rcm_port_queues
   end
 
   // refill read, with the links not yet stored
+  // Each group of rows has its own copy of the low row bits to keep the
+  // select fanout of the table read local.
   always_comb begin
-    refill = table_link[refill_row];
+    for (int g = 0; g < GROUPS; g++) begin
+      group_link[g] = table_link[GROUP_ROWS * g + int'(refill_low[g])];
+    end
+  end
+
+  always_comb begin
+    refill = '0;
+    for (int g = 0; g < GROUPS; g++) begin
+      if (refill_group[g]) begin
+        refill = refill | group_link[g];
+      end
+    end
     for (int j = 0; j < 4; j++) begin
       if (link_valid[j] && link_row[j] == refill_row) begin
         refill = link_data[j];
@@ -394,6 +413,15 @@ module rcm_port_queues
       refill_valid <= refill_valid_next;
       refill_queue <= refill_queue_next;
       refill_row <= refill_row_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int g = 0; g < GROUPS; g++) begin
+      refill_group[g] <= refill_row_next[ENTRY_W-1:LOW_W] == (ENTRY_W-LOW_W)'(g);
+      if (refill_row_next[ENTRY_W-1:LOW_W] == (ENTRY_W-LOW_W)'(g)) begin
+        refill_low[g] <= refill_row_next[LOW_W-1:0];
+      end
     end
   end
 
