@@ -258,3 +258,20 @@ run that tests the case.
        model (see A7). Every run of both benches passes at 4 and at 8.
      - ``runs/rcm_port_synthesis.rst``, ``runs/rcm_port_placement.rst``,
        every ``rcm_port_tb`` and ``rcm_top_tb`` run at ``SRC_CTX`` = 4
+   * - A9
+     - Placed at 943 ps, the partition misses by 788 ps. The queue refill
+       reads the link table and then the written marks, two dependent reads
+       of 256 rows in one cycle, and ``rst_n`` and ``data_ready`` each fan out
+       to thousands of flops within the cycle.
+     - serious
+     - The refill row index is copied for each group of 32 rows, the line
+       output queue is a ring so that ``data_ready`` reaches only enables and
+       pointers, and the core reset passes one more register stage inside the
+       partition before the units behind the input register. The ports enter
+       and leave reset on the same edges, the minimum reset length of 16
+       cycles keeps a margin of two, and no latency changes. The miss falls
+       to 547 ps and stays open: the refill loop needs the table read to end
+       in a register, which costs a third head register a queue or halves the
+       drain rate of one queue.
+     - ``runs/rcm_port_placement2.rst``, every ``rcm_port_tb`` and
+       ``rcm_top_tb`` run, ``rcm_top_tb +test=reset_min``
