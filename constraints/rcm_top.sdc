@@ -121,10 +121,12 @@ foreach {reset launch bound} [list rst_n $core 943 ring_rst_n $ring 833 reg_rst_
 
 # register handshake, reg_clk to clk
 # The splitter's request, address, data and register reset reach each partition as
-# asynchronous pins that the partition synchronizes into clk. Address and data are
-# stable while the request is high, so each is bounded to one clk period.
+# asynchronous pins that the partition synchronizes into clk. The splitter raises
+# a request two reg_clk cycles after it captures address and data, and holds them
+# until the acknowledge, so one reg_clk period bounds each wire and still leaves
+# address and data settled before the request arrives.
 set partition_inputs [get_pins {u_port*/reg_req u_port*/reg_write u_port*/reg_addr* u_port*/reg_wdata* u_port*/reg_rst_n}]
-set_max_delay -ignore_clock_latency 943 -from [get_clocks reg_clk] -to $partition_inputs
+set_max_delay -ignore_clock_latency 5000 -from [get_clocks reg_clk] -to $partition_inputs
 set_false_path -hold -from [get_clocks reg_clk] -to $partition_inputs
 
 # register handshake, clk to reg_clk

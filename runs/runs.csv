@@ -14,3 +14,4 @@ rcm_top_place_repair,rcm_top,repair,-580.0,-345260,,,,,d69e32a,mode flow; partit
 rcm_top_place,rcm_top,detailed placement,-1748.9,-461468,,,,27365,d69e32a,mode func; partition views of 05:30 UTC on the same placement; worst are shift paths; functional worst -299.1 ps crossbar input0 to slice3 (1244 um); 147061 cells; die 1402.7 x 355.1 um; no overflow measured (global route cut off)
 rcm_top_b0_pins,rcm_top,detailed placement,-300.1,-339316,,,,,d69e32a,B0 pin places before the ECO; hdr2/hdr3 at 55% -1.9 ps (210 um); flit at 50% +183.2 ps; whole-design worst is the A0 crossbar
 rcm_port_place_r2,rcm_port,detailed placement,-546.7,-2308988,-9.8,0.0997,,18688.3,b129853,round 1 plus drain round robin as a parallel first-one; 143764 cells; congestion estimate 1.35; port-gpl 14 min 25 s from empty; abstract from this run
+rcm_top_b0_pins_repaired,rcm_top,detailed placement,-246.8,-291124,,,,,d69e32a,B0 pin places after one repair_design and repair_timing pass; hdr2/hdr3 at 55% +36.5 ps; ready +111.6 ps; 453 resized 29 buffers added 37 removed; worst is the A0 crossbar

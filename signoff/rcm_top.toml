@@ -9,9 +9,9 @@ gds = "build/rcm_top/results/6_final.gds"
 
 [[macro]]
 name = "rcm_port"
-lef = "build/rcm_port/views/rcm_port.lef"
+lef = "build/rcm_port/abstract/rcm_port.lef"
 gds = "build/rcm_port/results/6_final.gds"
-lib = { slow = "build/rcm_port/views/rcm_port_slow.lib", typical = "build/rcm_port/views/rcm_port_typical.lib", fast = "build/rcm_port/views/rcm_port_fast.lib" }
+lib = { slow = "build/rcm_port/abstract/rcm_port_slow.lib", typical = "build/rcm_port/abstract/rcm_port_typical.lib", fast = "build/rcm_port/abstract/rcm_port_fast.lib" }
 
 [[macro]]
 name = "fakeregfile_64x64"

@@ -20,8 +20,8 @@ TOP_PORT_LIB_FAST = $(TOP_PORT_VIEWS)/rcm_port_fast.lib
 
 TOP_ORFS = $(TOP_BUILD)/orfs
 TOP_ORFS_NETLIST = $(TOP_ORFS)/results/asap7/rcm_top/base/1_2_yosys.v
-TOP_SYNTH_NETLIST = build/rcm_top/results/1_synth.v
-TOP_NETLIST = $(CURDIR)/$(TOP_SYNTH_NETLIST)
+TOP_NETLIST = $(TOP_BUILD)/results/1_synth.v
+TOP_SYNTH_NETLIST = $(TOP_NETLIST)
 
 # The platform sets DONT_USE_CELLS itself, so it is given on the command line.
 # DFFHQx4 has no scan twin.
@@ -41,7 +41,7 @@ endef
 
 top-synth: $(TOP_NETLIST) $(TOP_BUILD)/reports/synth.rpt
 
-$(TOP_NETLIST): $(TOP_RTL_ALL) $(wildcard rtl/port/*.sv) $(TOP_FLOW)/config.mk $(TOP_FLOW)/synth_canonicalize.tcl
+$(TOP_NETLIST): $(TOP_RTL_ALL) rtl/port/rcm_port.sv rtl/port/rcm_port_pkg.sv $(TOP_FLOW)/config.mk $(TOP_FLOW)/synth_canonicalize.tcl
 	@mkdir -p $(TOP_BUILD)/logs $(TOP_BUILD)/results $(TOP_BUILD)/reports
 	$(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(TOP_FLOW)/config.mk WORK_HOME=$(TOP_ORFS) \
 	  TOP_RTL="$(TOP_RTL)" DONT_USE_CELLS="$(TOP_DONT_USE)" $(TOP_ORFS_NETLIST) \
