@@ -490,9 +490,13 @@ registers. In the partition, ``reg_req`` passes a two-stage synchronizer into
 ``reg_clk`` in the splitter, which captures the read data with it. Address and
 data are stable while ``reg_req`` is high, and the read data is held while
 ``reg_ack`` is high, so only the request and the acknowledge are
-synchronized. Each wire from the splitter to a partition must settle within
-one ``clk`` period, of which the partition takes half, and the acknowledge and
-read data within one ``reg_clk`` period.
+synchronized. The splitter captures an access in one ``reg_clk`` cycle,
+decodes it in the next and raises the partition's request in the cycle after,
+so address and data leave two ``reg_clk`` cycles ahead of the request. Each
+wire from the splitter to a partition must therefore settle within one
+``reg_clk`` period, of which the partition keeps its own part within half a
+``clk`` period, and the acknowledge and read data within one ``reg_clk``
+period.
 
 The partition's handshake side is reset by ``reg_rst_n`` only. A core reset
 during an access therefore never clears ``reg_ack``, and a partition whose
@@ -830,12 +834,12 @@ Sizes and margins
 
 The partition's core area is the placed area divided by the starting
 utilization of 52%. The placed area is the cell area of the partition's
-synthesis, with every flop counted as a scan flop and the spare cells added,
-plus the 16 macros. The height is kept at 160 um, which holds the 134.4 um
-line column with room for rows above and below it, and the width is the core
-area divided by the height. The die width is eight partition widths, seven
-12 um channels and the margins, and the die height is the partition height,
-the strip and the margins. The outline is then checked against 4:1.
+synthesis, with every flop counted as a scan flop and 0.5% added for spare
+cells, plus the 16 macros with their 1 um halos and the 3 um gaps between the
+macro columns. The core is split so that eight partitions, seven 12 um
+channels, the top's strip and its sides make a die of about 4:1. The die
+width is eight partition widths, seven channels and the margins, and the die
+height is the partition height, the strip and the margins.
 
 The architecture's first cut is below. Every figure in it will be replaced
 by the partition placement run, and the die by the top placement run.
@@ -851,6 +855,24 @@ core at 52%                                16,960 um2, 106 x 160 um
 macro columns                              134.4 um (lines), 112.0 um (headers)
 logic width between the columns            106 - 2 x (8.36 + 3.0 + 8.36) = 66.6 um
 die                                        about 950 x 240 um
+=========================================  ===================================
+
+The placement runs replace the first cut as follows.
+
+=========================================  ===================================
+Quantity                                   Placed (run record)
+=========================================  ===================================
+partition cells at synthesis               133,101, 15,638 flops
+                                           (rcm_port placement after the
+                                           refill, output and reset changes)
+placed area                                (17,053 + 5,146) um2
+core at 52%                                42,690 um2, 162.0 x 263.52 um
+partition die                              163.08 x 264.6 um
+utilization after placement                54%
+die                                        1402.7 x 355.1 um, 3.95:1
+                                           (rcm_top placement)
+channels between partitions                11.88 um
+strip above the partitions                 84 um
 =========================================  ===================================
 
 The 4,700 um2 of the first cut is low. The first synthesis gave 157,018 cells,

@@ -9,42 +9,59 @@ coherence engine and returns freed credits to the transmit side. The top,
 `rcm_top`, holds the eight partitions, the header crossbar to the engine's
 four slices, the register splitter and the fabric ring stages.
 
-The design is not signed off. Both levels are placed at full size; neither is
-routed, and the open items are listed below and in `signoff/pending`.
+The design is not signed off. Both levels are placed at full size at 943 ps;
+neither has a clock tree or a routed database yet, and the open items are
+listed below and in `signoff/pending`.
 
-![rcm_port placed at 943 ps](runs/rcm_port_placement.png)
+![rcm_top placed at 943 ps](runs/rcm_top_placement.png)
 
 ## Targets and results
 
-Each figure names the run record in `runs/` that made it and the commit it
-was made on.
+Each figure names the run that made it and the commit it was made on. Run
+records are in `runs/`, with their table in `runs/runs.csv`. Timing figures are
+at the slow corner with placement parasitics and ideal clocks, and those of the
+top rest on the partition's abstract; the register files have a typical view
+only, so every timing figure is an estimate.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| flit every N cycles, partition bench | <= 4.0 | 4.000 | `rcm_port_tb +test=workload`, d69e32a |
-| flit every N cycles, top bench | <= 4.0 | 4.000 | `rcm_top_tb +test=workload`, d69e32a |
-| random-address rate, top bench | >= 512 Gb/s | 512.2 Gb/s | `rcm_top_tb +test=random`, d69e32a |
-| crossbar capacity, queue model | 527 Gb/s (3% over the link) | 525 Gb/s | `make queue-model`, d69e32a |
-| partition cells (planned) | 52,000, at most 1.5x | 133,277 | rcm_port_synthesis, 2c5d927 |
-| top cells (planned) | 32,000, at most 1.5x | 108,674 | rcm_top_synthesis |
-| partition starting utilization | 52% | 52.1% | rcm_port_placement, 2c5d927 |
-| partition WNS at placement, slow corner | >= -47 ps | -787.6 ps | rcm_port_placement, 2c5d927 |
-| SLVT share | <= 32% of cells | 17.8% (partition) | rcm_port_placement, 2c5d927 |
+| flit every N cycles, partition | <= 4.0 | 4.000 | `rcm_port_tb +test=workload`, 30d755f |
+| flit every N cycles, top | <= 4.0 | 4.000 | `rcm_top_tb +test=workload`, 30d755f |
+| random-address rate, top | >= 512 Gb/s | 512.2 Gb/s | `rcm_top_tb +test=random`, 30d755f |
+| crossbar capacity, 3% over the link | 527 Gb/s | 525 Gb/s | `make queue-model`, d69e32a |
+| drain latency without contention | 9 cycles | 9 cycles | `rcm_port_tb +test=latency`, 30d755f |
+| partition cells, planned 52,000 | at most 78,000 | 133,101 (114,840 without buffers) | rcm_port_placement2, 30d755f |
+| top cells, planned 32,000 | at most 48,000 | 110,316 | rcm_top_synthesis, d69e32a |
+| partition starting utilization | 52% | 52.1% | rcm_port_placement, b129853 |
+| partition WNS, placed | >= -47 ps | -546.7 ps | rcm_port_placement2, 30d755f |
+| top functional WNS, placed | >= -47 ps | -299.1 ps | rcm_top_placement, d69e32a |
+| B0 header outputs at 55% on the east edge | >= 0 ps | +36.5 ps after one repair | rcm_top_b0, d69e32a |
+| B0 flit inputs at 50% | >= 0 ps | +183.2 ps | rcm_top_b0, d69e32a |
+| SLVT share, partition | <= 32% | 17.6% | rcm_port_placement2, 30d755f |
+| outline | about 4:1 | 1402.7 x 355.1 um (3.95:1) | rcm_top_placement, d69e32a |
+| channels between partitions | <= 12 um | 11.88 um | rcm_top_placement, d69e32a |
+| scan chains | <= 1,000 flops | 978 (partition), 872 (top) | scan_shift, on the round 1 placement of rcm_port_placement2 |
+| line and branch coverage | >= 90% | 99.8% and 99.3% (partition), 99.8% and 98.9% (top) | `signoff --only coverage`, 347e819 |
 
 ## Status
 
 Closed:
-- specification (`doc/interface.rst`), plan (`doc/plan.rst`), review table
-  (`doc/design_review.rst`) and protocol models (`doc/protocol_models.rst`,
-  `make model`)
-- RTL of both levels at full size, both testbenches passing every run
+- interface specification (`doc/interface.rst`), plan (`doc/plan.rst`),
+  review table (`doc/design_review.rst`) and protocol models
+  (`doc/protocol_models.rst`, `make model`, `make model-bugs`)
+- RTL of both levels at full size; both testbenches pass every run, with the
+  mutant bars met on both levels
+- four-state reset check of the synthesized partition and scan shift
+  simulation of every partition chain and every chain of the top's own
 
 Open:
-- cell counts of both levels far above the plan (review rows A8 and the top
-  synthesis record)
-- placed timing of the partition (WNS -787.6 ps on the queue refill path)
-- crossbar capacity margin (review row A7)
-- clock trees, routing, GDS and full sign-off runs of both levels
+- cell counts of both levels far above the plan (review rows A8 and A9, and
+  the synthesis records)
+- placed timing: the partition's queue refill loop (-546.7 ps) and the
+  crossbar's long input wires at the top (-299.1 ps)
+- the crossbar capacity margin (review row A7)
+- clock trees, routing, GDS, full sign-off runs, flat timing across the
+  hierarchy, and the B0 ECO
 
 ## Test command
 
