@@ -41,7 +41,8 @@ only, so every timing figure is an estimate.
 | outline | about 4:1 | 1402.7 x 355.1 um (3.95:1) | rcm_top_placement, d69e32a |
 | channels between partitions | <= 12 um | 11.88 um | rcm_top_placement, d69e32a |
 | scan chains | <= 1,000 flops | 978 (partition), 872 (top) | scan_shift, on the round 1 placement of rcm_port_placement2 |
-| line and branch coverage | >= 90% | 99.8% and 99.3% (partition), 99.8% and 98.9% (top) | `signoff --only coverage`, 347e819 |
+| line and branch coverage | >= 90% | 99.8% and 99.3% (partition), 99.8% and 98.9% (top) | `make ci` coverage, a2e047c |
+| mutants caught, all and control | 26 of 30, 14 of 20 | 29 and 19 (partition), 27 and 15 (top) | `make ci` mutants, a2e047c |
 
 ## Status
 
