@@ -15,3 +15,7 @@ rcm_top_place,rcm_top,detailed placement,-1748.9,-461468,,,,27365,d69e32a,mode f
 rcm_top_b0_pins,rcm_top,detailed placement,-300.1,-339316,,,,,d69e32a,B0 pin places before the ECO; hdr2/hdr3 at 55% -1.9 ps (210 um); flit at 50% +183.2 ps; whole-design worst is the A0 crossbar
 rcm_port_place_r2,rcm_port,detailed placement,-546.7,-2308988,-9.8,0.0997,,18688.3,b129853,round 1 plus drain round robin as a parallel first-one; 143764 cells; congestion estimate 1.35; port-gpl 14 min 25 s from empty; abstract from this run
 rcm_top_b0_pins_repaired,rcm_top,detailed placement,-246.8,-291124,,,,,d69e32a,B0 pin places after one repair_design and repair_timing pass; hdr2/hdr3 at 55% +36.5 ps; ready +111.6 ps; 453 resized 29 buffers added 37 removed; worst is the A0 crossbar
+rcm_port_cts_macro_leaf,rcm_port,clock tree,-635.9,-2922118,,,,,95178e2,register file clock pins on the nearest flop leaf; macro latency 787.1 ps against 241.6 at the earliest flop; skew 545.5; stopped before repair
+rcm_port_cts_tns50,rcm_port,clock tree,-516.1,,,,,,95178e2,macro leaf buffers; setup repair on 50% of 11867 failing endpoints; 368 moves in 9 min with no end; stopped
+rcm_port_cts,rcm_port,clock tree,-572.8,-3009705,-63.3,,,19944.7,95178e2,propagated clocks; setup repair on the worst endpoints for 100 moves; hold repair stopped at RSZ-0060 after 7613 buffers; latency 236.3 to 603.7 ps; skew 367.3; 155412 cells; hold at fast
+rcm_port_grt,rcm_port,global route,,,,,,,95178e2,from rcm_port_cts; stopped twice (30 rounds after 16 min; 5 rounds with allow_congestion after 17 min in its extra rounds); fifth-round report 10000 vertical (report cap) and 670 horizontal congested cells; only M3 and M5 vertical

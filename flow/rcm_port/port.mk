@@ -56,6 +56,21 @@ $(eval $(call port_stage,3_3_detail,3_2_repair,detail_place))
 
 port-floorplan: $(PORT_RESULTS)/2_3_pdn.odb
 
+# clock tree and global route
+$(eval $(call port_stage,4_1_cts,3_3_detail,cts))
+
+# Global route runs under the offscreen GUI, which draws the congestion map
+# from the router's grid before the session ends.
+$(PORT_RESULTS)/5_1_grt.odb: $(PORT_RESULTS)/4_1_cts.odb flow/rcm_port/global_route.tcl \
+  constraints/rcm_port.sdc $(wildcard flow/common/*.tcl) flow/rcm_port/config.mk
+	mkdir -p $(PORT_REPORTS) $(PORT_LOGS)
+	QT_QPA_PLATFORM=offscreen $(PORT_OPENROAD) -gui -log $(PORT_LOGS)/5_1_grt.log \
+	  flow/rcm_port/global_route.tcl
+
+.PHONY: port-cts port-grt
+port-cts: $(PORT_RESULTS)/4_1_cts.odb
+port-grt: $(PORT_RESULTS)/5_1_grt.odb
+
 # The gate fails on an unconstrained endpoint, a name in the SDC that matches
 # nothing in any mode, an illegal or overlapping macro, or an open supply pin.
 port-gpl: $(PORT_GPL_ODB)

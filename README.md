@@ -10,7 +10,7 @@ coherence engine and returns freed credits to the transmit side. The top,
 four slices, the register splitter and the fabric ring stages.
 
 The design is not signed off. Both levels are placed at full size at 943 ps;
-neither has a clock tree or a routed database yet, and the open items are
+the partition has a first clock tree, and neither level has a routed database yet, and the open items are
 listed below and in `signoff/pending`.
 
 ![rcm_top placed at 943 ps](runs/rcm_top_placement.png)
@@ -37,6 +37,7 @@ only, so every timing figure is an estimate.
 | top functional WNS, placed | >= -47 ps | -299.1 ps | rcm_top_placement, d69e32a |
 | B0 header outputs at 55% on the east edge | >= 0 ps | +36.5 ps after one repair | rcm_top_b0, d69e32a |
 | B0 flit inputs at 50% | >= 0 ps | +183.2 ps | rcm_top_b0, d69e32a |
+| clock skew of the partition's register tree | 100 ps | about 290 ps after the tree | rcm_port_cts, 95178e2 |
 | SLVT share, partition | <= 32% | 17.6% | rcm_port_placement2, 30d755f |
 | outline | about 4:1 | 1402.7 x 355.1 um (3.95:1) | rcm_top_placement, d69e32a |
 | channels between partitions | <= 12 um | 11.88 um | rcm_top_placement, d69e32a |
@@ -61,8 +62,10 @@ Open:
 - placed timing: the partition's queue refill loop (-546.7 ps) and the
   crossbar's long input wires at the top (-299.1 ps)
 - the crossbar capacity margin (review row A7)
-- clock trees, routing, GDS, full sign-off runs, flat timing across the
-  hierarchy, and the B0 ECO
+- the partition's clock tree (about 290 ps of skew, hold -63.3 ps after
+  repair) and its global route, which did not finish (vertical congestion)
+- routing, GDS, full sign-off runs, flat timing across the hierarchy, the top's
+  clock tree and the B0 ECO
 
 ## Test command
 
