@@ -4,7 +4,7 @@ Glaucodot-RCM design review
 The architecture plan was reviewed against the requirements by working
 concrete cases through it, and each fault shown is listed here with its
 failing case. Findings R1 to R13 come from that review and S1 to S4 from the
-second review of the plan. A1 to A8 are the later changes to the
+second review of the plan. A1 to A10 are the later changes to the
 architecture, each with the case worked through it. The fix is the one now in
 the Glaucodot-RCM plan, and the last column names the bench run, model or flow
 run that tests the case.
@@ -102,8 +102,9 @@ run that tests the case.
      - floorplan check, ``runs/rcm_port_placement.rst`` (global route
        overflow)
    * - R10
-     - The fourth header of a beat drains at edge 8 and, after the crossbar,
-       reaches ``hdr`` at edge 10 or later, beyond the 9-cycle latency.
+     - The fourth header of a beat drains at edge 8, or 9 when its queue
+       waits for its successor (A10), and after the crossbar reaches ``hdr``
+       at edge 10 or later, beyond the 9-cycle latency.
      - serious
      - The 9-cycle latency is held at the partition's drain outputs, and the
        crossbar's 3 cycles are stated separately.
@@ -275,3 +276,19 @@ run that tests the case.
        drain rate of one queue.
      - ``runs/rcm_port_placement2.rst``, every ``rcm_port_tb`` and
        ``rcm_top_tb`` run, ``rcm_top_tb +test=reset_min``
+   * - A10
+     - Placed at 943 ps with the floorplan of ``runs/rcm_port_route.rst``, the
+       partition misses by 450 ps on the write queue clock gate enables, the
+       queue refill and the bundler's free count. A queue that drains from
+       its successor while the link table serves another queue must then wait
+       for the table, and a beat of three or four headers of one queue behind
+       more than two messages of another queue has its last header leave at
+       edge 9, the end of the 9-cycle latency.
+     - moderate
+     - Gate enables, the drain's flush and the bundler's free count come from
+       registers, headers join their queue one edge after acceptance, and the
+       queue waits one cycle (``head_wait``) in that case only. The latency
+       stays within 9 cycles with no cycle to spare, and a freed credit
+       reaches ``crd_field`` at D+2 or D+3 of its drain D.
+     - every ``rcm_port_tb`` and ``rcm_top_tb`` run, ``rcm_port_tb
+       +test=latency`` (``head_wait_latency``), ``runs/rcm_port_route.rst``

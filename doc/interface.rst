@@ -227,8 +227,11 @@ Latency
 With no contention at the drain, every output ready and every credit
 available, a message reaches ``hdr_*`` (and its line ``data_*``) within 9
 cycles of the edge that captures the beat which completes it. The first header
-of a full beat leaves at edge 5 and the fourth at edge 8. A freed credit
-reaches ``crd_field`` within 4 cycles of its drain.
+of a full beat leaves at edge 5 and the fourth at edge 8. When three or four
+headers of the beat belong to one queue while the partition holds more than
+two messages of another queue, the last can leave at edge 9. For this rule
+the H2D Rsp of all contexts form one queue. A freed credit reaches
+``crd_field`` within 4 cycles of its drain.
 
 Registers
 ~~~~~~~~~

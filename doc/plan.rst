@@ -76,10 +76,10 @@ advertised counts, and the line store never more lines than the sum over
 channels 2 and 4. Enable is refused when these sums exceed 256 headers or 128
 lines. Allocation therefore never meets a full store and has no failure path.
 
-Entries return to their free vectors at the drain edge, in the same cycle as
-the outstanding count falls. The credit reaches ``crd_field`` one cycle or
-more after the drain, so an entry is always free before the sender can spend
-the credit again.
+An entry and its line return to their free vectors one edge after the drain,
+at the same edge as the outstanding count falls. The credit reaches
+``crd_field`` one edge or more after that (section Output and credit return),
+so an entry is always free before the sender can spend the credit again.
 
 The reset values fill the line store exactly. With four contexts, channels 2
 and 4 get 128 / (2 x 4) = 16 credits a context, and channels 0, 1 and 3 share
@@ -222,8 +222,8 @@ entries a bank. The list needs one entry more than the queue because its
 refill takes one cycle longer than a write. The line store allocates at most
 four lines a beat under the same flit limit, so its prefetch list also holds
 eight lines. With all four headers of a beat in one bank, they are written at
-edges 3 to 6 and the last of them leaves at edge 8, so the latency of the
-interface specification holds in this case too.
+edges 3 to 6, which is early enough for the last of them to leave at edge 8
+(section Latency).
 
 Buffer manager
 ~~~~~~~~~~~~~~
@@ -236,8 +236,11 @@ write, so an entry is never read in the cycle in which it is written.
 
 A write queue slot is clocked in every cycle in which the unpacked headers
 could reach it, which is decided from its write pointer, its room and the
-number of unpacked headers. A slot that is clocked without a header is free,
-and its value is never read.
+number of unpacked headers. These are all registers, so the gate enable does
+not wait for the credit check or the bank choice. A slot that is clocked
+without a header is free, and its value is never read. The bank's write
+address is registered one cycle ahead from the slot that the read pointer
+moves to, so the written marks are compared against a register.
 
 Queue heads
 ~~~~~~~~~~~
@@ -261,13 +264,28 @@ can drain in back-to-back cycles. The marks of an entry that comes from the
 table are looked up in the following cycle, from a registered copy of its
 entry.
 
-When a queue drains while the read serves another queue, its successor
-becomes the head and the read turns to it, which fills the successor in the
-next cycle. For that one cycle the head is not eligible. An empty queue that takes three
-or more headers in one beat is served at once, before its first drain, so a
-beat of four headers of one queue leaves at edges 5 to 8 like four headers
-of four queues. With nothing else to serve, the read takes a queue that holds
-more than two entries, picked one cycle earlier.
+When a queue of three or more entries drains while the read is not on it,
+its successor becomes the head and the read turns to the new head, which
+fills the successor in the next cycle. For that one cycle the head is not
+eligible (``head_wait``). The cycle is lost to the drain only when no other
+queue is eligible in it, so queues that drain in turn still give one drain a
+cycle.
+
+The read takes its queue in this order of priority:
+
+1. a queue that drains from its successor while the read is not on it, as
+   above;
+2. the queue that it serves, while that queue holds more than two entries;
+3. an empty queue that takes three or more headers in one append, the
+   lowest-numbered first;
+4. the lowest-numbered queue that holds more than two entries, picked one
+   cycle earlier and dropped if it drains in that cycle.
+
+An empty queue that takes three or more headers in one beat is therefore
+served before its first drain when the read is free, and a beat of four
+headers of one queue leaves at edges 5 to 8 like four headers of four queues.
+When another queue holds the read, the second header of the beat waits one
+cycle (section Latency).
 
 Drain arbiter
 ~~~~~~~~~~~~~
@@ -278,7 +296,8 @@ store. The queues are one for each (channel, context), except that the H2D Rsp
 of all contexts share one queue, so there are 4 x ``SRC_CTX`` + 1 queues. A
 queue head is eligible when all of the following hold:
 
-- its header entry is marked written
+- its header entry is marked written, and the head is not waiting for its
+  successor (section Queue heads)
 - for H2D Data and M2S RwD, its line is complete and the line output has room
 - the partition holds a crossbar credit for the head's (slice, class)
 - for an H2D Req, every H2D Rsp accepted before it has been drained
@@ -314,10 +333,19 @@ At edge 5 the header is loaded into ``hdr_*`` and the line, when there is one,
 into the line output, which presents it on ``data_*`` with its tag and holds it
 until ``data_ready``. Lines leave in drain order.
 
-The credit freed at a drain is registered in the bundler and added one edge
-later to a count of pending returns for its (channel, context). The bundler
+The bundler keeps a count of pending returns for each (channel, context). It
 fills ``crd_field`` with up to four returns of up to 15 credits each and
 clears what the transmit side takes.
+
+A message is drained at the edge D at which the drain register takes it. At
+D + 1 its entry and line return to their free vectors, the outstanding count
+falls and the bundler registers the freed credit. The credit is added to the
+pending count at D + 2. A return that already holds that (channel, context)
+carries it in ``crd_field`` from D + 2, and otherwise the return takes the
+pair at D + 3. With no other credit waiting, a freed credit therefore reaches
+``crd_field`` 3 cycles after the drain, within the 4 cycles of the interface
+specification.
+
 Enabling the port loads every advertised count into the pending returns, which
 is the first grant. While the port is disabled, freed credits are discarded
 and ``crd_valid`` is 0.
@@ -325,12 +353,22 @@ and ``crd_valid`` is 0.
 Latency
 ~~~~~~~
 
-With no contention, the first header of a beat leaves at edge 5 and the
-fourth at edge 8, which meets the bound of 9 cycles at the partition's drain
-outputs. A data-carrying message is complete when its last chunk is captured,
-and its header waits only for that chunk's write. The crossbar adds 3 cycles
-(below), so a header reaches its slice at most 12 cycles after the beat that
-completes it.
+With no contention at the drain, the first header of a beat leaves at edge 5
+and the fourth at edge 8. When three or four headers of the beat go to one
+queue while another queue that holds more than two entries keeps the table
+read (section Queue heads), the second of them waits one cycle and the last
+header of the beat leaves by edge 9. Both meet the bound of 9 cycles at the
+partition's drain outputs, the second with no cycle to spare. A data-carrying
+message is complete when its last chunk is captured, and its header waits
+only for that chunk's write. The crossbar adds 3 cycles (below), so a header
+reaches its slice at most 12 cycles after the beat that completes it.
+
+The latency run of the partition bench (``rcm_port_tb +test=latency``, part
+of ``make bench-port``) checks the drain bound of 9 cycles and the credit
+bound of 4 for each of its 184 messages. Twelve of its beats carry three or
+four headers of one queue while a data queue holds three or four messages that
+wait for their lines, and the worst of those headers leaves at exactly 9
+cycles (``FIGURE head_wait_latency``).
 
 Header crossbar
 ---------------
@@ -649,8 +687,10 @@ data-carrying message still owed chunks at the disable can never complete,
 because its chunks arrive in beats that are dropped. Once no beat is left in
 the pipeline, the pending-chunk list is cleared and such a message is dropped
 with its line when it reaches its queue head, without output, so that the port
-can drain. STATUS shows the port drained whenever no message is held and no
-beat is in the pipeline, whether it is enabled or not.
+can drain. The drain takes this condition from a register, one cycle after the
+list is cleared, and only while the port stays disabled. STATUS shows the port
+drained whenever no message is held and no beat is in the pipeline, whether it
+is enabled or not.
 
 A partner that keeps its old credits across an enable holds more credits than
 the partition has granted, and its extra headers are dropped as overruns.

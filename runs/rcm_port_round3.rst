@@ -13,10 +13,12 @@ every figure is an estimate.
 
 Detailed routing did not finish, so there is no routed database, GDS or
 sign-off run of the partition from this run. The round 3 RTL was then taken
-off main, because the top's mutant check drew 30 mutants of it and the top
-bench caught 25, one fewer than the 26 required. The survivors lie in the
-partition's write queue rank select, bank choice and queue refill, one clock
-gate's clock pin and one crossbar order count.
+off main for a while, because the top's mutant check drew 30 mutants of it
+and the top bench caught 25, one fewer than the 26 required. The survivors lay
+in the partition's write queue rank select, bank choice and queue refill, one
+clock gate's clock pin and one crossbar order count. It returned once the top
+bench drove bursts of four-header beats split over banks; the top then caught
+28 of 30 drawn mutants and 18 of 20 in control logic.
 
 .. image:: rcm_port_round3.png
 

@@ -115,6 +115,8 @@ module rcm_port_tb;
   rcm_time_fifo credit_due[NUM_CHANNELS][CTX_SLOTS];
   longint drains = 0;
   longint lines = 0;
+  int head_wait_worst = -1;
+  string head_wait_rounds = "";
 
   function automatic void xbar_clear();
     foreach (xbar_credits[s, c]) begin
@@ -471,9 +473,76 @@ module rcm_port_tb;
       wait_cycles(14);
     end
     wait_quiet();
+
+    // three or four messages of one queue wait for their lines while a beat
+    // brings three or four headers of another queue, whose second header then
+    // waits one cycle for the link table
+    for (int round = 0; round < 12; round++) begin
+      int held_channel = ((round + round / 6) % 2) ? CH_H2D_DATA : CH_M2S_RWD;
+      int held_count = 3 + (round / 2) % 2;
+      int ctx = round % SRC_CTX;
+      int next_ctx = (round + 1) % SRC_CTX;
+      int other_slot = round % 4;
+      int first;
+      int count;
+      int worst = -1;
+
+      for (int n = 0; n < held_count; n++)
+        link.put_header(held_channel, ctx, n);
+      link.end_flit();
+      if (round % 3 == 0)
+        link.put_empty(4);
+      first = link.next_sequence;
+      for (int n = 0; n < 4; n++)
+        case (round % 6)
+          0: link.put_header(CH_H2D_REQ, next_ctx, n);
+          1: link.put_header(CH_M2S_REQ, next_ctx, n);
+          2: link.put_header(CH_H2D_RSP, n % SRC_CTX, n);
+          3: link.put_header(n == other_slot ? CH_H2D_REQ : CH_M2S_REQ, next_ctx, n);
+          4: link.put_header(n == other_slot ? CH_M2S_REQ : CH_H2D_RSP, n % SRC_CTX, n);
+          default: if (n < 3) link.put_header(CH_H2D_REQ, next_ctx, n);
+        endcase
+      count = link.next_sequence - first;
+      link.end_flit();
+      while (!link.idle())
+        wait_cycles(1);
+      wait_cycles(14);
+
+      // lines of the waiting queue only after the beat has drained
+      if (model.held != held_count)
+        report($sformatf("latency: %0d messages held after the beat of round %0d, expected the %0d waiting for lines",
+                         model.held, round, held_count));
+      link.put_chunks(4 * held_count);
+      link.end_flit();
+      wait_quiet();
+
+      for (int n = 0; n < count; n++) begin
+        int id = (link.port << 24) | ((first + n) & 24'hFF_FFFF);
+        rcm_message m;
+        if (!message_by_id.exists(id)) begin
+          report($sformatf("latency: header %0d of the beat of round %0d not accepted", n, round));
+          continue;
+        end
+        m = message_by_id[id];
+        if (m.drain_edge < 0)
+          report($sformatf("latency: id %0h of round %0d never drained", id, round));
+        else if (m.drain_edge - m.complete_edge > worst)
+          worst = int'(m.drain_edge - m.complete_edge);
+      end
+      if (worst > head_wait_worst)
+        head_wait_worst = worst;
+      head_wait_rounds = {head_wait_rounds, $sformatf(" %0d", worst)};
+    end
+
+    // the case is only shown to be built when a header takes the whole bound
+    if (head_wait_worst != DRAIN_LATENCY)
+      report($sformatf("latency: worst header of the waiting-head beats took %0d cycles, expected exactly %0d",
+                       head_wait_worst, DRAIN_LATENCY));
     check_latency = 0;
     model.check_quiescent("after latency");
-    $display("latency: %0d messages, worst drain latency %0d cycles", model.messages_checked, model.latency_worst);
+    $display("latency: %0d messages, worst drain latency %0d cycles, waiting-head rounds%s",
+             model.messages_checked, model.latency_worst, head_wait_rounds);
+    $display("FIGURE head_wait_latency %0d", head_wait_worst);
   endtask
 
   task automatic run_bank_full();

@@ -639,6 +639,53 @@ module rcm_top_tb;
     check_counters(3);
   endtask
 
+  // burst phase: chunks owed by the data-carrying headers already placed
+  int burst_owed [NUM_PORTS];
+
+  function automatic int put_burst_headers(int p, int count);
+    int placed = 0;
+    int channel;
+    int source;
+    while (placed < count && link[p].pick_queue(burst_owed[p] + 4 <= 24, channel, source)) begin
+      link[p].put_header(channel, source, link[p].pick_slice());
+      if (has_line(channel))
+        burst_owed[p] += 4;
+      placed++;
+    end
+    return placed;
+  endfunction
+
+  function automatic void put_owed_chunks(int p, int slots);
+    repeat (slots)
+      if (burst_owed[p] > 0) begin
+        link[p].put_chunks(1);
+        burst_owed[p]--;
+      end else begin
+        link[p].put_empty(1);
+      end
+  endfunction
+
+  // every credit of a port in pairs of full beats, the last beat of one flit
+  // and the first of the next, so that eight headers arrive in two cycles
+  function automatic void put_bursts(int p);
+    int placed = 4;
+    burst_owed[p] = 0;
+    while (placed == 4 && link[p].credit_total() > 0) begin
+      put_owed_chunks(p, 12);
+      placed = put_burst_headers(p, 4);
+      link[p].end_flit();
+      if (placed == 4) begin
+        placed = put_burst_headers(p, 4);
+        put_owed_chunks(p, 12);
+        link[p].end_flit();
+      end
+    end
+    while (burst_owed[p] > 0) begin
+      put_owed_chunks(p, 16);
+      link[p].end_flit();
+    end
+  endfunction
+
   function automatic bit snoops_held();
     for (int p = 0; p < NUM_PORTS; p++)
       for (int ctx = 0; ctx < SRC_CTX; ctx++)
@@ -649,6 +696,10 @@ module rcm_top_tb;
 
   task automatic run_class_block();
     int ahead_peak = 0;
+
+    // 256 header credits on every port, so that the banks can be filled
+    for (int p = 0; p < NUM_PORTS; p++)
+      reg_check(1, port_reg(p, REG_CREDIT + 16 * CH_M2S_REQ + p % SRC_CTX), header_credit_reset() + 8);
     enable_ports();
     set_ready(100);
     traffic_profile(SLICE_RANDOM, 8, 1, 0);
@@ -760,6 +811,33 @@ module rcm_top_tb;
       hdr_hold[s][0] = 0;
     wait_quiet();
     check_quiescent("after class_block");
+
+    // With every slice held, bursts fill the banks until beats no longer fit
+    // in the first bank in order. Then one slice class at a time is released
+    // for a few cycles and the freed credits are sent the same way, which
+    // leaves a few free entries spread unevenly over the banks.
+    foreach (hdr_hold[s, c])
+      hdr_hold[s][c] = 1;
+    for (int p = 0; p < NUM_PORTS; p++)
+      link[p].channel_weight = '{1, 1, 2, 2, 2};
+    for (int round = 0; round < 32; round++) begin
+      for (int p = 0; p < NUM_PORTS; p++)
+        put_bursts(p);
+      send_beats();
+      wait_cycles(24);
+      if (round > 0) begin
+        int slice = random.below(NUM_SLICES);
+        int released_class = random.below(2);
+        hdr_hold[slice][released_class] = 0;
+        wait_cycles(1 + random.below(12));
+        hdr_hold[slice][released_class] = 1;
+        wait_cycles(24);
+      end
+    end
+    foreach (hdr_hold[s, c])
+      hdr_hold[s][c] = 0;
+    wait_quiet();
+    check_quiescent("after bursts");
     $display("class_block: at most %0d lines ahead of their headers", ahead_peak);
   endtask
 

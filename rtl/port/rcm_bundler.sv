@@ -28,7 +28,10 @@ module rcm_bundler
   logic                               take_now;
   logic                               take_last;
   logic                               free_accepted;
+  logic [2:0]                         free_channel_q;
+  logic [CTX_W-1:0]                   free_context_q;
   logic [NUM_QUEUES*PENDING_W-1:0]    pending_next;
+  logic [NUM_QUEUES*PENDING_W-1:0]    pending_free;
   logic [NUM_QUEUES-1:0]              pending_nonzero;
   logic [RETURNS-1:0][NUM_QUEUES-1:0] slot_select;
   logic [RETURNS-1:0][COUNT_W-1:0]    slot_count;
@@ -37,7 +40,22 @@ module rcm_bundler
   logic [RETURNS-1:0]                 slot_nonzero;
 
   assign take_now = crd_take && crd_valid;
-  assign free_accepted = free_valid && port_enabled && !enable_load;
+
+  // A free is counted one edge after the drain's free register, which keeps
+  // the drain out of the pending count path and leaves the return within its
+  // four cycles.
+  always_ff @(posedge clk) begin
+    if (!rst_n || !port_enabled) begin
+      free_accepted <= 1'b0;
+    end else begin
+      free_accepted <= free_valid && !enable_load;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    free_channel_q <= free_channel;
+    free_context_q <= free_context;
+  end
 
   // The field is frozen in the cycle of a take and the taken counts are
   // subtracted one edge later. crd_take then only drives enables, and crd_valid
@@ -60,9 +78,10 @@ module rcm_bundler
     logic [COUNT_W-1:0]   taken;
     logic [PENDING_W-1:0] count;
 
-    assign free_hit = free_accepted && free_channel == 3'(CHANNEL) && free_context == CTX_W'(CONTEXT);
+    assign free_hit = free_accepted && free_channel_q == 3'(CHANNEL) && free_context_q == CTX_W'(CONTEXT);
     assign taken = take_last && slot_select[SLOT][queue] ? slot_count[SLOT] : '0;
-    assign pending_next[queue*PENDING_W +: PENDING_W] = count + PENDING_W'(free_hit) - PENDING_W'(taken);
+    assign pending_free[queue*PENDING_W +: PENDING_W] = count + PENDING_W'(free_hit);
+    assign pending_next[queue*PENDING_W +: PENDING_W] = pending_free[queue*PENDING_W +: PENDING_W] - PENDING_W'(taken);
     assign pending_nonzero[queue] = count != '0;
 
     always_ff @(posedge clk) begin
@@ -86,7 +105,10 @@ module rcm_bundler
     logic [NUM_QUEUES-1:0] grant;
     logic [NUM_QUEUES-1:0] select_next;
     logic                  hold;
-    logic [PENDING_W-1:0]  selected_pending;
+    logic                  keep;
+    logic [PENDING_W-1:0]  current_pending;
+    logic [PENDING_W-1:0]  granted_pending;
+    logic [PENDING_W-1:0]  current_left;
     logic [COUNT_W-1:0]    count_next;
     logic [2:0]            channel_next;
     logic [CTX_W-1:0]      context_next;
@@ -104,22 +126,46 @@ module rcm_bundler
 
     // a return keeps its queue until it is taken
     assign hold = slot_count[slot] != '0 && !take_last;
+    assign keep = grant == '0 || grant == slot_select[slot];
     assign select_next = hold || grant == '0 ? slot_select[slot] : grant;
 
+    // The counts of the held and the granted queue are read before the take
+    // is known, and take_last only picks among them, because it reaches every
+    // pending count.
     always_comb begin
-      selected_pending = '0;
+      current_pending = '0;
+      granted_pending = '0;
+      for (int queue = 0; queue < NUM_QUEUES; queue++) begin
+        if (slot_select[slot][queue]) begin
+          current_pending = current_pending | pending_free[queue*PENDING_W +: PENDING_W];
+        end
+        if (grant[queue]) begin
+          granted_pending = granted_pending | pending_free[queue*PENDING_W +: PENDING_W];
+        end
+      end
+      current_left = current_pending - PENDING_W'(slot_count[slot]);
+    end
+
+    function automatic logic [COUNT_W-1:0] saturated(input logic [PENDING_W-1:0] pending);
+      return pending > PENDING_W'(RETURN_MAX) ? RETURN_MAX : pending[COUNT_W-1:0];
+    endfunction
+
+    always_comb begin
+      if (take_last) begin
+        count_next = keep ? saturated(current_left) : saturated(granted_pending);
+      end else begin
+        count_next = hold || grant == '0 ? saturated(current_pending) : saturated(granted_pending);
+      end
       channel_next = '0;
       context_next = '0;
       for (int queue = 0; queue < NUM_QUEUES; queue++) begin
         if (select_next[queue]) begin
-          selected_pending = selected_pending | pending_next[queue*PENDING_W +: PENDING_W];
           channel_next = channel_next | 3'(queue / SRC_CTX);
           context_next = context_next | CTX_W'(queue % SRC_CTX);
         end
       end
     end
 
-    assign count_next = selected_pending > PENDING_W'(RETURN_MAX) ? RETURN_MAX : selected_pending[COUNT_W-1:0];
     assign slot_nonzero[slot] = count_next != '0;
 
     always_ff @(posedge clk) begin

@@ -52,6 +52,8 @@ module rcm_port
   logic [2:0]                                        malformed_inc;
   logic                                              beat_drop;
   logic                                              flush;
+  logic                                              flush_q;
+  logic                                              abandon;
 
   // input register, edge 0
   logic                          beat_valid;
@@ -81,15 +83,15 @@ module rcm_port
   logic [3:0][1:0]               rank_bank;
   logic [3:0][1:0]               rank_slot;
   logic [HDR_BANKS-1:0][3:0][5:0] bank_entry;
-  logic [HDR_BANKS-1:0][3:0]     bank_prefetch_count;
+  logic [HDR_BANKS-1:0][3:0]     bank_prefetch_above;
   logic [HDR_BANKS-1:0][6:0]     bank_free_count;
   logic [HDR_BANKS-1:0][2:0]     bank_pop;
-  logic [HDR_BANKS-1:0][2:0]     queue_room;
+  logic [HDR_BANKS-1:0][3:0]     queue_room_above;
   logic [3:0][LINE_W-1:0]        line_entry;
-  logic [3:0]                    line_prefetch_count;
+  logic [3:0]                    line_prefetch_above;
   logic [2:0]                    line_pop;
   logic [3:0]                    ranked_valid;
-  logic [3:0][MSG_W-1:0]         ranked_msg;
+  logic [3:0][1:0]               accepted_rank;
   logic [3:0][5:0]               ranked_index;
   logic [3:0][ENTRY_W-1:0]       alloc_entry;
   logic [3:0][LINE_W-1:0]        alloc_line;
@@ -160,6 +162,19 @@ module rcm_port
   // the headers still owed chunks, so the chunk accounting and the pending list are
   // cleared and the drain drops those headers.
   assign flush = !port_enabled && !beat_valid && !unpack_busy && !line_list_busy;
+
+  // The drain takes the flush one cycle late, gated by the current enable.
+  // While the port stays disabled no beat can enter, so a flush lasts until
+  // the port is enabled and only its first cycle is lost.
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      flush_q <= 1'b0;
+    end else begin
+      flush_q <= flush;
+    end
+  end
+
+  assign abandon = flush_q && !port_enabled;
   // drained: no message held and no beat in the pipeline, whether the port is enabled or not
   assign drained = !beat_valid && !unpack_busy && !line_list_busy && !(|queue_valid) && !(|bank_busy) && !drain_busy && !line_waiting;
 
@@ -269,26 +284,30 @@ module rcm_port
       .release_valid  (free_valid && free_entry[7:6] == 2'(b)),
       .release_index  (free_entry[5:0]),
       .prefetch_entry (bank_entry[b]),
-      .prefetch_count (bank_prefetch_count[b]),
+      .prefetch_above (bank_prefetch_above[b]),
       .free_count     (bank_free_count[b])
     );
 
     rcm_port_write_queue #(
       .BANK (2'(b))
     ) u_write_queue (
-      .clk          (clk),
-      .rst_n        (core_rst_n),
-      .scan_en      (scan_en),
-      .ranked_valid (ranked_valid),
-      .rank_bank    (rank_bank),
-      .rank_slot    (rank_slot),
-      .ranked_msg   (ranked_msg),
-      .ranked_index (ranked_index),
-      .room         (queue_room[b]),
-      .busy         (bank_busy[b]),
-      .wr_en        (bank_wr_en[b]),
-      .wr_addr      (bank_wr_addr[b]),
-      .wr_data      (bank_wr_data[b])
+      .clk           (clk),
+      .rst_n         (core_rst_n),
+      .scan_en       (scan_en),
+      .offered       (hdr_kept),
+      .hdr_msg       (unpack_msg),
+      .accept        (accept),
+      .accepted_rank (accepted_rank),
+      .rank_ok       (rank_ok),
+      .ranked_valid  (ranked_valid),
+      .rank_bank     (rank_bank),
+      .rank_slot     (rank_slot),
+      .ranked_index  (ranked_index),
+      .room_above    (queue_room_above[b]),
+      .busy          (bank_busy[b]),
+      .wr_en         (bank_wr_en[b]),
+      .wr_addr       (bank_wr_addr[b]),
+      .wr_data       (bank_wr_data[b])
     );
   end
 
@@ -306,7 +325,7 @@ module rcm_port
     .release_valid  (free_line_valid),
     .release_index  (free_line),
     .prefetch_entry (line_entry),
-    .prefetch_count (line_prefetch_count),
+    .prefetch_above (line_prefetch_above),
     .free_count     (line_free_count)
   );
 
@@ -314,8 +333,8 @@ module rcm_port
     .clk            (clk),
     .rst_n          (core_rst_n),
     .free_count     (bank_free_count),
-    .prefetch_count (bank_prefetch_count),
-    .queue_room     (queue_room),
+    .prefetch_above (bank_prefetch_above),
+    .room_above     (queue_room_above),
     .rank_ok        (rank_ok),
     .rank_bank      (rank_bank),
     .rank_slot      (rank_slot)
@@ -332,13 +351,13 @@ module rcm_port
     .rank_slot     (rank_slot),
     .bank_entry    (bank_entry),
     .line_entry    (line_entry),
-    .line_count    (line_prefetch_count),
+    .line_above    (line_prefetch_above),
     .rsp_allocated (rsp_allocated),
     .accept        (accept),
     .bank_pop      (bank_pop),
     .line_pop      (line_pop),
     .ranked_valid  (ranked_valid),
-    .ranked_msg    (ranked_msg),
+    .accepted_rank (accepted_rank),
     .ranked_index  (ranked_index),
     .hdr_entry     (alloc_entry),
     .hdr_line_id   (alloc_line),
@@ -453,7 +472,7 @@ module rcm_port
   rcm_port_drain u_drain (
     .clk             (clk),
     .rst_n           (core_rst_n),
-    .abandon         (flush),
+    .abandon         (abandon),
     .queue_valid     (queue_valid),
     .head_written    (head_written),
     .head_complete   (head_complete),

@@ -13,14 +13,14 @@ module rcm_port_allocator
   input  logic [3:0][1:0]                    rank_slot,
   input  logic [HDR_BANKS-1:0][3:0][5:0]     bank_entry,
   input  logic [3:0][LINE_W-1:0]             line_entry,
-  input  logic [3:0]                         line_count,
+  input  logic [3:0]                         line_above,
   input  logic [AUX_W-1:0]                   rsp_allocated,
 
   output logic [3:0]                         accept,
   output logic [HDR_BANKS-1:0][2:0]          bank_pop,
   output logic [2:0]                         line_pop,
   output logic [3:0]                         ranked_valid,
-  output logic [3:0][MSG_W-1:0]              ranked_msg,
+  output logic [3:0][1:0]                    accepted_rank,
   output logic [3:0][5:0]                    ranked_index,
   output logic [3:0][ENTRY_W-1:0]            hdr_entry,
   output logic [3:0][LINE_W-1:0]             hdr_line_id,
@@ -34,7 +34,6 @@ module rcm_port_allocator
   logic [3:0][1:0]          hdr_rsp_before;
   logic [3:0][ENTRY_W-1:0]  rank_entry;
   logic [2:0]               accepted;
-  logic [2:0]               line_cap;
 
   // the entry that each rank would take
   always_comb begin
@@ -42,8 +41,6 @@ module rcm_port_allocator
       rank_entry[r] = {rank_bank[r], bank_entry[rank_bank[r]][rank_slot[r]]};
     end
   end
-
-  assign line_cap = line_count >= 4'd4 ? 3'd4 : line_count[2:0];
 
   // acceptance in slot order
   // A header without a rank or a line is an overrun. Neither can happen while every
@@ -60,7 +57,7 @@ module rcm_port_allocator
       hdr_rank[h] = rank;
       hdr_line_rank[h] = lines[1:0];
       hdr_rsp_before[h] = responses[1:0];
-      accept[h] = credit_ok[h] && rank < 3'd4 && rank_ok[rank[1:0]] && (!hdr_line[h] || lines < line_cap);
+      accept[h] = credit_ok[h] && rank < 3'd4 && rank_ok[rank[1:0]] && (!hdr_line[h] || line_above[lines[1:0]]);
       if (accept[h]) begin
         rank = rank + 3'd1;
       end
@@ -95,17 +92,14 @@ module rcm_port_allocator
     end
   end
 
-  // headers in rank order for the write queues
+  // ranks for the write queues, which select the messages themselves
   always_comb begin
-    ranked_msg = '0;
     for (int r = 0; r < 4; r++) begin
       ranked_valid[r] = 3'(r) < accepted;
       ranked_index[r] = rank_entry[r][5:0];
-      for (int h = r; h < 4; h++) begin
-        if (accept[h] && hdr_rank[h] == 3'(r)) begin
-          ranked_msg[r] = hdr_msg[h];
-        end
-      end
+    end
+    for (int h = 0; h < 4; h++) begin
+      accepted_rank[h] = hdr_rank[h][1:0];
     end
   end
 

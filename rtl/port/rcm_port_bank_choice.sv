@@ -5,8 +5,8 @@ module rcm_port_bank_choice
   input  logic                       rst_n,
 
   input  logic [HDR_BANKS-1:0][6:0]  free_count,
-  input  logic [HDR_BANKS-1:0][3:0]  prefetch_count,
-  input  logic [HDR_BANKS-1:0][2:0]  queue_room,
+  input  logic [HDR_BANKS-1:0][3:0]  prefetch_above,
+  input  logic [HDR_BANKS-1:0][3:0]  room_above,
 
   output logic [3:0]                 rank_ok,
   output logic [3:0][1:0]            rank_bank,
@@ -44,16 +44,13 @@ module rcm_port_bank_choice
     end
   end
 
-  // headers a bank can take this cycle
+  // headers a bank can take this cycle, the smallest of four, its prefetched
+  // entries and its write queue room, from their flags
   always_comb begin
     for (int b = 0; b < HDR_BANKS; b++) begin
-      capacity[b] = 3'd4;
-      if (prefetch_count[b] < 4'd4) begin
-        capacity[b] = prefetch_count[b][2:0];
-      end
-      if (queue_room[b] < capacity[b]) begin
-        capacity[b] = queue_room[b];
-      end
+      logic [3:0] above;
+      above = prefetch_above[b] & room_above[b];
+      capacity[b] = 3'(above[0]) + 3'(above[1]) + 3'(above[2]) + 3'(above[3]);
     end
   end
 

@@ -130,13 +130,19 @@ module rcm_port_drain
   end
 
   assign bank_rd_addr = winner_entry[5:0];
-  assign line_rd_addr = winner_aux[LINE_W-1:0];
 
+  // the line address is taken from the data-carrying queues only
   always_comb begin
     line_rd_en = 1'b0;
+    line_rd_addr = '0;
     for (int q = 0; q < DRAIN_QUEUES; q++) begin
-      if (winner[q] && !silent[q] && carries_line(channel_of_queue(q))) begin
-        line_rd_en = 1'b1;
+      if (carries_line(channel_of_queue(q))) begin
+        if (winner[q] && !silent[q]) begin
+          line_rd_en = 1'b1;
+        end
+        if (winner[q]) begin
+          line_rd_addr = line_rd_addr | head_aux[q][LINE_W-1:0];
+        end
       end
     end
   end

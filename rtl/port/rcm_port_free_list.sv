@@ -10,7 +10,7 @@ module rcm_port_free_list #(
   input  logic [INDEX_W-1:0]      release_index,
 
   output logic [3:0][INDEX_W-1:0] prefetch_entry,
-  output logic [3:0]              prefetch_count,
+  output logic [3:0]              prefetch_above,
   output logic [INDEX_W:0]        free_count
 );
 
@@ -28,6 +28,8 @@ module rcm_port_free_list #(
   logic                                 search;
   logic                                 found_valid;
   logic [INDEX_W-1:0]                   found_index;
+  logic [3:0]                           prefetch_count;
+  logic [3:0]                           prefetch_above_next;
 
   // lowest free entry, found by a tree of pairwise choices
   always_comb begin
@@ -66,6 +68,19 @@ module rcm_port_free_list #(
     end
   end
 
+  // The bank choice reads the count as flags (more than 0 to 3 entries).
+  // The comparisons are made against the count and the push, and the late
+  // pop count only selects among them.
+  always_comb begin
+    logic [7:0] greater;
+    for (int j = 0; j < 8; j++) begin
+      greater[j] = 5'(prefetch_count) + 5'(push) > 5'(j);
+    end
+    for (int i = 0; i < 4; i++) begin
+      prefetch_above_next[i] = greater[i + int'(pop_count)];
+    end
+  end
+
   // prefetch list, oldest entry first
   always_comb begin
     for (int i = 0; i < PREFETCH_DEPTH; i++) begin
@@ -85,6 +100,7 @@ module rcm_port_free_list #(
       candidate_valid <= 1'b0;
       candidate_index <= '0;
       prefetch_count <= 4'(PREFETCH_DEPTH);
+      prefetch_above <= '1;
       free_count <= (INDEX_W + 1)'(ENTRIES);
       for (int i = 0; i < PREFETCH_DEPTH; i++) begin
         list[i] <= INDEX_W'(i);
@@ -96,6 +112,7 @@ module rcm_port_free_list #(
         candidate_index <= found_index;
       end
       prefetch_count <= prefetch_count - 4'(pop_count) + 4'(push);
+      prefetch_above <= prefetch_above_next;
       free_count <= free_count - (INDEX_W + 1)'(pop_count) + (INDEX_W + 1)'(release_valid);
       list <= list_next;
     end

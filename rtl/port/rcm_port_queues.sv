@@ -49,6 +49,9 @@ module rcm_port_queues
   logic [DRAIN_QUEUES-1:0]              succ_valid;
   logic [DRAIN_QUEUES-1:0]              succ_written;
   logic [DRAIN_QUEUES-1:0]              succ_complete;
+  logic [DRAIN_QUEUES-1:0]              succ_pending;
+  logic [DRAIN_QUEUES-1:0]              head_wait;
+  logic [DRAIN_QUEUES-1:0]              head_written_q;
   link_t [DRAIN_QUEUES-1:0]             head;
   link_t [DRAIN_QUEUES-1:0]             succ;
   logic [DRAIN_QUEUES-1:0][ENTRY_W-1:0] tail;
@@ -60,11 +63,13 @@ module rcm_port_queues
   logic [DRAIN_QUEUES-1:0]              succ_valid_next;
   logic [DRAIN_QUEUES-1:0]              succ_written_next;
   logic [DRAIN_QUEUES-1:0]              succ_complete_next;
+  logic [DRAIN_QUEUES-1:0]              succ_pending_next;
+  logic [DRAIN_QUEUES-1:0]              head_wait_next;
   link_t [DRAIN_QUEUES-1:0]             head_next;
   link_t [DRAIN_QUEUES-1:0]             succ_next;
   logic [DRAIN_QUEUES-1:0][ENTRY_W-1:0] tail_next;
 
-  // refill of the entry after a new head
+  // prefetch of the entry after a successor
   logic                                 refill_valid;
   logic [DRAIN_QUEUES-1:0]              refill_queue;
   logic [ENTRY_W-1:0]                   refill_row;
@@ -75,8 +80,28 @@ module rcm_port_queues
   logic [GROUPS-1:0][LOW_W-1:0]         refill_low;
   link_t [GROUPS-1:0]                   group_link;
   link_t                                refill;
-  logic                                 refill_written;
-  logic                                 refill_complete;
+  logic [DRAIN_QUEUES-1:0]              single;
+  logic [DRAIN_QUEUES-1:0]              pair;
+  logic [DRAIN_QUEUES-1:0]              refill_hit;
+  logic [DRAIN_QUEUES-1:0]              drain_hit;
+  logic [DRAIN_QUEUES-1:0]              candidate;
+  logic [DRAIN_QUEUES-1:0]              first_candidate;
+  logic [DRAIN_QUEUES-1:0]              fresh;
+  logic [DRAIN_QUEUES-1:0]              first_fresh;
+  logic [ENTRY_W-1:0]                   fresh_row;
+  logic                                 refill_useful;
+  logic                                 refill_advance;
+  logic                                 restart;
+  logic [ENTRY_W-1:0]                   restart_row;
+  logic [ENTRY_W-1:0]                   candidate_row;
+  logic                                 pick_valid;
+  logic [DRAIN_QUEUES-1:0]              pick_queue;
+  logic [ENTRY_W-1:0]                   pick_row;
+
+  // marks of a successor taken from the table, looked up one cycle later
+  logic [ENTRY_W-1:0]                   pending_row;
+  logic                                 pending_written;
+  logic                                 pending_complete;
 
   // links written at allocation, stored one edge later
   logic [3:0]                           link_valid;
@@ -97,14 +122,27 @@ module rcm_port_queues
   logic                                 rsp_drain_now;
   logic                                 rsp_none_next;
 
-  // appended headers of each queue
+  // accepted headers, appended to their queues one edge later
   logic [3:0][1:0]                      queue_order;
   logic [3:0]                           queue_last;
   link_t [3:0]                          new_link;
+  logic [3:0]                           staged_accept;
+  logic [3:0][DRAIN_W-1:0]              staged_queue;
+  logic [3:0][1:0]                      staged_order;
+  logic [3:0]                           staged_last;
+  logic [DRAIN_QUEUES-1:0]              append_one;
+  logic [DRAIN_QUEUES-1:0]              append_two;
+  logic [DRAIN_QUEUES-1:0]              append_three;
+  link_t [DRAIN_QUEUES-1:0]             append_first;
+  link_t [DRAIN_QUEUES-1:0]             append_second;
+  logic [DRAIN_QUEUES-1:0][ENTRY_W-1:0] append_last;
+  logic [DRAIN_QUEUES-1:0]              tail_valid;
+  logic [DRAIN_QUEUES-1:0][ENTRY_W-1:0] tail_entry;
 
   logic [DRAIN_QUEUES-1:0]              queue_valid_q;
 
   assign queue_valid = queue_valid_q;
+  assign head_written = head_written_q & ~head_wait;
 
   function automatic logic write_event(input logic [ENTRY_W-1:0] entry);
     return bank_wr_en[entry[7:6]] && bank_wr_addr[entry[7:6]] == entry[5:0];
@@ -145,15 +183,70 @@ module rcm_port_queues
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      staged_accept <= '0;
+    end else begin
+      staged_accept <= accept;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int h = 0; h < 4; h++) begin
+      logic [DRAIN_W-1:0] index;
+      index = '0;
+      for (int q = 0; q < DRAIN_QUEUES; q++) begin
+        if (hdr_drain_queue[h][q]) begin
+          index = index | DRAIN_W'(q);
+        end
+      end
+      staged_queue[h] <= index;
+    end
+    staged_order <= queue_order;
+    staged_last <= queue_last;
+  end
+
+  // staged headers of each queue
+  always_comb begin
+    for (int q = 0; q < DRAIN_QUEUES; q++) begin
+      append_one[q] = 1'b0;
+      append_two[q] = 1'b0;
+      append_three[q] = 1'b0;
+      append_first[q] = '0;
+      append_second[q] = '0;
+      append_last[q] = '0;
+      for (int h = 0; h < 4; h++) begin
+        if (staged_accept[h] && staged_queue[h] == DRAIN_W'(q)) begin
+          if (staged_order[h] == 2'd0) begin
+            append_one[q] = 1'b1;
+            append_first[q] = link_data[h];
+          end
+          if (staged_order[h] == 2'd1) begin
+            append_two[q] = 1'b1;
+            append_second[q] = link_data[h];
+          end
+          if (staged_order[h] == 2'd2) begin
+            append_three[q] = 1'b1;
+          end
+          if (staged_last[h]) begin
+            append_last[q] = link_data[h].entry;
+          end
+        end
+      end
+      tail_valid[q] = queue_valid_q[q] || append_one[q];
+      tail_entry[q] = append_one[q] ? append_last[q] : tail[q];
+    end
+  end
+
   // link writes, each to the previous header of the same queue
   always_comb begin
     for (int h = 0; h < 4; h++) begin
       link_valid_next[h] = 1'b0;
       link_row_next[h] = '0;
       for (int q = 0; q < DRAIN_QUEUES; q++) begin
-        if (accept[h] && hdr_drain_queue[h][q] && queue_valid_q[q]) begin
+        if (accept[h] && hdr_drain_queue[h][q] && tail_valid[q]) begin
           link_valid_next[h] = 1'b1;
-          link_row_next[h] = tail[q];
+          link_row_next[h] = tail_entry[q];
         end
       end
       for (int j = 0; j < h; j++) begin
@@ -211,9 +304,10 @@ module rcm_port_queues
     assign table_link[r] = stored;
   end
 
-  // refill read, with the links not yet stored
+  // prefetch read
   // Each group of rows has its own copy of the low row bits to keep the
-  // select fanout of the table read local.
+  // select fanout of the table read local. A queue takes its headers one edge
+  // after the links are registered, so every row that it can read is stored.
   always_comb begin
     for (int g = 0; g < GROUPS; g++) begin
       group_link[g] = table_link[GROUP_ROWS * g + int'(refill_low[g])];
@@ -227,14 +321,10 @@ module rcm_port_queues
         refill = refill | group_link[g];
       end
     end
-    for (int j = 0; j < 4; j++) begin
-      if (link_valid[j] && link_row[j] == refill_row) begin
-        refill = link_data[j];
-      end
-    end
-    refill_written = written[refill.entry] || write_event(refill.entry);
-    refill_complete = complete[refill.entry] || complete_event(refill.entry);
   end
+
+  assign pending_written = written[pending_row];
+  assign pending_complete = complete[pending_row];
 
   // entry marks, cleared when the entry is freed
   always_ff @(posedge clk) begin
@@ -272,105 +362,166 @@ module rcm_port_queues
   end
 
   // queue heads
-  // A queue keeps its head and the entry after it in registers, so that it can
-  // drain in back-to-back cycles. The entry after that is read from the link
-  // table in the cycle after a drain and lands in the head directly when the
-  // queue drains again in that cycle.
+  // A queue drains from its head and successor registers. The link table is
+  // read for one queue at a time at refill_row, which always holds the entry
+  // of that queue's successor, so the read result goes only into registers
+  // and back-to-back drains of the queue still find a successor. Another queue
+  // that drains from its successor waits one cycle (head_wait) while the table
+  // fills its successor.
+  always_comb begin
+    for (int q = 0; q < DRAIN_QUEUES; q++) begin
+      single[q] = queue_valid_q[q] && head[q].entry == tail[q];
+      pair[q] = succ_valid[q] && succ[q].entry == tail[q];
+    end
+  end
+
+  assign refill_hit = refill_valid ? refill_queue : '0;
+  assign refill_useful = |(refill_hit & (head_wait | (succ_valid & ~pair)));
+  assign drain_hit = drain_valid ? drain_queue : '0;
+  assign refill_advance = |(refill_hit & (head_wait | (succ_valid & ~pair & drain_hit)));
+  assign restart = |(drain_hit & ~single & ~pair & ~refill_hit);
+  assign candidate = queue_valid_q & succ_valid & ~pair;
+  assign fresh = ~queue_valid_q & append_three;
+
+  always_comb begin
+    restart_row = '0;
+    candidate_row = '0;
+    fresh_row = '0;
+    for (int q = 0; q < DRAIN_QUEUES; q++) begin
+      logic [DRAIN_QUEUES-1:0] lower;
+      lower = DRAIN_QUEUES'((2 ** q) - 1);
+      first_candidate[q] = candidate[q] && !(|(candidate & lower));
+      first_fresh[q] = fresh[q] && !(|(fresh & lower));
+      if (first_fresh[q]) begin
+        fresh_row = fresh_row | append_second[q].entry;
+      end
+      if (drain_queue[q]) begin
+        restart_row = restart_row | succ[q].entry;
+      end
+      if (first_candidate[q]) begin
+        candidate_row = candidate_row | succ[q].entry;
+      end
+    end
+  end
+
+  // prefetch target
   always_comb begin
     refill_valid_next = 1'b0;
-    refill_queue_next = '0;
-    refill_row_next = '0;
+    refill_queue_next = refill_queue;
+    refill_row_next = refill_row;
+    if (restart) begin
+      refill_valid_next = 1'b1;
+      refill_queue_next = drain_queue;
+      refill_row_next = restart_row;
+    end else if (refill_advance) begin
+      refill_valid_next = 1'b1;
+      refill_row_next = refill.entry;
+    end else if (refill_useful) begin
+      refill_valid_next = 1'b1;
+    end else if (|fresh) begin
+      // an empty queue that takes three or more headers, before its first drain
+      refill_valid_next = 1'b1;
+      refill_queue_next = first_fresh;
+      refill_row_next = fresh_row;
+    end else if (pick_valid && |(pick_queue & candidate)) begin
+      refill_valid_next = 1'b1;
+      refill_queue_next = pick_queue;
+      refill_row_next = pick_row;
+    end
+  end
+
+  // An idle prefetch takes a queue that was picked one cycle earlier, which
+  // keeps the pick out of the table read loop. The pick is dropped when its
+  // queue drains, because the successor then moves.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pick_valid <= 1'b0;
+    end else begin
+      pick_valid <= |candidate && !(|(first_candidate & drain_hit));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    pick_queue <= first_candidate;
+    pick_row <= candidate_row;
+  end
+
+  // A staged header can be written in the cycle in which it is appended, but
+  // not earlier, so its marks start from this cycle's events.
+  always_comb begin
     for (int q = 0; q < DRAIN_QUEUES; q++) begin
       logic  drain;
-      logic  refill_now;
-      logic  single;
-      logic  pair;
-      logic  appended;
-      logic  appended_two;
-      link_t first;
-      link_t second;
-      logic [ENTRY_W-1:0] last;
-      link_t next_link;
-      logic  next_written;
-      logic  next_complete;
       logic  head_moves;
+      logic  succ_written_now;
+      logic  succ_complete_now;
+      logic  first_written;
+      logic  first_complete;
+      logic  second_written;
+      logic  second_complete;
 
       drain = drain_valid && drain_queue[q];
-      refill_now = refill_valid && refill_queue[q];
-      appended = 1'b0;
-      appended_two = 1'b0;
-      first = '0;
-      second = '0;
-      last = '0;
-      for (int h = 0; h < 4; h++) begin
-        if (accept[h] && hdr_drain_queue[h][q]) begin
-          if (queue_order[h] == 2'd0) begin
-            appended = 1'b1;
-            first = new_link[h];
-          end
-          if (queue_order[h] == 2'd1) begin
-            appended_two = 1'b1;
-            second = new_link[h];
-          end
-          if (queue_last[h]) begin
-            last = hdr_entry[h];
-          end
-        end
-      end
-
-      next_link = succ_valid[q] ? succ[q] : refill;
-      next_written = succ_valid[q] ? succ_written[q] || write_event(succ[q].entry) : refill_written;
-      next_complete = succ_valid[q] ? succ_complete[q] || complete_event(succ[q].entry) : refill_complete;
-      single = queue_valid_q[q] && head[q].entry == tail[q];
-      pair = (succ_valid[q] || refill_now) && next_link.entry == tail[q];
+      first_written = write_event(append_first[q].entry);
+      first_complete = complete_event(append_first[q].entry);
+      second_written = write_event(append_second[q].entry);
+      second_complete = complete_event(append_second[q].entry);
+      succ_written_now = succ_written[q] || write_event(succ[q].entry) || (succ_pending[q] && pending_written);
+      succ_complete_now = succ_complete[q] || complete_event(succ[q].entry) || (succ_pending[q] && pending_complete);
 
       queue_valid_next[q] = queue_valid_q[q];
       head_next[q] = head[q];
-      head_written_next[q] = head_written[q] || write_event(head[q].entry);
+      head_written_next[q] = head_written_q[q] || write_event(head[q].entry);
       head_complete_next[q] = head_complete[q] || complete_event(head[q].entry);
       succ_valid_next[q] = succ_valid[q];
       succ_next[q] = succ[q];
-      succ_written_next[q] = succ_written[q] || write_event(succ[q].entry);
-      succ_complete_next[q] = succ_complete[q] || complete_event(succ[q].entry);
+      succ_written_next[q] = succ_written_now;
+      succ_complete_next[q] = succ_complete_now;
+      succ_pending_next[q] = 1'b0;
+      head_wait_next[q] = 1'b0;
       head_moves = 1'b0;
 
-      if (drain && !single) begin
+      if (drain && !single[q]) begin
         head_moves = 1'b1;
-        head_next[q] = next_link;
-        head_written_next[q] = next_written;
-        head_complete_next[q] = next_complete;
-        succ_valid_next[q] = pair && appended;
-        succ_next[q] = first;
+        head_next[q] = succ[q];
+        head_written_next[q] = succ_written_now;
+        head_complete_next[q] = succ_complete_now;
         succ_written_next[q] = 1'b0;
         succ_complete_next[q] = 1'b0;
-        if (!pair) begin
-          refill_valid_next = 1'b1;
-          refill_queue_next[q] = 1'b1;
-          refill_row_next = next_link.entry;
+        if (pair[q]) begin
+          succ_valid_next[q] = append_one[q];
+          succ_next[q] = append_first[q];
+          succ_written_next[q] = first_written;
+          succ_complete_next[q] = first_complete;
+        end else if (refill_hit[q]) begin
+          succ_next[q] = refill;
+          succ_pending_next[q] = 1'b1;
+        end else begin
+          succ_valid_next[q] = 1'b0;
+          head_wait_next[q] = 1'b1;
         end
       end else if (drain || !queue_valid_q[q]) begin
         head_moves = 1'b1;
-        queue_valid_next[q] = appended;
-        head_next[q] = first;
-        head_written_next[q] = 1'b0;
-        head_complete_next[q] = 1'b0;
-        succ_valid_next[q] = appended_two;
-        succ_next[q] = second;
-        succ_written_next[q] = 1'b0;
-        succ_complete_next[q] = 1'b0;
-      end else if (single) begin
-        succ_valid_next[q] = appended;
-        succ_next[q] = first;
-        succ_written_next[q] = 1'b0;
-        succ_complete_next[q] = 1'b0;
-      end else if (refill_now) begin
+        queue_valid_next[q] = append_one[q];
+        head_next[q] = append_first[q];
+        head_written_next[q] = first_written;
+        head_complete_next[q] = first_complete;
+        succ_valid_next[q] = append_two[q];
+        succ_next[q] = append_second[q];
+        succ_written_next[q] = second_written;
+        succ_complete_next[q] = second_complete;
+      end else if (single[q]) begin
+        succ_valid_next[q] = append_one[q];
+        succ_next[q] = append_first[q];
+        succ_written_next[q] = first_written;
+        succ_complete_next[q] = first_complete;
+      end else if (head_wait[q]) begin
         succ_valid_next[q] = 1'b1;
         succ_next[q] = refill;
-        succ_written_next[q] = refill_written;
-        succ_complete_next[q] = refill_complete;
+        succ_written_next[q] = 1'b0;
+        succ_complete_next[q] = 1'b0;
+        succ_pending_next[q] = 1'b1;
       end
 
-      tail_next[q] = appended ? last : tail[q];
+      tail_next[q] = tail_entry[q];
 
       // an H2D Req keeps its mark once every earlier H2D Rsp has drained
       head_snoop_ok_next[q] = 1'b1;
@@ -387,12 +538,14 @@ module rcm_port_queues
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       queue_valid_q <= '0;
-      head_written <= '0;
+      head_written_q <= '0;
       head_complete <= '0;
       head_snoop_ok <= '1;
+      head_wait <= '0;
       succ_valid <= '0;
       succ_written <= '0;
       succ_complete <= '0;
+      succ_pending <= '0;
       head <= '0;
       succ <= '0;
       tail <= '0;
@@ -401,12 +554,14 @@ module rcm_port_queues
       refill_row <= '0;
     end else begin
       queue_valid_q <= queue_valid_next;
-      head_written <= head_written_next;
+      head_written_q <= head_written_next;
       head_complete <= head_complete_next;
       head_snoop_ok <= head_snoop_ok_next;
+      head_wait <= head_wait_next;
       succ_valid <= succ_valid_next;
       succ_written <= succ_written_next;
       succ_complete <= succ_complete_next;
+      succ_pending <= succ_pending_next;
       head <= head_next;
       succ <= succ_next;
       tail <= tail_next;
@@ -414,6 +569,10 @@ module rcm_port_queues
       refill_queue <= refill_queue_next;
       refill_row <= refill_row_next;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    pending_row <= refill.entry;
   end
 
   always_ff @(posedge clk) begin

@@ -58,18 +58,12 @@ Closed:
 - interface specification (`doc/interface.rst`), plan (`doc/plan.rst`),
   review table (`doc/design_review.rst`) and protocol models
   (`doc/protocol_models.rst`, `make model`, `make model-bugs`)
-- RTL of both levels at full size; both testbenches pass every run, with the
-  mutant bars met on both levels
+- RTL of both levels at full size (partition round 3, runs/rcm_port_round3.rst);
+  both testbenches pass every run, with the mutant bars met on both levels
 - four-state reset check of the synthesized partition and scan shift
   simulation of every partition chain and every chain of the top's own
 
 Open:
-- the partition RTL of round 3 (commit e394095), which placed at -249.1 ps
-  against -449.9 ps and cut the global route overflow to 48,029, is not on
-  main: at the top its RTL left 5 of 30 drawn mutants alive, one more than
-  the bar allows, so the RTL is that of round 2 until the top bench catches
-  them. The partition figures marked e394095 come from it
-  (runs/rcm_port_round3.rst)
 - cell counts of both levels far above the plan (review rows A8 and A9, and
   the synthesis records)
 - placed timing: the partition's allocation loop into the write queues and
