@@ -86,6 +86,7 @@ module rcm_port_tb;
 
   longint cycle = 0;
   longint watchdog_cycles = 30000;
+  localparam int FIRST_DRAIN_EDGE = 5;
 
   // controls, written on the falling edge and applied on the rising edge
   bit core_reset_request = 1;
@@ -99,6 +100,9 @@ module rcm_port_tb;
   int xbar_release[NUM_SLICES][2];
   int xbar_hold_percent = 0;
   longint crd_quiet_from = 0;
+  bit defer_beats = 0;
+  beat_t deferred_beats[$];
+  longint deferred_edges[$];
 
   // crossbar credits and their returns
   int xbar_credits[NUM_SLICES][2];
@@ -230,7 +234,12 @@ module rcm_port_tb;
       flit_sof <= b.sof;
       flit_slot_kind <= b.kind;
       flit_data <= b.data;
-      model.beat(b.kind, b.data, cycle + 1);
+      if (defer_beats) begin
+        deferred_beats.push_back(b);
+        deferred_edges.push_back(cycle + 1);
+      end else begin
+        model.beat(b.kind, b.data, cycle + 1);
+      end
     end else begin
       flit_valid <= 0;
       flit_sof <= random.below(2);
@@ -474,6 +483,33 @@ module rcm_port_tb;
     end
     wait_quiet();
 
+    // a full beat of one queue with nothing else held leaves at edges 5 to 8
+    for (int queue = 0; queue < 2 * SRC_CTX + 1; queue++) begin
+      int first = link.next_sequence;
+      for (int n = 0; n < 4; n++)
+        if (queue == 2 * SRC_CTX)
+          link.put_header(CH_H2D_RSP, (queue + n) % SRC_CTX, n);
+        else
+          link.put_header(queue < SRC_CTX ? CH_H2D_REQ : CH_M2S_REQ, queue % SRC_CTX, (queue + n) % NUM_SLICES);
+      link.end_flit();
+      while (!link.idle())
+        wait_cycles(1);
+      wait_cycles(14);
+      for (int n = 0; n < 4; n++) begin
+        int id = (link.port << 24) | ((first + n) & 24'hFF_FFFF);
+        rcm_message m;
+        if (!message_by_id.exists(id) || message_by_id[id].drain_edge < 0) begin
+          report($sformatf("latency: header %0d of the full beat of queue %0d never drained", n, queue));
+          continue;
+        end
+        m = message_by_id[id];
+        if (m.drain_edge - m.complete_edge > FIRST_DRAIN_EDGE + n)
+          report($sformatf("latency: header %0d of the full beat of queue %0d left at edge %0d, expected by edge %0d",
+                           n, queue, m.drain_edge - m.complete_edge, FIRST_DRAIN_EDGE + n));
+      end
+      wait_quiet();
+    end
+
     // three or four messages of one queue wait for their lines while a beat
     // brings three or four headers of another queue, whose second header then
     // waits one cycle for the link table
@@ -606,6 +642,29 @@ module rcm_port_tb;
       wait_cycles(10);
       link.restart();
     end
+
+    // Random flits with the store nearly full and the crossbar credits
+    // returned slowly, so that every entry is taken many times, linked from
+    // different header positions of a beat and read back from the link table.
+    enable_port();
+    link.slice_mode = SLICE_RANDOM;
+    link.take_period = 2;
+    xbar_delay_min = 2;
+    xbar_delay_max = 6;
+    xbar_hold_percent = 90;
+    data_ready_percent = 80;
+    traffic_on = 1;
+    for (int phase = 0; phase < 4; phase++) begin
+      link.headers_per_flit = 4 - phase % 2;
+      link.start(cycle);
+      wait_cycles(1500);
+    end
+    link.stop();
+    xbar_hold_percent = 0;
+    data_ready_percent = 100;
+    wait_quiet();
+    check_counters();
+    model.check_quiescent("after the full store under random traffic");
   endtask
 
   task automatic run_snoop_order();
@@ -1061,6 +1120,70 @@ module rcm_port_tb;
     if (model.overrun_count != 2)
       report($sformatf("reenable: model counted %0d overruns, the sequence makes 2", model.overrun_count));
     model.check_quiescent("after the wrong sequence");
+
+    // Disable while the beats that complete held lines are still in the
+    // pipeline. Each of eight queues holds one data header, and each beat
+    // completes one of their lines. The beats are judged only once the drop
+    // count shows where the disable fell, so the crossbar credits are held
+    // until then.
+    for (int round = 0; round < 3; round++) begin
+      logic [31:0] rdata;
+      logic [31:0] expected;
+      int dropped;
+      int taken;
+
+      disable_port();
+      wait_cycles(10);
+      link.restart();
+      enable_port();
+      exhaust_xbar();
+      wait_quiet();
+      for (int n = 0; n < 2 * SRC_CTX; n++)
+        link.put_header(n < SRC_CTX ? CH_H2D_DATA : CH_M2S_RWD, n % SRC_CTX, n % NUM_SLICES);
+      link.end_flit();
+      send_beats();
+      wait_cycles(10);
+
+      defer_beats = 1;
+      repeat (round + 1)
+        @(posedge reg_clk);
+      reg_write <= 1;
+      reg_addr <= 12'(REG_CTRL);
+      reg_wdata <= '0;
+      reg_req <= 1;
+      link.put_chunks(8 * SRC_CTX);
+      link.end_flit();
+      while (!ack_stage2)
+        @(posedge reg_clk);
+      if (reg_rdata !== 32'h0)
+        report($sformatf("reenable: disable during chunk beats answered %08h", reg_rdata));
+      reg_req <= 0;
+      while (ack_stage2)
+        @(posedge reg_clk);
+      wait_cycles(10);
+      defer_beats = 0;
+
+      reg_access(0, REG_BEAT_DROP, 0, rdata, expected);
+      dropped = int'(rdata) - model.beat_drop_count;
+      taken = deferred_beats.size() - dropped;
+      if (dropped < 1 || taken < 1)
+        report($sformatf("reenable: disable fell outside the chunk beats, %0d taken and %0d dropped", taken, dropped));
+      $display("reenable: disable round %0d took %0d chunk beats and dropped %0d", round, taken, dropped);
+      for (int i = 0; i <= deferred_beats.size(); i++) begin
+        if (i == taken) begin
+          void'(model.access(1, REG_CTRL, 0, 0));
+          crd_quiet_from = cycle + 2;
+        end
+        if (i < deferred_beats.size())
+          model.beat(deferred_beats[i].kind, deferred_beats[i].data, deferred_edges[i]);
+      end
+      deferred_beats.delete();
+      deferred_edges.delete();
+      hold_all_xbar(0);
+      wait_quiet();
+      check_counters();
+      model.check_quiescent($sformatf("after disable round %0d with chunks in flight", round));
+    end
   endtask
 
   task automatic run_backpressure();

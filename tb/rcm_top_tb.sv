@@ -581,6 +581,38 @@ module rcm_top_tb;
       wait_cycles(14);
     end
     wait_quiet();
+
+    // A GO and its snoop for one slice as the last two headers of a full
+    // beat, after two snoops for other slices. The GO drains at edge 7 and
+    // the snoop at edge 8, and the snoop enters its crossbar queue in the
+    // cycle in which the GO leaves its own, so it reaches the slice at
+    // exactly 12 cycles. Four rounds for each (port, slice) place the snoop
+    // in each request queue entry. Four ports run at a time, each on its own
+    // slice.
+    for (int group = 0; group < NUM_PORTS / NUM_SLICES; group++)
+      for (int round = 0; round < NUM_SLICES * XBAR_REQ_DEPTH; round++) begin
+        int first [NUM_PORTS];
+        for (int p = NUM_SLICES * group; p < NUM_SLICES * (group + 1); p++) begin
+          int slice = (p + round) % NUM_SLICES;
+          link[p].put_header(CH_H2D_REQ, 1, (slice + 1) % NUM_SLICES);
+          link[p].put_header(CH_H2D_REQ, 2, (slice + 2) % NUM_SLICES);
+          link[p].put_header(CH_H2D_RSP, 3, slice);
+          first[p] = link[p].next_sequence;
+          link[p].put_header(CH_H2D_REQ, 0, slice);
+          link[p].end_flit();
+        end
+        send_beats();
+        wait_cycles(16);
+        for (int p = NUM_SLICES * group; p < NUM_SLICES * (group + 1); p++) begin
+          int id = (p << 24) | (first[p] & 24'hFF_FFFF);
+          if (!message_by_id.exists(id) || message_by_id[id].drain_edge < 0)
+            report($sformatf("workload: snoop of port %0d round %0d never reached its slice", p, round));
+          else if (message_by_id[id].drain_edge - message_by_id[id].complete_edge != DRAIN_LATENCY + XBAR_LATENCY)
+            report($sformatf("workload: snoop of port %0d round %0d reached its slice after %0d cycles, the case needs exactly %0d",
+                             p, round, message_by_id[id].drain_edge - message_by_id[id].complete_edge,
+                             DRAIN_LATENCY + XBAR_LATENCY));
+        end
+      end
     for (int s = 0; s < NUM_SLICES; s++)
       monitor[s].latency_bound = 0;
 
