@@ -29,6 +29,7 @@
     "rtl/top/rcm_xbar.sv",
     "rtl/top/rcm_xbar_input.sv",
     "rtl/top/rcm_xbar_queue.sv",
+    "rtl/top/rcm_xbar_relay.sv",
     "rtl/top/rcm_xbar_slice.sv"
   ],
   "inc": [],

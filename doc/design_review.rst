@@ -4,7 +4,7 @@ Glaucodot-RCM design review
 The architecture plan was reviewed against the requirements by working
 concrete cases through it, and each fault shown is listed here with its
 failing case. Findings R1 to R13 come from that review and S1 to S4 from the
-second review of the plan. A1 to A10 are the later changes to the
+second review of the plan. A1 to A11 are the later changes to the
 architecture, each with the case worked through it. The fix is the one now in
 the Glaucodot-RCM plan, and the last column names the bench run, model or flow
 run that tests the case.
@@ -107,7 +107,8 @@ run that tests the case.
        at edge 10 or later, beyond the 9-cycle latency.
      - serious
      - The 9-cycle latency is held at the partition's drain outputs, and the
-       crossbar's 3 cycles are stated separately.
+       crossbar's latency, 3 to 5 cycles by (port, slice) since A11, is stated
+       separately.
      - ``rcm_port_tb +test=latency``
    * - R11
      - With ``ring_clk`` at the west and stage 2 at two thirds of the width,
@@ -292,3 +293,23 @@ run that tests the case.
        reaches ``crd_field`` at D+2 or D+3 of its drain D.
      - every ``rcm_port_tb`` and ``rcm_top_tb`` run, ``rcm_port_tb
        +test=latency`` (``head_wait_latency``), ``runs/rcm_port_route.rst``
+   * - A11
+     - Placed with the round 3 partition views, the top misses by 673.8 ps at
+       global route on a bare transfer from the transport register of input 0
+       to a request-queue entry of slice 3
+       (``u_xbar/u_input0/write_msg[103]`` to
+       ``u_xbar/u_slice3/gen_port[0].u_request_queue/gen_entry[0].msg_q[103]``),
+       1,256 um apart, while one cycle covers about 500 to 600 um. The credit
+       returns of the far pairs cross the same distances.
+     - serious
+     - Relay stages on the write and the credit return of the 15 (input,
+       slice) pairs more than 500 um apart in the detailed placement, two of
+       them on the 4 pairs more than 1,000 um apart, 19 stages and 2,204 flops
+       in all. The crossbar takes 3 to 5 cycles by pair and keeps the order
+       of each pair. The credit term of the core reset becomes 5 cycles within
+       the same 16. At depths of four the queue model still gives a capacity
+       of 525 Gb/s, so the depths stay. The timing gain is not yet measured,
+       because the top has not been placed again with the stages.
+     - ``rcm_top_tb +test=workload`` (latency by pair), every ``rcm_top_tb``
+       run, queue model with ``--relay placed``, a new top placement (not yet
+       run)

@@ -374,9 +374,22 @@ leaves the partition in order. This never stops the other class, since every
 queue lies in one class.
 
 A slice takes at most two headers a cycle, at most one of them from one port.
-With no contention, a header reaches ``hdr<s>_*`` 3 cycles after it leaves the
-partition's ``hdr_*`` register, so at most 12 cycles after the beat that
-completes it.
+With no contention, a header reaches ``hdr<s>_*`` the number of cycles below
+after it leaves the partition's ``hdr_*`` register, so at most 9 cycles more
+than that after the beat that completes it.
+
+====  =======  =======  =======  =======
+Port  Slice 0  Slice 1  Slice 2  Slice 3
+====  =======  =======  =======  =======
+0     3        3        5        5
+1     3        3        4        5
+2     3        3        4        4
+3     3        3        4        4
+4     3        3        3        4
+5     4        4        3        3
+6     4        4        3        3
+7     5        4        3        3
+====  =======  =======  =======  =======
 
 Data outputs
 ~~~~~~~~~~~~

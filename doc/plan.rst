@@ -360,8 +360,9 @@ read (section Queue heads), the second of them waits one cycle and the last
 header of the beat leaves by edge 9. Both meet the bound of 9 cycles at the
 partition's drain outputs, the second with no cycle to spare. A data-carrying
 message is complete when its last chunk is captured, and its header waits
-only for that chunk's write. The crossbar adds 3 cycles (below), so a header
-reaches its slice at most 12 cycles after the beat that completes it.
+only for that chunk's write. The crossbar adds 3 to 5 cycles, depending on
+the (input, slice) pair (below), so a header reaches its slice at most 12 to
+14 cycles after the beat that completes it.
 
 The latency run of the partition bench (``rcm_port_tb +test=latency``, part
 of ``make bench-port``) checks the drain bound of 9 cycles and the credit
@@ -379,18 +380,79 @@ Structure
 The eight partitions send at most one header a cycle each, and the four slices
 take at most two a cycle each. Each input has a transport register in the
 strip directly above its partition, loaded from ``hdr_*`` at edge E + 1 when
-the partition's register is loaded at E. At E + 2 the header is written into
-the queue of its (input, slice, class). The 16 queues of one slice (eight
+the partition's register is loaded at E. At E + 2 + r the header is written
+into the queue of its (input, slice, class), where r is the number of relay
+stages of the pair (see Relay stages). The 16 queues of one slice (eight
 inputs, two classes) stand with that slice's arbiter and its two lane
 registers in one group, and the lane registers sit next to the slice's pins.
 The groups of slices 0 and 1 are in the west half of the strip and those of
 slices 2 and 3 next to the north-east corner. The arbiter loads the lanes at
-E + 3 at the earliest, so the crossbar takes three cycles.
+E + 3 + r at the earliest, so the crossbar takes 3 + r cycles.
 
 Queues for each (input, slice) remove the head-of-line blocking of a single
 register per input, in which a header for a busy slice holds back the next
 header for an idle one. The split by class keeps a request that its slice does
 not take from holding back a response, and the reverse.
+
+Relay stages
+~~~~~~~~~~~~
+
+In the top placed with the round 3 partition views (run record "rcm_top route
+with the round 3 partition views"), the worst path at global route ran from
+the transport register of input 0 straight to a request-queue entry of
+slice 3 and missed by 673.8 ps. Its 1,256 um of buffered wire took 1,317 ps,
+about 1.05 ps/um. A cycle leaves about 800 ps between two registers after the
+clock-to-output delay, the setup time and the uncertainty, and about 700 ps
+once the 100 ps of skew is allowed for. The queue's write enable and head
+logic take up to another 230 ps at the slice end. One cycle therefore covers
+about 500 to 600 um of wire, and the inputs stand up to 1,256 um from the far
+slice groups.
+
+A pair whose input and slice group are more than 500 um apart passes one
+relay stage, and a pair more than 1,000 um apart passes two, so that no
+span between registers is longer than about 500 um. A stage is a register
+for the pair's two write requests, its message and its two credit pulses. The
+message has no reset. The request and credit bits of a stage are cleared by
+the core reset copy of the input or of the slice, whichever end the stage is
+nearer, and by the input's copy for a stage midway. The stages of a pair are
+to be placed at even spacing along the strip between the input and the slice
+group. The top's global placement does not yet constrain them.
+
+The distances below were measured in the detailed placement
+(``3_3_detail_place.odb``) of that run, from the mean place of the input's
+transport register to the mean place of the pair's queues in the slice group,
+as the sum of the x and y distances. The credit return, from the slice's
+credit register to the input's return register, is shorter than the write on
+every pair with a relay stage and at most 467 um on the others. Relay stages
+are in parentheses.
+
+=====  ============  ============  ============  ============
+Input  Slice 0 (um)  Slice 1 (um)  Slice 2 (um)  Slice 3 (um)
+=====  ============  ============  ============  ============
+0      211           391           1,141 (2)     1,256 (2)
+1      50            218           977 (1)       1,063 (2)
+2      216           66            818 (1)       947 (1)
+3      327           241           635 (1)       727 (1)
+4      478           395           446           587 (1)
+5      659 (1)       584 (1)       287           431
+6      870 (1)       740 (1)       105           228
+7      1,061 (2)     919 (1)       151           115
+=====  ============  ============  ============  ============
+
+The 15 pairs hold 19 stages in all (``XBAR_RELAY_STAGES`` in the package).
+Every header and credit of a pair passes the same stages, so the order of the
+pair is kept, and the go counts of a slice are taken behind the stages (see
+Snoop after GO in the crossbar). Each stage adds one cycle to the write and
+one to the credit return, so the credit loop of a (slice, class) grows by two
+cycles a stage for that input. Headers of one port for different slices
+already had no order between them, so the different latencies of the pairs
+change no ordering rule.
+
+The workload run of the top bench (``rcm_top_tb +test=workload``) sends every
+port's headers to all four slices with no contention and holds each header to
+9 cycles plus its pair's crossbar latency after the beat that completes it. A
+snoop that follows its GO as the last header of a full beat must take exactly
+that long, on every pair.
 
 Lanes
 ~~~~~
@@ -508,6 +570,36 @@ of four, which carry the link's 512 Gb/s with a capacity of 525 Gb/s at
 without deeper request queues, whose storage the top cannot afford (see Sizes
 and margins), and it stays open (Glaucodot-RCM design review, A7).
 
+The two tables above have no relay stages, which the script now models by
+default (``--relay placed``, the stages of the table under Relay stages).
+``--relay 0`` gives the tables above, and ``--relay N`` puts N stages on every
+pair. The figures below are from ``--arbiter any --relay placed --depths
+2,3,4,6,8`` and ``--depths 16`` at four contexts, with the same cycles and
+seeds. The column without relays is from the table above.
+
+==========  ==========  ==============  ==============  ==============
+Req depth   Rsp depth   Carried         Capacity        Capacity
+                        with relays     with relays     without relays
+==========  ==========  ==============  ==============  ==============
+2           2           490             459             508
+3           3           512             516             521
+4           2           512             508             523
+4           3           512             525             525
+4           4           512             525             525
+6           3           512             528             528
+6           4           512             527             525
+8           4           512             528             530
+16          16          512             534             533
+==========  ==========  ==============  ==============  ==============
+
+A far pair's credit loop is two to four cycles longer, which costs capacity
+only where the queues are shallow. At depths of four the capacity stays at
+525 Gb/s and the offered 512 Gb/s is carried, so the depths stay at four.
+Every pair from a request depth of three carries the offered load, and a
+request depth of two does not. With two stages on every pair (``--relay 2``)
+depths of four give 520 Gb/s. The figures at eight contexts were not run
+again with the stages.
+
 The top bench's random run (``rcm_top_tb +test=random``) measures
 ``random_gbps`` on the RTL against the goal of 512 Gb/s. Its window of 2,120
 cycles is short against the partition's 248 credits, which can absorb a
@@ -555,9 +647,9 @@ data-carrying headers that it takes.
 Lines run ahead of their headers, so the line sink must accept lines without
 waiting for headers. It must hold room for the lines of a port whose headers
 have not transferred. Those headers are in the partition's ``hdr_*`` register,
-the transport register or a queue, which together hold at most the port's
-4 x (``XBAR_REQ_DEPTH`` + ``XBAR_RSP_DEPTH``) = 32 crossbar credits, or in
-a lane, at most two at each of four slices. The bound is 40 lines a port.
+the transport register, a relay stage or a queue, which together hold at most
+the port's 4 x (``XBAR_REQ_DEPTH`` + ``XBAR_RSP_DEPTH``) = 32 crossbar
+credits, or in a lane, at most two at each of four slices. The bound is 40 lines a port.
 
 Register port
 -------------
@@ -648,16 +740,17 @@ Term of the core reset                           Cycles
 synchronizer, distribution and partition stages  4
 free-vector search latency                       2
 refill of eight prefetched entries a bank        8
-crossbar credit return stages                    3
+crossbar credit return stages                    5
 ``rst_n``, in ``clk`` cycles                     16
 ===============================================  ======
 
 The refill term allows the prefetch lists to be filled by the search during
-reset rather than loaded by it. The credit term covers the three return
-stages, whether the reset clears them or they empty while the partition's
-counters are still held. The terms add up to 17 cycles, but the credit return
-runs during the refill, so 14 cycles are needed one after another and the
-length of 16 keeps a margin of two.
+reset rather than loaded by it. The credit term covers the return stages
+of the farthest pairs (the slice's two pulse registers, two relay stages and
+the input's return register), whether the reset clears them or they empty while
+the partition's counters are still held. The terms add up to 19 cycles, but
+the credit return runs during the refill, so 14 cycles are needed one after
+another and the length of 16 keeps a margin of two.
 
 ``ring_rst_n`` needs its three stages and one ``ring_clk`` cycle in which the
 stage valids are cleared, so its minimum length is 4 ``ring_clk`` cycles.
@@ -805,7 +898,7 @@ The top has 168 chains. Chain 16p + c is chain c of ``u_port<p>``, and chains
 128 to 167 are the top's own, 40 in all, shared among the three domains by
 flop count. The 1,026 ring flops take chains 165 and 166 in ``ring_clk`` and
 the register splitter chain 167 in ``reg_clk``. Chains 128 to 164 take the
-``clk`` flops, about 31,000 of them (see the size table below), or about 840
+``clk`` flops, about 33,300 of them (see the size table below), or about 900
 a chain.
 
 Floorplan
@@ -983,6 +1076,7 @@ Top flops                                   Size                    Flops
 queue entries                               256 x 112 bits          28,672
 counts stored in request-queue entries      128 x 4 bits            512
 transport registers                         8 x 120 bits            960
+relay stages                                19 x 116 bits           2,204
 lane registers                              4 x 2 x 116 bits        928
 ring stages (``ring_clk``)                  2 x 513 bits            1,026
 ==========================================  ======================  =======

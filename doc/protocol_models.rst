@@ -309,7 +309,10 @@ and sends a header only with a credit for its (slice, class). A header decided
 at edge X is in the ``hdr_*`` register at X+1, the transport register at X+2
 and its (input, slice, class) queue at X+3, and it can take a lane at X+4. A
 header that leaves its queue at edge t returns its credit to the partition's
-counter at t+3. Each slice arbiter follows the RTL: one round-robin pick for
+counter at t+3. Each relay stage of an (input, slice) pair adds one cycle to
+both, and ``--relay`` chooses the stages: ``placed`` (the default) takes the
+table ``XBAR_RELAY_STAGES`` of the RTL, and a number gives every pair that
+many. Each slice arbiter follows the RTL: one round-robin pick for
 each (class, group of inputs of one parity), at most two headers a cycle from
 different groups, a request and a response paired only across the groups, and
 the classes taking turns when no such pair exists. ``--arbiter any`` puts in

@@ -25,6 +25,20 @@ package rcm_pkg;
   localparam int XBAR_REQ_DEPTH = 4;
   localparam int XBAR_RSP_DEPTH = 4;
 
+  // relay stages by input and slice
+  /* verilator lint_off ASCRANGE */
+  localparam logic [0:NUM_PORTS-1][0:NUM_SLICES-1][1:0] XBAR_RELAY_STAGES = '{
+    '{2'd0, 2'd0, 2'd2, 2'd2},
+    '{2'd0, 2'd0, 2'd1, 2'd2},
+    '{2'd0, 2'd0, 2'd1, 2'd1},
+    '{2'd0, 2'd0, 2'd1, 2'd1},
+    '{2'd0, 2'd0, 2'd0, 2'd1},
+    '{2'd1, 2'd1, 2'd0, 2'd0},
+    '{2'd1, 2'd1, 2'd0, 2'd0},
+    '{2'd2, 2'd1, 2'd0, 2'd0}
+  };
+  /* verilator lint_on ASCRANGE */
+
   // scan
   localparam int SCAN_CHAINS = 16;
   localparam int TOP_SCAN_CHAINS = 40;

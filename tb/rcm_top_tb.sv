@@ -565,7 +565,7 @@ module rcm_top_tb;
 
     // one port at a time, every header within the crossbar's latency
     for (int s = 0; s < NUM_SLICES; s++)
-      monitor[s].latency_bound = DRAIN_LATENCY + XBAR_LATENCY;
+      monitor[s].drain_bound = DRAIN_LATENCY;
     traffic_on = 1;
     for (int p = 0; p < NUM_PORTS; p++) begin
       link[p].put_header(CH_H2D_REQ, p % SRC_CTX, 0);
@@ -586,9 +586,9 @@ module rcm_top_tb;
     // beat, after two snoops for other slices. The GO drains at edge 7 and
     // the snoop at edge 8, and the snoop enters its crossbar queue in the
     // cycle in which the GO leaves its own, so it reaches the slice at
-    // exactly 12 cycles. Four rounds for each (port, slice) place the snoop
-    // in each request queue entry. Four ports run at a time, each on its own
-    // slice.
+    // exactly 9 cycles plus the crossbar latency of its pair. Four rounds
+    // for each (port, slice) place the snoop in each request queue entry.
+    // Four ports run at a time, each on its own slice.
     for (int group = 0; group < NUM_PORTS / NUM_SLICES; group++)
       for (int round = 0; round < NUM_SLICES * XBAR_REQ_DEPTH; round++) begin
         int first [NUM_PORTS];
@@ -605,16 +605,16 @@ module rcm_top_tb;
         wait_cycles(16);
         for (int p = NUM_SLICES * group; p < NUM_SLICES * (group + 1); p++) begin
           int id = (p << 24) | (first[p] & 24'hFF_FFFF);
+          int needed = DRAIN_LATENCY + XBAR_LATENCY[p][(p + round) % NUM_SLICES];
           if (!message_by_id.exists(id) || message_by_id[id].drain_edge < 0)
             report($sformatf("workload: snoop of port %0d round %0d never reached its slice", p, round));
-          else if (message_by_id[id].drain_edge - message_by_id[id].complete_edge != DRAIN_LATENCY + XBAR_LATENCY)
+          else if (message_by_id[id].drain_edge - message_by_id[id].complete_edge != needed)
             report($sformatf("workload: snoop of port %0d round %0d reached its slice after %0d cycles, the case needs exactly %0d",
-                             p, round, message_by_id[id].drain_edge - message_by_id[id].complete_edge,
-                             DRAIN_LATENCY + XBAR_LATENCY));
+                             p, round, message_by_id[id].drain_edge - message_by_id[id].complete_edge, needed));
         end
       end
     for (int s = 0; s < NUM_SLICES; s++)
-      monitor[s].latency_bound = 0;
+      monitor[s].drain_bound = 0;
 
     // sustained: a four-header flit every four cycles on every port
     traffic_profile(SLICE_EVEN, 4, 1, 0);

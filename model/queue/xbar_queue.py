@@ -32,6 +32,19 @@ DECISION_TO_QUEUE = 3
 # counter: slice pulse register, return register, counter
 LEAVE_TO_CREDIT = 3
 
+# relay stages by input and slice, as XBAR_RELAY_STAGES in the package. A
+# stage adds one cycle to the write and one to the credit return.
+PLACED_RELAYS = (
+    (0, 0, 2, 2),
+    (0, 0, 1, 2),
+    (0, 0, 1, 1),
+    (0, 0, 1, 1),
+    (0, 0, 0, 1),
+    (1, 1, 0, 0),
+    (1, 1, 0, 0),
+    (2, 1, 0, 0),
+)
+
 
 def single_register_rate(cycles, seed):
     rng = random.Random(seed)
@@ -154,7 +167,16 @@ class AnyInputArbiter:
 ARBITERS = {"parity": SliceArbiter, "any": AnyInputArbiter}
 
 
-def simulate(req_depth, rsp_depth, saturated, cycles, warmup, seed, contexts, arbiter):
+def relay_table(option):
+    if option == "placed":
+        return PLACED_RELAYS
+    stages = int(option)
+    if stages < 0:
+        raise argparse.ArgumentTypeError("relay stages must not be negative")
+    return tuple((stages,) * SLICES for _ in range(PORTS))
+
+
+def simulate(req_depth, rsp_depth, saturated, cycles, warmup, seed, contexts, arbiter, relays):
     rng = random.Random(seed)
     depth = (req_depth, rsp_depth)
     queue_ids = sorted({drain_queue(c, x) for c in range(CHANNELS) for x in range(contexts)})
@@ -214,7 +236,7 @@ def simulate(req_depth, rsp_depth, saturated, cycles, warmup, seed, contexts, ar
                 entries.popleft()
                 held[p] -= 1
                 credit[p][s][klass] -= 1
-                queue_writes[n + DECISION_TO_QUEUE].append((p, s, klass))
+                queue_writes[n + DECISION_TO_QUEUE + relays[p][s]].append((p, s, klass))
                 drain_pointer[p] = (index + 1) % len(queue_ids)
                 break
 
@@ -224,7 +246,7 @@ def simulate(req_depth, rsp_depth, saturated, cycles, warmup, seed, contexts, ar
                      for p in range(PORTS)]
             for p, klass in arbiters[s].choose(ready):
                 xbar[p][s][klass].popleft()
-                credit_returns[n + LEAVE_TO_CREDIT].append((p, s, klass))
+                credit_returns[n + LEAVE_TO_CREDIT + relays[p][s]].append((p, s, klass))
                 if measuring:
                     delivered[p] += 1
 
@@ -241,8 +263,8 @@ def simulate(req_depth, rsp_depth, saturated, cycles, warmup, seed, contexts, ar
 
 
 def run_point(arguments):
-    req_depth, rsp_depth, saturated, cycles, warmup, seed, contexts, arbiter = arguments
-    rates, peaks = simulate(req_depth, rsp_depth, saturated, cycles, warmup, seed, contexts, arbiter)
+    req_depth, rsp_depth, saturated, cycles, warmup, seed, contexts, arbiter, relays = arguments
+    rates, peaks = simulate(req_depth, rsp_depth, saturated, cycles, warmup, seed, contexts, arbiter, relays)
     return req_depth, rsp_depth, saturated, min(rates), max(peaks)
 
 
@@ -255,6 +277,8 @@ def main():
     parser.add_argument("--contexts", type=int, default=CONTEXTS)
     parser.add_argument("--arbiter", choices=sorted(ARBITERS), default="any")
     parser.add_argument("--depths", type=lambda s: tuple(int(d) for d in s.split(",")), default=DEPTHS)
+    parser.add_argument("--relay", type=relay_table, default="placed", metavar="placed|N",
+                        help="relay stages of the placed design, or N for every (input, slice)")
     parser.add_argument("--single-register-rate", type=float, default=SINGLE_REGISTER_RATE)
     options = parser.parse_args()
 
@@ -271,7 +295,8 @@ def main():
 
     # the worst port over every seed, so that one lucky run does not choose
     depths = options.depths
-    points = [(r, q, saturated, options.cycles, options.warmup, seed, options.contexts, options.arbiter)
+    points = [(r, q, saturated, options.cycles, options.warmup, seed, options.contexts, options.arbiter,
+               options.relay)
               for saturated in (False, True) for r in depths for q in depths
               for seed in range(1, options.seeds + 1)]
     with multiprocessing.Pool(options.jobs) as pool:
@@ -287,6 +312,7 @@ def main():
           f"capacity needed {need:.3f} ({need * GBPS_PER_HEADER_CYCLE:.0f} Gb/s)")
     print(f"{options.arbiter} slice arbiter, {options.contexts} source contexts, {options.cycles} cycles, "
           f"first {options.warmup} not measured, worst port over seeds 1 to {options.seeds}")
+    print("relay stages by input and slice: " + " ".join("".join(str(k) for k in row) for row in options.relay))
     print()
     print("req  rsp  offered load          saturated")
     print("          worst  Gb/s  backlog  worst  Gb/s")

@@ -8,7 +8,17 @@ package rcm_ref_pkg;
   localparam int MAX_OWING = 16;
   localparam int DRAIN_LATENCY = 9;
   localparam int CREDIT_LATENCY = 4;
-  localparam int XBAR_LATENCY = 3;
+  // crossbar latency by port and slice, relay stages included
+  localparam int XBAR_LATENCY [NUM_PORTS][NUM_SLICES] = '{
+    '{3, 3, 5, 5},
+    '{3, 3, 4, 5},
+    '{3, 3, 4, 4},
+    '{3, 3, 4, 4},
+    '{3, 3, 3, 4},
+    '{4, 4, 3, 3},
+    '{4, 4, 3, 3},
+    '{5, 4, 3, 3}
+  };
   localparam int LINES_AHEAD = 4 * (XBAR_REQ_DEPTH + XBAR_RSP_DEPTH) + 8;
   localparam int COUNT_MAX = 16'hFFFF;
   localparam int CTX_SLOTS = 16;
@@ -703,7 +713,7 @@ package rcm_ref_pkg;
 
     int slice;
     rcm_top_model top;
-    int latency_bound;
+    int drain_bound;
     int transfers;
     int class_transfers[2];
     int port_transfers[NUM_PORTS];
@@ -711,7 +721,7 @@ package rcm_ref_pkg;
     function new(int slice_number, rcm_top_model model);
       slice = slice_number;
       top = model;
-      latency_bound = 0;
+      drain_bound = 0;
       transfers = 0;
       class_transfers = '{0, 0};
       foreach (port_transfers[p])
@@ -740,7 +750,8 @@ package rcm_ref_pkg;
           if (from_port[source_port] > 1)
             report($sformatf("slice %0d: two headers of port %0d in one cycle", slice, source_port));
           top.ports[source_port].present(slice, lane[MSG_W-1:0]);
-          top.ports[source_port].transfer(slice, lane[MSG_W-1:0], edge_number, latency_bound);
+          top.ports[source_port].transfer(slice, lane[MSG_W-1:0], edge_number,
+                                          drain_bound > 0 ? drain_bound + XBAR_LATENCY[source_port][slice] : 0);
           transfers++;
           class_transfers[lane_class]++;
           port_transfers[source_port]++;

@@ -16,16 +16,37 @@ module rcm_xbar
   input  logic [NUM_SLICES-1:0][1:0]             hdr_ready
 );
 
-  logic [NUM_PORTS-1:0][NUM_SLICES-1:0][1:0]     write_request;
-  logic [NUM_PORTS-1:0][MSG_W-1:0]               write_msg;
-  logic [NUM_SLICES-1:0][NUM_PORTS-1:0][1:0]     write_request_by_slice;
-  logic [NUM_SLICES-1:0][NUM_PORTS-1:0][1:0]     slice_credit;
-  logic [NUM_PORTS-1:0][NUM_SLICES-1:0][1:0]     slice_credit_by_port;
+  logic [NUM_PORTS-1:0][NUM_SLICES-1:0][1:0]        write_request;
+  logic [NUM_PORTS-1:0][MSG_W-1:0]                  write_msg;
+  logic [NUM_SLICES-1:0][NUM_PORTS-1:0][1:0]        write_request_by_slice;
+  logic [NUM_SLICES-1:0][NUM_PORTS-1:0][MSG_W-1:0]  write_msg_by_slice;
+  logic [NUM_SLICES-1:0][NUM_PORTS-1:0][1:0]        slice_credit;
+  logic [NUM_PORTS-1:0][NUM_SLICES-1:0][1:0]        slice_credit_by_port;
 
+  // A pair whose input and slice group are too far apart for one cycle
+  // passes relay stages. Every header and credit of the pair takes the same
+  // stages, so the pair keeps its order.
   for (genvar p = 0; p < NUM_PORTS; p++) begin : gen_route
     for (genvar s = 0; s < NUM_SLICES; s++) begin : gen_slice
-      assign write_request_by_slice[s][p] = write_request[p][s];
-      assign slice_credit_by_port[p][s]   = slice_credit[s][p];
+      if (XBAR_RELAY_STAGES[p][s] == 2'd0) begin : gen_direct
+        assign write_request_by_slice[s][p] = write_request[p][s];
+        assign write_msg_by_slice[s][p]     = write_msg[p];
+        assign slice_credit_by_port[p][s]   = slice_credit[s][p];
+      end else begin : gen_relay
+        rcm_xbar_relay #(
+          .STAGES (int'(XBAR_RELAY_STAGES[p][s]))
+        ) u_relay (
+          .clk           (clk),
+          .input_rst_n   (input_rst_n[p]),
+          .slice_rst_n   (slice_rst_n[s]),
+          .input_request (write_request[p][s]),
+          .input_msg     (write_msg[p]),
+          .input_credit  (slice_credit_by_port[p][s]),
+          .slice_request (write_request_by_slice[s][p]),
+          .slice_msg     (write_msg_by_slice[s][p]),
+          .slice_credit  (slice_credit[s][p])
+        );
+      end
     end
   end
 
@@ -131,7 +152,7 @@ module rcm_xbar
     .rst_n         (slice_rst_n[0]),
     .scan_en       (scan_en),
     .write_request (write_request_by_slice[0]),
-    .write_msg     (write_msg),
+    .write_msg     (write_msg_by_slice[0]),
     .credit        (slice_credit[0]),
     .hdr_valid     (hdr_valid[0]),
     .hdr_msg       (hdr_msg[0]),
@@ -144,7 +165,7 @@ module rcm_xbar
     .rst_n         (slice_rst_n[1]),
     .scan_en       (scan_en),
     .write_request (write_request_by_slice[1]),
-    .write_msg     (write_msg),
+    .write_msg     (write_msg_by_slice[1]),
     .credit        (slice_credit[1]),
     .hdr_valid     (hdr_valid[1]),
     .hdr_msg       (hdr_msg[1]),
@@ -157,7 +178,7 @@ module rcm_xbar
     .rst_n         (slice_rst_n[2]),
     .scan_en       (scan_en),
     .write_request (write_request_by_slice[2]),
-    .write_msg     (write_msg),
+    .write_msg     (write_msg_by_slice[2]),
     .credit        (slice_credit[2]),
     .hdr_valid     (hdr_valid[2]),
     .hdr_msg       (hdr_msg[2]),
@@ -170,7 +191,7 @@ module rcm_xbar
     .rst_n         (slice_rst_n[3]),
     .scan_en       (scan_en),
     .write_request (write_request_by_slice[3]),
-    .write_msg     (write_msg),
+    .write_msg     (write_msg_by_slice[3]),
     .credit        (slice_credit[3]),
     .hdr_valid     (hdr_valid[3]),
     .hdr_msg       (hdr_msg[3]),
