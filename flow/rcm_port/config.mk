@@ -73,9 +73,9 @@ export SETUP_SLACK_MARGIN = 0
 
 # routing
 # The global route overflows on M3 and M5, so the detailed router is held to
-# its first round, which took over an hour and 45 GB, and antenna
-# repair, which would route again, is left out until the overflow is gone.
-# Both leave their violations in the reports.
+# two rounds, which took about four hours and 45 GB, and antenna repair, which
+# would route again, is left out until the overflow is gone. Both leave their
+# violations in the reports.
 export PORT_GRT_ROUNDS = 0
-export PORT_ROUTE_ROUNDS = 1
+export PORT_ROUTE_ROUNDS = 2
 export PORT_ANTENNA_REPAIR = 0

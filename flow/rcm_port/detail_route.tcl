@@ -11,8 +11,10 @@ read_guides $::env(STAGE_RESULTS)/5_1_grt.guide
 # route
 # The round count is capped so that a congested run ends with its violations
 # reported rather than running on for hours. The report of every round shows
-# whether the count still falls.
-detailed_route -droute_end_iter $::env(PORT_ROUTE_ROUNDS) \
+# whether the count still falls. The router's last round is numbered from 0,
+# so -droute_end_iter 1 runs two rounds.
+set last_round [expr {$::env(PORT_ROUTE_ROUNDS) - 1}]
+detailed_route -droute_end_iter $last_round \
   -output_drc $::env(STAGE_REPORTS)/5_2_route_drc.rpt \
   -drc_report_iter_step 1 -verbose 1
 write_stage 5_2_route.odb
@@ -21,7 +23,7 @@ write_stage 5_2_route.odb
 # Each repair round reruns the router's pin access and first rounds, about
 # half an hour here, so PORT_ANTENNA_REPAIR = 0 leaves the violations reported.
 if {$::env(PORT_ANTENNA_REPAIR) && [repair_antennas -iterations 3]} {
-  detailed_route -droute_end_iter $::env(PORT_ROUTE_ROUNDS) \
+  detailed_route -droute_end_iter $last_round \
     -output_drc $::env(STAGE_REPORTS)/5_2_route_drc.rpt -verbose 1
 }
 check_antennas -report_file $::env(STAGE_REPORTS)/5_2_route_antennas.txt

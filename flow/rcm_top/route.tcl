@@ -11,7 +11,8 @@ set rounds 64
 if {[info exists ::env(TOP_ROUTE_ROUNDS)]} {
   set rounds $::env(TOP_ROUTE_ROUNDS)
 }
-detailed_route -droute_end_iter $rounds \
+# the router numbers its last round from 0
+detailed_route -droute_end_iter [expr {$rounds - 1}] \
   -output_drc $stage_dir/reports/route_drc.rpt -drc_report_iter_step 5 -verbose 1
 save_stage 5_2_route
 

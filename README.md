@@ -29,7 +29,7 @@ only, so every timing figure is an estimate.
 | flit every N cycles, partition | <= 4.0 | 4.000 | `rcm_port_tb +test=workload`, 30d755f |
 | flit every N cycles, top | <= 4.0 | 4.000 | `rcm_top_tb +test=workload`, 30d755f |
 | random-address rate, top | >= 512 Gb/s | 512.2 Gb/s | `rcm_top_tb +test=random`, 30d755f |
-| crossbar capacity, 3% over the link | 527 Gb/s | 525 Gb/s | `make queue-model`, d69e32a |
+| crossbar capacity, 3% over the link | 527 Gb/s | 525 Gb/s, with the relay stages | `make queue-model`, 10b19e4 |
 | drain latency without contention | 9 cycles | 9 cycles | `rcm_port_tb +test=latency`, 30d755f |
 | partition cells, planned 52,000 | at most 78,000 | 129,707 with buffers at synthesis, 151,205 after the tree | rcm_port_round3, e394095 |
 | top cells, planned 32,000 | at most 48,000 | 110,316 | rcm_top_synthesis, d69e32a |
@@ -39,7 +39,7 @@ only, so every timing figure is an estimate.
 | partition global route overflow | 0 | 48,029 (M3 37,389, M5 10,234), router's first result | rcm_port_round3, e394095 |
 | partition detailed route | 0 violations | not finished: 81,207 at 60% of the first round, out of memory at 45 GB | rcm_port_round3, e394095 |
 | top functional WNS, placed | >= -47 ps | -299.1 ps | rcm_top_placement, d69e32a |
-| top WNS after the tree, at global route (mode flow) | >= -47 ps | -439.4 ps, -673.8 ps | rcm_top_route2, ec7f841 |
+| top WNS after the tree, at global route (mode flow) | >= -47 ps | -439.4 ps, -673.8 ps, before the crossbar relay stages | rcm_top_route2, ec7f841 |
 | top global route overflow | 0 | 388 | rcm_top_route2, ec7f841 |
 | clock skew of the top's own clk flops | 100 ps | 131.5 ps (890.9 to 1,022.4 ps) | rcm_top_route2, ec7f841 |
 | B0 header outputs at 55% on the east edge | >= 0 ps | +36.5 ps after one repair | rcm_top_b0, d69e32a |
@@ -50,7 +50,7 @@ only, so every timing figure is an estimate.
 | channels between partitions | <= 12 um | 11.88 um | rcm_top_placement, d69e32a |
 | scan chains | <= 1,000 flops | 978 (partition), 872 (top) | scan_shift, on the round 1 placement of rcm_port_placement2 |
 | line and branch coverage | >= 90% | 99.8% and 99.3% (partition), 99.8% and 98.9% (top) | `make ci` coverage, a2e047c |
-| mutants caught, all and control | 26 of 30, 14 of 20 | 29 and 19 (partition), 27 and 15 (top) | `make ci` mutants, a2e047c |
+| mutants caught, all and control | 26 of 30, 14 of 20 | 29 and 19 (partition, d0feee7), 29 and 18 (top, 10b19e4) | `make ci` mutants |
 
 ## Status
 
@@ -68,7 +68,11 @@ Open:
   the synthesis records)
 - placed timing: the partition's allocation loop into the write queues and
   the `data_ready` gate enables (-249.1 ps placed, -350.6 ps after the tree)
-  and the crossbar's long input wires at the top (-299.1 ps)
+  and the crossbar's long input wires at the top (-673.8 ps at global
+  route). The RTL now has relay stages on the 15 crossbar pairs that lie more
+  than 500 um apart (plan, section Relay stages; commit 10b19e4), but the top
+  has not been placed with them, and its flow does not yet place the stages
+  along their spans
 - the crossbar capacity margin (review row A7)
 - the partition's clock tree (register files about 90 ps after the latest
   flop, hold -74.7 ps after repair) and its global route, which overflows on
