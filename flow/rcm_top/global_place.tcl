@@ -26,6 +26,7 @@ for {set port 0} {$port < 8} {incr port} {
   }
   set input_width [expr {max($high - $low + 8.0, [cell_area "u_xbar/u_input$port/*"] / ($region_density * ($input_top - $strip_bottom)))}]
   set centre [expr {($low + $high) / 2}]
+  set input_x($port) $centre
   place_region input$port "u_xbar/u_input$port/*" \
     [list [expr {$centre - $input_width / 2}] $strip_bottom [expr {$centre + $input_width / 2}] $input_top]
 }
@@ -46,6 +47,60 @@ set slice_x(2) [expr {$slice_x(3) - $width(2)}]
 foreach slice {0 1 2 3} {
   place_region slice$slice "u_xbar/u_slice$slice/*" \
     [list $slice_x($slice) $slice_bottom [expr {$slice_x($slice) + $width($slice)}] $strip_top]
+}
+
+# crossbar relay stages
+# Wirelength alone leaves a relay anywhere on the straight line between its
+# ends, often at one of them, so each stage gets a column at its even share of
+# the span from the input to the slice group.
+set relay_column 12.0
+# Synthesis flattens each stage array into bits and gives the last stage the
+# names of the relay's outputs, so the stage comes from the bit index.
+set relay_pattern {gen_route\W*(\d)\W*gen_slice\W*(\d)\W*gen_relay\W*u_relay/\W*(msg_q|request_q|credit_q|slice_msg|slice_request|input_credit)\W*(\d+)}
+foreach inst [$block getInsts] {
+  if {[regexp $relay_pattern [$inst getName] -> port slice array bit]} {
+    lappend relay_found($port,$slice) [list $inst $array $bit]
+  }
+}
+if {![array size relay_found]} {
+  error "no crossbar relay register found"
+}
+foreach pair [array names relay_found] {
+  set inner -1
+  foreach entry $relay_found($pair) {
+    lassign $entry inst array bit
+    if {$array eq "msg_q"} {
+      set inner [expr {max($inner, $bit / 112)}]
+    }
+  }
+  set relay_count($pair) [expr {$inner + 2}]
+  foreach entry $relay_found($pair) {
+    lassign $entry inst array bit
+    switch $array {
+      msg_q { set stage [expr {$bit / 112}] }
+      request_q - credit_q { set stage [expr {$bit / 2}] }
+      slice_msg - slice_request { set stage [expr {$relay_count($pair) - 1}] }
+      input_credit { set stage 0 }
+    }
+    lappend relay_cells($pair,$stage) $inst
+  }
+}
+foreach key [lsort [array names relay_cells]] {
+  lassign [split $key ,] port slice stage
+  set slice_centre [expr {$slice_x($slice) + $width($slice) / 2}]
+  set x [expr {$input_x($port) + ($stage + 1.0) / ($relay_count($port,$slice) + 1) * ($slice_centre - $input_x($port))}]
+  set x0 [expr {max($west, $x - $relay_column / 2)}]
+  set x1 [expr {min($east, $x0 + $relay_column)}]
+  set region [odb::dbRegion_create $block relay_${port}_${slice}_$stage]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region [ord::microns_to_dbu $x0] [ord::microns_to_dbu $slice_bottom] \
+    [ord::microns_to_dbu $x1] [ord::microns_to_dbu $strip_top]
+  set group [odb::dbGroup_create $region relay_${port}_${slice}_$stage]
+  foreach inst $relay_cells($key) {
+    $group addInst $inst
+  }
+  puts [format "region relay %d-%d stage %d of %d: %d cells at x %.1f" $port $slice $stage \
+    $relay_count($port,$slice) [llength $relay_cells($key)] $x]
 }
 
 # ring stage 1 at mid-width, stage 2 in the column at the east edge next to ring_out_
