@@ -32,13 +32,13 @@ only, so every timing figure is an estimate.
 | crossbar capacity, 3% over the link | 527 Gb/s | 525 Gb/s, with the relay stages | `make queue-model`, 10b19e4 |
 | drain latency without contention | 9 cycles | 9 cycles | `rcm_port_tb +test=latency`, 30d755f |
 | partition cells, planned 52,000 | at most 78,000 | 129,707 with buffers at synthesis, 151,205 after the tree | rcm_port_round3, e394095 |
-| top cells, planned 32,000 | at most 48,000 | 110,316 | rcm_top_synthesis, d69e32a |
+| top cells, planned 32,000 | at most 48,000 | 115,165 with the relay stages | rcm_top_relay_place, 10b19e4 |
 | partition starting utilization | 52% | 53.4% with the west pin channels | rcm_port_route, 0678e61 |
 | partition WNS, placed | >= -47 ps | -249.1 ps | rcm_port_round3, e394095 |
 | partition WNS after the tree, global route | >= -47 ps | -350.6 ps, -323.2 ps | rcm_port_round3, e394095 |
 | partition global route overflow | 0 | 48,029 (M3 37,389, M5 10,234), router's first result | rcm_port_round3, e394095 |
 | partition detailed route | 0 violations | not finished: 81,207 at 60% of the first round, out of memory at 45 GB | rcm_port_round3, e394095 |
-| top functional WNS, placed | >= -47 ps | -299.1 ps | rcm_top_placement, d69e32a |
+| top WNS, placed (mode flow) | >= -47 ps | -154.6 ps; crossbar +121.4 ps, worst `ring_in` to stage 1 | rcm_top_relay_place, 10b19e4 |
 | top WNS after the tree, at global route (mode flow) | >= -47 ps | -439.4 ps, -673.8 ps, before the crossbar relay stages | rcm_top_route2, ec7f841 |
 | top global route overflow | 0 | 388 | rcm_top_route2, ec7f841 |
 | clock skew of the top's own clk flops | 100 ps | 131.5 ps (890.9 to 1,022.4 ps) | rcm_top_route2, ec7f841 |
@@ -68,11 +68,11 @@ Open:
   the synthesis records)
 - placed timing: the partition's allocation loop into the write queues and
   the `data_ready` gate enables (-249.1 ps placed, -350.6 ps after the tree)
-  and the crossbar's long input wires at the top (-673.8 ps at global
-  route). The RTL now has relay stages on the 15 crossbar pairs that lie more
-  than 500 um apart (plan, section Relay stages; commit 10b19e4), but the top
-  has not been placed with them, and its flow does not yet place the stages
-  along their spans
+  and, at the top, `ring_in` to ring stage 1 over 700 um (-154.6 ps placed),
+  the partitions' `rst_n` and `crd_take` inputs and the slice fill counters.
+  The crossbar's long wires (-673.8 ps at global route before) meet with
+  +121.4 ps placed, since the 15 pairs more than 500 um apart pass relay
+  stages (plan, section Relay stages; runs/rcm_top_relay_place.rst)
 - the crossbar capacity margin (review row A7)
 - the partition's clock tree (register files about 90 ps after the latest
   flop, hold -74.7 ps after repair) and its global route, which overflows on
