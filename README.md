@@ -10,9 +10,10 @@ coherence engine and returns freed credits to the transmit side. The top,
 four slices, the register splitter and the fabric ring stages.
 
 The design is not signed off. Both levels are placed at full size at 943 ps
-and have clock trees and global routes. The partition's detailed route did not
-finish, because its global route still overflows on M3 and M5. The open items
-are listed below and in `signoff/pending`.
+and have clock trees and global routes. The partition is routed, filled and
+streamed out, with 135,640 routing violations left, because its global route
+overflows on M3 and M5 over the queue logic. The top is not yet routed. The
+open items are listed below and in `signoff/pending`.
 
 ![rcm_top placed at 943 ps](runs/rcm_top_placement.png)
 
@@ -37,7 +38,8 @@ only, so every timing figure is an estimate.
 | partition WNS, placed | >= -47 ps | -249.1 ps | rcm_port_round3, e394095 |
 | partition WNS after the tree, global route | >= -47 ps | -350.6 ps, -323.2 ps | rcm_port_round3, e394095 |
 | partition global route overflow | 0 | 48,029 (M3 37,389, M5 10,234), router's first result | rcm_port_round3, e394095 |
-| partition detailed route | 0 violations | not finished: 81,207 at 60% of the first round, out of memory at 45 GB | rcm_port_round3, e394095 |
+| partition detailed route | 0 violations | 135,640 after two rounds (178,086 after one); GDS written | rcm_port_detail_route, c2107d3 |
+| partition WNS and hold, routed and extracted | >= -47 ps, >= 0 | -85.1 ps, -106.5 ps (estimate, wires shorted) | rcm_port_detail_route, c2107d3 |
 | top WNS, placed (mode flow) | >= -47 ps | -154.6 ps; crossbar +121.4 ps, worst `ring_in` to stage 1 | rcm_top_relay_place, 10b19e4 |
 | top WNS after the tree, at global route (mode flow) | >= -47 ps | -439.4 ps, -673.8 ps, before the crossbar relay stages | rcm_top_route2, ec7f841 |
 | top global route overflow | 0 | 388 | rcm_top_route2, ec7f841 |
@@ -79,7 +81,9 @@ Open:
   the vertical layers M3 and M5 over the queue logic, so that the first round
   of detailed routing needs more than the machine's 47 GB
   (runs/rcm_port_round3.rst)
-- detailed routing, GDS and full sign-off runs of both levels, flat timing
+- a clean partition route (135,640 violations after two rounds,
+  runs/rcm_port_detail_route.rst); detailed routing and GDS of the top; full
+  sign-off runs of both levels, flat timing
   across the hierarchy (`make flat-timing`, written, not run), the hand-off
   views (`make handoff-rcm_port`, `make handoff-rcm_top`, written, not run),
   `make signoff` (written, not run) and the B0 ECO
