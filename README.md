@@ -78,9 +78,10 @@ Open:
 - the crossbar capacity margin (review row A7)
 - the partition's clock tree (register files about 90 ps after the latest
   flop, hold -74.7 ps after repair) and its global route, which overflows on
-  the vertical layers M3 and M5 over the queue logic, so that the first round
-  of detailed routing needs more than the machine's 47 GB
-  (runs/rcm_port_round3.rst)
+  the vertical layers M3 and M5 over the queue logic, so that detailed
+  routing needs about 47 GB and two rounds take nearly five hours
+  (runs/rcm_port_round3.rst, runs/rcm_port_detail_route.rst); the register
+  file clocks arrive up to 419 ps while their write registers' arrive at 219 ps
 - a clean partition route (135,640 violations after two rounds,
   runs/rcm_port_detail_route.rst); detailed routing and GDS of the top; full
   sign-off runs of both levels, flat timing
