@@ -44,3 +44,4 @@ rcm_top_r2_cts,rcm_top,clock tree,-439.4,-825444,-91.3,,,,ec7f841,14584 hold buf
 rcm_top_r2_grt,rcm_top,global route,-673.8,-2401782,-155.5,388,,,ec7f841,5 rounds 14 min 39 s; M3 221 M5 99; ring_rst_n meets with 768.9 ps; worst crossbar input0 to slice3
 rcm_top_relay_place,rcm_top,detailed placement,-154.6,-72995.6,,,,,10b19e4,mode flow; relay stages in inclusive columns; 115165 cells 35629 flops; worst ring_in 699.8 um; crossbar +121.4; after repair -152.5 (was -358.2)
 rcm_port_r3_route,rcm_port,detailed route,-85.1,-102760.9,-106.5,,135640,19752.9,c2107d3,two rounds eight threads 4 h 53 min 47.5 GB with swap; 178086 after the first round; extracted timing with shorts is an estimate; 6_final.gds written
+rcm_port_signoff,rcm_port,sign-off,,,,,,,c2107d3,partial: run not ended in the window; size OPEN structure FAIL drc FAIL; gatesim equiv rtl placement bench mutants coverage PASS
