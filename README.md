@@ -83,8 +83,10 @@ Open:
   (runs/rcm_port_round3.rst, runs/rcm_port_detail_route.rst); the register
   file clocks arrive up to 419 ps while their write registers' arrive at 219 ps
 - a clean partition route (135,640 violations after two rounds,
-  runs/rcm_port_detail_route.rst); detailed routing and GDS of the top; full
-  sign-off runs of both levels, flat timing
+  runs/rcm_port_detail_route.rst); detailed routing and GDS of the top; a
+  whole sign-off run of both levels (the partition's first run reported
+  size OPEN, structure and drc FAIL and nine checks PASS before the window
+  closed, runs/rcm_port_signoff.rst), flat timing
   across the hierarchy (`make flat-timing`, written, not run), the hand-off
   views (`make handoff-rcm_port`, `make handoff-rcm_top`, written, not run),
   `make signoff` (written, not run) and the B0 ECO
