@@ -14,6 +14,15 @@ scan_stitch $::env(PORT_SCAN_CHAINS) $::env(PORT_SCAN_MAX_CHAIN) \
 
 buffer_ports
 
+# Synthesis leaves one tie cell of each kind for the whole partition; the low
+# one drove the eight constant credit output buffers with a 3.39 ns slew at
+# the slow corner. Each load gets a tie cell of its own, placed next to it.
+foreach tie [list $::env(TIELO_CELL_AND_PORT) $::env(TIEHI_CELL_AND_PORT)] {
+  set tie_cell [lindex $tie 0]
+  set tie_lib [get_name [get_property [lindex [get_lib_cell $tie_cell] 0] library]]
+  repair_tie_fanout -separation $::env(TIE_SEPARATION) $tie_lib/$tie_cell/[lindex $tie 1]
+}
+
 # Timing-driven placement rebuffers every net in each of its timing passes,
 # and its first pass had not ended after 13 minutes at 136,000 cells. The
 # placement is routability-driven only, and timing is repaired in its own stage.

@@ -13,8 +13,9 @@ set block [ord::get_db_block]
 # partition insertion delay
 # The tree builder clocks each partition pin ahead of the top's flops by the
 # maximum clock tree path of the partition's view, and balances the clock
-# gates' own branches the same way. A view with an ideal clock inside gives 0
-# in the run-time copy that the stages read.
+# gates' own branches the same way. In the run-time copy that the stages read,
+# a view with an ideal clock inside gives 0, and a view with its tree the mean
+# arrival of the partition's flops at its clk ports (port_views.py).
 proc clock_tree_path {lib_file kind} {
   set stream [open $lib_file]
   set in_clk 0
