@@ -127,7 +127,12 @@ foreach {reset clock bound} {rst_n clk 943 ring_rst_n ring_clk 833 reg_rst_n reg
 # a request two reg_clk cycles after it captures address and data, and holds them
 # until the acknowledge, so one reg_clk period bounds each wire and still leaves
 # address and data settled before the request arrives.
-set partition_inputs [get_pins {u_port*/reg_req u_port*/reg_write u_port*/reg_addr* u_port*/reg_wdata* u_port*/reg_rst_n}]
+# reg_wdata[31:9] are not read inside the partition (CREDIT[8:0] is the widest
+# writable field), so they are no endpoint and are left out.
+set partition_inputs [get_pins {u_port*/reg_req u_port*/reg_write u_port*/reg_addr* u_port*/reg_rst_n}]
+for {set bit 0} {$bit < 9} {incr bit} {
+  set partition_inputs [concat $partition_inputs [get_pins "u_port*/reg_wdata\[$bit\]"]]
+}
 set_max_delay -ignore_clock_latency 5000 -from [get_clocks reg_clk] -to $partition_inputs
 set_false_path -hold -from [get_clocks reg_clk] -to $partition_inputs
 

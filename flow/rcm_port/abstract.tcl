@@ -33,14 +33,28 @@ if {$::env(VIEW_ODB) in {5_3_fill.odb 6_final.odb}} {
 if {$tree_built} {
   set data_inputs [get_ports {flit_* crd_take hdr_credit* data_ready}]
   set data_outputs [get_ports {crd_valid crd_field* hdr_valid hdr_slice* hdr_msg* data_valid data_tag* data_line*}]
+  set clock_pins {}
+  foreach pin [all_registers -clock clk -clock_pins] {
+    dict set clock_pins [get_full_name $pin] $pin
+  }
   set interface {}
-  foreach inst [concat [all_fanout -from $data_inputs -endpoints_only -only_cells] \
-      [all_fanin -to $data_outputs -startpoints_only -only_cells]] {
-    dict set interface [get_full_name $inst] 1
+  foreach path [find_timing_paths -from $data_inputs -path_delay max -group_path_count 100000 \
+      -endpoint_path_count 1 -unique_paths_to_endpoint] {
+    lappend interface [get_property $path endpoint_clock_pin]
+  }
+  foreach path [find_timing_paths -to $data_outputs -path_delay max -group_path_count 100000 \
+      -endpoint_path_count 1 -unique_paths_to_endpoint] {
+    lappend interface [get_property $path startpoint]
   }
   set arrivals {}
-  foreach pin [all_registers -clock clk -clock_pins] {
-    if {[dict exists $interface [get_full_name [get_cells -of_objects $pin]]]} {
+  set seen {}
+  foreach pin $interface {
+    if {$pin eq "NULL" || $pin eq ""} {
+      continue
+    }
+    set name [get_full_name $pin]
+    if {[dict exists $clock_pins $name] && ![dict exists $seen $name]} {
+      dict set seen $name 1
       lappend arrivals [get_property $pin arrival_max_rise]
     }
   }
