@@ -42,7 +42,7 @@ elif os.path.exists(interface_file):
     with open(interface_file) as stream:
         fields = dict(line.split(None, 1) for line in stream if line.strip())
     latency_ps = float(fields["interface_latency_ps"])
-    unit = re.search(r'time_unit : "1(ps|ns)";', text)
+    unit = re.search(r'time_unit\s*:\s*"1(ps|ns)";', text)
     if not unit:
         sys.exit(f"{view}: no time_unit of 1ps or 1ns")
     value = latency_ps if unit.group(1) == "ps" else latency_ps / 1000.0
