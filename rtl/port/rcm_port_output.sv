@@ -78,10 +78,14 @@ module rcm_port_output
   assign queue_count_after_pop = queue_count - 2'(pop);
   assign line_waiting = data_valid || queue_count != 2'd0;
 
-  // The queue is a ring, so that data_ready reaches the gate enables and
+  // The queue is a ring, so that data_ready reaches the line gate and the
   // pointers but never the data multiplexers of the 512-bit registers.
+  // A slot is clocked for every arriving line, also when the line goes
+  // straight to the output and the pointer stays, because its gate is clocked
+  // well ahead of its flops and data_ready comes too late for the enable. The
+  // slot is free in that case, so the copy is never read.
   for (genvar i = 0; i < QUEUE_DEPTH; i++) begin : g_slot
-    assign slot_load[i] = push && slot_write == 1'(i);
+    assign slot_load[i] = arrive && slot_write == 1'(i);
 
     rcm_clock_gate u_slot_gate (
       .clk         (clk),
