@@ -17,7 +17,7 @@ module rcm_port_write_queue
   input  logic [3:0][1:0]         rank_slot,
   input  logic [3:0][5:0]         ranked_index,
 
-  output logic [3:0]              room_above,
+  output logic [3:0]              room_above_next,
   output logic                    busy,
 
   output logic                    wr_en,
@@ -35,7 +35,6 @@ module rcm_port_write_queue
   logic [5:0]                                  write_index;
   logic [2:0]                                  arrivals;
   logic [2:0]                                  room;
-  logic [3:0]                                  room_above_next;
   logic [WRITE_QUEUE_DEPTH-1:0]                slot_open;
   logic [2:0]                                  offered_count;
   logic [WRITE_QUEUE_DEPTH-1:0][1:0]           slot_rank;
@@ -133,8 +132,8 @@ module rcm_port_write_queue
   assign wr_data = {{(SLOT_W - MSG_W){1'b0}}, slot_msg[read_pointer]};
   assign room = 3'(WRITE_QUEUE_DEPTH) - count + 3'(busy);
 
-  // The bank choice reads the room as flags (more than 0 to 3 slots), compared
-  // ahead for each number of arrivals.
+  // The bank choice reads the next room as flags (more than 0 to 3 slots),
+  // compared ahead for each number of arrivals.
   always_comb begin
     logic [2:0] base;
     base = count - 3'(busy);
@@ -145,14 +144,6 @@ module rcm_port_write_queue
           room_above_next[i] = 4'(base) + 4'(a) <= 4'(7 - i);
         end
       end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      room_above <= '1;
-    end else begin
-      room_above <= room_above_next;
     end
   end
 
