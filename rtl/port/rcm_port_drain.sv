@@ -44,9 +44,11 @@ module rcm_port_drain
   localparam logic [1:0] LINE_SPACE = 2'd3;
 
   logic [2*NUM_SLICES-1:0][2:0]   xbar_credit;
+  logic [2*NUM_SLICES-1:0]        xbar_credit_any;
   logic [2*NUM_SLICES-1:0]        xbar_used;
   logic [1:0]                     lines_out;
   logic                           line_room;
+  logic [1:0]                     lines_kept;
   logic [DRAIN_QUEUES-1:0]        eligible;
   logic [DRAIN_QUEUES-1:0]        silent;
   logic [DRAIN_QUEUES-1:0]        priority_mask;
@@ -54,6 +56,9 @@ module rcm_port_drain
   logic [DRAIN_QUEUES-1:0]        masked;
   logic [DRAIN_QUEUES-1:0]        first_masked;
   logic [DRAIN_QUEUES-1:0]        first_eligible;
+  logic [DRAIN_QUEUES-1:0]        line_masked;
+  logic [DRAIN_QUEUES-1:0]        line_eligible;
+  logic [DRAIN_QUEUES-1:0]        line_winner;
   logic [ENTRY_W-1:0]             winner_entry;
   logic [1:0]                     winner_slice;
   logic [AUX_W-1:0]               winner_aux;
@@ -67,8 +72,6 @@ module rcm_port_drain
   logic [1:0]                     held_slice;
   logic [LINE_W-1:0]              held_aux;
 
-  assign line_room = lines_out < LINE_SPACE;
-
   // eligibility
   // While the port is disabled and idle no chunk can arrive, so a data-carrying
   // head still owed chunks is dropped here without output to let the port drain.
@@ -77,7 +80,7 @@ module rcm_port_drain
       logic [2:0] channel;
       logic       credit;
       channel = channel_of_queue(q);
-      credit = xbar_credit[2 * head_slice[q] + 2'(is_response(channel))] != 3'd0;
+      credit = xbar_credit_any[2 * head_slice[q] + 2'(is_response(channel))];
       silent[q] = abandon && carries_line(channel) && queue_valid[q] && head_written[q] && !head_complete[q];
       eligible[q] = queue_valid[q] && head_written[q] && credit && head_snoop_ok[q];
       if (carries_line(channel)) begin
@@ -131,7 +134,26 @@ module rcm_port_drain
 
   assign bank_rd_addr = winner_entry[5:0];
 
-  // the line address is taken from the data-carrying queues only
+  // The line address comes from a round robin over the data-carrying queues
+  // alone, which keeps the other queues off the path to the line store. It
+  // picks the winner whenever the winner carries a line, and the address is
+  // not read otherwise.
+  always_comb begin
+    for (int q = 0; q < DRAIN_QUEUES; q++) begin
+      line_masked[q] = masked[q] && carries_line(channel_of_queue(q));
+      line_eligible[q] = eligible[q] && carries_line(channel_of_queue(q));
+    end
+    for (int q = 0; q < DRAIN_QUEUES; q++) begin
+      logic [DRAIN_QUEUES-1:0] lower;
+      lower = DRAIN_QUEUES'((2 ** q) - 1);
+      if (|line_masked) begin
+        line_winner[q] = line_masked[q] && !(|(line_masked & lower));
+      end else begin
+        line_winner[q] = line_eligible[q] && !(|(line_eligible & lower));
+      end
+    end
+  end
+
   always_comb begin
     line_rd_en = 1'b0;
     line_rd_addr = '0;
@@ -140,7 +162,7 @@ module rcm_port_drain
         if (winner[q] && !silent[q]) begin
           line_rd_en = 1'b1;
         end
-        if (winner[q]) begin
+        if (line_winner[q]) begin
           line_rd_addr = line_rd_addr | head_aux[q][LINE_W-1:0];
         end
       end
@@ -157,19 +179,30 @@ module rcm_port_drain
     end
   end
 
+  // The eligibility reads registered flags for a credit and for line space.
+  // Each flag is compared ahead from the count and its return, and the late
+  // use in this cycle only selects the result.
+  assign lines_kept = lines_out - 2'(line_taken);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       for (int s = 0; s < NUM_SLICES; s++) begin
         xbar_credit[2*s] <= 3'(XBAR_REQ_DEPTH);
         xbar_credit[2*s+1] <= 3'(XBAR_RSP_DEPTH);
       end
+      xbar_credit_any <= '1;
       lines_out <= '0;
+      line_room <= 1'b1;
       priority_mask <= '1;
     end else begin
       for (int i = 0; i < 2 * NUM_SLICES; i++) begin
-        xbar_credit[i] <= xbar_credit[i] + 3'(hdr_credit[i]) - 3'(xbar_used[i]);
+        logic [2:0] returned;
+        returned = xbar_credit[i] + 3'(hdr_credit[i]);
+        xbar_credit[i] <= returned - 3'(xbar_used[i]);
+        xbar_credit_any[i] <= xbar_used[i] ? returned > 3'd1 : returned != 3'd0;
       end
-      lines_out <= lines_out + 2'(line_rd_en) - 2'(line_taken);
+      lines_out <= lines_kept + 2'(line_rd_en);
+      line_room <= line_rd_en ? lines_kept < LINE_SPACE - 2'd1 : lines_kept < LINE_SPACE;
       if (drain_valid) begin
         for (int q = 0; q < DRAIN_QUEUES; q++) begin
           priority_mask[q] <= q > int'(winner_index);
