@@ -76,7 +76,13 @@ module rcm_port_queues
   logic                                 refill_valid_next;
   logic [DRAIN_QUEUES-1:0]              refill_queue_next;
   logic [ENTRY_W-1:0]                   refill_row_next;
+  logic [GROUPS-1:0]                    refill_group_next;
   logic [GROUPS-1:0]                    refill_group;
+  logic                                 early_valid;
+  logic [DRAIN_QUEUES-1:0]              early_queue;
+  logic [ENTRY_W-1:0]                   early_row;
+  logic [GROUPS-1:0]                    restart_group;
+  logic [GROUPS-1:0]                    advance_group;
   logic [GROUPS-1:0][LOW_W-1:0]         refill_low;
   link_t [GROUPS-1:0]                   group_link;
   link_t                                refill;
@@ -150,6 +156,10 @@ module rcm_port_queues
 
   function automatic logic complete_event(input logic [ENTRY_W-1:0] entry);
     return complete_valid && complete_entry == entry;
+  endfunction
+
+  function automatic logic [GROUPS-1:0] group_of(input logic [ENTRY_W-1:0] row);
+    return GROUPS'(1) << row[ENTRY_W-1:LOW_W];
   endfunction
 
   // the snoop count is reached when drained less stored, modulo 512, is below 256
@@ -385,6 +395,7 @@ module rcm_port_queues
 
   always_comb begin
     restart_row = '0;
+    restart_group = '0;
     candidate_row = '0;
     fresh_row = '0;
     for (int q = 0; q < DRAIN_QUEUES; q++) begin
@@ -397,6 +408,7 @@ module rcm_port_queues
       end
       if (drain_queue[q]) begin
         restart_row = restart_row | succ[q].entry;
+        restart_group = restart_group | group_of(succ[q].entry);
       end
       if (first_candidate[q]) begin
         candidate_row = candidate_row | succ[q].entry;
@@ -405,28 +417,51 @@ module rcm_port_queues
   end
 
   // prefetch target
+  // The sources that do not depend on this cycle's drain are chosen first,
+  // and the drain then selects among that choice, the drained queue's
+  // successor and the table read. Each source brings its group decoded, so
+  // no comparison follows the selection on the way to the row copies.
   always_comb begin
-    refill_valid_next = 1'b0;
-    refill_queue_next = refill_queue;
-    refill_row_next = refill_row;
+    early_valid = 1'b0;
+    early_queue = refill_queue;
+    early_row = refill_row;
+    if (refill_useful) begin
+      early_valid = 1'b1;
+    end else if (|fresh) begin
+      // an empty queue that takes three or more headers, before its first drain
+      early_valid = 1'b1;
+      early_queue = first_fresh;
+      early_row = fresh_row;
+    end else if (pick_valid && |(pick_queue & candidate)) begin
+      early_valid = 1'b1;
+      early_queue = pick_queue;
+      early_row = pick_row;
+    end
+  end
+
+  always_comb begin
+    advance_group = '0;
+    for (int g = 0; g < GROUPS; g++) begin
+      if (refill_group[g]) begin
+        advance_group = advance_group | group_of(group_link[g].entry);
+      end
+    end
+  end
+
+  always_comb begin
+    refill_valid_next = early_valid;
+    refill_queue_next = early_queue;
+    refill_row_next = early_row;
+    refill_group_next = group_of(early_row);
     if (restart) begin
       refill_valid_next = 1'b1;
       refill_queue_next = drain_queue;
       refill_row_next = restart_row;
+      refill_group_next = restart_group;
     end else if (refill_advance) begin
       refill_valid_next = 1'b1;
       refill_row_next = refill.entry;
-    end else if (refill_useful) begin
-      refill_valid_next = 1'b1;
-    end else if (|fresh) begin
-      // an empty queue that takes three or more headers, before its first drain
-      refill_valid_next = 1'b1;
-      refill_queue_next = first_fresh;
-      refill_row_next = fresh_row;
-    end else if (pick_valid && |(pick_queue & candidate)) begin
-      refill_valid_next = 1'b1;
-      refill_queue_next = pick_queue;
-      refill_row_next = pick_row;
+      refill_group_next = advance_group;
     end
   end
 
@@ -577,8 +612,8 @@ module rcm_port_queues
 
   always_ff @(posedge clk) begin
     for (int g = 0; g < GROUPS; g++) begin
-      refill_group[g] <= refill_row_next[ENTRY_W-1:LOW_W] == (ENTRY_W-LOW_W)'(g);
-      if (refill_row_next[ENTRY_W-1:LOW_W] == (ENTRY_W-LOW_W)'(g)) begin
+      refill_group[g] <= refill_group_next[g];
+      if (refill_group_next[g]) begin
         refill_low[g] <= refill_row_next[LOW_W-1:0];
       end
     end
