@@ -83,10 +83,10 @@ module rcm_port
   logic [3:0][1:0]               rank_bank;
   logic [3:0][1:0]               rank_slot;
   logic [HDR_BANKS-1:0][3:0][5:0] bank_entry;
-  logic [HDR_BANKS-1:0][3:0]     bank_above_next;
+  logic [HDR_BANKS-1:0][7:0]     bank_ahead;
   logic [HDR_BANKS-1:0][6:0]     bank_free_count;
   logic [HDR_BANKS-1:0][2:0]     bank_pop;
-  logic [HDR_BANKS-1:0][3:0]     queue_room_next;
+  logic [HDR_BANKS-1:0][7:0]     queue_room_ahead;
   logic [3:0][LINE_W-1:0]        line_entry;
   logic [3:0]                    line_prefetch_above;
   logic [2:0]                    line_pop;
@@ -278,69 +278,70 @@ module rcm_port
     rcm_port_free_list #(
       .ENTRIES (BANK_ENTRIES)
     ) u_free_list (
-      .clk                 (clk),
-      .rst_n               (core_rst_n),
-      .pop_count           (bank_pop[b]),
-      .release_valid       (free_valid && free_entry[7:6] == 2'(b)),
-      .release_index       (free_entry[5:0]),
-      .prefetch_entry      (bank_entry[b]),
-      .prefetch_above      (),
-      .prefetch_above_next (bank_above_next[b]),
-      .free_count          (bank_free_count[b])
+      .clk            (clk),
+      .rst_n          (core_rst_n),
+      .pop_count      (bank_pop[b]),
+      .release_valid  (free_valid && free_entry[7:6] == 2'(b)),
+      .release_index  (free_entry[5:0]),
+      .prefetch_entry (bank_entry[b]),
+      .prefetch_above (),
+      .prefetch_ahead (bank_ahead[b]),
+      .free_count     (bank_free_count[b])
     );
 
     rcm_port_write_queue #(
       .BANK (2'(b))
     ) u_write_queue (
-      .clk             (clk),
-      .rst_n           (core_rst_n),
-      .scan_en         (scan_en),
-      .offered         (hdr_kept),
-      .hdr_msg         (unpack_msg),
-      .accept          (accept),
-      .accepted_rank   (accepted_rank),
-      .rank_ok         (rank_ok),
-      .ranked_valid    (ranked_valid),
-      .rank_bank       (rank_bank),
-      .rank_slot       (rank_slot),
-      .ranked_index    (ranked_index),
-      .room_above_next (queue_room_next[b]),
-      .busy            (bank_busy[b]),
-      .wr_en           (bank_wr_en[b]),
-      .wr_addr         (bank_wr_addr[b]),
-      .wr_data         (bank_wr_data[b])
+      .clk           (clk),
+      .rst_n         (core_rst_n),
+      .scan_en       (scan_en),
+      .offered       (hdr_kept),
+      .hdr_msg       (unpack_msg),
+      .accept        (accept),
+      .accepted_rank (accepted_rank),
+      .rank_ok       (rank_ok),
+      .ranked_valid  (ranked_valid),
+      .rank_bank     (rank_bank),
+      .rank_slot     (rank_slot),
+      .ranked_index  (ranked_index),
+      .room_ahead    (queue_room_ahead[b]),
+      .busy          (bank_busy[b]),
+      .wr_en         (bank_wr_en[b]),
+      .wr_addr       (bank_wr_addr[b]),
+      .wr_data       (bank_wr_data[b])
     );
   end
 
-  // the line store has no bank choice, so its free count and next flags are not read
+  // the line store has no bank choice, so its free count and comparisons are not read
   /* verilator lint_off UNUSEDSIGNAL */
   logic [LINE_W:0] line_free_count;
-  logic [3:0]      line_above_next;
+  logic [7:0]      line_ahead;
   /* verilator lint_on UNUSEDSIGNAL */
 
   rcm_port_free_list #(
     .ENTRIES (LINE_ENTRIES)
   ) u_line_free_list (
-    .clk                 (clk),
-    .rst_n               (core_rst_n),
-    .pop_count           (line_pop),
-    .release_valid       (free_line_valid),
-    .release_index       (free_line),
-    .prefetch_entry      (line_entry),
-    .prefetch_above      (line_prefetch_above),
-    .prefetch_above_next (line_above_next),
-    .free_count          (line_free_count)
+    .clk            (clk),
+    .rst_n          (core_rst_n),
+    .pop_count      (line_pop),
+    .release_valid  (free_line_valid),
+    .release_index  (free_line),
+    .prefetch_entry (line_entry),
+    .prefetch_above (line_prefetch_above),
+    .prefetch_ahead (line_ahead),
+    .free_count     (line_free_count)
   );
 
   rcm_port_bank_choice u_bank_choice (
-    .clk                 (clk),
-    .rst_n               (core_rst_n),
-    .free_count          (bank_free_count),
-    .prefetch_above_next (bank_above_next),
-    .room_above_next     (queue_room_next),
-    .rank_ok             (rank_ok),
-    .rank_bank           (rank_bank),
-    .rank_slot           (rank_slot)
+    .clk            (clk),
+    .rst_n          (core_rst_n),
+    .free_count     (bank_free_count),
+    .prefetch_ahead (bank_ahead),
+    .room_ahead     (queue_room_ahead),
+    .ranked_valid   (ranked_valid),
+    .rank_ok        (rank_ok),
+    .rank_bank      (rank_bank),
+    .rank_slot      (rank_slot)
   );
 
   rcm_port_allocator u_allocator (

@@ -11,7 +11,7 @@ module rcm_port_free_list #(
 
   output logic [3:0][INDEX_W-1:0] prefetch_entry,
   output logic [3:0]              prefetch_above,
-  output logic [3:0]              prefetch_above_next,
+  output logic [7:0]              prefetch_ahead,
   output logic [INDEX_W:0]        free_count
 );
 
@@ -30,6 +30,7 @@ module rcm_port_free_list #(
   logic                                 found_valid;
   logic [INDEX_W-1:0]                   found_index;
   logic [3:0]                           prefetch_count;
+  logic [3:0]                           prefetch_above_next;
 
   // lowest free entry, found by a tree of pairwise choices
   always_comb begin
@@ -68,17 +69,15 @@ module rcm_port_free_list #(
     end
   end
 
-  // The count is read as flags (more than 0 to 3 entries), registered for the
-  // line allocation and before registering for the bank choice. The
-  // comparisons are made against the count and the push, and the late pop
-  // count only selects among them.
+  // The count is read as flags (more than 0 to 3 entries). The comparisons
+  // are made against the count and the push, and the late pop count only
+  // selects among them. The bank choice takes the comparisons themselves.
   always_comb begin
-    logic [7:0] greater;
     for (int j = 0; j < 8; j++) begin
-      greater[j] = 5'(prefetch_count) + 5'(push) > 5'(j);
+      prefetch_ahead[j] = 5'(prefetch_count) + 5'(push) > 5'(j);
     end
     for (int i = 0; i < 4; i++) begin
-      prefetch_above_next[i] = greater[i + int'(pop_count)];
+      prefetch_above_next[i] = prefetch_ahead[i + int'(pop_count)];
     end
   end
 

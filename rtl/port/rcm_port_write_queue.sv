@@ -17,7 +17,7 @@ module rcm_port_write_queue
   input  logic [3:0][1:0]         rank_slot,
   input  logic [3:0][5:0]         ranked_index,
 
-  output logic [3:0]              room_above_next,
+  output logic [7:0]              room_ahead,
   output logic                    busy,
 
   output logic                    wr_en,
@@ -132,18 +132,13 @@ module rcm_port_write_queue
   assign wr_data = {{(SLOT_W - MSG_W){1'b0}}, slot_msg[read_pointer]};
   assign room = 3'(WRITE_QUEUE_DEPTH) - count + 3'(busy);
 
-  // The bank choice reads the next room as flags (more than 0 to 3 slots),
-  // compared ahead for each number of arrivals.
+  // The bank choice reads the next room as flags (more than i slots after a
+  // arrivals), which are room_ahead[i + a], compared ahead of the arrivals.
   always_comb begin
     logic [2:0] base;
     base = count - 3'(busy);
-    for (int i = 0; i < 4; i++) begin
-      room_above_next[i] = 1'b0;
-      for (int a = 0; a <= 4; a++) begin
-        if (int'(arrivals) == a) begin
-          room_above_next[i] = 4'(base) + 4'(a) <= 4'(7 - i);
-        end
-      end
+    for (int j = 0; j < 8; j++) begin
+      room_ahead[j] = 4'(base) + 4'(j) <= 4'(7);
     end
   end
 
