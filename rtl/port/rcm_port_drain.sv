@@ -222,12 +222,14 @@ module rcm_port_drain
     end
   end
 
+  // Only the slice is held without a drain, because hdr_slice follows it.
+  // The others are read only with held_valid.
   always_ff @(posedge clk) begin
+    held_queue <= winner_index;
+    held_entry <= winner_entry;
+    held_aux <= winner_aux[LINE_W-1:0];
     if (drain_valid) begin
-      held_queue <= winner_index;
-      held_entry <= winner_entry;
       held_slice <= winner_slice;
-      held_aux <= winner_aux[LINE_W-1:0];
     end
   end
 
