@@ -274,6 +274,11 @@ module rcm_port
     .credit_ok       (credit_ok)
   );
 
+  // the bank choice reads the comparisons, so the banks' registered flags are not read
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [HDR_BANKS-1:0][3:0] bank_above;
+  /* verilator lint_on UNUSEDSIGNAL */
+
   for (genvar b = 0; b < HDR_BANKS; b++) begin : g_bank
     rcm_port_free_list #(
       .ENTRIES (BANK_ENTRIES)
@@ -284,7 +289,7 @@ module rcm_port
       .release_valid  (free_valid && free_entry[7:6] == 2'(b)),
       .release_index  (free_entry[5:0]),
       .prefetch_entry (bank_entry[b]),
-      .prefetch_above (),
+      .prefetch_above (bank_above[b]),
       .prefetch_ahead (bank_ahead[b]),
       .free_count     (bank_free_count[b])
     );

@@ -158,8 +158,8 @@ module rcm_port_queues
     return complete_valid && complete_entry == entry;
   endfunction
 
-  function automatic logic [GROUPS-1:0] group_of(input logic [ENTRY_W-1:0] row);
-    return GROUPS'(1) << row[ENTRY_W-1:LOW_W];
+  function automatic logic [GROUPS-1:0] group_of(input logic [ENTRY_W-LOW_W-1:0] group);
+    return GROUPS'(1) << group;
   endfunction
 
   // the snoop count is reached when drained less stored, modulo 512, is below 256
@@ -408,7 +408,7 @@ module rcm_port_queues
       end
       if (drain_queue[q]) begin
         restart_row = restart_row | succ[q].entry;
-        restart_group = restart_group | group_of(succ[q].entry);
+        restart_group = restart_group | group_of(succ[q].entry[ENTRY_W-1:LOW_W]);
       end
       if (first_candidate[q]) begin
         candidate_row = candidate_row | succ[q].entry;
@@ -443,7 +443,7 @@ module rcm_port_queues
     advance_group = '0;
     for (int g = 0; g < GROUPS; g++) begin
       if (refill_group[g]) begin
-        advance_group = advance_group | group_of(group_link[g].entry);
+        advance_group = advance_group | group_of(group_link[g].entry[ENTRY_W-1:LOW_W]);
       end
     end
   end
@@ -452,7 +452,7 @@ module rcm_port_queues
     refill_valid_next = early_valid;
     refill_queue_next = early_queue;
     refill_row_next = early_row;
-    refill_group_next = group_of(early_row);
+    refill_group_next = group_of(early_row[ENTRY_W-1:LOW_W]);
     if (restart) begin
       refill_valid_next = 1'b1;
       refill_queue_next = drain_queue;
