@@ -47,3 +47,7 @@ rcm_port_r3_route,rcm_port,detailed route,-85.1,-102760.9,-106.5,,135640,19752.9
 rcm_port_signoff,rcm_port,sign-off,-394.7,,-59.9,,,,8a0a5aa,routed partition of c2107d3 RTL; slack size drc OPEN; electrical lvs FAIL; lock design bench structure coverage equiv gatesim mutants rtl placement crossings parasitics corners power grid PASS
 rcm_top_relay_cts,rcm_top,clock tree,-406.5,-260848.4,-206.0,,,,16b4aa5,routed partition views one corner a session; 15447 hold buffers then RSZ-0060; clk flops 1330.4 to 1468.5 ps; worst ring_in_valid to ring stage 1 clock gate
 rcm_top_relay_grt,rcm_top,global route,-524.8,-385694.7,-230.6,64,,,16b4aa5,non-default rule taken off 635 clock nets; M2 30 M4 26 M6 8
+rtl_post_freeze_synth_base,rcm_port,synthesis,-238.3,-22597.8,,,,15805.9,10b19e4,frozen RTL; 129707 cells; 715 of 18359 endpoints fail; slack without wires
+rtl_post_freeze_synth,rcm_port,synthesis,11.5,0,,,,16014.7,1c33e6a,five timing changes after the freeze; 132340 cells; no endpoint fails; slack without wires
+rtl_post_freeze_place_base,rcm_port,detailed placement,-249.1,-806682.0,-10.5,,,18491.4,10b19e4,three threads; hold at fast; 139665 cells; 7879 of 49983 endpoints fail; same as round 3
+rtl_post_freeze_place,rcm_port,detailed placement,-206.1,-212438.0,-11.2,,,18661.4,1c33e6a,three threads; hold at fast; 142295 cells; 4928 of 49947 endpoints fail; worst all in the queue refill
