@@ -200,6 +200,43 @@ done here. The slot messages keep the largest share of the negative slack
 still reaches the pointers and the valid of the line output late, at
 -107.1 ps into ``u_output.queue_count``, in both placements.
 
+Clock tree
+----------
+
+Both placements were then taken through ``make port-cts PORT_THREADS=3``. The
+stage reports its own slack after the tree and again after setup and hold
+repair. The named paths after repair were read on ``4_1_cts.odb`` with
+propagated clocks.
+
+=============================================  ==============  ==============
+Figure                                         10b19e4         1c33e6a
+=============================================  ==============  ==============
+WNS after the tree (ps)                        -514.6          -282.9
+TNS after the tree (ps)                        -1,345,209.6    -755,025.8
+WNS after repair (ps)                          -334.3          -217.1
+TNS after repair (ps)                          -1,346,394.8    -818,944.4
+hold after repair, slow and fast (ps)          -68.9, -74.8    -63.9, -61.5
+cells after repair                             151,216         154,006
+``data_ready`` to the output slot gates        -323.5, 6       no path
+``data_ready`` to the line output gate         -225.4, 4       -161.0, 4
+into the write queue slots (``held_msg``)      -262.5, 32      -182.6, 15
+refill loop, ``refill_low`` to ``refill_low``  -284.9, 22      -169.7, 23
+into the header store address                  -215.0, 24      -162.4, 24
+=============================================  ==============  ==============
+
+The frozen RTL gives the -514.6 ps of the round 3 record again, at the slot
+gate enables. With the new RTL the line output gate takes their place after
+the tree (-282.9 ps), but repair brings it to -161.0 ps, well ahead of the
+worst paths. These are now the link table's row writes and the refill:
+
+.. code-block:: text
+
+   -217.1 15 u_queues.link_data[49]$_DFF_P_/QN u_queues.g_row[193].stored[11]$_DFFE_PP_/D
+   -208.5 26 u_queues.staged_queue[9]$_SDFF_PP1_/QN u_queues.refill_low[10]$_DFFE_PP_/D
+
+Hold repair stopped at its 5% buffer cap (RSZ-0060) in both runs, as in the
+round 3 record.
+
 Checks
 ------
 
@@ -228,9 +265,10 @@ into ``early_valid``. It is listed in the testbench notes with the reason
 that no port sees it. ``lock`` was not applicable in the working checkout,
 which has no lock folder beside it.
 
-``make function-rcm_top SIGNOFF_JOBS=3`` on 1c33e6a, whose top holds the new
-partition RTL, passed with 100% of lines and 99.3% of branches, and 30 of 30
-drawn mutants and 17 of 20 in control logic (18 of 20 at the freeze). Two
+``make function-rcm_top SIGNOFF_JOBS=3`` on 1c33e6a and again on 6a828c6,
+whose top holds the new partition RTL, passed both times with 100% of lines
+and 99.3% of branches, and 30 of 30 drawn mutants and 17 of 20 in control
+logic (18 of 20 at the freeze). Two
 survivors are the known ``row_load`` mutants of ports 2 and 7. The third, in
 port 5, holds the idle refill's pick condition at 1, so that the read also
 takes a stale pick. That mutant is not benign. With it applied by hand the
@@ -241,14 +279,11 @@ condition stands in the frozen RTL.
 Not checked
 -----------
 
-The clock tree, routing and sign-off were not run on the new RTL, so the
-slack after the tree, at global route and in sign-off, where three of the
-four reports were made, is not known. In particular the gain at the slot
-gates, which lose their 250 to 300 ps only after the tree, was not measured.
-The ``data_ready`` enable of the line output gate (``u_output.u_line_gate``)
-is unchanged. Its gate is as early in the tree as the slot gates, so it may
-fail after the tree in their place. Equivalence, the netlist benches, the
-four-state reset check and the scan shift simulation were not run on the new
-netlist. The plan still describes the bank choice as reading registered
+Global and detailed routing and sign-off were not run on the new RTL, so the
+slack at global route and in sign-off, where two of the four reports were
+made, is not known. The ``data_ready`` enable of the line output gate
+(``u_output.u_line_gate``) is unchanged and fails after the tree, as shown
+above. Equivalence, the netlist benches, the four-state reset check and the
+scan shift simulation were not run on the new netlist. The plan still describes the bank choice as reading registered
 flags (section Credit check and allocation), and was left as it is because
 none of its figures changes.

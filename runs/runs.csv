@@ -51,3 +51,5 @@ rtl_post_freeze_synth_base,rcm_port,synthesis,-238.3,-22597.8,,,,15805.9,10b19e4
 rtl_post_freeze_synth,rcm_port,synthesis,11.5,0,,,,16014.7,1c33e6a,five timing changes after the freeze; 132340 cells; no endpoint fails; slack without wires
 rtl_post_freeze_place_base,rcm_port,detailed placement,-249.1,-806682.0,-10.5,,,18491.4,10b19e4,three threads; hold at fast; 139665 cells; 7879 of 49983 endpoints fail; same as round 3
 rtl_post_freeze_place,rcm_port,detailed placement,-206.1,-212438.0,-11.2,,,18661.4,1c33e6a,three threads; hold at fast; 142295 cells; 4928 of 49947 endpoints fail; worst all in the queue refill
+rtl_post_freeze_cts_base,rcm_port,clock tree,-334.3,-1346394.8,-74.8,,,19754.8,10b19e4,three threads; after repair; -514.6 after the tree at the slot gate enables; 151216 cells; hold repair at RSZ-0060
+rtl_post_freeze_cts,rcm_port,clock tree,-217.1,-818944.4,-61.5,,,19936.8,1c33e6a,three threads; after repair; -282.9 after the tree at the line output gate enable; 154006 cells; worst link table row writes and refill; hold repair at RSZ-0060
