@@ -276,6 +276,11 @@ partition bench fails its ``snoop_order``, ``reenable`` and ``random`` runs,
 but the top bench has no run that reaches it, and none was added. The same
 condition stands in the frozen RTL.
 
+The four-state reset check (``scripts/four_state.sh``) passed on the
+synthesized netlist of 6a828c6, and the scan shift simulation
+(``scripts/scan_shift.py``) passed on the placement of 1c33e6a, whose 16
+chains hold 15,793 flops, at most 988 a chain.
+
 Not checked
 -----------
 
@@ -283,7 +288,9 @@ Global and detailed routing and sign-off were not run on the new RTL, so the
 slack at global route and in sign-off, where two of the four reports were
 made, is not known. The ``data_ready`` enable of the line output gate
 (``u_output.u_line_gate``) is unchanged and fails after the tree, as shown
-above. Equivalence, the netlist benches, the four-state reset check and the
-scan shift simulation were not run on the new netlist. The plan still describes the bank choice as reading registered
-flags (section Credit check and allocation), and was left as it is because
-none of its figures changes.
+above. ``signoff run signoff/rcm_port.toml --only equiv`` could not run,
+because it needs the routed ``6_final.odb``, so equivalence of the new
+netlist is unproven. The netlist benches of ``gatesim`` were not run. The
+plan still describes the bank choice as reading registered flags (section
+Credit check and allocation), and was left as it is because none of its
+figures changes.
