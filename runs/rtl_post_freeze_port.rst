@@ -87,13 +87,14 @@ dfed742  The bank choice is made for each number of headers (0 to 4)
 
 The registered choice of 4d99eb9 moved the loop's end from the room flags to
 the ranks but left the loop as long as before, and it then failed by 55 to
-110 ps into ``u_bank_choice.rank_slot`` in the three builds that had it. The choice for every accepted count in
-dfed742 leaves only the count itself in the loop.
+110 ps into ``u_bank_choice.rank_slot`` in the three builds that had it. The
+choice for every accepted count in dfed742 leaves only the count itself in
+the loop.
 
-One more drain change was tried and not kept. Reading out the heads of the
-masked and the unmasked round-robin candidates before the choice between them
-(commit 9b41bfd, replaced by 1c33e6a) gave -111.1 ps, 55.6 ps worse than
-without it, because ABC built both 17-way selects as chains.
+One more drain change was tried in an earlier form of 1c33e6a and not kept.
+Reading out the heads of the masked and the unmasked round-robin candidates
+before the choice between them gave -111.1 ps, 55.6 ps worse than without
+it, because ABC built both 17-way selects as chains.
 
 Results
 -------
