@@ -280,7 +280,9 @@ condition stands in the frozen RTL.
 The four-state reset check (``scripts/four_state.sh``) passed on the
 synthesized netlist of 6a828c6, and the scan shift simulation
 (``scripts/scan_shift.py``) passed on the placement of 1c33e6a, whose 16
-chains hold 15,793 flops, at most 988 a chain.
+chains hold 15,793 flops, at most 988 a chain. On the same placement the
+gate of ``make port-gpl`` found no failure in modes ``flow``, ``func`` and
+``shift``, and ``make check-floorplan`` passed every item.
 
 Not checked
 -----------
