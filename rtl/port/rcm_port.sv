@@ -83,10 +83,10 @@ module rcm_port
   logic [3:0][1:0]               rank_bank;
   logic [3:0][1:0]               rank_slot;
   logic [HDR_BANKS-1:0][3:0][5:0] bank_entry;
-  logic [HDR_BANKS-1:0][3:0]     bank_prefetch_above;
+  logic [HDR_BANKS-1:0][7:0]     bank_ahead;
   logic [HDR_BANKS-1:0][6:0]     bank_free_count;
   logic [HDR_BANKS-1:0][2:0]     bank_pop;
-  logic [HDR_BANKS-1:0][3:0]     queue_room_above;
+  logic [HDR_BANKS-1:0][7:0]     queue_room_ahead;
   logic [3:0][LINE_W-1:0]        line_entry;
   logic [3:0]                    line_prefetch_above;
   logic [2:0]                    line_pop;
@@ -274,6 +274,11 @@ module rcm_port
     .credit_ok       (credit_ok)
   );
 
+  // the bank choice reads the comparisons, so the banks' registered flags are not read
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [HDR_BANKS-1:0][3:0] bank_above;
+  /* verilator lint_on UNUSEDSIGNAL */
+
   for (genvar b = 0; b < HDR_BANKS; b++) begin : g_bank
     rcm_port_free_list #(
       .ENTRIES (BANK_ENTRIES)
@@ -284,7 +289,8 @@ module rcm_port
       .release_valid  (free_valid && free_entry[7:6] == 2'(b)),
       .release_index  (free_entry[5:0]),
       .prefetch_entry (bank_entry[b]),
-      .prefetch_above (bank_prefetch_above[b]),
+      .prefetch_above (bank_above[b]),
+      .prefetch_ahead (bank_ahead[b]),
       .free_count     (bank_free_count[b])
     );
 
@@ -303,7 +309,7 @@ module rcm_port
       .rank_bank     (rank_bank),
       .rank_slot     (rank_slot),
       .ranked_index  (ranked_index),
-      .room_above    (queue_room_above[b]),
+      .room_ahead    (queue_room_ahead[b]),
       .busy          (bank_busy[b]),
       .wr_en         (bank_wr_en[b]),
       .wr_addr       (bank_wr_addr[b]),
@@ -311,9 +317,10 @@ module rcm_port
     );
   end
 
-  // the line store has no bank choice, so its free count is not read
+  // the line store has no bank choice, so its free count and comparisons are not read
   /* verilator lint_off UNUSEDSIGNAL */
   logic [LINE_W:0] line_free_count;
+  logic [7:0]      line_ahead;
   /* verilator lint_on UNUSEDSIGNAL */
 
   rcm_port_free_list #(
@@ -326,6 +333,7 @@ module rcm_port
     .release_index  (free_line),
     .prefetch_entry (line_entry),
     .prefetch_above (line_prefetch_above),
+    .prefetch_ahead (line_ahead),
     .free_count     (line_free_count)
   );
 
@@ -333,8 +341,9 @@ module rcm_port
     .clk            (clk),
     .rst_n          (core_rst_n),
     .free_count     (bank_free_count),
-    .prefetch_above (bank_prefetch_above),
-    .room_above     (queue_room_above),
+    .prefetch_ahead (bank_ahead),
+    .room_ahead     (queue_room_ahead),
+    .ranked_valid   (ranked_valid),
     .rank_ok        (rank_ok),
     .rank_bank      (rank_bank),
     .rank_slot      (rank_slot)
