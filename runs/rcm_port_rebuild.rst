@@ -39,7 +39,7 @@ Figure                             rcm_port_round3     this run
 =================================  ==================  ==================
 cells after synthesis              129,707             129,707
 cells after placement              139,665             140,817
-WNS after detailed placement       -249.1              -246.4
+WNS after detailed placement       -249.1              -247.0
 cells after the tree               151,205             152,382
 WNS after tree and repair, slow    -350.6              -317.6
 hold after repair, slow / fast     n/a / -74.7         -35.0 / -42.0

@@ -53,3 +53,9 @@ rtl_post_freeze_place_base,rcm_port,detailed placement,-249.1,-806682.0,-10.5,,,
 rtl_post_freeze_place,rcm_port,detailed placement,-206.1,-212438.0,-11.2,,,18661.4,1c33e6a,three threads; hold at fast; 142295 cells; 4928 of 49947 endpoints fail; worst all in the queue refill
 rtl_post_freeze_cts_base,rcm_port,clock tree,-334.3,-1346394.8,-74.8,,,19754.8,10b19e4,three threads; after repair; -514.6 after the tree at the slot gate enables; 151216 cells; hold repair at RSZ-0060
 rtl_post_freeze_cts,rcm_port,clock tree,-217.1,-818944.4,-61.5,,,19936.8,1c33e6a,three threads; after repair; -282.9 after the tree at the line output gate enable; 154006 cells; worst link table row writes and refill; hold repair at RSZ-0060
+rcm_port_rebuild_place,rcm_port,detailed placement,-247.0,-839576.7,-6.9,,,18560.1,957bb80,empty build folder; frozen RTL 10b19e4; one tie cell a load (76 TIELO 1024 TIEHI); 140817 cells; eight threads 31 min
+rcm_port_rebuild_cts,rcm_port,clock tree,-317.6,-1167608.7,-42.0,,,19824.4,957bb80,after repair; 7470 hold buffers then RSZ-0060; worst data_ready to output slot gate enables; 152382 cells
+rcm_port_rebuild_grt,rcm_port,global route,-285.4,-1296182.1,-38.3,39472,,19824.4,957bb80,first result; M3 30191 M5 8654; worst allocation loop 27 levels
+rcm_top_rebuild_place,rcm_top,repair,-152.5,-73654.3,,,,,71dee0f,empty build folder; frozen RTL 10b19e4; placed partition views of rcm_port_rebuild; 46 min on six threads
+rcm_top_rebuild_cts,rcm_top,clock tree,-406.5,-283954.6,-166.0,,,,71dee0f,views of the partition with its tree; interface latency 536.7 ps as clock tree path; 15452 hold buffers then RSZ-0060; clk flops 1468.4 to 1609.9 ps
+rcm_top_rebuild_grt,rcm_top,global route,-441.6,-403095.9,-191.1,65,,,71dee0f,M2 32 M4 26 M6 7; 8 min on ten threads
