@@ -2,6 +2,11 @@ include = "signoff/rcm_top.limits.toml"
 design = "designs/rcm_top.json"
 patience = 6
 
+# views of the partition that the top reads; the top built on the views of the
+# partition with its tree is judged with -D port_views=build/rcm_port/abstract_cts
+[vars]
+port_views = "build/rcm_port/abstract"
+
 [files]
 synth = "build/rcm_top/results/1_synth.v"
 odb = "build/rcm_top/results/6_final.odb"
@@ -9,9 +14,9 @@ gds = "build/rcm_top/results/6_final.gds"
 
 [[macro]]
 name = "rcm_port"
-lef = "build/rcm_port/abstract/rcm_port.lef"
+lef = "$port_views/rcm_port.lef"
 gds = "build/rcm_port/results/6_final.gds"
-lib = { slow = "build/rcm_port/abstract/rcm_port_slow.lib", typical = "build/rcm_port/abstract/rcm_port_typical.lib", fast = "build/rcm_port/abstract/rcm_port_fast.lib" }
+lib = { slow = "$port_views/rcm_port_slow.lib", typical = "$port_views/rcm_port_typical.lib", fast = "$port_views/rcm_port_fast.lib" }
 
 [[macro]]
 name = "fakeregfile_64x64"

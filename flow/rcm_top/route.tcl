@@ -16,13 +16,3 @@ detailed_route -droute_end_iter [expr {$rounds - 1}] \
   -output_drc $stage_dir/reports/route_drc.rpt -drc_report_iter_step 5 -verbose 1
 save_stage 5_2_route
 
-# The kit's technology LEF has no antenna rules, so this only confirms that
-# nothing is checked.
-check_antennas -report_file $stage_dir/reports/antennas.rpt
-
-# fill
-filler_placement {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L
-  DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L}
-check_placement -verbose
-global_connect
-save_stage 5_3_fill

@@ -120,8 +120,11 @@ $(TOP_BUILD)/5_1_grt.odb: $(TOP_BUILD)/4_1_cts.odb $(TOP_FLOW)/grt.tcl
 
 top-grt: $(TOP_BUILD)/5_1_grt.odb
 
-$(TOP_BUILD)/5_3_fill.odb: $(TOP_BUILD)/5_1_grt.odb $(TOP_FLOW)/route.tcl
+$(TOP_BUILD)/5_2_route.odb: $(TOP_BUILD)/5_1_grt.odb $(TOP_FLOW)/route.tcl
 	$(call top_stage,route)
+
+$(TOP_BUILD)/5_3_fill.odb: $(TOP_BUILD)/5_2_route.odb $(TOP_FLOW)/fill.tcl
+	$(call top_stage,fill)
 
 $(TOP_BUILD)/results/6_final.odb: $(TOP_BUILD)/5_3_fill.odb $(TOP_FLOW)/final.tcl $(TOP_FLOW)/report.tcl
 	$(call top_stage,final)
