@@ -4,7 +4,8 @@ rcm_top rebuilt to a detailed route with the interface latency of the partition
 The top was built again from an empty build folder with the frozen RTL
 (commit 10b19e4) and the flow of commit 71dee0f: synthesis, floorplan,
 placement, the clock tree, global route, one round of detailed routing,
-fill, the final database and the GDS. The partition views are those of run
+fill, the final database and the GDS (``make top-route TOP_ROUTE_ROUNDS=1
+TOP_EMPTY_PARTITION=1``). The partition views are those of run
 record "rcm_port rebuilt to global route with a tie cell a load": the views of
 the placed partition for floorplan and placement, and the views of the
 partition with its tree (``4_1_cts.odb``) from the clock tree on. No
@@ -96,8 +97,47 @@ the levels below the gate. A tree built with ``-balance_levels`` gave the same
 figures after the tree (-439.0 ps, hold -194.2 ps, flops 1,473.9 to 1,615.3
 ps) and was not taken further.
 
+Detailed route, fill and GDS
+----------------------------
+
+``detailed_route`` with one round (``TOP_ROUTE_ROUNDS=1``) on eleven threads,
+beside a clean-clone CI run and two helper builds for most of the time. Pin
+access took 9 minutes and the round 49 minutes (peak 22.2 GB), against
+31 minutes and 1 h 34 min in the last run, and left 54,300 violations
+against 70,267:
+
+.. code-block:: text
+
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   CutSpcTbl            0      0      0      0    804      0    523      0    482      0     17      0
+   EOL                  0   3861      0    770      0    808      0     30      0     29      0      0
+   Metal Spacing        8   1713      0   3061      0   1627      0     35      0     55      0      0
+   Recheck             23   7860      0   5715      0   2230      0    671      0    152      0      9
+   Short                0   6653    284   1745     69   2850     68    341     59   1197      8      2
+   eolKeepOut           0  19653      0   2717      0   4216      0    177      0    438      0      0
+
+The fill step stopped at first on ``[ERROR DPL-0050] No fillers found for
+RVTN``, since it listed only LVT fillers while the rows also hold RVT cells.
+Fill is now a stage of its own (``flow/rcm_top/fill.tcl``), which places both
+kinds, and the routed database did not have to be built again. It placed
+492,731 fillers. The final stage extracted the top with the kit's RC rules
+and read the SPEF at both corners:
+
+.. code-block:: text
+
+   worst slack max -525.3
+   tns max -505637.3
+   worst slack min -214.5
+   tns min -614433.8
+
+The wires still short, so these figures are estimates. The GDS was streamed
+with every ``rcm_port`` cell empty (``reports/gds.txt``), since the partition
+has no GDS in this run.
+
+.. image:: rcm_top_route.png
+
 Not run
 -------
 
-The partition's GDS, the top's sign-off run, flat timing and the top's
-hand-off views.
+A second detailed route round, the partition's GDS, the top's drc, lvs and
+routing checks, flat timing and the top's hand-off views.

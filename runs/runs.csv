@@ -59,3 +59,4 @@ rcm_port_rebuild_grt,rcm_port,global route,-285.4,-1296182.1,-38.3,39472,,19824.
 rcm_top_rebuild_place,rcm_top,repair,-152.5,-73654.3,,,,,71dee0f,empty build folder; frozen RTL 10b19e4; placed partition views of rcm_port_rebuild; 46 min on six threads
 rcm_top_rebuild_cts,rcm_top,clock tree,-406.5,-283954.6,-166.0,,,,71dee0f,views of the partition with its tree; interface latency 536.7 ps as clock tree path; 15452 hold buffers then RSZ-0060; clk flops 1468.4 to 1609.9 ps
 rcm_top_rebuild_grt,rcm_top,global route,-441.6,-403095.9,-191.1,65,,,71dee0f,M2 32 M4 26 M6 7; 8 min on ten threads
+rcm_top_rebuild_route,rcm_top,final,-525.3,-505637.3,-214.5,,54300,,1e78beb,one detailed route round on eleven threads 49 min peak 22.2 GB; extracted with shorts so an estimate; GDS with rcm_port empty

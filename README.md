@@ -9,14 +9,18 @@ coherence engine and returns freed credits to the transmit side. The top,
 `rcm_top`, holds the eight partitions, the header crossbar to the engine's
 four slices, the register splitter and the fabric ring stages.
 
-The design is not signed off. The RTL is frozen (commit 10b19e4). The
-partition is routed, filled and streamed out, with 135,640 routing
-violations left because its global route overflows on M3 and M5 over the
-queue logic, and its sign-off run reported every check but routing, levels,
-goals, faults and record (runs/rcm_port_signoff.rst). The top has its clock
-tree and global route with the routed partition's views (overflow 64); its
-detailed route was in its second round when the working window closed. The
+The design is not signed off. The RTL was frozen at commit 10b19e4, and the
+partition has since taken five timing changes, each for a path that a run
+record names (runs/rtl_post_freeze_port.rst). Both levels were built again
+from an empty build folder with the frozen RTL. The partition reaches global
+route, where it still overflows on M3 and M5 (39,472), so it has no routed
+database in that build (runs/rcm_port_rebuild.rst); its last routed database,
+GDS and sign-off run are of the round 3 RTL (runs/rcm_port_signoff.rst). The
+top is routed with one detailed route round (54,300 violations), filled and
+streamed out with the partitions empty (runs/rcm_top_rebuild_route.rst). The
 open items are listed below and in `signoff/pending`.
+
+![rcm_top routed at 943 ps, partitions as blocks](runs/rcm_top_route.png)
 
 ![rcm_top placed at 943 ps with the crossbar relay stages](runs/rcm_top_relay_place.png)
 
@@ -39,15 +43,16 @@ only, so every timing figure is an estimate.
 | partition cells, planned 52,000 | at most 78,000 | 129,707 with buffers at synthesis, 151,205 after the tree | rcm_port_round3, e394095 |
 | top cells, planned 32,000 | at most 48,000 | 115,165 with the relay stages | rcm_top_relay_place, 10b19e4 |
 | partition starting utilization | 52% | 53.4% with the west pin channels | rcm_port_route, 0678e61 |
-| partition WNS, placed | >= -47 ps | -249.1 ps | rcm_port_round3, e394095 |
-| partition WNS after the tree, global route | >= -47 ps | -350.6 ps, -323.2 ps | rcm_port_round3, e394095 |
-| partition global route overflow | 0 | 48,029 (M3 37,389, M5 10,234), router's first result | rcm_port_round3, e394095 |
+| partition WNS, placed | >= -47 ps | -206.1 ps with the changes after the freeze; -247.0 ps with the frozen RTL | rtl_post_freeze_place, 1c33e6a; rcm_port_rebuild, 957bb80 |
+| partition WNS after the tree and repair, global route | >= -47 ps | -217.1 ps with the changes after the freeze; -317.6 ps, -285.4 ps with the frozen RTL | rtl_post_freeze_cts, 1c33e6a; rcm_port_rebuild, 957bb80 |
+| partition global route overflow | 0 | 39,472 (M3 30,191, M5 8,654), router's first result | rcm_port_rebuild, 957bb80 |
 | partition detailed route | 0 violations | 135,640 after two rounds (178,086 after one); GDS written | rcm_port_detail_route, c2107d3 |
 | partition WNS and hold, routed and extracted | >= -47 ps, >= 0 | -85.1 ps, -106.5 ps in the flow; -394.7 ps, -59.9 ps in sign-off (estimates, wires shorted) | rcm_port_detail_route, c2107d3; rcm_port_signoff, 8a0a5aa |
 | top WNS, placed (mode flow) | >= -47 ps | -154.6 ps; crossbar +121.4 ps, worst `ring_in` to stage 1 | rcm_top_relay_place, 10b19e4 |
-| top WNS after the tree, at global route (mode flow) | >= -47 ps | -406.5 ps, -524.8 ps; hold -206.0 ps, -230.6 ps | rcm_top_relay_route, 16b4aa5 |
-| top global route overflow | 0 | 64 | rcm_top_relay_route, 16b4aa5 |
-| clock skew of the top's own clk flops | 100 ps | 138.1 ps (1,330.4 to 1,468.5 ps) | rcm_top_relay_route, 16b4aa5 |
+| top WNS after the tree, at global route (mode flow) | >= -47 ps | -406.5 ps, -441.6 ps; hold -166.0 ps, -191.1 ps | rcm_top_rebuild_route, 71dee0f |
+| top routed and extracted (mode flow) | >= -47 ps, >= 0, 0 violations | -525.3 ps, hold -214.5 ps, 54,300 violations after one round (estimates, wires shorted) | rcm_top_rebuild_route, 1e78beb |
+| top global route overflow | 0 | 65 | rcm_top_rebuild_route, 71dee0f |
+| clock skew of the top's own clk flops | 100 ps | 141.5 ps (1,468.4 to 1,609.9 ps) | rcm_top_rebuild_route, 71dee0f |
 | B0 header outputs at 55% on the east edge | >= 0 ps | +36.5 ps after one repair | rcm_top_b0, d69e32a |
 | B0 flit inputs at 50% | >= 0 ps | +183.2 ps | rcm_top_b0, d69e32a |
 | clock skew of the partition's register tree | 100 ps | about 330 ps after the tree | rcm_port_round3, e394095 |
@@ -63,7 +68,8 @@ only, so every timing figure is an estimate.
 RTL freeze: the RTL is frozen at commit 10b19e4 (run record
 `runs/rtl_freeze.rst`), with the outline 1,402.704 x 355.050 um (3.95:1).
 From there on an RTL change needs a reason from a report, a review row or a
-failing test.
+failing test. The partition's changes after the freeze, each with the report
+line behind it, are in `runs/rtl_post_freeze_port.rst`.
 
 Closed:
 - interface specification (`doc/interface.rst`), plan (`doc/plan.rst`),
@@ -81,9 +87,10 @@ Closed:
 Open:
 - cell counts of both levels far above the plan (review rows A8 and A9, and
   the synthesis records)
-- partition timing, routed and extracted: the queue refill loop (-394.7 ps
-  at the slow corner), the `data_ready` gate enables and hold at -59.9 ps
-  (runs/rcm_port_signoff.rst)
+- partition timing: with the changes after the freeze, -206.1 ps placed and
+  -217.1 ps after the tree, now in the link table row writes and the queue
+  refill (runs/rtl_post_freeze_port.rst); routed and extracted figures are of
+  the round 3 RTL only (runs/rcm_port_signoff.rst)
 - top timing after the tree and at global route: `ring_in_valid` into the
   clock gate of ring stage 1, which loses the 250 ps of tree below the gate
   (-524.8 ps), and the core reset copies into the slice credit counters
@@ -91,11 +98,13 @@ Open:
   the top's clk tree is 1.3 to 1.5 ns deep, 138 ps of skew among its flops
   (runs/rcm_top_relay_route.rst)
 - the crossbar capacity margin (review row A7)
-- the partition route: 135,640 violations after two rounds, following the
-  global route overflow on M3 and M5 over the queue logic; in sign-off, drc
-  and lvs (1,944 shorts) fail on it, and electrical on 698 slew misses, the
-  worst from one tie cell behind the eight constant credit bits
-- the top's detailed route: the first round left 70,267 violations, most of them end-of-line keep-out and shorts on M2, and the second had 42,008 at half way when the window closed (runs/rcm_top_relay_route.rst); its GDS and sign-off run
+- the partition route: the global route overflows on M3 and M5 (39,472 in
+  runs/rcm_port_rebuild.rst) while M6 is at 16%, and the last detailed route
+  left 135,640 violations; in sign-off, drc and lvs (1,944 shorts) fail on it,
+  and electrical on 698 slew misses, the worst from one tie cell behind the
+  eight constant credit bits, which the flow now splits into a tie cell a load
+- the top's detailed route: 54,300 violations after one round, most of them
+  end-of-line keep-out and shorts on M2 (runs/rcm_top_rebuild_route.rst); the top's drc, lvs and routing checks
 - flat timing across the hierarchy (`make flat-timing`), the top's hand-off
   views, `make signoff` from a clean checkout, and the B0 ECO
 
