@@ -6,6 +6,11 @@ read_stage 2_3_pdn.odb
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
+# The fanout trees that ABC builds group their loads by netlist order, so each
+# buffer's ten loads end up scattered over the queue table. They are removed
+# here and repair_design rebuilds them from the placement.
+remove_buffers
+
 # A first placement without the pins gives the flops a location, and the
 # chains are stitched by it before the real placement.
 global_placement -skip_io -density $::env(PLACE_DENSITY)
