@@ -47,3 +47,5 @@ rcm_port_r3_route,rcm_port,detailed route,-85.1,-102760.9,-106.5,,135640,19752.9
 rcm_port_signoff,rcm_port,sign-off,-394.7,,-59.9,,,,8a0a5aa,routed partition of c2107d3 RTL; slack size drc OPEN; electrical lvs FAIL; lock design bench structure coverage equiv gatesim mutants rtl placement crossings parasitics corners power grid PASS
 rcm_top_relay_cts,rcm_top,clock tree,-406.5,-260848.4,-206.0,,,,16b4aa5,routed partition views one corner a session; 15447 hold buffers then RSZ-0060; clk flops 1330.4 to 1468.5 ps; worst ring_in_valid to ring stage 1 clock gate
 rcm_top_relay_grt,rcm_top,global route,-524.8,-385694.7,-230.6,64,,,16b4aa5,non-default rule taken off 635 clock nets; M2 30 M4 26 M6 8
+rcm_port_e552398_grt,rcm_port,global route,-285.4,-1296182,-38.3,39472,,19824.4,e552398,round 3 partition RTL; first result; M3 78.0% 30191; M5 65.3% 8654; 152382 cells; worst free list prefetch to write queue slot (27 levels)
+rcm_port_unbuffered_grt,rcm_port,global route,-436.1,-2346978,-86.8,1556,,20490.3,04501e5,synthesis buffers removed before placement (17092) and rebuilt by repair_design (20983 in 3786 nets); M3 739 M5 476 (were 30191 and 8654 at e552398); M3 64.5% used; wirelength 1751674 um; 147814 cells; four threads

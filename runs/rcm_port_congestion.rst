@@ -1,0 +1,170 @@
+rcm_port global route overflow and the synthesis buffer trees
+==============================================================
+
+The global route of ``build/rcm_port`` at commit e552398 (partition RTL of
+round 3) overflowed by 39,472, nearly all of it on the two vertical layers.
+Its databases were read to find the cause, and the partition was then taken
+again from ``2_3_pdn.odb`` of that build through placement, clock tree and
+global route with one change to global placement, on four threads in a build
+folder of its own. Timing is read in mode ``flow`` with 5% OCV, setup at the
+slow corner and hold at both. The register files have a typical view only, so
+every timing figure is an estimate.
+
+.. image:: rcm_port_congestion_before.png
+
+.. image:: rcm_port_congestion.png
+
+The pictures are the router's congestion maps before (top) and after the
+change, cut by ``scripts/crop_picture.py``.
+
+Cause
+-----
+
+The router's congestion report lists 10,000 vertical gcells, which hold
+22,289 of the overflow. The cells inside them and the nets through them were
+sorted by module. Named cells carry their instance path. A cell that
+synthesis left unnamed takes the module of most of the named cells that it
+reaches through nets of at most 16 pins, repeated until nothing changes.
+
+=========================  =======  ==============  ============  ===========================
+Module                     Cells    Cells in the    Nets through  Nets taller than wide and
+                                    overflowing     them          over 20 um (count, summed
+                                    gcells                        height in um)
+=========================  =======  ==============  ============  ===========================
+``u_queues``               78,929   11,776 (89%)    83%           8,309, 368,708
+``u_hdr_bank*`` buffers    3,643    510             4.0%          1,479, 81,693
+``u_output``               7,300    154             6.0%          1,088, 68,244
+``u_unpacker``             7,169    216             4.0%          1,294, 50,424
+``g_bank[*].u_write_queue``  23,398   199             0.7%          1,285, 41,360
+``u_line_list``            5,444    71              0.8%          452, 18,126
+``u_drain``                348      1               0.0%          54, 2,654
+=========================  =======  ==============  ============  ===========================
+
+The queue table is half of the partition (52% of the 152,382 cells, 9,631 of
+19,824 um2) and almost closed on itself, with 77,238 internal nets and 1,435
+that leave it. It was placed as one block 90 um wide and 170 um tall (x 17 to
+108 um, y 71 to 239 um, 10th to 90th percentile), which is the hot band of the
+picture. The pin boxes of its nets add up to 537,462 um in height against
+216,530 um in width. The nets that span the cut at y = 160 um number 3,185 in
+the west half, for about 3,540 tracks on M3 and M5 there, and 2,067 in the
+east half.
+
+More than half of that height comes from the fanout trees that ABC built. In
+the global placement of the same build, 17,000 nets are driven by a
+synthesis ``BUFx2`` and hold 387,215 um of the 998,119 um summed height of all
+nets. Within the queue table the figure is 278,173 of 517,136 um, from 10,229
+such nets. A tree groups its loads in netlist order, so each buffer drives ten
+flops or muxes that lie anywhere in the table, and 3,405 of the table's tall
+nets are such 11-pin nets. The flow had never removed these buffers, and
+``repair_design`` only adds to them.
+
+The macros are a smaller share. Their M4 pins face the logic, but the output
+registers of line chunk 1 (128 ``data_line`` and 256 ``slot_line`` flops) sit
+at the south edge beside ``u_mem2`` and ``u_mem3`` while their pins are on the
+north edge, and the write queues of banks 0 and 2 sit in the south half while
+their macros stand at the north ends. ``u_output`` nets are four times taller
+than wide, but their summed height is a seventh of the queue table's.
+
+Change
+------
+
+``flow/rcm_port/global_place.tcl`` runs ``remove_buffers`` before the first
+placement. It removed 17,092 buffers, and ``repair_design`` in the repair
+stage rebuilt the trees from the placement with 20,983 buffers in 3,786 nets
+(8,217 in 2,249 nets before). Floorplan, density and router settings are
+unchanged.
+
+Results
+-------
+
+==================================  ===============  ===============
+Figure                              before           after
+==================================  ===============  ===============
+cells after detailed placement      140,817          136,292
+WNS after detailed placement        -247.0           -389.4
+WNS after tree and repair           -317.6           -399.9
+hold after repair, slow / fast      -35.0 / -42.0    -85.8 / -95.2
+hold buffers (RSZ-0060 at 5%)       7,470            7,253
+cells after the tree                152,382          147,814
+WNS at global route                 -285.4           -436.1
+TNS at global route                 -1,296,182       -2,346,978
+hold at global route, slow / fast   -35.8 / -38.3    -72.3 / -86.8
+clock latency, earliest / latest    242.9 / 584.1    248.5 / 658.2
+global route wire length (um)       2,037,856        1,751,674
+overflow M2                         72               28
+overflow M3                         30,191           739
+overflow M4                         463              239
+overflow M5                         8,654            476
+overflow M6                         92               74
+overflow, total                     39,472           1,556
+==================================  ===============  ===============
+
+The router's first result after the change, with no rip-up round:
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2              647585        360059           55.60%             3 /  0 / 28
+   M3             1581599       1020039           64.49%             0 /  7 / 739
+   M4             1045853        459441           43.93%             4 /  0 / 239
+   M5             1180571        575583           48.75%             0 /  5 / 476
+   M6              796860        113189           14.20%             3 /  0 / 74
+   Total          5252468       2528311           48.14%            10 / 12 / 1556
+
+The queue table now spans x 20 to 121 um and y 44 to 212 um. Its summed net
+height fell to 327,537 um, its tall nets to 4,792 with 176,208 um, and the
+nets over the west half of the y = 160 um cut to 2,097. The report lists 799
+overflowing vertical gcells, 53% of whose cells are in the queue table and
+21% in the write queues. The stages took 4.7 min (placement), 14.7 min
+(repair), 2.8 min (detailed placement), 13.1 min (tree) and 13.9 min (global
+route, 11.5 min of it pin access) on four threads.
+
+Timing
+------
+
+Slack is worse by 151 ps at global route. The speed script of ABC had sized
+its trees for the critical nets, while ``repair_design`` rebuilds them for
+slew, capacitance and fanout only. ``repair_timing``, with the same limits,
+ends at -389.2 ps (-246.4 ps before). The worst paths are a
+write queue's count into its write address (20 levels, -436.1 ps) and the
+allocation loop from a write queue's room flags into another bank's slots
+(-430.3 ps, against -285.4 ps before). Hold is worse because the tree's latest
+leaves, at the register files, came 74 ps later, and the hold repair stopped
+at the 5% buffer cap in both runs.
+
+Tried and not adopted
+---------------------
+
+A fence across the full core width between the macro groups was placed
+around the queue table's cells for global placement and removed afterwards,
+so that it would lie wide rather than tall. The global placer treats such a
+region as closed to all other cells. Each trial was compared by a global route
+of the placement alone, with the same adjustments and without pin access
+(the unchanged placement gives 25,276 there):
+
+===================  ========  ======  ======  ======  ======
+Fence (y, um)        Total     M2      M3      M4      M5
+===================  ========  ======  ======  ======  ======
+none                 25,276    28      19,597  213     5,413
+68 to 196            25,918    1,675   16,388  1,315   6,177
+64 to 200            51,783    85      42,482  158     8,986
+===================  ========  ======  ======  ======  ======
+
+With the fence at 68 to 196 um the table's nets became wider than tall
+(summed height over width 0.84 instead of 2.77), but the rest of the logic was
+split between the two ends and every path from the flit side to the output
+side crossed the table, so the overflow only moved. The taller fence packed
+the other logic to 57% of its area, at the density target. A fence from 72 to
+192 um stopped with ``GPL-0307`` (divergence), since the table's cells filled
+58% of it.
+
+Not run
+-------
+
+Detailed routing, extraction and sign-off of this placement. ``port-gpl``
+with its gate, ``scripts/check_floorplan.tcl`` and the scan shift simulation
+were not run on the new placement, although the chains were stitched as before
+(16 chains of at most 988 flops). Removing buffers leaves the logic unchanged,
+but no equivalence check was run on this netlist. The timing loss needs
+its own work before this placement can be taken further, since the allocation
+loop was already the worst path.
