@@ -26,19 +26,19 @@ sorted by module. Named cells carry their instance path. A cell that
 synthesis left unnamed takes the module of most of the named cells that it
 reaches through nets of at most 16 pins, repeated until nothing changes.
 
-=========================  =======  ==============  ============  ===========================
-Module                     Cells    Cells in the    Nets through  Nets taller than wide and
-                                    overflowing     them          over 20 um (count, summed
-                                    gcells                        height in um)
-=========================  =======  ==============  ============  ===========================
-``u_queues``               78,929   11,776 (89%)    83%           8,309, 368,708
-``u_hdr_bank*`` buffers    3,643    510             4.0%          1,479, 81,693
-``u_output``               7,300    154             6.0%          1,088, 68,244
-``u_unpacker``             7,169    216             4.0%          1,294, 50,424
-``g_bank[*].u_write_queue``  23,398   199             0.7%          1,285, 41,360
-``u_line_list``            5,444    71              0.8%          452, 18,126
-``u_drain``                348      1               0.0%          54, 2,654
-=========================  =======  ==============  ============  ===========================
+=============================  =======  ==============  ============  ===========================
+Module                         Cells    Cells in the    Nets through  Nets taller than wide and
+                                        overflowing     them          over 20 um (count, summed
+                                        gcells                        height in um)
+=============================  =======  ==============  ============  ===========================
+``u_queues``                   78,929   11,776 (89%)    83%           8,309, 368,708
+``u_hdr_bank*`` buffers        3,643    510             4.0%          1,479, 81,693
+``u_output``                   7,300    154             6.0%          1,088, 68,244
+``u_unpacker``                 7,169    216             4.0%          1,294, 50,424
+``g_bank[*].u_write_queue``    23,398   199             0.7%          1,285, 41,360
+``u_line_list``                5,444    71              0.8%          452, 18,126
+``u_drain``                    348      1               0.0%          54, 2,654
+=============================  =======  ==============  ============  ===========================
 
 The queue table is half of the partition (52% of the 152,382 cells, 9,631 of
 19,824 um2) and almost closed on itself, with 77,238 internal nets and 1,435
@@ -53,8 +53,8 @@ More than half of that height comes from the fanout trees that ABC built. In
 the global placement of the same build, 17,000 nets are driven by a
 synthesis ``BUFx2`` and hold 387,215 um of the 998,119 um summed height of all
 nets. Within the queue table the figure is 278,173 of 517,136 um, from 10,229
-such nets. A tree groups its loads in netlist order, so each buffer drives ten
-flops or muxes that lie anywhere in the table, and 3,405 of the table's tall
+such nets. ABC builds each tree without placement, so a buffer drives ten flops
+or muxes that can lie anywhere in the table, and 3,405 of the table's tall
 nets are such 11-pin nets. The flow had never removed these buffers, and
 ``repair_design`` only adds to them.
 
