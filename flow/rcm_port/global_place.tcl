@@ -6,10 +6,17 @@ read_stage 2_3_pdn.odb
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
-# The fanout trees that ABC builds group their loads by netlist order, so each
-# buffer's ten loads end up scattered over the queue table. They are removed
-# here and repair_design rebuilds them from the placement.
-remove_buffers
+# ABC builds its fanout trees without placement, so each buffer in the queue
+# table drives ten loads spread over the whole table. Those buffers are removed
+# and repair_design rebuilds the trees from the placement. The other trees are
+# kept, because the allocation loop runs through them.
+set queue_buffers {}
+foreach inst [module_cells u_queues] {
+  if {[regexp {^_[0-9]+_$} [$inst getName]] && [string match BUF* [[$inst getMaster] getName]]} {
+    lappend queue_buffers [$inst getName]
+  }
+}
+remove_buffers {*}$queue_buffers
 
 # A first placement without the pins gives the flops a location, and the
 # chains are stitched by it before the real placement.
