@@ -3,19 +3,19 @@ rcm_port global route overflow and the synthesis buffer trees
 
 The global route of ``build/rcm_port`` at commit e552398 (partition RTL of
 round 3) overflowed by 39,472, nearly all of it on the two vertical layers.
-Its databases were read to find the cause, and the partition was then taken
-again from ``2_3_pdn.odb`` of that build through placement, clock tree and
-global route with one change to global placement, on four threads in a build
-folder of its own. Timing is read in mode ``flow`` with 5% OCV, setup at the
-slow corner and hold at both. The register files have a typical view only, so
-every timing figure is an estimate.
+Its databases were read to find the cause. The partition was then taken again
+from ``2_3_pdn.odb`` of that build through placement, clock tree and global
+route twice, each time with one change to global placement, on four threads
+in a build folder of its own. Timing is read in mode ``flow`` with 5% OCV,
+setup at the slow corner and hold at both. The register files have a typical
+view only, so every timing figure is an estimate.
 
 .. image:: rcm_port_congestion_before.png
 
 .. image:: rcm_port_congestion.png
 
 The pictures are the router's congestion maps before (top) and after the
-change, cut by ``scripts/crop_picture.py``.
+change that the flow keeps, cut by ``scripts/crop_picture.py``.
 
 Cause
 -----
@@ -68,79 +68,116 @@ than wide, but their summed height is a seventh of the queue table's.
 Change
 ------
 
-``flow/rcm_port/global_place.tcl`` runs ``remove_buffers`` before the first
-placement. It removed 17,092 buffers, and ``repair_design`` in the repair
-stage rebuilt the trees from the placement with 20,983 buffers in 3,786 nets
-(8,217 in 2,249 nets before). Floorplan, density and router settings are
-unchanged.
+``flow/rcm_port/global_place.tcl`` removes the queue table's synthesis
+buffers before the first placement, and ``repair_design`` in the repair stage
+rebuilds those trees from the placement. The table's cells are found by
+``module_cells`` in ``flow/common/cells.tcl``, by the rule above. Floorplan,
+density and router settings are unchanged.
+
+The first run removed every synthesis buffer (17,092, commit 04501e5). It
+took the overflow to 1,556 but lost 151 ps of slack, because ABC's speed
+script had sized its trees for the critical nets, which include the
+allocation loop through the write queues, the bank choice and the free lists.
+``repair_design`` rebuilds trees for slew, capacitance and fanout only. The
+second run removes only the 10,388 buffers of the queue table and keeps the
+rest. Its placement database was identical, byte for byte, to one made
+earlier with the same code in a separate folder, so the repair and detailed
+placement databases of that earlier run were used.
 
 Results
 -------
 
-==================================  ===============  ===============
-Figure                              before           after
-==================================  ===============  ===============
-cells after detailed placement      140,817          136,292
-WNS after detailed placement        -247.0           -389.4
-WNS after tree and repair           -317.6           -399.9
-hold after repair, slow / fast      -35.0 / -42.0    -85.8 / -95.2
-hold buffers (RSZ-0060 at 5%)       7,470            7,253
-cells after the tree                152,382          147,814
-WNS at global route                 -285.4           -436.1
-TNS at global route                 -1,296,182       -2,346,978
-hold at global route, slow / fast   -35.8 / -38.3    -72.3 / -86.8
-clock latency, earliest / latest    242.9 / 584.1    248.5 / 658.2
-global route wire length (um)       2,037,856        1,751,674
-overflow M2                         72               28
-overflow M3                         30,191           739
-overflow M4                         463              239
-overflow M5                         8,654            476
-overflow M6                         92               74
-overflow, total                     39,472           1,556
-==================================  ===============  ===============
+==================================  =============  =============  =============
+Figure                              before         every tree     queue table
+                                                   removed        trees removed
+==================================  =============  =============  =============
+synthesis buffers removed           0              17,092         10,388
+buffers from repair_design          8,217          20,983         14,579
+WNS after repair                    -246.4         -389.2         -285.1
+cells after detailed placement      140,817        136,292        136,718
+WNS after detailed placement        -247.0         -389.4         -285.0
+WNS after tree and repair           -317.6         -399.9         -282.1
+hold after repair, slow / fast      -35.0 / -42.0  -85.8 / -95.2  -49.5 / -63.3
+hold buffers (RSZ-0060 at 5%)       7,470          7,253          7,270
+cells after the tree                152,382        147,814        148,128
+cell area after the tree (um2)      19,824.4       20,490.3       19,978.3
+WNS at global route                 -285.4         -436.1         -318.3
+TNS at global route                 -1,296,182     -2,346,978     -1,567,625
+hold at global route, slow / fast   -35.8 / -38.3  -72.3 / -86.8  -52.1 / -68.1
+clock latency, earliest / latest    242.9 / 584.1  248.5 / 658.2  258.8 / 655.7
+global route wire length (um)       2,037,856      1,751,674      1,682,333
+overflow M2                         72             28             12
+overflow M3                         30,191         739            572
+overflow M4                         463            239            301
+overflow M5                         8,654          476            487
+overflow M6                         92             74             51
+overflow, total                     39,472         1,556          1,423
+==================================  =============  =============  =============
 
-The router's first result after the change, with no rip-up round:
+Before the tree, a global route of each detailed placement with the same
+adjustments and without pin access gives:
+
+==========================  ========  ====  ======  ====  =====  ====
+Placement                   Total     M2    M3      M4    M5     M6
+==========================  ========  ====  ======  ====  =====  ====
+before                      44,135    58    34,672  343   9,015  47
+every tree removed          2,909     31    1,543   201   1,080  54
+queue table trees removed   3,155     6     1,720   190   1,190  49
+==========================  ========  ====  ======  ====  =====  ====
+
+The router's first result with the queue table's trees removed, with no
+rip-up round:
 
 .. code-block:: text
 
    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
-   M2              647585        360059           55.60%             3 /  0 / 28
-   M3             1581599       1020039           64.49%             0 /  7 / 739
-   M4             1045853        459441           43.93%             4 /  0 / 239
-   M5             1180571        575583           48.75%             0 /  5 / 476
-   M6              796860        113189           14.20%             3 /  0 / 74
-   Total          5252468       2528311           48.14%            10 / 12 / 1556
+   M2              647713        358580           55.36%             1 /  0 / 12
+   M3             1581599        991638           62.70%             0 /  7 / 572
+   M4             1045853        467424           44.69%             4 /  0 / 301
+   M5             1180571        506560           42.91%             0 /  6 / 487
+   M6              796860         98014           12.30%             3 /  0 / 51
+   Total          5252596       2422216           46.11%             8 / 13 / 1423
 
-The queue table now spans x 20 to 121 um and y 44 to 212 um. Its summed net
-height fell to 327,537 um, its tall nets to 4,792 with 176,208 um, and the
-nets over the west half of the y = 160 um cut to 2,097. The report lists 799
-overflowing vertical gcells, 53% of whose cells are in the queue table and
-21% in the write queues. The stages took 4.7 min (placement), 14.7 min
-(repair), 2.8 min (detailed placement), 13.1 min (tree) and 13.9 min (global
-route, 11.5 min of it pin access) on four threads.
+The queue table now spans x 17 to 106 um and y 66 to 223 um, about as
+before, but its summed net height fell to 285,734 um (1.5 times its width),
+its tall nets to 3,589 with 129,183 um, and the nets over the west half of the
+y = 160 um cut to 1,820. The report lists 627 overflowing vertical gcells.
+Three of them, on the write queue side at x 99 um and y 54 to 56 um, hold 557
+of the overflow. They are crossed by the clock nets of five or six write queue
+slot gates (usage 209 against a capacity of 23), and the first run had nine
+such gcells. Most of the rest lie along the inner macro columns, at the pins of the header
+banks and line macros. The tree took 12.1 min and the global route 13.9 min
+(11.5 min of it pin access) on four threads, and the global placement 4.8 min,
+of which the search for the queue table's cells took about 1.5 min.
 
 Timing
 ------
 
-Slack is worse by 151 ps at global route. The speed script of ABC had sized
-its trees for the critical nets, while ``repair_design`` rebuilds them for
-slew, capacitance and fanout only. ``repair_timing``, with the same limits,
-ends at -389.2 ps (-246.4 ps before). The worst paths are a
-write queue's count into its write address (20 levels, -436.1 ps) and the
-allocation loop from a write queue's room flags into another bank's slots
-(-430.3 ps, against -285.4 ps before). Hold is worse because the tree's latest
-leaves, at the register files, came 74 ps later, and the hold repair stopped
-at the 5% buffer cap in both runs.
+With every tree removed, slack was worse by 151 ps at global route, and the
+worst paths were a write queue's count into its write address (20 levels,
+-436.1 ps) and the allocation loop from a write queue's room flags into
+another bank's slots (-430.3 ps, against -285.4 ps before). Keeping the trees
+outside the queue table brings the repair stage to -285.1 ps (-246.4 ps
+before) and the tree stage to -282.1 ps, 35 ps better than before. At global
+route the slack is -318.3 ps, 33 ps worse than before, on paths into the queue
+table:
+from the drain's crossbar credit into the refill row (30 levels) and from the
+staged appends into the link rows (24 levels). Both run through the queue
+table, whose trees ``repair_design`` now builds for slew and fanout only.
+
+Hold is worse in both runs. The tree's latest leaves, at the register files,
+came 70 to 74 ps later than before, and the hold repair stopped at the 5%
+buffer cap (``RSZ-0060``) in all three runs.
 
 Tried and not adopted
 ---------------------
 
 A fence across the full core width between the macro groups was placed
 around the queue table's cells for global placement and removed afterwards,
-so that it would lie wide rather than tall. The global placer treats such a
-region as closed to all other cells. Each trial was compared by a global route
-of the placement alone, with the same adjustments and without pin access
-(the unchanged placement gives 25,276 there):
+so that the table would lie wide rather than tall. The global placer treats
+such a region as closed to all other cells. Each trial was compared by a
+global route of the placement alone, with the same adjustments and without
+pin access:
 
 ===================  ========  ======  ======  ======  ======
 Fence (y, um)        Total     M2      M3      M4      M5
@@ -165,6 +202,5 @@ Detailed routing, extraction and sign-off of this placement. ``port-gpl``
 with its gate, ``scripts/check_floorplan.tcl`` and the scan shift simulation
 were not run on the new placement, although the chains were stitched as before
 (16 chains of at most 988 flops). Removing buffers leaves the logic unchanged,
-but no equivalence check was run on this netlist. The timing loss needs
-its own work before this placement can be taken further, since the allocation
-loop was already the worst path.
+but no equivalence check was run on this netlist. The remaining overflow and
+the hold loss were not worked on.

@@ -49,3 +49,4 @@ rcm_top_relay_cts,rcm_top,clock tree,-406.5,-260848.4,-206.0,,,,16b4aa5,routed p
 rcm_top_relay_grt,rcm_top,global route,-524.8,-385694.7,-230.6,64,,,16b4aa5,non-default rule taken off 635 clock nets; M2 30 M4 26 M6 8
 rcm_port_e552398_grt,rcm_port,global route,-285.4,-1296182,-38.3,39472,,19824.4,e552398,round 3 partition RTL; first result; M3 78.0% 30191; M5 65.3% 8654; 152382 cells; worst free list prefetch to write queue slot (27 levels)
 rcm_port_unbuffered_grt,rcm_port,global route,-436.1,-2346978,-86.8,1556,,20490.3,04501e5,synthesis buffers removed before placement (17092) and rebuilt by repair_design (20983 in 3786 nets); M3 739 M5 476 (were 30191 and 8654 at e552398); M3 64.5% used; wirelength 1751674 um; 147814 cells; four threads
+rcm_port_queue_buffers_grt,rcm_port,global route,-318.3,-1567625,-68.1,1423,,19978.3,ce9eda1,only the queue table synthesis buffers removed before placement (10388 of 17092); repair -285.1; tree -282.1; M3 572 M5 487; 557 of the overflow in three gcells of write queue slot clock nets; wirelength 1682333 um; 148128 cells; four threads
