@@ -60,6 +60,5 @@ rcm_top_rebuild_place,rcm_top,repair,-152.5,-73654.3,,,,,71dee0f,empty build fol
 rcm_top_rebuild_cts,rcm_top,clock tree,-406.5,-283954.6,-166.0,,,,71dee0f,views of the partition with its tree; interface latency 536.7 ps as clock tree path; 15452 hold buffers then RSZ-0060; clk flops 1468.4 to 1609.9 ps
 rcm_top_rebuild_grt,rcm_top,global route,-441.6,-403095.9,-191.1,65,,,71dee0f,M2 32 M4 26 M6 7; 8 min on ten threads
 rcm_top_rebuild_route,rcm_top,final,-525.3,-505637.3,-214.5,,54300,,1e78beb,one detailed route round on eleven threads 49 min peak 22.2 GB; extracted with shorts so an estimate; GDS with rcm_port empty
-rcm_port_e552398_grt,rcm_port,global route,-285.4,-1296182,-38.3,39472,,19824.4,e552398,round 3 partition RTL; first result; M3 78.0% 30191; M5 65.3% 8654; 152382 cells; worst free list prefetch to write queue slot (27 levels)
 rcm_port_unbuffered_grt,rcm_port,global route,-436.1,-2346978,-86.8,1556,,20490.3,04501e5,synthesis buffers removed before placement (17092) and rebuilt by repair_design (20983 in 3786 nets); M3 739 M5 476 (were 30191 and 8654 at e552398); M3 64.5% used; wirelength 1751674 um; 147814 cells; four threads
 rcm_port_queue_buffers_grt,rcm_port,global route,-318.3,-1567625,-68.1,1423,,19978.3,ce9eda1,only the queue table synthesis buffers removed before placement (10388 of 17092); repair -285.1; tree -282.1; M3 572 M5 487; 557 of the overflow in three gcells of write queue slot clock nets; wirelength 1682333 um; 148128 cells; four threads
