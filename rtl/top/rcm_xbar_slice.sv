@@ -17,6 +17,9 @@ module rcm_xbar_slice
   localparam int PORT_W  = $clog2(NUM_PORTS);
   localparam int COUNT_W = $clog2(XBAR_RSP_DEPTH + 2) + 1;
 
+  logic [NUM_PORTS-1:0]                 port_rst_n;
+  logic                                 arbiter_rst_n;
+
   logic [NUM_PORTS-1:0][COUNT_W-1:0]    go_entered;
   logic [NUM_PORTS-1:0][COUNT_W-1:0]    go_transferred;
   logic [NUM_PORTS-1:0][1:0]            head_ready;
@@ -48,6 +51,22 @@ module rcm_xbar_slice
   logic [1:0][LANE_W-1:0]               lane_msg;
   logic [1:0]                           lane_valid;
 
+  // inner reset copies
+  // The queues, counts and pop registers of each input and the arbitration
+  // state take rst_n one edge later from a register of their own, so each copy
+  // sits beside its loads and its tree has a whole cycle. ready_q, the lanes
+  // and the credit pulses keep rst_n, so the slice's ports enter and leave
+  // reset on the same edges as the crossbar inputs.
+  for (genvar p = 0; p < NUM_PORTS; p++) begin : gen_reset
+    (* keep *) always_ff @(posedge clk) begin
+      port_rst_n[p] <= rst_n;
+    end
+  end
+
+  (* keep *) always_ff @(posedge clk) begin
+    arbiter_rst_n <= rst_n;
+  end
+
   // queues
   for (genvar p = 0; p < NUM_PORTS; p++) begin : gen_port
     rcm_xbar_queue #(
@@ -56,7 +75,7 @@ module rcm_xbar_slice
       .COUNT_W (COUNT_W)
     ) u_request_queue (
       .clk            (clk),
-      .rst_n          (rst_n),
+      .rst_n          (port_rst_n[p]),
       .scan_en        (scan_en),
       .write          (write_request[p][0]),
       .write_msg      (write_msg[p]),
@@ -73,7 +92,7 @@ module rcm_xbar_slice
       .COUNT_W (COUNT_W)
     ) u_response_queue (
       .clk            (clk),
-      .rst_n          (rst_n),
+      .rst_n          (port_rst_n[p]),
       .scan_en        (scan_en),
       .write          (write_request[p][1]),
       .write_msg      (write_msg[p]),
@@ -91,7 +110,7 @@ module rcm_xbar_slice
   // cycle is presented after it.
   for (genvar p = 0; p < NUM_PORTS; p++) begin : gen_go
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
+      if (!port_rst_n[p]) begin
         go_entered[p]     <= '0;
         go_transferred[p] <= '0;
       end else begin
@@ -245,7 +264,7 @@ module rcm_xbar_slice
 
   // arbitration state
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!arbiter_rst_n) begin
       mask       <= '1;
       class_turn <= 1'b0;
     end else begin
@@ -263,12 +282,20 @@ module rcm_xbar_slice
   end
 
   // credit pulses, one cycle after the entry leaves
+  for (genvar p = 0; p < NUM_PORTS; p++) begin : gen_popped
+    always_ff @(posedge clk) begin
+      if (!port_rst_n[p]) begin
+        popped[p] <= '0;
+      end else begin
+        popped[p] <= pop[p];
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      popped <= '0;
       credit <= '0;
     end else begin
-      popped <= pop;
       credit <= popped;
     end
   end
