@@ -1,17 +1,19 @@
 module rcm_ring_stage
   import rcm_pkg::*;
-(
+#(
+  parameter bit CLOCK_GATE = 1'b1
+) (
   input  logic              clk,
   input  logic              rst_n,
+  // unused when the stage has no clock gate
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic              scan_en,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic              in_valid,
   input  logic [BEAT_W-1:0] in_data,
   output logic              out_valid,
   output logic [BEAT_W-1:0] out_data
 );
-
-  localparam int GROUP_W = 16;
-  localparam int GROUPS  = BEAT_W / GROUP_W;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -22,12 +24,8 @@ module rcm_ring_stage
   end
 
   // data loads only with the valid that it will sit under
-  // A gate for every 16 flops keeps the tree below each gate short. The
-  // enable is budgeted from the flops' clock, and a gate over the whole beat
-  // took it 250 ps earlier.
-  for (genvar g = 0; g < GROUPS; g++) begin : gen_group
-    logic               data_clk;
-    logic [GROUP_W-1:0] data_q;
+  if (CLOCK_GATE) begin : gen_gated
+    logic data_clk;
 
     rcm_clock_gate u_data_gate (
       .clk         (clk),
@@ -37,10 +35,14 @@ module rcm_ring_stage
     );
 
     always_ff @(posedge data_clk) begin
-      data_q <= in_data[g*GROUP_W +: GROUP_W];
+      out_data <= in_data;
     end
-
-    assign out_data[g*GROUP_W +: GROUP_W] = data_q;
+  end else begin : gen_enabled
+    always_ff @(posedge clk) begin
+      if (in_valid) begin
+        out_data <= in_data;
+      end
+    end
   end
 
 endmodule
