@@ -14,12 +14,7 @@ module rcm_ring
   logic [BEAT_W-1:0] middle_data;
 
   // placed at mid-width
-  // Stage 1 holds its data with a load enable rather than a clock gate. Its
-  // valid is ring_in_valid, whose budget counts from the ring flops' clock,
-  // and a gate over 512 flops is clocked about 250 ps ahead of them.
-  rcm_ring_stage #(
-    .CLOCK_GATE (1'b0)
-  ) u_stage1 (
+  rcm_ring_stage u_stage1 (
     .clk       (clk),
     .rst_n     (rst_n),
     .scan_en   (scan_en),

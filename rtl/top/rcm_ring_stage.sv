@@ -1,19 +1,16 @@
 module rcm_ring_stage
   import rcm_pkg::*;
-#(
-  parameter bit CLOCK_GATE = 1'b1
-) (
+(
   input  logic              clk,
   input  logic              rst_n,
-  // unused when the stage has no clock gate
-  /* verilator lint_off UNUSEDSIGNAL */
   input  logic              scan_en,
-  /* verilator lint_on UNUSEDSIGNAL */
   input  logic              in_valid,
   input  logic [BEAT_W-1:0] in_data,
   output logic              out_valid,
   output logic [BEAT_W-1:0] out_data
 );
+
+  logic data_clk;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -24,25 +21,15 @@ module rcm_ring_stage
   end
 
   // data loads only with the valid that it will sit under
-  if (CLOCK_GATE) begin : gen_gated
-    logic data_clk;
+  rcm_clock_gate u_data_gate (
+    .clk         (clk),
+    .enable      (in_valid),
+    .test_enable (scan_en),
+    .gated_clk   (data_clk)
+  );
 
-    rcm_clock_gate u_data_gate (
-      .clk         (clk),
-      .enable      (in_valid),
-      .test_enable (scan_en),
-      .gated_clk   (data_clk)
-    );
-
-    always_ff @(posedge data_clk) begin
-      out_data <= in_data;
-    end
-  end else begin : gen_enabled
-    always_ff @(posedge clk) begin
-      if (in_valid) begin
-        out_data <= in_data;
-      end
-    end
+  always_ff @(posedge data_clk) begin
+    out_data <= in_data;
   end
 
 endmodule
