@@ -4,7 +4,7 @@ Glaucodot-RCM design review
 The architecture plan was reviewed against the requirements by working
 concrete cases through it, and each fault shown is listed here with its
 failing case. Findings R1 to R13 come from that review and S1 to S4 from the
-second review of the plan. A1 to A11 are the later changes to the
+second review of the plan. A1 to A12 are the later changes to the
 architecture, each with the case worked through it. The fix is the one now in
 the Glaucodot-RCM plan, and the last column names the bench run, model or flow
 run that tests the case.
@@ -313,3 +313,21 @@ run that tests the case.
      - ``rcm_top_tb +test=workload`` (latency by pair), every ``rcm_top_tb``
        run, queue model with ``--relay placed``, a new top placement (not yet
        run)
+   * - A12
+     - After the top's clock tree, the core reset copy of slice 2 reaches
+       the slice's credit registers through 1,264 ps of buffered wire and
+       logic to about 250 flops (-478.3 ps at global route). A register
+       stage inside the slice, as in the partition, would hold the queues in
+       reset for one edge after the inputs leave it, where a first write
+       could be lost, and let them pop for one edge after the inputs are
+       cleared.
+     - moderate
+     - The queues, H2D Rsp counts and pop registers of each input and the
+       arbitration state take the reset from nine registers in the slice,
+       and the ready, lane and credit registers keep the slice's copy. The
+       first write after reset reaches a queue on its first edge out of
+       reset, and in the extra cycle at the start ``ready_q`` is already
+       clear, so nothing is popped or lost. The ports enter and leave reset
+       on the same edges, and the minimum length of 16 cycles still holds.
+     - every ``rcm_top_tb`` run, ``rcm_top_tb +test=resets``,
+       ``rcm_top_tb +test=reset_min``, ``runs/rtl_post_freeze_top.rst``

@@ -449,7 +449,9 @@ Deassertion therefore reaches the logic three cycles after the input rises.
 Inside a partition the units behind the input register take the core reset
 through one more register stage, so their reset starts and ends one cycle
 later. The partition's input register, output registers, credit return and
-register block take it directly, so nothing changes at its ports.
+register block take it directly, so nothing changes at its ports. In each
+crossbar slice the queues and the arbiter likewise take it one cycle later,
+while the ready, lane and credit registers take it directly.
 
 ==================  ==========================================  =========================  ==========================================
 Reset               Clears                                      Minimum length             During reset

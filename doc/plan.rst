@@ -700,6 +700,17 @@ the crossbar. The inner units stay in reset for one cycle after the input
 register leaves it, which is harmless because the first beat reaches the
 unpacker only one edge after its capture.
 
+Each crossbar slice does the same. Its queues, H2D Rsp counts and pop
+registers take the core reset from a register for each input, and its
+arbitration state from one more, so that each copy is placed beside its
+loads. The ready, lane and credit registers take the slice's copy directly. A
+write that the input or relay register before a queue loads on its first edge
+out of reset reaches the queue on the next edge, the first on which the queue
+is out of reset, so no write is lost. When the reset starts, ``ready_q`` is
+cleared one edge before the queues, so no queue is popped in the extra cycle,
+and a pulse still in the pop registers is not passed on because the credit
+register is already held in reset.
+
 Each reset alone
 ~~~~~~~~~~~~~~~~
 
@@ -737,7 +748,7 @@ the logic behind it needs while it is held.
 ===============================================  ======
 Term of the core reset                           Cycles
 ===============================================  ======
-synchronizer, distribution and partition stages  4
+synchronizer, distribution and inner stages      4
 free-vector search latency                       2
 refill of eight prefetched entries a bank        8
 crossbar credit return stages                    5

@@ -47,3 +47,7 @@ rcm_port_r3_route,rcm_port,detailed route,-85.1,-102760.9,-106.5,,135640,19752.9
 rcm_port_signoff,rcm_port,sign-off,-394.7,,-59.9,,,,8a0a5aa,routed partition of c2107d3 RTL; slack size drc OPEN; electrical lvs FAIL; lock design bench structure coverage equiv gatesim mutants rtl placement crossings parasitics corners power grid PASS
 rcm_top_relay_cts,rcm_top,clock tree,-406.5,-260848.4,-206.0,,,,16b4aa5,routed partition views one corner a session; 15447 hold buffers then RSZ-0060; clk flops 1330.4 to 1468.5 ps; worst ring_in_valid to ring stage 1 clock gate
 rcm_top_relay_grt,rcm_top,global route,-524.8,-385694.7,-230.6,64,,,16b4aa5,non-default rule taken off 635 clock nets; M2 30 M4 26 M6 8
+rtl_post_freeze_synth,rcm_top,synthesis,-8.8,-3181,,,,17570.9,587caef,interface stand-in; 115255 cells 35665 flops against 115165 and 35629 frozen; slice inner reset copies; slack without wires
+rtl_post_freeze_tree_frozen,rcm_top,clock tree (trial),-403.4,-367598.2,-122.0,,,,9a5c588,interface stand-in; tree without partition insertion delay or repair; worst ring_in_valid to the stage 1 gate; slice 2 reset copy -152.5
+rtl_post_freeze_tree_gates,rcm_top,clock tree (trial),-388.9,-459423.9,-176.6,,,,597f4b5,32 ring gates of 16 flops a stage (d24e883); 44 ring_clk delay buffers; stage 1 valid to stage 2 gates -148.8; slice 2 reset copy +178.5
+rtl_post_freeze_tree_enable,rcm_top,clock tree (trial),-445.0,-604113.8,-349.6,,,,d59ea35,ring stage 1 load enable; ring_in_valid 513 loads; slice 2 reset copy +96.8
