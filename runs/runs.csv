@@ -62,3 +62,7 @@ rcm_top_rebuild_grt,rcm_top,global route,-441.6,-403095.9,-191.1,65,,,71dee0f,M2
 rcm_top_rebuild_route,rcm_top,final,-525.3,-505637.3,-214.5,,54300,,1e78beb,one detailed route round on eleven threads 49 min peak 22.2 GB; extracted with shorts so an estimate; GDS with rcm_port empty
 rcm_port_unbuffered_grt,rcm_port,global route,-436.1,-2346978,-86.8,1556,,20490.3,04501e5,synthesis buffers removed before placement (17092) and rebuilt by repair_design (20983 in 3786 nets); M3 739 M5 476 (were 30191 and 8654 at e552398); M3 64.5% used; wirelength 1751674 um; 147814 cells; four threads
 rcm_port_queue_buffers_grt,rcm_port,global route,-318.3,-1567625,-68.1,1423,,19978.3,ce9eda1,only the queue table synthesis buffers removed before placement (10388 of 17092); repair -285.1; tree -282.1; M3 572 M5 487; 557 of the overflow in three gcells of write queue slot clock nets; wirelength 1682333 um; 148128 cells; four threads
+rtl_post_freeze_synth,rcm_top,synthesis,-8.8,-3181,,,,17570.9,587caef,interface stand-in; 115255 cells 35665 flops against 115165 and 35629 frozen; slice inner reset copies; slack without wires
+rtl_post_freeze_tree_frozen,rcm_top,clock tree (trial),-403.4,-367598.2,-122.0,,,,9a5c588,interface stand-in; tree without partition insertion delay or repair; worst ring_in_valid to the stage 1 gate; slice 2 reset copy -152.5
+rtl_post_freeze_tree_gates,rcm_top,clock tree (trial),-388.9,-459423.9,-176.6,,,,597f4b5,32 ring gates of 16 flops a stage (d24e883); 44 ring_clk delay buffers; stage 1 valid to stage 2 gates -148.8; slice 2 reset copy +178.5
+rtl_post_freeze_tree_enable,rcm_top,clock tree (trial),-445.0,-604113.8,-349.6,,,,d59ea35,ring stage 1 load enable; ring_in_valid 513 loads; slice 2 reset copy +96.8
