@@ -101,7 +101,7 @@ Detailed route, fill and GDS
 ----------------------------
 
 ``detailed_route`` with one round (``TOP_ROUTE_ROUNDS=1``) on eleven threads,
-beside a clean-clone CI run and two helper builds for most of the time. Pin
+beside a clean-clone CI run and two other flow runs for most of the time. Pin
 access took 9 minutes and the round 49 minutes (peak 22.2 GB), against
 31 minutes and 1 h 34 min in the last run, and left 54,300 violations
 against 70,267:
