@@ -9,12 +9,15 @@ coherence engine and returns freed credits to the transmit side. The top,
 `rcm_top`, holds the eight partitions, the header crossbar to the engine's
 four slices, the register splitter and the fabric ring stages.
 
-The design is not signed off. The RTL was frozen at commit 10b19e4, and the
-partition has since taken five timing changes, each for a path that a run
-record names (runs/rtl_post_freeze_port.rst). Both levels were built again
+The design is not signed off. The RTL was frozen at commit 10b19e4. Since then the
+partition has taken five timing changes and the crossbar slices a reset
+change, each for a path that a run record names (runs/rtl_post_freeze_port.rst,
+runs/rtl_post_freeze_top.rst). Both levels were built again
 from an empty build folder with the frozen RTL. The partition reaches global
-route, where it still overflows on M3 and M5 (39,472), so it has no routed
-database in that build (runs/rcm_port_rebuild.rst); its last routed database,
+route, where it overflowed on M3 and M5 by 39,472 (runs/rcm_port_rebuild.rst).
+The queue table's synthesis buffer trees were the cause, and with them removed
+before placement the overflow is 1,423 (runs/rcm_port_congestion.rst). The
+partition has no routed database of the current flow; its last routed database,
 GDS and sign-off run are of the round 3 RTL (runs/rcm_port_signoff.rst). The
 top is routed with one detailed route round (54,300 violations), filled and
 streamed out with the partitions empty (runs/rcm_top_rebuild_route.rst). The
@@ -45,7 +48,7 @@ only, so every timing figure is an estimate.
 | partition starting utilization | 52% | 53.4% with the west pin channels | rcm_port_route, 0678e61 |
 | partition WNS, placed | >= -47 ps | -206.1 ps with the changes after the freeze; -247.0 ps with the frozen RTL | rtl_post_freeze_place, 1c33e6a; rcm_port_rebuild, 957bb80 |
 | partition WNS after the tree and repair, global route | >= -47 ps | -217.1 ps with the changes after the freeze; -317.6 ps, -285.4 ps with the frozen RTL | rtl_post_freeze_cts, 1c33e6a; rcm_port_rebuild, 957bb80 |
-| partition global route overflow | 0 | 39,472 (M3 30,191, M5 8,654), router's first result | rcm_port_rebuild, 957bb80 |
+| partition global route overflow | 0 | 1,423 (M3 572, M5 487) with the queue table's synthesis buffers removed; 39,472 before | rcm_port_queue_buffers_grt, ce9eda1; rcm_port_rebuild, 957bb80 |
 | partition detailed route | 0 violations | 135,640 after two rounds (178,086 after one); GDS written | rcm_port_detail_route, c2107d3 |
 | partition WNS and hold, routed and extracted | >= -47 ps, >= 0 | -85.1 ps, -106.5 ps in the flow; -394.7 ps, -59.9 ps in sign-off (estimates, wires shorted) | rcm_port_detail_route, c2107d3; rcm_port_signoff, 8a0a5aa |
 | top WNS, placed (mode flow) | >= -47 ps | -154.6 ps; crossbar +121.4 ps, worst `ring_in` to stage 1 | rcm_top_relay_place, 10b19e4 |
@@ -68,8 +71,9 @@ only, so every timing figure is an estimate.
 RTL freeze: the RTL is frozen at commit 10b19e4 (run record
 `runs/rtl_freeze.rst`), with the outline 1,402.704 x 355.050 um (3.95:1).
 From there on an RTL change needs a reason from a report, a review row or a
-failing test. The partition's changes after the freeze, each with the report
-line behind it, are in `runs/rtl_post_freeze_port.rst`.
+failing test. The changes after the freeze, each with the report line
+behind it, are in `runs/rtl_post_freeze_port.rst` and
+`runs/rtl_post_freeze_top.rst`.
 
 Closed:
 - interface specification (`doc/interface.rst`), plan (`doc/plan.rst`),
@@ -91,16 +95,19 @@ Open:
   -217.1 ps after the tree, now in the link table row writes and the queue
   refill (runs/rtl_post_freeze_port.rst); routed and extracted figures are of
   the round 3 RTL only (runs/rcm_port_signoff.rst)
-- top timing after the tree and at global route: `ring_in_valid` into the
-  clock gate of ring stage 1, which loses the 250 ps of tree below the gate
-  (-524.8 ps), and the core reset copies into the slice credit counters
-  (-478.3 ps); hold -230.6 ps with 15,447 hold buffers at the repair's cap;
-  the top's clk tree is 1.3 to 1.5 ns deep, 138 ps of skew among its flops
-  (runs/rcm_top_relay_route.rst)
+- top timing: `ring_in_valid` into the clock gate of ring stage 1 (-406.5 ps
+  after the tree and repair), set by about 440 ps of wire from the west edge to stage 1
+  at mid-width; split gates and a load enable were tried and did not help
+  (runs/rtl_post_freeze_top.rst). Hold -166.0 ps after repair with 15,452
+  hold buffers at the repair's cap, the worst on shift paths between gated and
+  ungated crossbar flops, which the tree builder puts on two trees that share
+  only the port's repeaters; the clk tree is 1.5 to 1.6 ns deep
+  (runs/rcm_top_rebuild_route.rst)
 - the crossbar capacity margin (review row A7)
-- the partition route: the global route overflows on M3 and M5 (39,472 in
-  runs/rcm_port_rebuild.rst) while M6 is at 16%, and the last detailed route
-  left 135,640 violations; in sign-off, drc and lvs (1,944 shorts) fail on it,
+- the partition route: the global route overflow is 1,423 with the queue
+  table's synthesis buffers removed (39,472 before, runs/rcm_port_congestion.rst),
+  557 of it in three gcells of write-queue slot clock nets, at a cost of 33 ps
+  of slack; the last detailed route (round 3 RTL) left 135,640 violations; in sign-off, drc and lvs (1,944 shorts) fail on it,
   and electrical on 698 slew misses, the worst from one tie cell behind the
   eight constant credit bits, which the flow now splits into a tie cell a load
 - the top's detailed route: 54,300 violations after one round, most of them
