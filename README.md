@@ -96,16 +96,17 @@ Open:
   refill (runs/rtl_post_freeze_port.rst); routed and extracted figures are of
   the round 3 RTL only (runs/rcm_port_signoff.rst)
 - top timing: `ring_in_valid` into the clock gate of ring stage 1 (-406.5 ps
-  after the tree and repair), set by about 440 ps of wire from the west edge to stage 1
-  at mid-width; split gates and a load enable were tried and did not help
-  (runs/rtl_post_freeze_top.rst). Hold -166.0 ps after repair with 15,452
+  after the tree and repair), set by about 440 ps of wire from the west edge
+  to stage 1 at mid-width; split gates and a load enable were tried and did
+  not help (runs/rtl_post_freeze_top.rst). Hold -166.0 ps after repair with 15,452
   hold buffers at the repair's cap, the worst on shift paths between gated and
   ungated crossbar flops, which the tree builder puts on two trees that share
   only the port's repeaters; the clk tree is 1.5 to 1.6 ns deep
   (runs/rcm_top_rebuild_route.rst)
 - the crossbar capacity margin (review row A7)
 - the partition route: the global route overflow is 1,423 with the queue
-  table's synthesis buffers removed (39,472 before, runs/rcm_port_congestion.rst),
+  table's synthesis buffers removed (39,472 before,
+  runs/rcm_port_congestion.rst),
   557 of it in three gcells of write-queue slot clock nets, at a cost of 33 ps
   of slack; the last detailed route (round 3 RTL) left 135,640 violations; in sign-off, drc and lvs (1,944 shorts) fail on it,
   and electrical on 698 slew misses, the worst from one tie cell behind the
