@@ -195,6 +195,37 @@ the other logic to 57% of its area, at the density target. A fence from 72 to
 192 um stopped with ``GPL-0307`` (divergence), since the table's cells filled
 58% of it.
 
+With the RTL changes after the freeze
+-------------------------------------
+
+The partition RTL of run record "rcm_port timing changes after the RTL
+freeze" was then built with this flow from synthesis to global route in the
+main build folder, on eight threads (``make port-grt``, commit b66f67f). The
+global placement removed 10,548 queue table buffers. The port gate, the
+floorplan check and the scan shift simulation ran on this flow in a
+clean-clone CI run of commit 412ae45 and passed.
+
+=========================================  ===============  ===============
+Figure                                     frozen RTL       RTL after the
+                                           (this record)    freeze
+=========================================  ===============  ===============
+cells after synthesis                      129,707          132,340
+WNS after detailed placement               n/a              -267.9
+WNS after the tree, slow                   -282.1           -257.6
+hold after the tree, slow / fast           n/a              -69.7 / -81.8
+hold buffers (RSZ-0060)                    n/a              7,424
+cells after the tree                       148,128          151,386
+WNS at global route, slow                  -318.3           -282.4
+hold at global route, slow / fast          -52.1 / -68.1    -61.1 / -61.1
+overflow M2 / M3 / M4 / M5 / M6            12 / 572 / 301   92 / 1,868 /
+                                           / 487 / 51       278 / 834 / 45
+overflow, total                            1,423            3,117
+=========================================  ===============  ===============
+
+The worst paths at global route are the queue refill from the queue valid
+flags into ``refill_low`` (30 and 31 levels). The overflow is twice that of
+the frozen RTL and no detailed route was run on it.
+
 Not run
 -------
 

@@ -66,3 +66,6 @@ rtl_post_freeze_synth,rcm_top,synthesis,-8.8,-3181,,,,17570.9,587caef,interface 
 rtl_post_freeze_tree_frozen,rcm_top,clock tree (trial),-403.4,-367598.2,-122.0,,,,9a5c588,interface stand-in; tree without partition insertion delay or repair; worst ring_in_valid to the stage 1 gate; slice 2 reset copy -152.5
 rtl_post_freeze_tree_gates,rcm_top,clock tree (trial),-388.9,-459423.9,-176.6,,,,597f4b5,32 ring gates of 16 flops a stage (d24e883); 44 ring_clk delay buffers; stage 1 valid to stage 2 gates -148.8; slice 2 reset copy +178.5
 rtl_post_freeze_tree_enable,rcm_top,clock tree (trial),-445.0,-604113.8,-349.6,,,,d59ea35,ring stage 1 load enable; ring_in_valid 513 loads; slice 2 reset copy +96.8
+rcm_port_post_freeze_place,rcm_port,detailed placement,-267.9,-273817.3,11.5,,,19061.1,b66f67f,RTL after the freeze with the queue table buffers removed; 139833 cells; eight threads
+rcm_port_post_freeze_cts,rcm_port,clock tree,-257.6,-786681.7,-81.8,,,20322.2,b66f67f,after repair; 7424 hold buffers then RSZ-0060; 151386 cells
+rcm_port_post_freeze_grt,rcm_port,global route,-282.4,-977587.8,-61.1,3117,,20322.2,b66f67f,M3 1868 M5 834; worst queue valid to refill_low 30 levels
