@@ -47,8 +47,8 @@ only, so every timing figure is an estimate.
 | top cells, planned 32,000 | at most 48,000 | 115,165 with the relay stages | rcm_top_relay_place, 10b19e4 |
 | partition starting utilization | 52% | 53.4% with the west pin channels | rcm_port_route, 0678e61 |
 | partition WNS, placed | >= -47 ps | -206.1 ps with the changes after the freeze; -247.0 ps with the frozen RTL | rtl_post_freeze_place, 1c33e6a; rcm_port_rebuild, 957bb80 |
-| partition WNS after the tree and repair, global route | >= -47 ps | -217.1 ps with the changes after the freeze; -317.6 ps, -285.4 ps with the frozen RTL | rtl_post_freeze_cts, 1c33e6a; rcm_port_rebuild, 957bb80 |
-| partition global route overflow | 0 | 1,423 (M3 572, M5 487) with the queue table's synthesis buffers removed; 39,472 before | rcm_port_queue_buffers_grt, ce9eda1; rcm_port_rebuild, 957bb80 |
+| partition WNS after the tree and repair, global route | >= -47 ps | -257.6 ps, -282.4 ps with the changes after the freeze and the queue buffers removed (-217.1 ps after the tree with the buffers kept); -317.6 ps, -285.4 ps with the frozen RTL | rcm_port_post_freeze_grt, b66f67f; rtl_post_freeze_cts, 1c33e6a; rcm_port_rebuild, 957bb80 |
+| partition global route overflow | 0 | 3,117 (M3 1,868, M5 834) with the RTL after the freeze and the queue table's synthesis buffers removed; 1,423 with the frozen RTL; 39,472 before the removal | rcm_port_post_freeze_grt, b66f67f; rcm_port_queue_buffers_grt, ce9eda1; rcm_port_rebuild, 957bb80 |
 | partition detailed route | 0 violations | 135,640 after two rounds (178,086 after one); GDS written | rcm_port_detail_route, c2107d3 |
 | partition WNS and hold, routed and extracted | >= -47 ps, >= 0 | -85.1 ps, -106.5 ps in the flow; -394.7 ps, -59.9 ps in sign-off (estimates, wires shorted) | rcm_port_detail_route, c2107d3; rcm_port_signoff, 8a0a5aa |
 | top WNS, placed (mode flow) | >= -47 ps | -154.6 ps; crossbar +121.4 ps, worst `ring_in` to stage 1 | rcm_top_relay_place, 10b19e4 |
