@@ -136,8 +136,43 @@ has no GDS in this run.
 
 .. image:: rcm_top_route.png
 
+Sign-off, partial
+-----------------
+
+``signoff run signoff/rcm_top.toml -D port_views=build/rcm_port/abstract_cts
+--only timing,logic,placement,macros,grid,antenna,power,ir -j 6`` read the
+routed top with the views that it was built on. The routing, drc and lvs
+checks were left out, since the route is not clean and the partition has no
+GDS. Results as reported:
+
+.. code-block:: text
+
+   OPEN  size         1 of 2 items passed
+   PASS  structure    6 of 6 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  rtl          6 of 6 items passed
+   FAIL  crossings    2 of 5 items passed
+   PASS  placement    4 of 4 items passed
+   PASS  grid         7 of 7 items passed
+   PASS  macros       7 of 7 items passed
+   PASS  parasitics   3 of 3 items passed
+   FAIL  electrical   7 of 13 items passed
+   OPEN  slack        17 of 30 items passed
+   PASS  corners      11 of 11 items passed
+   N/A   antenna      the kit has no antenna rules
+
+Slack at the slow corner in mode ``func`` is -532.3 ps on ``ring_in_valid``
+into the ring stage 1 gate, and hold -214.5 ps on a shift path into a gated
+crossbar queue entry, with 10,434 of 75,897 hold endpoints failing. Electrical
+lists 725 pins over the 320 ps slew limit at the slow corner, the worst
+631.8 ps at a repeater input. Crossings fails where the register handshake and
+the constant credit bits meet the partition's pins, since their
+synchronizers lie inside the hardened partition. Clocks, sdc, constrained,
+exceptions, power and ir had not reported when this record was written.
+
 Not run
 -------
 
 A second detailed route round, the partition's GDS, the top's drc, lvs and
-routing checks, flat timing and the top's hand-off views.
+routing checks, a whole sign-off run, flat timing and the top's hand-off
+views.
