@@ -69,3 +69,4 @@ rtl_post_freeze_tree_enable,rcm_top,clock tree (trial),-445.0,-604113.8,-349.6,,
 rcm_port_post_freeze_place,rcm_port,detailed placement,-267.9,-273817.3,11.5,,,19061.1,b66f67f,RTL after the freeze with the queue table buffers removed; 139833 cells; eight threads
 rcm_port_post_freeze_cts,rcm_port,clock tree,-257.6,-786681.7,-81.8,,,20322.2,b66f67f,after repair; 7424 hold buffers then RSZ-0060; 151386 cells
 rcm_port_post_freeze_grt,rcm_port,global route,-282.4,-977587.8,-61.1,3117,,20322.2,b66f67f,M3 1868 M5 834; worst queue valid to refill_low 30 levels
+rcm_top_signoff_partial,rcm_top,sign-off,-532.3,,-214.5,,,,1e78beb,routed top of rcm_top_rebuild_route with the views of the partition with its tree; routing drc lvs left out; electrical 725 slew misses; crossings fail at the partition pins
