@@ -162,17 +162,18 @@ accepted when the flag for n + 1 is set. A header whose context is
 ``SRC_CTX`` or more is an overrun.
 
 The accepted headers are compacted into ranks 0 to 3 by a prefix count over
-their slot order. The ranks are dealt to the banks in order of free-entry
-count, most first, with ties to the lower bank. This order is computed one
-cycle early from the registered counts. Each bank in turn takes as many ranks
-as it can take in this cycle, which is the smallest of four, the entries in
-its prefetch list and the room in its write queue. Like the credit counts,
-the prefetch and room counts reach the loop as registered flags (more than
-0, 1, 2 or 3), decoded at the end of the cycle before from comparisons made
-ahead and selected by the number popped. A bank is never given more
-headers than it has free entries, because its prefetch list holds only free
-entries. The one-cycle-old order can only choose a different bank, never
-overfill one, since the limits are read from the current counts.
+their slot order. Each rank meets a registered assignment to a bank and a
+slot within it, made in the cycle before. The ranks are dealt to the banks in
+order of free-entry count, most first, with ties to the lower bank, and each
+bank in turn takes as many ranks as it can take, which is the smallest of
+four, the entries in its prefetch list and the room in its write queue. The
+number of headers accepted in a cycle is known only late in it, so the
+assignment for the next cycle is made for each number from 0 to 4, from each
+bank's prefetch and room flags after the entries that number takes, and the
+accepted number selects one of the five at the end of the cycle. A bank is
+never given more headers than it has free entries, because its prefetch list
+holds only free entries. The order comes from the registered free counts, one
+cycle old, which can only choose a different bank, never overfill one.
 
 Each rank pops the next entry from the prefetch list of its bank, and each
 accepted data-carrying header pops a line from the line prefetch list in the
