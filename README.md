@@ -9,23 +9,23 @@ coherence engine and returns freed credits to the transmit side. The top,
 `rcm_top`, holds the eight partitions, the header crossbar to the engine's
 four slices, the register splitter and the fabric ring stages.
 
-The design is not signed off. The RTL was frozen at commit 10b19e4. Since then the
-partition has taken five timing changes and the crossbar slices a reset
-change, each for a path that a run record names (runs/rtl_post_freeze_port.rst,
-runs/rtl_post_freeze_top.rst). Both levels were built again
-from an empty build folder with the frozen RTL. The partition reaches global
-route, where it overflowed on M3 and M5 by 39,472 (runs/rcm_port_rebuild.rst).
-The queue table's synthesis buffer trees were the cause, and with them removed
-before placement the overflow is 1,423 (runs/rcm_port_congestion.rst). The
-partition has no routed database of the current flow; its last routed database,
-GDS and sign-off run are of the round 3 RTL (runs/rcm_port_signoff.rst). The
-top is routed with one detailed route round (54,300 violations), filled and
-streamed out with the partitions empty (runs/rcm_top_rebuild_route.rst). The
-open items are listed below and in `signoff/pending`.
+The design is not signed off. The RTL was frozen at commit 10b19e4. Since
+then the partition has taken five timing changes and the crossbar slices a
+reset change, each for a path that a run record names
+(runs/rtl_post_freeze_port.rst, runs/rtl_post_freeze_top.rst). Both levels
+were built again from an empty build folder with the frozen RTL. The
+partition reaches global route, where it overflowed on M3 and M5 by 39,472
+(runs/rcm_port_rebuild.rst). The queue table's synthesis buffer trees were
+the cause, and with them removed before placement the overflow is 1,423, or
+3,117 with the RTL after the freeze (runs/rcm_port_congestion.rst). The
+partition has no routed database of the current flow; its last routed
+database, GDS and sign-off run are of the round 3 RTL
+(runs/rcm_port_signoff.rst). The top is routed with one detailed route round
+(54,300 violations), filled and streamed out with the partitions empty, and a
+partial sign-off run has read it (runs/rcm_top_rebuild_route.rst). The open
+items are listed below and in `signoff/pending`.
 
 ![rcm_top routed at 943 ps, partitions as blocks](runs/rcm_top_route.png)
-
-![rcm_top placed at 943 ps with the crossbar relay stages](runs/rcm_top_relay_place.png)
 
 ## Targets and results
 
