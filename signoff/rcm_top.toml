@@ -61,6 +61,27 @@ scheme = "synchroniser"
 from = ["rst_n", "ring_rst_n", "reg_rst_n"]
 reason = "each reset is asynchronous and passes two synchronizer stages in its own domain"
 
+# The partitions synchronize the register request and their reset at their
+# own register clock inputs, and their own run checks those synchronizers. At
+# the top these crossings end on the partitions' pins.
+[[crossing]]
+scheme = "other"
+from = ["u_reg_split.port_req*", "u_reg_split.port_write", "u_reg_split.request_addr", "u_reg_split.port_wdata*", "u_rst_reg.reset_n"]
+to = ["u_port*.reg_*"]
+reason = "register request, its held address and data, and the register reset, synchronized inside each partition (rcm_port crossings)"
+
+[[crossing]]
+scheme = "static"
+from = ["u_port*.crd_field"]
+to = ["crd*_field"]
+reason = "upper two bits of each credit return's context field, tied to 0 inside the partition at SRC_CTX = 4"
+
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["u_port*.scan_in"]
+reason = "scan data, sampled only in mode shift; scan_en holds every scan flop on its functional input in func"
+
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_reg_split.port_req*", "u_port*.reg_ack"]

@@ -72,10 +72,12 @@ export PLACE_DENSITY = 0.58
 export SETUP_SLACK_MARGIN = 0
 
 # routing
-# The global route overflows on M3 and M5, so the detailed router is held to
-# two rounds, which took about four hours and 45 GB, and antenna repair, which
-# would route again, is left out until the overflow is gone. Both leave their
-# violations in the reports.
+# The detailed router is held to four rounds, so that a route that does not
+# converge ends with its violations reported rather than running for hours.
+# With the global route overflowing by 48,029 (round 3 RTL) two rounds took
+# about five hours and 45 GB; the queue buffer removal took the overflow to a
+# few thousand. Antenna repair, which would route again, stays off: the kit's
+# technology LEF has no antenna rules.
 export PORT_GRT_ROUNDS = 0
-export PORT_ROUTE_ROUNDS = 2
+export PORT_ROUTE_ROUNDS = 4
 export PORT_ANTENNA_REPAIR = 0

@@ -46,6 +46,10 @@ repair_clock_inverters
 clock_tree_synthesis -sink_clustering_enable -repair_clock_nets \
   -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 
+# clock gates and partitions onto feeds that land their flops on the ungated
+# flops' mean arrival
+source $::env(TOP_FLOW)/gate_feeds.tcl
+
 # chains by clock leaf
 # TOP_SCAN_RESTITCH=1 stitches the top's chains again by clock leaf. It cut the
 # failing hold endpoints from 29,667 to 7,468 but cost 80 ps of setup, and the
