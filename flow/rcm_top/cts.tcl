@@ -109,7 +109,9 @@ tree_report "after the tree"
 # The crossbar's long wires and the slice arbiter cannot meet the period by
 # sizing, so setup repair works on the worst endpoints only and is capped.
 repair_timing -setup -setup_margin 0 -repair_tns 0 -max_iterations 300
-if {[catch {repair_timing -hold -hold_margin 10 -max_buffer_percent 8} message]} {
+# At 8% hold repair stopped at its cap (15,452 buffers) with 10,434 endpoints
+# still short at the final database.
+if {[catch {repair_timing -hold -hold_margin 10 -max_buffer_percent 12} message]} {
   summary_line "cts: hold repair stopped: $message"
 }
 

@@ -80,6 +80,10 @@ set feed_block [ord::get_db_block]
 set feed_root clk
 set feed_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 set feed_tolerance 15.0
+set feed_register_root ${feed_root}_regs
+if {[$feed_block findNet $feed_register_root] eq "NULL"} {
+  error "gate_feeds: no register tree root $feed_register_root"
+}
 
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
@@ -145,7 +149,26 @@ proc feed_latency {kind clock gated} {
   return [expr {[feed_mean $arrivals] - $at_pin}]
 }
 
-# candidate feeds: outputs of the clk tree's buffers, with arrival and place
+# whether a net lies below the register tree's root net
+proc feed_on_register_tree {net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    if {[$net getName] eq $::feed_register_root} {
+      return 1
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![feed_is_buffer [$driver getInst]]} {
+      return 0
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+    if {$net eq "NULL"} {
+      return 0
+    }
+  }
+  return 0
+}
+
+# candidate feeds: outputs of the clk tree's buffers, with arrival, place and
+# whether they lie on the register tree
 proc feed_candidates {} {
   set candidates {}
   foreach inst [$::feed_block getInsts] {
@@ -163,20 +186,34 @@ proc feed_candidates {} {
       continue
     }
     lassign [$inst getLocation] x y
-    lappend candidates [list $net [feed_pin_arrival "[$inst getName]/Y"] $x $y]
+    lappend candidates [list $net [feed_pin_arrival "[$inst getName]/Y"] $x $y [feed_on_register_tree $net]]
   }
   return $candidates
 }
 
-# nearest feed within the tolerance of the wanted arrival, else the closest in arrival
-proc feed_choose {candidates want x y} {
+# nearest feed within the tolerance of the wanted arrival, else the closest in
+# arrival. A gate takes a feed on the register tree where one lies within
+# feed_reach of it: below the tree's root all ungated flops share the
+# builder's delay chain (about 900 ps at the slow corner), which clock
+# reconvergence then credits on paths between gated and ungated flops, where
+# the macro tree shares only its first 240 ps with them. Taking the register
+# tree alone, far gates were fed over long wires and missed by up to 1.1 ns.
+set feed_reach 120.0
+proc feed_choose {candidates kind want x y} {
+  set reach [expr {$::feed_reach * [[ord::get_db_tech] getDbUnitsPerMicron]}]
   set best ""
   set best_cost 1e18
   foreach candidate $candidates {
-    lassign $candidate net arrival cx cy
+    lassign $candidate net arrival cx cy on_register_tree
     set miss [expr {abs($arrival - $want)}]
     set distance [expr {abs($cx - $x) + abs($cy - $y)}]
-    set cost [expr {$miss <= $::feed_tolerance ? $distance : 1e12 + $miss}]
+    if {$miss > $::feed_tolerance} {
+      set cost [expr {1e15 + $miss}]
+    } elseif {$kind eq "gate" && $on_register_tree && $distance <= $reach} {
+      set cost $distance
+    } else {
+      set cost [expr {1e12 + $distance}]
+    }
     if {$cost < $best_cost} {
       set best_cost $cost
       set best $candidate
@@ -205,11 +242,11 @@ foreach entry $feed_plan {
     lassign [$inst getLocation] x y
   }
   set want [expr {$feed_target - $latency - $feed_leaf_delay}]
-  set choice [feed_choose $feed_candidates $want $x $y]
+  set choice [feed_choose $feed_candidates $kind $want $x $y]
   if {$choice eq ""} {
     error "gate_feeds: no feed for [$inst getName]"
   }
-  lassign $choice feed arrival fx fy
+  lassign $choice feed arrival fx fy on_register_tree
   set name [string map {/ _ \\ {} [ _ ] _ . _} [$inst getName]]
   set buffer [odb::dbInst_create $feed_block $feed_master "clkbuf_feed_$name"]
   set net [odb::dbNet_create $feed_block "clknet_feed_$name"]
@@ -254,44 +291,55 @@ while {$feed_changed} {
 }
 puts "gate_feeds: $feed_removed buffers without a load removed"
 
-# second pass: each feed corrected by the miss that it measures
-estimate_parasitics -placement
-set feed_candidates [feed_candidates]
-set feed_moved 0
-set feed_misses {}
-foreach entry $feed_plan {
-  lassign $entry kind inst clock gated latency
-  set buffer_net [$clock getNet]
-  set buffer [[$buffer_net getFirstOutput] getInst]
-  set input [$buffer findITerm A]
-  set reached [expr {[feed_pin_arrival [feed_iterm_name $clock]] + $latency}]
-  set miss [expr {$reached - $feed_target}]
-  if {abs($miss) > $feed_tolerance} {
+# correction passes: each feed moved by the miss that it measures
+proc feed_misses {} {
+  set misses {}
+  foreach entry $::feed_plan {
+    lassign $entry kind inst clock gated latency
+    lappend misses [expr {[feed_pin_arrival [feed_iterm_name $clock]] + $latency - $::feed_target}]
+  }
+  return $misses
+}
+
+for {set pass 1} {$pass <= 4} {incr pass} {
+  estimate_parasitics -placement
+  set feed_candidates [feed_candidates]
+  set feed_moved 0
+  foreach entry $feed_plan miss [feed_misses] {
+    lassign $entry kind inst clock gated latency
+    if {abs($miss) <= $feed_tolerance} {
+      continue
+    }
+    set buffer [[[$clock getNet] getFirstOutput] getInst]
+    set input [$buffer findITerm A]
     set feed_arrival [feed_pin_arrival [feed_iterm_name $input]]
     lassign [$buffer getLocation] x y
-    set choice [feed_choose $feed_candidates [expr {$feed_arrival - $miss}] $x $y]
-    if {$choice ne ""} {
-      lassign $choice feed arrival fx fy
-      $input disconnect
-      $input connect $feed
-      lassign [$clock getAvgXY] found cx cy
-      if {!$found} {
-        lassign [$inst getLocation] cx cy
-      }
-      $buffer setLocation [expr {round(($fx + $cx) / 2)}] [expr {round(($fy + $cy) / 2)}]
-      incr feed_moved
+    set choice [feed_choose $feed_candidates $kind [expr {$feed_arrival - $miss}] $x $y]
+    if {$choice eq "" || [lindex $choice 0] eq [$input getNet]} {
+      continue
     }
+    lassign $choice feed arrival fx fy on_register_tree
+    $input disconnect
+    $input connect $feed
+    lassign [$clock getAvgXY] found cx cy
+    if {!$found} {
+      lassign [$inst getLocation] cx cy
+    }
+    $buffer setLocation [expr {round(($fx + $cx) / 2)}] [expr {round(($fy + $cy) / 2)}]
+    incr feed_moved
   }
-  lappend feed_misses $miss
+  puts "gate_feeds: pass $pass moved $feed_moved feeds"
+  if {$feed_moved == 0} {
+    break
+  }
 }
-puts [format "gate_feeds: first pass misses %.1f to %.1f ps, %d feeds moved" \
-  [tcl::mathfunc::min {*}$feed_misses] [tcl::mathfunc::max {*}$feed_misses] $feed_moved]
 
 estimate_parasitics -placement
-set feed_misses {}
-foreach entry $feed_plan {
-  lassign $entry kind inst clock gated latency
-  lappend feed_misses [expr {[feed_pin_arrival [feed_iterm_name $clock]] + $latency - $feed_target}]
+set feed_result [feed_misses]
+puts [format "gate_feeds: misses after the passes %.1f to %.1f ps" \
+  [tcl::mathfunc::min {*}$feed_result] [tcl::mathfunc::max {*}$feed_result]]
+foreach entry $feed_plan miss $feed_result {
+  if {abs($miss) > $feed_tolerance} {
+    puts [format "gate_feeds: %s misses by %.1f ps" [[lindex $entry 1] getName] $miss]
+  }
 }
-puts [format "gate_feeds: misses after the second pass %.1f to %.1f ps" \
-  [tcl::mathfunc::min {*}$feed_misses] [tcl::mathfunc::max {*}$feed_misses]]
