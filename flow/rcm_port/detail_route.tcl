@@ -34,8 +34,15 @@ check_placement -verbose
 global_connect
 
 # timing on the extracted routes
+# One rule set serves both corners. The SPEF is read back for each corner,
+# as the top's final stage does: with the extraction alone, the routed
+# partition of commit 776ee1f read -30.2 ps here and -336.4 ps in sign-off.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(STAGE_RESULTS)/5_3_fill.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(STAGE_RESULTS)/5_3_fill.spef
+}
 report_clock_skew -setup
 report_clock_skew -hold
 report_cells $::env(STAGE_REPORTS)/5_2_route_cells.txt
