@@ -118,3 +118,38 @@ with ideal clocks, so its placed figures (-217.0 ps at ``data7_ready``,
 where the view's 536.7 ps clock tree path counts against an ideal top) are
 not comparable with run record "rcm_top rebuilt to a detailed route with the
 interface latency of the partition".
+
+With the views of the routed partition
+--------------------------------------
+
+The routed partition of run record "rcm_port routed with the RTL after the
+freeze" has its interface registers at a mean of 340.7 ps at the slow corner
+(203.6 ps fast), where the views of the older partition with its tree gave
+536.7 ps. The tree and global route were therefore built again from the same
+placed top with the views of the routed partition (``make top-grt
+TOP_PORT_VIEWS=build/rcm_port/abstract_route``, build folder of its own):
+
+.. code-block:: text
+
+   gate_feeds: misses after the passes -41.9 to 46.0 ps
+   cts: after repair
+   worst slack max -403.7
+   worst slack min -172.5
+   tns min -456241.7
+   flops of clk: 34490, arrival 1244.2 to 1391.3 ps, mean 1288.4 ps
+
+=================================  ==================  ==================
+Figure                             views with tree     routed views
+=================================  ==================  ==================
+partition latency in the view      536.7               340.7
+pins against the mean, tree (ps)   -5 to +40           -52 to +13
+setup WNS after repair (ps)        -403.7              -403.7
+hold WNS after repair (ps)         -187.0              -172.5
+hold TNS after repair (ns)         -647.1              -456.2
+global route overflow              170                 135
+setup WNS at global route (ps)     -432.4              -472.9
+hold WNS at global route (ps)      -227.9              -227.3
+=================================  ==================  ==================
+
+The worst setup path in both is ``ring_in_valid`` into the ring stage 1
+clock gate.

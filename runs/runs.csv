@@ -70,3 +70,11 @@ rcm_port_post_freeze_place,rcm_port,detailed placement,-267.9,-273817.3,11.5,,,1
 rcm_port_post_freeze_cts,rcm_port,clock tree,-257.6,-786681.7,-81.8,,,20322.2,b66f67f,after repair; 7424 hold buffers then RSZ-0060; 151386 cells
 rcm_port_post_freeze_grt,rcm_port,global route,-282.4,-977587.8,-61.1,3117,,20322.2,b66f67f,M3 1868 M5 834; worst queue valid to refill_low 30 levels
 rcm_top_signoff_partial,rcm_top,sign-off,-532.3,,-214.5,,,,1e78beb,routed top of rcm_top_rebuild_route with the views of the partition with its tree; routing drc lvs left out; electrical 725 slew misses; crossings fail at the partition pins
+rcm_port_post_freeze_route,rcm_port,detailed route,-30.2,-432.6,-87.1,,4096,20322.2,776ee1f,four rounds (83498 27285 25300 4096); 3 h 01 min on eight threads; stage extraction read once for two corners (see sign-off row)
+rcm_port_post_freeze_signoff,rcm_port,sign-off,-336.4,,-56.8,,,,19b0ff7,routed partition of rcm_port_post_freeze_route; refill loop 10961 endpoints; electrical 37 slew misses; lvs 355 shorts
+rcm_top_post_freeze_place,rcm_top,detailed placement,-217.0,-77431.9,,,,,776ee1f,top RTL after the freeze; placed with the views of the partition with its tree and ideal clocks (data7_ready against the view's 536.7 ps); not comparable
+rcm_top_gate_feeds_cts,rcm_top,clock tree,-403.7,-274538.3,-187.0,,,,19b0ff7,gates fed by arrival in four passes; hold repair cap 12% reached at 23292 buffers; views of the partition with its tree
+rcm_top_gate_feeds_grt,rcm_top,global route,-432.4,-354396.8,-227.9,170,,,19b0ff7,views of the partition with its tree
+rcm_top_routed_views_cts,rcm_top,clock tree,-403.7,-273803.5,-172.5,,,,19b0ff7,views of the routed partition (interface 340.7 ps); hold TNS -456.2 ns
+rcm_top_routed_views_grt,rcm_top,global route,-472.9,-362252.0,-227.3,135,,,19b0ff7,views of the routed partition
+rcm_top_post_freeze_route,rcm_top,detailed route,-523.8,-459783.5,-229.4,,16755,,19b0ff7,two rounds (75581 16755) in 1 h 25 min on ten threads; views of the partition with its tree; GDS with the routed partition merged

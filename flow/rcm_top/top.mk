@@ -131,7 +131,9 @@ $(TOP_BUILD)/results/6_final.odb: $(TOP_BUILD)/5_3_fill.odb $(TOP_FLOW)/final.tc
 
 # The partition's GDS is merged where it exists. A stream without it must be
 # asked for with TOP_EMPTY_PARTITION=1, and reports/gds.txt and the stream log
-# then say that every rcm_port cell is empty.
+# then say that every rcm_port cell is empty. The partition's register files
+# have no layout, so their cells stay empty in the merged stream, as in the
+# partition's own.
 TOP_PORT_GDS ?= $(CURDIR)/build/rcm_port/results/6_final.gds
 TOP_KIT = $(FLOW_HOME)/platforms/asap7
 TOP_CELL_GDS = $(TOP_KIT)/gds/asap7sc7p5t_28_L_220121a.gds $(TOP_KIT)/gds/asap7sc7p5t_28_R_220121a.gds
@@ -148,7 +150,7 @@ $(TOP_BUILD)/results/6_final.gds: $(TOP_BUILD)/results/6_final.odb $(wildcard $(
 	fi
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(TOP_KIT)/KLayout/asap7.lyt \
 	  --output $(TOP_BUILD)/results/klayout.lyt --lef-files $(TOP_LEFS) --reference-dir $(TOP_BUILD)/results
-	GDS_ALLOW_EMPTY=$(if $(wildcard $(TOP_PORT_GDS)),,$(if $(filter 1,$(TOP_EMPTY_PARTITION)),^rcm_port$$)) \
+	GDS_ALLOW_EMPTY='$(if $(wildcard $(TOP_PORT_GDS)),fakeregfile_.*,$(if $(filter 1,$(TOP_EMPTY_PARTITION)),^rcm_port$$))' \
 	  klayout -zz -rd design_name=rcm_top -rd in_def=$(TOP_BUILD)/results/6_final.def \
 	  -rd in_files="$(TOP_CELL_GDS) $(wildcard $(TOP_PORT_GDS))" -rd seal_file="" -rd layer_map="" \
 	  -rd tech_file=$(TOP_BUILD)/results/klayout.lyt -rd out_file=$@ \

@@ -49,13 +49,13 @@ only, so every timing figure is an estimate.
 | partition WNS, placed | >= -47 ps | -206.1 ps with the changes after the freeze; -247.0 ps with the frozen RTL | rtl_post_freeze_place, 1c33e6a; rcm_port_rebuild, 957bb80 |
 | partition WNS after the tree and repair, global route | >= -47 ps | -257.6 ps, -282.4 ps with the changes after the freeze and the queue buffers removed (-217.1 ps after the tree with the buffers kept); -317.6 ps, -285.4 ps with the frozen RTL | rcm_port_post_freeze_grt, b66f67f; rtl_post_freeze_cts, 1c33e6a; rcm_port_rebuild, 957bb80 |
 | partition global route overflow | 0 | 3,117 (M3 1,868, M5 834) with the RTL after the freeze and the queue table's synthesis buffers removed; 1,423 with the frozen RTL; 39,472 before the removal | rcm_port_post_freeze_grt, b66f67f; rcm_port_queue_buffers_grt, ce9eda1; rcm_port_rebuild, 957bb80 |
-| partition detailed route | 0 violations | 135,640 after two rounds (178,086 after one); GDS written | rcm_port_detail_route, c2107d3 |
-| partition WNS and hold, routed and extracted | >= -47 ps, >= 0 | -85.1 ps, -106.5 ps in the flow; -394.7 ps, -59.9 ps in sign-off (estimates, wires shorted) | rcm_port_detail_route, c2107d3; rcm_port_signoff, 8a0a5aa |
+| partition detailed route | 0 violations | 4,096 after four rounds with the RTL after the freeze (83,498 after one), GDS written; 135,640 after two rounds of the round 3 RTL | rcm_port_post_freeze_route, 776ee1f; rcm_port_detail_route, c2107d3 |
+| partition WNS and hold, routed and extracted | >= -47 ps, >= 0 | sign-off -336.4 ps (refill loop, 10,961 endpoints), hold -56.8 ps SS and -53.8 ps FF, with the RTL after the freeze (estimates, wires shorted) | rcm_port_post_freeze_route, 776ee1f |
 | top WNS, placed (mode flow) | >= -47 ps | -154.6 ps; crossbar +121.4 ps, worst `ring_in` to stage 1 | rcm_top_relay_place, 10b19e4 |
-| top WNS after the tree, at global route (mode flow) | >= -47 ps | -406.5 ps, -441.6 ps; hold -166.0 ps, -191.1 ps | rcm_top_rebuild_route, 71dee0f |
-| top routed and extracted (mode flow) | >= -47 ps, >= 0, 0 violations | -525.3 ps, hold -214.5 ps, 54,300 violations after one round (estimates, wires shorted) | rcm_top_rebuild_route, 1e78beb |
-| top global route overflow | 0 | 65 | rcm_top_rebuild_route, 71dee0f |
-| clock skew of the top's own clk flops | 100 ps | 141.5 ps (1,468.4 to 1,609.9 ps) | rcm_top_rebuild_route, 71dee0f |
+| top WNS after the tree, at global route (mode flow) | >= -47 ps | -403.7 ps, -472.9 ps; hold -172.5 ps, -227.3 ps (top RTL after the freeze, clock gates fed by arrival, views of the routed partition) | rcm_top_gate_feeds, 19b0ff7 |
+| top routed and extracted (mode flow) | >= -47 ps, >= 0, 0 violations | -523.8 ps, hold -229.4 ps, 16,755 violations after two rounds, GDS with the partition merged (views of the partition with its tree; estimates, wires shorted) | rcm_top_post_freeze_route, 19b0ff7 |
+| top global route overflow | 0 | 135 | rcm_top_gate_feeds, 19b0ff7 |
+| clock skew of the top's own clk flops | 100 ps | 147.1 ps (1,244.2 to 1,391.3 ps) after the tree and repair | rcm_top_gate_feeds, 19b0ff7 |
 | B0 header outputs at 55% on the east edge | >= 0 ps | +36.5 ps after one repair | rcm_top_b0, d69e32a |
 | B0 flit inputs at 50% | >= 0 ps | +183.2 ps | rcm_top_b0, d69e32a |
 | clock skew of the partition's register tree | 100 ps | about 330 ps after the tree | rcm_port_round3, e394095 |
