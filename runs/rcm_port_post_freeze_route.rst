@@ -74,3 +74,63 @@ once for each corner, because a single read annotates only the first corner
 (``flow/rcm_top/final.tcl``), so the partition stage's slow figure most likely
 lacks the routed wires. This was not traced further, and the stage's routed
 slack is not to be used.
+
+Sign-off
+--------
+
+``signoff run signoff/rcm_port.toml -j 4`` read the routed partition
+(``6_final.odb``, ``6_final.gds``) from 20:02, beside the top's routes. The
+checks that had reported by the time of this record:
+
+================  =======  ====================================================
+Check             Result   Figure
+================  =======  ====================================================
+lock              PASS     2 of 2
+design            PASS     14 of 14
+bench             PASS     14 of 14
+structure         PASS     7 of 7, 8 constant outputs and 24 unread inputs listed
+coverage          PASS     3 of 3
+equiv             PASS     6 of 6, with ``scan_en`` at 0
+gatesim           PASS     22 of 22
+rtl               PASS     6 of 6, with ``scan_en`` at 0
+mutants           PASS     2 of 2; survivors 4, 24 and 108 (tb/README.rst)
+placement         PASS     4 of 4
+grid              PASS     7 of 7
+parasitics        PASS     3 of 3
+corners           PASS     11 of 11
+macros            PASS     11 of 11
+power             PASS     3 of 3
+exceptions        PASS     3 of 3
+constrained       PASS     19 of 19
+sdc               PASS     20 of 20
+crossings         PASS     4 of 4; mode ``shift`` not searched
+ir                PASS     2 of 2
+size              OPEN     114,930 cells without buffers and ties, at most 78,000
+slack             OPEN     27 of 36; setup -336.4 ps (SS), hold -56.8 ps (SS)
+drc               OPEN     2 of 14 in 92 of 459 windows; 23 wires missing
+lvs               OPEN     5 of 7; 355 shorts, 23 wires missing from the GDS
+electrical        OPEN     7 of 13; 37 pins over the slew limit at SS
+clocks            OPEN     7 of 10; port register skew 71.2 ps, two clock
+                           pins at 75.9 ps slew at TT
+antenna           N/A      the kit has no antenna rules
+frozen, rebuilt   N/A      nothing frozen, no rebuilt view listed
+================  =======  ====================================================
+
+The ``routing`` check was still rerouting tiles of the layout (``tile21-2``)
+two hours into the run, and ``levels``, ``goals``, ``faults`` and ``record``
+had not reported, so the run has no verdict here. The OPEN checks are the
+pending rows ``rcm_port:size``, ``slack``, ``drc``, ``lvs``, ``electrical``
+and ``clocks``, which were updated to these figures while the run was going,
+so the run itself quotes the older texts.
+
+Against the run of the round 3 RTL (run record "rcm_port sign-off run"):
+setup -394.7 to -336.4 ps, failing setup endpoints 12,024 to 10,961, slew
+misses 698 to 37, traced shorts 1,944 to 355. The worst setup path is still
+the queue refill loop:
+
+.. code-block:: text
+
+   fail setup/func/SS: -0.33635 ns, u_queues.staged_order[6]$_DFF_P_/QN to u_queues.refill_low[23]$_DFFE_PP_/D;
+        10961 of 33068 endpoints miss
+   fail hold/func/FF: -0.053822 ns, u_line_list.line_wr_data[171]$_DFF_P_/QN to u_line_ram.u_mem2/wdata_in[43];
+        997 of 33066 endpoints miss

@@ -13,17 +13,16 @@ The design is not signed off. The RTL was frozen at commit 10b19e4. Since
 then the partition has taken five timing changes and the crossbar slices a
 reset change, each for a path that a run record names
 (runs/rtl_post_freeze_port.rst, runs/rtl_post_freeze_top.rst). Both levels
-were built again from an empty build folder with the frozen RTL. The
-partition reaches global route, where it overflowed on M3 and M5 by 39,472
-(runs/rcm_port_rebuild.rst). The queue table's synthesis buffer trees were
-the cause, and with them removed before placement the overflow is 1,423, or
-3,117 with the RTL after the freeze (runs/rcm_port_congestion.rst). The
-partition has no routed database of the current flow; its last routed
-database, GDS and sign-off run are of the round 3 RTL
-(runs/rcm_port_signoff.rst). The top is routed with one detailed route round
-(54,300 violations), filled and streamed out with the partitions empty, and a
-partial sign-off run has read it (runs/rcm_top_rebuild_route.rst). The open
-items are listed below and in `signoff/pending`.
+are routed with that RTL, with routing violations left, and streamed out.
+The partition took four rounds of detailed routing to 4,096 violations, and
+its sign-off run reads -336.4 ps of setup on the queue refill loop, -56.8 ps
+of hold, 355 traced shorts and 37 slew misses
+(runs/rcm_port_post_freeze_route.rst). The top took two rounds to 16,755
+violations and reads -523.8 ps and -229.4 ps of hold in the flow, with the
+routed partition merged into its GDS (runs/rcm_top_post_freeze_route.rst).
+Its clock gates and partition pins are now fed from the clock tree by
+arrival (runs/rcm_top_gate_feeds.rst). The open items are listed below and
+in `signoff/pending`.
 
 ![rcm_top routed at 943 ps, partitions as blocks](runs/rcm_top_route.png)
 
@@ -84,37 +83,36 @@ Closed:
   coverage 100% of lines at both levels, 99.7% and 99.3% of branches
 - four-state reset check of the synthesized partition and scan shift
   simulation of every partition chain and every chain of the top's own
-- a whole sign-off run of the routed partition (runs/rcm_port_signoff.rst):
-  lock, design, bench, structure, coverage, equiv, gatesim, mutants, rtl,
-  placement, crossings, parasitics, corners, power and grid pass
+- sign-off of the routed partition with the RTL after the freeze
+  (runs/rcm_port_post_freeze_route.rst): lock, design, bench, structure,
+  coverage, equiv, gatesim, mutants, rtl, placement, grid, parasitics,
+  corners, macros, power, exceptions, constrained, sdc, crossings and ir
+  pass
 
 Open:
 - cell counts of both levels far above the plan (review rows A8 and A9, and
   the synthesis records)
-- partition timing: with the changes after the freeze, -206.1 ps placed and
-  -217.1 ps after the tree, now in the link table row writes and the queue
-  refill (runs/rtl_post_freeze_port.rst); routed and extracted figures are of
-  the round 3 RTL only (runs/rcm_port_signoff.rst)
-- top timing: `ring_in_valid` into the clock gate of ring stage 1 (-406.5 ps
+- partition timing: sign-off of the routed partition reads -336.4 ps on the
+  queue refill loop (10,961 failing endpoints) and -56.8 ps of hold
+  (runs/rcm_port_post_freeze_route.rst); the route stage's own extracted
+  figure (-30.2 ps) read its parasitics for one corner and is not used
+- top timing: `ring_in_valid` into the clock gate of ring stage 1 (-403.7 ps
   after the tree and repair), set by about 440 ps of wire from the west edge
-  to stage 1 at mid-width; split gates and a load enable were tried and did
-  not help (runs/rtl_post_freeze_top.rst). Hold -166.0 ps after repair with 15,452
-  hold buffers at the repair's cap, the worst on shift paths between gated and
-  ungated crossbar flops, which the tree builder puts on two trees that share
-  only the port's repeaters; the clk tree is 1.5 to 1.6 ns deep
-  (runs/rcm_top_rebuild_route.rst)
+  to stage 1 at mid-width (runs/rtl_post_freeze_top.rst). Hold -172.5 to
+  -187.0 ps after repair with hold repair at its cap; the gate feeds balance
+  the gates and partition pins, and the hold left is the derate on the part
+  of the 1.3 to 1.6 ns tree that two flops do not share
+  (runs/rcm_top_gate_feeds.rst)
 - the crossbar capacity margin (review row A7)
-- the partition route: the global route overflow is 1,423 with the queue
-  table's synthesis buffers removed (39,472 before,
-  runs/rcm_port_congestion.rst),
-  557 of it in three gcells of write-queue slot clock nets, at a cost of 33 ps
-  of slack; the last detailed route (round 3 RTL) left 135,640 violations; in sign-off, drc and lvs (1,944 shorts) fail on it,
-  and electrical on 698 slew misses, the worst from one tie cell behind the
-  eight constant credit bits, which the flow now splits into a tie cell a load
-- the top's detailed route: 54,300 violations after one round, most of them
-  end-of-line keep-out and shorts on M2 (runs/rcm_top_rebuild_route.rst); the top's drc, lvs and routing checks
-- flat timing across the hierarchy (`make flat-timing`), the top's hand-off
-  views, `make signoff` from a clean checkout, and the B0 ECO
+- routing: 4,096 violations left in the partition after four rounds and
+  16,755 in the top after two, so drc, lvs (355 shorts in the partition) and
+  the slew limits (37 misses in the partition, slews to 632 ps in the top,
+  with no repair after the route) are open at both levels
+- the top built on the views of the routed partition (interface latency
+  340.7 ps against the 536.7 ps of the views that the routed top used), a
+  full sign-off run of the top, flat timing across the hierarchy (`make
+  flat-timing`), the top's hand-off views, `make signoff` from a clean
+  checkout, and the B0 ECO
 
 ## Test command
 
