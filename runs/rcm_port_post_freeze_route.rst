@@ -116,9 +116,11 @@ antenna           N/A      the kit has no antenna rules
 frozen, rebuilt   N/A      nothing frozen, no rebuilt view listed
 ================  =======  ====================================================
 
-The ``routing`` check was still rerouting tiles of the layout (``tile21-2``)
-two hours into the run, and ``levels``, ``goals``, ``faults`` and ``record``
-had not reported, so the run has no verdict here. The OPEN checks are the
+The run ended after 2 h 20 min with SIGNOFF FAIL: 21 checks pass, and
+``routing`` is OPEN (the route's violations, rerouted tile by tile), ``goals``
+passes, ``levels`` and ``faults`` have nothing to judge, and ``record``
+fails because ``runs/signoff.csv`` has no row for the partition, which only
+a run with ``--record`` writes. The OPEN checks are the
 pending rows ``rcm_port:size``, ``slack``, ``drc``, ``lvs``, ``electrical``
 and ``clocks``, which were updated to these figures while the run was going,
 so the run itself quotes the older texts.

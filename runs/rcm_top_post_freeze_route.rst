@@ -74,3 +74,23 @@ The first stream-out stopped on the register files inside the merged
 partition GDS, which have no layout. The top's stream now allows their cells
 to stay empty, as the partition's own does (``flow/rcm_top/top.mk``), and the
 GDS was written with the partition merged.
+
+Crossings
+---------
+
+``signoff run signoff/rcm_top.toml -D port_views=build/rcm_port/abstract_cts
+--only crossings`` on this top passes 8 of 9 items, the ninth being the
+pending row ``rcm_top:crossings``, which is now removed. The register request,
+its held address and data and the register reset end on the partitions'
+``reg_*`` pins and are synchronized inside the partition, whose own run
+passes crossings; they are listed as ``other``. The constant context bits of
+``crd_field`` and ``scan_in`` into the partitions are listed as ``static``.
+The tool prints these as listed and not verified.
+
+An early run of the top (``--early`` on the synthesized netlist) with the
+partition's Liberty present fails ``constrained`` on the 64 constant
+``crd*_field`` bits, which have no arc in the partition's view, and
+``exceptions`` on the handshake's max delay and false path from ``clk``
+through the partition's ``reg_ack`` and ``reg_rdata`` pins. In the CI
+checkout there is no partition Liberty, so the early run does not judge them.
+Neither has been looked at further.

@@ -84,10 +84,10 @@ reason = "scan data, sampled only in mode shift; scan_en holds every scan flop o
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_reg_split.port_req*", "u_port*.reg_ack"]
-reason = "four-phase register handshake between reg_clk and clk, request and acknowledge synchronized at the receiver"
+from = ["u_port*.reg_ack"]
+reason = "four-phase register handshake between clk and reg_clk, the acknowledge synchronized in reg_clk"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_reg_split.port_write", "u_reg_split.port_addr*", "u_reg_split.port_wdata*", "u_port*.reg_rdata*"]
-reason = "held stable while the synchronized request or acknowledge is high and sampled only after it"
+from = ["u_port*.reg_rdata*"]
+reason = "held stable while the synchronized acknowledge is high and sampled only after it"
