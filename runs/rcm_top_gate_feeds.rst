@@ -153,3 +153,7 @@ hold WNS at global route (ps)      -227.9              -227.3
 
 The worst setup path in both is ``ring_in_valid`` into the ring stage 1
 clock gate.
+
+Its detailed route was started (two rounds) and stopped after the first
+round (75,467 violations), before it wrote a database, so the top has no
+routed database on the routed partition's views yet.
