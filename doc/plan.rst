@@ -367,10 +367,13 @@ the (input, slice) pair (below), so a header reaches its slice at most 12 to
 
 The latency run of the partition bench (``rcm_port_tb +test=latency``, part
 of ``make bench-port``) checks the drain bound of 9 cycles and the credit
-bound of 4 for each of its 184 messages. Twelve of its beats carry three or
+bound of 4 for each of its 264 messages. Eighteen of its beats carry three or
 four headers of one queue while a data queue holds three or four messages that
 wait for their lines, and the worst of those headers leaves at exactly 9
-cycles (``FIGURE head_wait_latency``).
+cycles (``FIGURE head_wait_latency``). In six of them the data queue took its
+third message a beat after the first two, so that only the last choice in the
+read's order of priority (section Queue heads) gives it the read, and each of
+these beats reaches 9 cycles.
 
 Header crossbar
 ---------------

@@ -513,24 +513,31 @@ module rcm_port_tb;
     // three or four messages of one queue wait for their lines while a beat
     // brings three or four headers of another queue, whose second header then
     // waits one cycle for the link table
-    for (int round = 0; round < 12; round++) begin
+    for (int round = 0; round < 18; round++) begin
       int held_channel = ((round + round / 6) % 2) ? CH_H2D_DATA : CH_M2S_RWD;
       int held_count = 3 + (round / 2) % 2;
       int ctx = round % SRC_CTX;
       int next_ctx = (round + 1) % SRC_CTX;
       int other_slot = round % 4;
+      bit spread = round >= 12;
       int first;
       int count;
       int worst = -1;
 
-      for (int n = 0; n < held_count; n++)
+      // From round 12 the waiting queue takes its third header a beat after
+      // the first two, so only the idle read's pick of a queue that holds
+      // more than two entries can put the read on it.
+      for (int n = 0; n < held_count; n++) begin
         link.put_header(held_channel, ctx, n);
+        if (spread && n == 1)
+          link.put_empty(2);
+      end
       link.end_flit();
       if (round % 3 == 0)
         link.put_empty(4);
       first = link.next_sequence;
       for (int n = 0; n < 4; n++)
-        case (round % 6)
+        case (spread ? round % 3 : round % 6)
           0: link.put_header(CH_H2D_REQ, next_ctx, n);
           1: link.put_header(CH_M2S_REQ, next_ctx, n);
           2: link.put_header(CH_H2D_RSP, n % SRC_CTX, n);
@@ -565,6 +572,9 @@ module rcm_port_tb;
         else if (m.drain_edge - m.complete_edge > worst)
           worst = int'(m.drain_edge - m.complete_edge);
       end
+      if (spread && worst != DRAIN_LATENCY)
+        report($sformatf("latency: worst header of round %0d took %0d cycles, expected exactly %0d behind a queue that took its third header in a later beat",
+                         round, worst, DRAIN_LATENCY));
       if (worst > head_wait_worst)
         head_wait_worst = worst;
       head_wait_rounds = {head_wait_rounds, $sformatf(" %0d", worst)};
