@@ -64,7 +64,7 @@ only, so every timing figure is an estimate.
 | channels between partitions | <= 12 um | 11.88 um | rcm_top_placement, d69e32a |
 | scan chains | <= 1,000 flops | 978 (partition), 872 (top) | scan_shift, on the round 1 placement of rcm_port_placement2 |
 | line and branch coverage | >= 90% | 100% and 99.7% (partition), 100% and 99.3% (top) | `make ci` coverage, 16b4aa5 |
-| mutants caught, all and control | 26 of 30, 14 of 20 | 29 and 19 (partition, d0feee7), 29 and 18 (top, 10b19e4) | `make ci` mutants |
+| mutants caught, all and control | 26 of 30, 14 of 20 | 29 and 19 (partition), 30 and 17 (top), eeee31a | `make ci` mutants |
 
 ## Status
 
