@@ -229,8 +229,10 @@ available, a message reaches ``hdr_*`` (and its line ``data_*``) within 9
 cycles of the edge that captures the beat which completes it. The first header
 of a full beat leaves at edge 5 and the fourth at edge 8. When three or four
 headers of the beat belong to one queue while the partition holds more than
-two messages of another queue, the last can leave at edge 9. For this rule
-the H2D Rsp of all contexts form one queue. A freed credit reaches
+two messages of another queue, or while their own queue still holds a message
+of an earlier beat, the last can leave at edge 9. Two full beats of one queue
+captured four cycles apart are an example: the second beat's headers leave at
+edges 5, 7, 8 and 9. For this rule the H2D Rsp of all contexts form one queue. A freed credit reaches
 ``crd_field`` within 4 cycles of its drain.
 
 Registers

@@ -357,8 +357,11 @@ Latency
 With no contention at the drain, the first header of a beat leaves at edge 5
 and the fourth at edge 8. When three or four headers of the beat go to one
 queue while another queue that holds more than two entries keeps the table
-read (section Queue heads), the second of them waits one cycle and the last
-header of the beat leaves by edge 9. Both meet the bound of 9 cycles at the
+read (section Queue heads), or while their own queue still holds the last
+message of an earlier beat, so that it is not empty at the append and rule 3
+does not pick it, the second of them waits one cycle and the last header of
+the beat leaves by edge 9. Two full beats of one queue captured four cycles
+apart leave the second beat at edges 5, 7, 8 and 9. Both meet the bound of 9 cycles at the
 partition's drain outputs, the second with no cycle to spare. A data-carrying
 message is complete when its last chunk is captured, and its header waits
 only for that chunk's write. The crossbar adds 3 to 5 cycles, depending on
