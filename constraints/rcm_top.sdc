@@ -139,9 +139,12 @@ set_false_path -hold -from [get_clocks reg_clk] -to $partition_inputs
 # register handshake, clk to reg_clk
 # The acknowledge enters a two-stage synchronizer in reg_clk and the read data is
 # captured after it, held while the acknowledge is high. One reg_clk period bounds both.
-set partition_outputs [get_pins {u_port*/reg_ack u_port*/reg_rdata*}]
-set_max_delay -ignore_clock_latency 5000 -from [get_clocks clk] -through $partition_outputs -to [get_clocks reg_clk]
-set_false_path -hold -from [get_clocks clk] -through $partition_outputs -to [get_clocks reg_clk]
+# The partitions' reg_ack and reg_rdata are the only paths from clk to reg_clk (40
+# endpoints: the eight synchronizer first stages and the 32 read data registers).
+# The paths start at those pins, and sign-off's exceptions check found no path
+# for a -through that named them.
+set_max_delay -ignore_clock_latency 5000 -from [get_clocks clk] -to [get_clocks reg_clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
 
 # scan enable and shift paths in the flow
 # scan_en is left free in the flow so that repair sees the shift paths. It only

@@ -11,6 +11,8 @@ foreach lib [concat $::env($libraries) $::env(HANDOFF_LIBS)] {
 }
 read_db $::env(HANDOFF_ODB)
 set ::clock_tree_built 1
+source [file join [file dirname [info script]] constant_outputs.tcl]
+set constants [constant_outputs]
 read_sdc $::env(HANDOFF_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 define_process_corner -ext_model_index 0 X
@@ -19,6 +21,7 @@ extract_parasitics -ext_model_file $::env(RCX_RULES)
 # The view is written from the SDC without driving cells, which would count
 # the clock port's driver into every arc.
 write_timing_model -library_name ${name}_$corner -cell_name $name $out/${name}_$corner.lib
+mark_constant_outputs $out/${name}_$corner.lib $constants
 
 if {$corner eq "typical"} {
   write_spef $out/$name.spef

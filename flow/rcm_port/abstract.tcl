@@ -15,6 +15,8 @@ if {$tree_built} {
   set ::clock_tree_built 1
 }
 read_db $::env(STAGE_RESULTS)/$::env(VIEW_ODB)
+source [file join [file dirname [info script]] .. common constant_outputs.tcl]
+set constants [constant_outputs]
 read_sdc $::env(SDC_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl
 if {$::env(VIEW_ODB) in {5_3_fill.odb 6_final.odb}} {
@@ -72,6 +74,7 @@ if {$tree_built} {
 
 write_timing_model -library_name rcm_port_$corner -cell_name rcm_port \
   $::env(VIEW_DIR)/rcm_port_$corner.lib
+mark_constant_outputs $::env(VIEW_DIR)/rcm_port_$corner.lib $constants
 if {$corner eq "typical"} {
   write_abstract_lef -bloat_occupied_layers $::env(VIEW_DIR)/rcm_port.lef
 }
