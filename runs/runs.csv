@@ -78,3 +78,7 @@ rcm_top_gate_feeds_grt,rcm_top,global route,-432.4,-354396.8,-227.9,170,,,19b0ff
 rcm_top_routed_views_cts,rcm_top,clock tree,-403.7,-273803.5,-172.5,,,,19b0ff7,views of the routed partition (interface 340.7 ps); hold TNS -456.2 ns
 rcm_top_routed_views_grt,rcm_top,global route,-472.9,-362252.0,-227.3,135,,,19b0ff7,views of the routed partition
 rcm_top_post_freeze_route,rcm_top,detailed route,-523.8,-459783.5,-229.4,,16755,,19b0ff7,two rounds (75581 16755) in 1 h 25 min on ten threads; views of the partition with its tree; GDS with the routed partition merged
+rtl_post_freeze_refill_base,rcm_port,synthesis,11.5,0,,,,16014.7,3a56604,main again; 132340 cells; staged headers into refill_low +126.7 at 22 levels; slack without wires
+rtl_post_freeze_refill_staged,rcm_port,synthesis,-122.5,-5869.8,,,,15895.0,8060f64,131172 cells; staged headers into the read row +247.8 at 19 levels; 54 failing at the header store address and free_entry behind an unbuffered NAND2x1; slack without wires
+rtl_post_freeze_refill_sources,rcm_port,synthesis,-109.8,-5390.4,,,,15858.2,e7cca74,129471 cells; staged headers +353.8 at 13 levels; refill loop +283.2; successor registers +93.3; 54 failing at the header store address and free_entry behind an unbuffered INVx1; slack without wires
+rtl_post_freeze_refill_place,rcm_port,detailed placement,-248.9,-357655.2,-10.5,,,18923.1,e7cca74,branch port-refill with main 4c0ad16 merged; four threads; 137175 cells; worst from_restart select into succ 33 levels; not merged
