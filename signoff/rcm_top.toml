@@ -6,11 +6,14 @@ patience = 6
 # partition with its tree is judged with -D port_views=build/rcm_port/abstract_cts
 [vars]
 port_views = "build/rcm_port/abstract"
+# the top's build folder; a build of its own (TOP_BUILD) is judged with
+# -D top_build=FOLDER
+top_build = "build/rcm_top"
 
 [files]
-synth = "build/rcm_top/results/1_synth.v"
-odb = "build/rcm_top/results/6_final.odb"
-gds = "build/rcm_top/results/6_final.gds"
+synth = "$top_build/results/1_synth.v"
+odb = "$top_build/results/6_final.odb"
+gds = "$top_build/results/6_final.gds"
 
 [[macro]]
 name = "rcm_port"
