@@ -45,7 +45,8 @@ check-four-state-fails: port-synth
 	  echo "four-state check passed a partition that was never reset"; exit 1; \
 	fi
 
-# flat timing across the hierarchy, from the final netlists and parasitics of
+# flat timing across the hierarchy in OpenSTA (OpenROAD's read_verilog wants a
+# technology), from the final netlists and parasitics of
 # both levels' sign-off runs; FLAT_FROM=flow takes the flows' final netlists,
 # the top's SPEF and the partition's hand-off SPEF instead (one set of RC rules
 # serves both corners)
@@ -67,8 +68,8 @@ flat-timing: $(PORT_VARS)
 	for mode in func shift; do \
 	  for corner in slow fast; do \
 	    SIGNOFF_MODE=$$mode FLAT_CORNER=$$corner $(FLAT_FILES) \
-	      STAGE_VARS=$(PORT_VARS) openroad -exit -no_init -threads $(FLAT_THREADS) \
-	      -log $(FLAT_DIR)/$${mode}_$${corner}.log scripts/flat_timing.tcl > /dev/null; \
+	      STAGE_VARS=$(PORT_VARS) sta -no_init -no_splash -threads $(FLAT_THREADS) -exit \
+	      scripts/flat_timing.tcl > $(FLAT_DIR)/$${mode}_$${corner}.log 2>&1; \
 	    grep -q '^FLAT ' $(FLAT_DIR)/$${mode}_$${corner}.log || { tail -n 20 $(FLAT_DIR)/$${mode}_$${corner}.log; exit 1; }; \
 	  done; \
 	done

@@ -5,7 +5,6 @@ set corner $::env(FLAT_CORNER)
 set mode $::env(SIGNOFF_MODE)
 
 # libraries of one corner
-suppress_message STA 1111
 foreach lib $::env([string toupper $corner]_LIB_FILES) {
   read_liberty $lib
 }
@@ -22,6 +21,12 @@ link_design rcm_top
 # port budgets count from the built tree's mean arrival
 set ::clock_tree_built 1
 read_sdc constraints/rcm_top.sdc
+# The top's SDC bounds the register request, address, data and reset at the
+# partitions' reg_* pins, which are hierarchical pins here and end no path.
+# The same bound of one reg_clk period is put on the crossing by clock pair;
+# the partition synchronizes these signals into clk (rcm_port crossings).
+set_max_delay -ignore_clock_latency 5000 -from [get_clocks reg_clk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
 
 # one SPEF for the top and one for every partition copy
 read_spef $::env(FLAT_TOP_SPEF)
@@ -49,31 +54,46 @@ set flop_early 1e9
 set flop_late -1e9
 set macro_early 1e9
 set macro_late -1e9
-foreach pin [get_pins -hierarchical -filter "is_clock" *] {
-  set clocks [get_property $pin clocks]
-  if {[llength $clocks] == 0 || [get_full_name [lindex $clocks 0]] ne "clk"} {
-    continue
-  }
-  set cell [get_property [get_cells -of_objects $pin] ref_name]
+set flops 0
+# leaf clock pins only: a partition's clk is a hierarchical pin here
+foreach pin [all_registers -clock clk -clock_pins -edge_triggered] {
   set arrival [get_property $pin arrival_max_rise]
   if {$arrival eq "" || $arrival eq "INF"} {
     continue
   }
+  set cell [get_property [get_cells -of_objects $pin] ref_name]
   if {[string match fakeregfile* $cell]} {
     set macro_early [expr {min($macro_early, $arrival)}]
     set macro_late [expr {max($macro_late, $arrival)}]
   } elseif {[regexp {^(DFF|SDF)} $cell]} {
     set flop_early [expr {min($flop_early, $arrival)}]
     set flop_late [expr {max($flop_late, $arrival)}]
+    incr flops
   }
 }
+# the register files' clock pins, in case all_registers leaves them out
+foreach cell [get_cells -hierarchical -filter "ref_name =~ fakeregfile*"] {
+  foreach name {rclk wclk} {
+    set pin [get_pins -quiet [get_full_name $cell]/$name]
+    if {[llength $pin] == 0} {
+      continue
+    }
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival eq "" || $arrival eq "INF"} {
+      continue
+    }
+    set macro_early [expr {min($macro_early, $arrival)}]
+    set macro_late [expr {max($macro_late, $arrival)}]
+  }
+}
+puts "flat timing: $flops flop clock pins of clk"
 if {$flop_late < $flop_early} {
   error "flat timing: no clk arrival found at any flop"
 }
 set flop_skew [expr {$flop_late - $flop_early}]
 set all_skew [expr {max($flop_late, $macro_late) - min($flop_early, $macro_early)}]
-report_clock_skew -clock clk -digits 1
-report_clock_latency -clock clk -digits 1
+report_clock_skew -digits 1
+report_clock_latency -digits 1
 
 # summary
 set verdict PASS
