@@ -56,9 +56,11 @@ set macro_early 1e9
 set macro_late -1e9
 set flops 0
 # leaf clock pins only: a partition's clk is a hierarchical pin here
+set unclocked 0
 foreach pin [all_registers -clock clk -clock_pins -edge_triggered] {
   set arrival [get_property $pin arrival_max_rise]
-  if {$arrival eq "" || $arrival eq "INF"} {
+  if {$arrival eq "" || [string match -nocase *inf* $arrival]} {
+    incr unclocked
     continue
   }
   set cell [get_property [get_cells -of_objects $pin] ref_name]
@@ -79,14 +81,15 @@ foreach cell [get_cells -hierarchical -filter "ref_name =~ fakeregfile*"] {
       continue
     }
     set arrival [get_property $pin arrival_max_rise]
-    if {$arrival eq "" || $arrival eq "INF"} {
+    if {$arrival eq "" || [string match -nocase *inf* $arrival]} {
+      incr unclocked
       continue
     }
     set macro_early [expr {min($macro_early, $arrival)}]
     set macro_late [expr {max($macro_late, $arrival)}]
   }
 }
-puts "flat timing: $flops flop clock pins of clk"
+puts "flat timing: $flops flop clock pins of clk, $unclocked clock pins with no clk arrival"
 if {$flop_late < $flop_early} {
   error "flat timing: no clk arrival found at any flop"
 }
@@ -100,5 +103,5 @@ set verdict PASS
 if {$setup < 0 || $hold < 0 || ($mode eq "func" && $flop_skew > 100.0)} {
   set verdict FAIL
 }
-puts [format "FLAT %s %s %s setup_ps %.1f hold_ps %.1f flop_clk_ps %.1f..%.1f flop_skew_ps %.1f skew_with_macros_ps %.1f" \
-  $verdict $mode $corner $setup $hold $flop_early $flop_late $flop_skew $all_skew]
+puts [format "FLAT %s %s %s setup_ps %.1f hold_ps %.1f flop_clk_ps %.1f..%.1f flop_skew_ps %.1f skew_with_macros_ps %.1f no_arrival %d" \
+  $verdict $mode $corner $setup $hold $flop_early $flop_late $flop_skew $all_skew $unclocked]

@@ -1,0 +1,70 @@
+Flat timing across the hierarchy
+================================
+
+``make flat-timing FLAT_FROM=flow TOP_BUILD=build/rcm_top_rv FLAT_THREADS=4``
+on commit c2e766f: the routed top of run record "rcm_top routed on the views
+of the routed partition" and the routed partition of run record "rcm_port
+routed with the RTL after the freeze", both final netlists linked in
+OpenSTA, the top's extracted SPEF and, for each of the eight partition
+copies, the partition's hand-off SPEF read under the copy's path. Each mode
+and corner runs in a session of its own, with the top's SDC, propagated
+clocks and the reg_clk to clk crossing bounded by clock pair (the partition
+pins that the top's SDC names are hierarchical pins here). One SPEF per level
+serves both corners, as the flows extract with one set of RC rules. Each
+session took 16 to 19 minutes and up to 32 GB.
+
+The skew is taken over the late clock arrival at every clock pin of a clk
+register, in the top and inside the partitions (``all_registers -clock clk
+-clock_pins``), and separately with the register files' clock pins.
+
+Results
+-------
+
+``build/flat_timing/summary.txt``:
+
+.. code-block:: text
+
+   FLAT_SUMMARY
+
+Worst paths (``build/flat_timing/*.log``):
+
+=====================  ============================================================  =========
+mode, corner, check    path                                                          slack (ps)
+=====================  ============================================================  =========
+func slow setup        ``ring_in_valid`` into the ring stage 1 clock gate            -568.0
+func slow setup, clk   slice 1 ``head_ready`` into lane register ``msg_q[80]``      -391.1
+func slow hold         slice 2 queue entry ``msg_q[14]`` into ``fill[0]``           -200.6
+func fast setup        ``ring_in_valid`` into the ring stage 1 clock gate            -313.3
+func fast setup, clk   core reset copy 2 into partition 2's bundler                  +79.5
+func fast hold         slice 1 queue entry ``msg_q[108]`` into ``read_ptr[1]``      -174.3
+=====================  ============================================================  =========
+
+The worst setup and hold paths are the top's own and equal the top flow's
+final report (-569.9 and -200.6 ps), so the partitions' own misses (-336.4 ps
+setup in their sign-off) stay behind the top's at the slow corner. At the
+fast corner every clk setup path meets.
+
+Skew across the hierarchy
+-------------------------
+
+The clk registers of the whole block arrive between 1,296.2 and 1,576.7 ps at
+the slow corner, a skew of 280.5 ps against the 100 ps target; with the
+register files 348.9 ps. The earliest are the top's gated crossbar queue
+entries and the latest the partitions' registers and register files
+(``report_clock_latency``: 1,645.1 ps at ``u_port0/u_hdr_bank0.u_mem_lo/rclk``).
+The top's tree placed the partition pins for the views' interface latency of
+340.7 ps, and the routed clock no longer keeps the balance of the tree stage
+(run record "rcm_top routed on the views of the routed partition", section
+"The clock after routing").
+
+Notes on the script
+-------------------
+
+The first run stopped in OpenROAD with ORD-2010 (``read_verilog`` wants a
+technology), so the script now runs in ``sta``. The second stopped with a
+segmentation fault in the skew loop, which then collected clock pins with
+``get_pins -hierarchical -filter is_clock``; the loop now takes the
+registers' clock pins from ``all_registers``. The cause of the fault inside
+the timer was not traced. ``report_clock_skew -clock clk`` stopped with a Tcl
+error in this build of ``sta``, so the skew and latency reports cover every
+clock.

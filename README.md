@@ -17,12 +17,15 @@ are routed with that RTL, with routing violations left, and streamed out.
 The partition took four rounds of detailed routing to 4,096 violations, and
 its sign-off run reads -336.4 ps of setup on the queue refill loop, -56.8 ps
 of hold, 355 traced shorts and 37 slew misses
-(runs/rcm_port_post_freeze_route.rst). The top took two rounds to 16,755
-violations and reads -523.8 ps and -229.4 ps of hold in the flow, with the
-routed partition merged into its GDS (runs/rcm_top_post_freeze_route.rst).
-Its clock gates and partition pins are now fed from the clock tree by
-arrival (runs/rcm_top_gate_feeds.rst). The open items are listed below and
-in `signoff/pending`.
+(runs/rcm_port_post_freeze_route.rst). The top, with its tree built for the
+routed partition's views, took four rounds to 1,175 violations and reads
+-569.9 ps of setup and -200.6 ps of hold in the flow, 198 traced shorts in
+sign-off, and across the hierarchy (both netlists flat, each partition copy
+with its SPEF) a clk skew of 280.5 ps against the 100 ps target
+(runs/rcm_top_routed_views_route.rst, runs/flat_timing.rst). The older top,
+on the views of the partition with its tree, has a full sign-off run
+(runs/rcm_top_signoff.rst). The open items are listed below and in
+`signoff/pending`.
 
 ![rcm_top routed at 943 ps, partitions as blocks](runs/rcm_top_route.png)
 
@@ -52,7 +55,10 @@ only, so every timing figure is an estimate.
 | partition WNS and hold, routed and extracted | >= -47 ps, >= 0 | sign-off -336.4 ps (refill loop, 10,961 endpoints), hold -56.8 ps SS and -53.8 ps FF, with the RTL after the freeze (estimates, wires shorted) | rcm_port_post_freeze_route, 776ee1f |
 | top WNS, placed (mode flow) | >= -47 ps | -154.6 ps; crossbar +121.4 ps, worst `ring_in` to stage 1 | rcm_top_relay_place, 10b19e4 |
 | top WNS after the tree, at global route (mode flow) | >= -47 ps | -403.7 ps, -472.9 ps; hold -172.5 ps, -227.3 ps (top RTL after the freeze, clock gates fed by arrival, views of the routed partition) | rcm_top_gate_feeds, 19b0ff7 |
-| top routed and extracted (mode flow) | >= -47 ps, >= 0, 0 violations | -523.8 ps, hold -229.4 ps, 16,755 violations after two rounds, GDS with the partition merged (views of the partition with its tree; estimates, wires shorted) | rcm_top_post_freeze_route, 19b0ff7 |
+| top routed and extracted (mode flow) | >= -47 ps, >= 0, 0 violations | -569.9 ps, hold -200.6 ps, 1,175 violations after four rounds, GDS with the partition merged (views of the routed partition; estimates, wires shorted); the older top on the views with the tree: -523.8 ps, -229.4 ps, 16,755 violations after two rounds | rcm_top_routed_views_route, 8b77ff8; rcm_top_post_freeze_route, 19b0ff7 |
+| top sign-off, func SS (older top, views with the tree) | >= 0 | setup -520.3 ps (`ring_in_data` into ring stage 1), hold -229.4 ps, 1,279 traced shorts | rcm_top_signoff, 8b77ff8 |
+| flat timing across the hierarchy, func slow and fast | >= 0 | setup -568.0 and -313.3 ps, hold -200.6 and -174.3 ps (routed top on the routed partition's views) | flat_timing, c2e766f |
+| clk skew across the hierarchy, all clk flops | 100 ps | 280.5 ps slow (1,296.2 to 1,576.7 ps), 205.5 ps fast; 348.9 ps with the register files | flat_timing, c2e766f |
 | top global route overflow | 0 | 135 | rcm_top_gate_feeds, 19b0ff7 |
 | clock skew of the top's own clk flops | 100 ps | 147.1 ps (1,244.2 to 1,391.3 ps) after the tree and repair | rcm_top_gate_feeds, 19b0ff7 |
 | B0 header outputs at 55% on the east edge | >= 0 ps | +36.5 ps after one repair | rcm_top_b0, d69e32a |
@@ -94,25 +100,31 @@ Open:
   the synthesis records)
 - partition timing: sign-off of the routed partition reads -336.4 ps on the
   queue refill loop (10,961 failing endpoints) and -56.8 ps of hold
-  (runs/rcm_port_post_freeze_route.rst); the route stage's own extracted
-  figure (-30.2 ps) read its parasitics for one corner and is not used
-- top timing: `ring_in_valid` into the clock gate of ring stage 1 (-403.7 ps
-  after the tree and repair), set by about 440 ps of wire from the west edge
-  to stage 1 at mid-width (runs/rtl_post_freeze_top.rst). Hold -172.5 to
-  -187.0 ps after repair with hold repair at its cap; the gate feeds balance
-  the gates and partition pins, and the hold left is the derate on the part
-  of the 1.3 to 1.6 ns tree that two flops do not share
-  (runs/rcm_top_gate_feeds.rst)
+  (runs/rcm_port_post_freeze_route.rst). A rewrite of the refill loop (branch
+  `port-refill`, not merged) placed at -248.9 ps against -267.9 ps; the limit
+  moved to the select broadcasts across the queue table
+  (runs/rtl_post_freeze_refill.rst)
+- top timing: `ring_in_valid` into the clock gate of ring stage 1 (-569.9 ps
+  routed), set by about 440 ps of wire from the west edge to stage 1 at
+  mid-width (runs/rtl_post_freeze_top.rst). Hold -200.6 ps routed. After
+  routing, the gated crossbar queue entries arrive up to about 300 ps before
+  ungated flops that the tree stage had within 46 ps of them; the gate feeds
+  need a correction with the router's parasitics
+  (runs/rcm_top_routed_views_route.rst)
+- clk skew across the hierarchy 280.5 ps against 100 ps (runs/flat_timing.rst)
 - the crossbar capacity margin (review row A7)
 - routing: 4,096 violations left in the partition after four rounds and
-  16,755 in the top after two, so drc, lvs (355 shorts in the partition) and
-  the slew limits (37 misses in the partition, slews to 632 ps in the top,
-  with no repair after the route) are open at both levels
-- the top built on the views of the routed partition (interface latency
-  340.7 ps against the 536.7 ps of the views that the routed top used), a
-  full sign-off run of the top, flat timing across the hierarchy (`make
-  flat-timing`), the top's hand-off views, `make signoff` from a clean
-  checkout, and the B0 ECO
+  1,175 in the top after four, so drc, lvs (355 shorts in the partition, 198
+  in the top) and the slew limits (37 misses in the partition, slews to 653
+  ps in the top, with no repair after the route) are open at both levels
+- the top's drc check: not judged; it cuts the top into 1,016 windows, of
+  which about 0.75 a minute passed a worker here, about 2.5 hours on eight
+  workers (runs/rcm_top_signoff.rst)
+- the partition's `record` check: runs/signoff.csv has no row until a full
+  run with `--record` (2 h 20 min)
+- the top's hand-off views, `make signoff` from a clean checkout (never run
+  whole: the partition route alone takes 3 hours and each sign-off run 2 to
+  5), and the B0 ECO
 
 ## Test command
 
