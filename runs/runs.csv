@@ -82,3 +82,6 @@ rtl_post_freeze_refill_base,rcm_port,synthesis,11.5,0,,,,16014.7,3a56604,main ag
 rtl_post_freeze_refill_staged,rcm_port,synthesis,-122.5,-5869.8,,,,15895.0,8060f64,131172 cells; staged headers into the read row +247.8 at 19 levels; 54 failing at the header store address and free_entry behind an unbuffered NAND2x1; slack without wires
 rtl_post_freeze_refill_sources,rcm_port,synthesis,-109.8,-5390.4,,,,15858.2,e7cca74,129471 cells; staged headers +353.8 at 13 levels; refill loop +283.2; successor registers +93.3; 54 failing at the header store address and free_entry behind an unbuffered INVx1; slack without wires
 rtl_post_freeze_refill_place,rcm_port,detailed placement,-248.9,-357655.2,-10.5,,,18923.1,e7cca74,branch port-refill with main 4c0ad16 merged; four threads; 137175 cells; worst from_restart select into succ 33 levels; not merged
+rcm_top_routed_views_route,rcm_top,detailed route,-569.9,-481528.1,-200.6,,1175,,8b77ff8,four rounds (75467 16465 14738 1175) in 2 h 10 min on eight threads; views of the routed partition; GDS with the partition merged; sign-off lvs 198 shorts
+flat_timing,rcm_top,flat timing,-568.0,,-200.6,,,,c2e766f,routed top and partition flat with each copy's SPEF; func slow; fast -313.3 and -174.3; clk skew 280.5 ps slow and 205.5 ps fast
+rcm_top_signoff,rcm_top,sign-off,-520.3,,-229.4,,,,8b77ff8,top of rcm_top_post_freeze_route; 20 checks reported; lvs 1279 shorts; drc routing ir and the timing audit not reached when stopped
