@@ -20,11 +20,23 @@ register, in the top and inside the partitions (``all_registers -clock clk
 Results
 -------
 
-``build/flat_timing/summary.txt``:
+The ``FLAT`` line of each session's log:
 
 .. code-block:: text
 
-   FLAT_SUMMARY
+   FLAT FAIL func slow setup_ps -568.0 hold_ps -200.6 flop_clk_ps 1296.2..1576.7 flop_skew_ps 280.5 skew_with_macros_ps 348.9
+   FLAT FAIL func fast setup_ps -313.3 hold_ps -174.3 flop_clk_ps 794.6..1000.1 flop_skew_ps 205.5 skew_with_macros_ps 265.2
+   FLAT FAIL shift slow setup_ps 781.3 hold_ps -167.4 flop_clk_ps -inf..1576.7 flop_skew_ps inf skew_with_macros_ps inf
+   FLAT FAIL shift fast setup_ps 801.2 hold_ps -94.4 flop_clk_ps -inf..1000.1 flop_skew_ps inf skew_with_macros_ps inf
+
+In mode shift some clk register clock pins have no arrival, which the loop
+took as minus infinity, so the shift skew figures are void (the skew target
+applies to mode func). The script now skips such pins and prints their count
+(``no_arrival``); the shift sessions were not run again with it, so which
+registers have no clock in shift is not known yet. The script was edited
+while the shift fast session ran, which ended with a Tcl error after its
+``FLAT`` line, and ``make flat-timing`` stopped there without writing
+``summary.txt``.
 
 Worst paths (``build/flat_timing/*.log``):
 

@@ -111,7 +111,8 @@ Sign-off
 --------
 
 ``signoff run signoff/rcm_top.toml --only timing,lvs,routing -j 4 -D
-port_views=build/rcm_port/abstract_route -D top_build=build/rcm_top_rv``:
+port_views=build/rcm_port/abstract_route -D top_build=build/rcm_top_rv``
+reported ``lvs`` and was then stopped, to free its jobs for the other runs:
 
 .. code-block:: text
 
@@ -120,7 +121,25 @@ port_views=build/rcm_port/abstract_route -D top_build=build/rcm_top_rv``:
            fail shorts: 198 shorts: VDD to u_reg_split/_0779_, VSS to net21002 to net22010 ...
 
 The older top (two rounds, 16,755 violations) read 1,279 shorts and 33
-missing wires in the same check.
+missing wires in the same check. The timing group was then run alone
+(``--only timing -j 6``, same variables, build/signoff/rcm_top_rv):
+
+.. code-block:: text
+
+   PASS  parasitics   3 of 3 items passed
+   OPEN  electrical   7 of 13 items passed
+           slew/func/SS: 438 pins over; worst wire36391/A 0.6528 ns (at most 0.32)
+   OPEN  slack        21 of 30 items passed
+           setup/func/SS: -0.56893 ns, ring_in_valid to u_ring/u_stage1/u_data_gate/u_icg/ENA;
+                          2179 of 40379 endpoints miss, by 480 ns in all
+           hold/func/SS:  -0.20063 ns, slice 2 queue entry msg_q[14] to fill[0] (SI);
+                          10148 of 75969 endpoints miss, by 553.7 ns in all
+           setup/func/FF: -0.31323 ns, same start; hold/func/FF: -0.17432 ns, 17372 endpoints
+   PASS  corners      11 of 11 items passed
+
+Against the older top's sign-off, the partition data outputs (-64.8 ps there)
+and the shift mode's scan input (-256.0 ps there) now meet; setup at func SS
+is 48.6 ps worse at the ring input and hold 28.8 ps better.
 
 .. image:: rcm_top_route.png
 

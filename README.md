@@ -56,7 +56,7 @@ only, so every timing figure is an estimate.
 | top WNS, placed (mode flow) | >= -47 ps | -154.6 ps; crossbar +121.4 ps, worst `ring_in` to stage 1 | rcm_top_relay_place, 10b19e4 |
 | top WNS after the tree, at global route (mode flow) | >= -47 ps | -403.7 ps, -472.9 ps; hold -172.5 ps, -227.3 ps (top RTL after the freeze, clock gates fed by arrival, views of the routed partition) | rcm_top_gate_feeds, 19b0ff7 |
 | top routed and extracted (mode flow) | >= -47 ps, >= 0, 0 violations | -569.9 ps, hold -200.6 ps, 1,175 violations after four rounds, GDS with the partition merged (views of the routed partition; estimates, wires shorted); the older top on the views with the tree: -523.8 ps, -229.4 ps, 16,755 violations after two rounds | rcm_top_routed_views_route, 8b77ff8; rcm_top_post_freeze_route, 19b0ff7 |
-| top sign-off, func SS (older top, views with the tree) | >= 0 | setup -520.3 ps (`ring_in_data` into ring stage 1), hold -229.4 ps, 1,279 traced shorts | rcm_top_signoff, 8b77ff8 |
+| top sign-off, func SS | >= 0 | setup -568.9 ps (`ring_in_valid` into the ring stage 1 gate, 2,179 endpoints), hold -200.6 ps (10,148 endpoints), 198 traced shorts (routed top on the routed views, timing group and lvs); older top: -520.3 ps, -229.4 ps, 1,279 shorts (every check but drc, routing, ir and the timing audit) | rcm_top_routed_views_route, 5a84f36; rcm_top_signoff, 8b77ff8 |
 | flat timing across the hierarchy, func slow and fast | >= 0 | setup -568.0 and -313.3 ps, hold -200.6 and -174.3 ps (routed top on the routed partition's views) | flat_timing, c2e766f |
 | clk skew across the hierarchy, all clk flops | 100 ps | 280.5 ps slow (1,296.2 to 1,576.7 ps), 205.5 ps fast; 348.9 ps with the register files | flat_timing, c2e766f |
 | top global route overflow | 0 | 135 | rcm_top_gate_feeds, 19b0ff7 |
