@@ -232,8 +232,8 @@ headers of the beat belong to one queue while the partition holds more than
 two messages of another queue, or while their own queue still holds a message
 of an earlier beat, the last can leave at edge 9. Two full beats of one queue
 captured four cycles apart are an example: the second beat's headers leave at
-edges 5, 7, 8 and 9. For this rule the H2D Rsp of all contexts form one queue. A freed credit reaches
-``crd_field`` within 4 cycles of its drain.
+edges 5, 7, 8 and 9. For this rule the H2D Rsp of all contexts form one
+queue. A freed credit reaches ``crd_field`` within 4 cycles of its drain.
 
 Registers
 ~~~~~~~~~

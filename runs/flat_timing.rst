@@ -30,13 +30,23 @@ The ``FLAT`` line of each session's log:
    FLAT FAIL shift fast setup_ps 801.2 hold_ps -94.4 flop_clk_ps -inf..1000.1 flop_skew_ps inf skew_with_macros_ps inf
 
 In mode shift some clk register clock pins have no arrival, which the loop
-took as minus infinity, so the shift skew figures are void (the skew target
-applies to mode func). The script now skips such pins and prints their count
-(``no_arrival``); the shift sessions were not run again with it, so which
-registers have no clock in shift is not known yet. The script was edited
-while the shift fast session ran, which ended with a Tcl error after its
-``FLAT`` line, and ``make flat-timing`` stopped there without writing
-``summary.txt``.
+took as minus infinity, so the shift skew figures of these four sessions are
+void (the skew target applies to mode func). The script now skips such pins
+and prints their count (``no_arrival``). The shift slow session was run
+again with it (``sta -threads 3``, same files):
+
+.. code-block:: text
+
+   flat timing: 48034 flop clock pins of clk, 112800 clock pins with no clk arrival
+   FLAT FAIL shift slow setup_ps 781.3 hold_ps -167.4 flop_clk_ps 1320.9..1576.7 flop_skew_ps 255.9 skew_with_macros_ps 324.2 no_arrival 112800
+
+With ``scan_en`` held at 1, OpenSTA passes no clock edge through a clock gate
+whose test enable is held at 1, so in mode shift the gated registers of both
+levels (112,800 clock pins) are untimed in this script, and its shift hold
+figures cover the ungated registers only. Sign-off times the gated ones
+(``signoff help closing``, asap7). The script was edited while the shift fast
+session ran, which ended with a Tcl error after its ``FLAT`` line, and
+``make flat-timing`` stopped there without writing ``summary.txt``.
 
 Worst paths (``build/flat_timing/*.log``):
 

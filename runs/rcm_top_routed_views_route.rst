@@ -137,9 +137,22 @@ missing wires in the same check. The timing group was then run alone
            setup/func/FF: -0.31323 ns, same start; hold/func/FF: -0.17432 ns, 17372 endpoints
    PASS  corners      11 of 11 items passed
 
+Its timing audit (``clocks``, ``sdc``, ``constrained``, ``exceptions``) had
+not reported when it was stopped for the landing at 04:21.
+
 Against the older top's sign-off, the partition data outputs (-64.8 ps there)
 and the shift mode's scan input (-256.0 ps there) now meet; setup at func SS
 is 48.6 ps worse at the ring input and hold 28.8 ps better.
+
+Hand-off views
+--------------
+
+``make handoff-rcm_top TOP_BUILD=build/rcm_top_rv
+TOP_PORT_VIEWS=build/rcm_port/abstract_route`` wrote the GDS, LEF, the
+Liberty of each corner (one session a corner), netlist, SPEF and SDC to
+``build/handoff/rcm_top``, 13 minutes in all. Each view marks the 64
+``crd*_field`` bits, which the partition's views give as constant, with
+their constant function.
 
 .. image:: rcm_top_route.png
 

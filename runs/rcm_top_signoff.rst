@@ -42,6 +42,7 @@ electrical     OPEN    481 pins over the slew limit at SS, 111 at TT, 107 at FF
 slack          OPEN    17 of 30 items
 corners        PASS
 power          PASS    each rcm_port counted with the 163 mW of its own run
+ir             FAIL    drop 2.82% VDD, 2.83% VSS (at most 1.5%)
 frozen         N/A     the configuration freezes nothing
 rebuilt        N/A     no view is listed
 antenna        N/A     the kit has no antenna rules
@@ -65,16 +66,31 @@ so it could not have ended better than FAIL. Slack:
 Checks not reported
 -------------------
 
-``drc``, ``routing``, ``ir``, ``clocks``, ``sdc``, ``constrained`` and
-``exceptions`` had not reported when the run was stopped for the landing, and
-the run wrote no ``report.json``. The run allows three jobs. ``drc`` cuts the
+``ir`` reported after 4 h 06 min:
+
+.. code-block:: text
+
+   FAIL  ir           0 of 2 items passed, 14742 s
+           fail drop/VDD: 2.82 % (at most 1.5), 19.7 mV at u_port5 (963.684, 136.317)
+           fail drop/VSS: 2.8286 % (at most 1.5), 19.8 mV at u_port3 (613.764, 135.933)
+           note: static, with ideal supplies: VDD over its 131 pin shapes on M7; VSS over its 130 pin shapes on M7
+
+The worst drop lies inside the partitions at mid-height, where each
+partition's current (163 mW in the power check) reaches the partition's M6
+pins through the top's grid from the M7 supply pins; the partition's own run
+passes ``ir``. The top grid's straps over the partitions need to carry more,
+which was not tried.
+
+``drc``, ``routing``, ``clocks``, ``sdc``, ``constrained`` and
+``exceptions`` had not reported when the run was stopped for the landing at
+04:21, after 4 h 39 min, and the run wrote no ``report.json``. The run allows three jobs. ``drc`` cuts the
 top into 1,016 windows and checks each with the kit's deck, one window a job;
-with two jobs on it, DRC_WINDOWS windows had passed at the stop, about 0.45 a
-minute. ``routing`` waited for a free job from 01:11 on, and the timing audit
-of mode func took from 01:17 to 03:41. A run of the whole check list at the
-top needs a session of its own with about twelve jobs: with the windows at
-the rate of a job here (0.75 a minute in a separate run of ``drc`` alone on
-eight jobs), ``drc`` alone is about 1 h 45 min on twelve.
+on two jobs 705 windows had passed at the stop, about 1.8 windows a
+minute a job (628 in the first 173 minutes). ``routing`` waited for a free
+job from 01:11 on, and the timing audit of mode func took from 01:17 to
+03:41. A run of the whole check list at the top needs a session of its own
+with about twelve jobs, in which ``drc`` alone would take about 47 minutes at
+that rate.
 
 Earlier checks of this top
 --------------------------

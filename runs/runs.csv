@@ -84,4 +84,4 @@ rtl_post_freeze_refill_sources,rcm_port,synthesis,-109.8,-5390.4,,,,15858.2,e7cc
 rtl_post_freeze_refill_place,rcm_port,detailed placement,-248.9,-357655.2,-10.5,,,18923.1,e7cca74,branch port-refill with main 4c0ad16 merged; four threads; 137175 cells; worst from_restart select into succ 33 levels; not merged
 rcm_top_routed_views_route,rcm_top,detailed route,-569.9,-481528.1,-200.6,,1175,,8b77ff8,four rounds (75467 16465 14738 1175) in 2 h 10 min on eight threads; views of the routed partition; GDS with the partition merged; sign-off lvs 198 shorts
 flat_timing,rcm_top,flat timing,-568.0,,-200.6,,,,c2e766f,routed top and partition flat with each copy's SPEF; func slow; fast -313.3 and -174.3; clk skew 280.5 ps slow and 205.5 ps fast
-rcm_top_signoff,rcm_top,sign-off,-520.3,,-229.4,,,,8b77ff8,top of rcm_top_post_freeze_route; 20 checks reported; lvs 1279 shorts; drc routing ir and the timing audit not reached when stopped
+rcm_top_signoff,rcm_top,sign-off,-520.3,,-229.4,,,,8b77ff8,top of rcm_top_post_freeze_route; 21 checks reported; lvs 1279 shorts; ir 2.82%; drc routing and the timing audit not reached when stopped

@@ -56,7 +56,7 @@ only, so every timing figure is an estimate.
 | top WNS, placed (mode flow) | >= -47 ps | -154.6 ps; crossbar +121.4 ps, worst `ring_in` to stage 1 | rcm_top_relay_place, 10b19e4 |
 | top WNS after the tree, at global route (mode flow) | >= -47 ps | -403.7 ps, -472.9 ps; hold -172.5 ps, -227.3 ps (top RTL after the freeze, clock gates fed by arrival, views of the routed partition) | rcm_top_gate_feeds, 19b0ff7 |
 | top routed and extracted (mode flow) | >= -47 ps, >= 0, 0 violations | -569.9 ps, hold -200.6 ps, 1,175 violations after four rounds, GDS with the partition merged (views of the routed partition; estimates, wires shorted); the older top on the views with the tree: -523.8 ps, -229.4 ps, 16,755 violations after two rounds | rcm_top_routed_views_route, 8b77ff8; rcm_top_post_freeze_route, 19b0ff7 |
-| top sign-off, func SS | >= 0 | setup -568.9 ps (`ring_in_valid` into the ring stage 1 gate, 2,179 endpoints), hold -200.6 ps (10,148 endpoints), 198 traced shorts (routed top on the routed views, timing group and lvs); older top: -520.3 ps, -229.4 ps, 1,279 shorts (every check but drc, routing, ir and the timing audit) | rcm_top_routed_views_route, 5a84f36; rcm_top_signoff, 8b77ff8 |
+| top sign-off, func SS | >= 0 | setup -568.9 ps (`ring_in_valid` into the ring stage 1 gate, 2,179 endpoints), hold -200.6 ps (10,148 endpoints), 198 traced shorts (routed top on the routed views, timing group and lvs); older top: -520.3 ps, -229.4 ps, 1,279 shorts, IR drop 2.82% (every check but drc, routing and the timing audit) | rcm_top_routed_views_route, 5a84f36; rcm_top_signoff, 8b77ff8 |
 | flat timing across the hierarchy, func slow and fast | >= 0 | setup -568.0 and -313.3 ps, hold -200.6 and -174.3 ps (routed top on the routed partition's views) | flat_timing, c2e766f |
 | clk skew across the hierarchy, all clk flops | 100 ps | 280.5 ps slow (1,296.2 to 1,576.7 ps), 205.5 ps fast; 348.9 ps with the register files | flat_timing, c2e766f |
 | top global route overflow | 0 | 135 | rcm_top_gate_feeds, 19b0ff7 |
@@ -94,6 +94,13 @@ Closed:
   coverage, equiv, gatesim, mutants, rtl, placement, grid, parasitics,
   corners, macros, power, exceptions, constrained, sdc, crossings and ir
   pass
+- top: routed, filled and streamed with the partition merged, on the routed
+  partition's views (runs/rcm_top_routed_views_route.rst); the sign-off run
+  of the older top passes lock, design, structure, equiv, rtl, bench,
+  coverage, gatesim, grid, placement, macros, crossings, mutants,
+  parasitics, corners and power (runs/rcm_top_signoff.rst)
+- flat timing across the hierarchy (`make flat-timing`) and the top's
+  hand-off views (`make handoff-rcm_top`) run on the routed top
 
 Open:
 - cell counts of both levels far above the plan (review rows A8 and A9, and
@@ -117,14 +124,15 @@ Open:
   1,175 in the top after four, so drc, lvs (355 shorts in the partition, 198
   in the top) and the slew limits (37 misses in the partition, slews to 653
   ps in the top, with no repair after the route) are open at both levels
-- the top's drc check: not judged; it cuts the top into 1,016 windows, of
-  which about 0.75 a minute passed a worker here, about 2.5 hours on eight
-  workers (runs/rcm_top_signoff.rst)
+- the top's drc, routing and timing audit (clocks, sdc, constrained,
+  exceptions) not yet reported: the full run at three jobs was stopped with
+  drc part way through its 1,016 windows (runs/rcm_top_signoff.rst)
+- IR drop at the top: 2.82% against 1.5%, inside the partitions at
+  mid-height, fed through the top grid (runs/rcm_top_signoff.rst)
 - the partition's `record` check: runs/signoff.csv has no row until a full
   run with `--record` (2 h 20 min)
-- the top's hand-off views, `make signoff` from a clean checkout (never run
-  whole: the partition route alone takes 3 hours and each sign-off run 2 to
-  5), and the B0 ECO
+- `make signoff` from a clean checkout (never run whole: the partition route
+  alone takes 3 hours and each sign-off run 2 to 5), and the B0 ECO
 
 ## Test command
 
@@ -154,5 +162,9 @@ Python 3.
 | `make queue-model` | crossbar queue sizing model |
 | `make port-place`, `make port-abstract` | partition through detailed placement, and its LEF and Liberty |
 | `make top-synth`, `make top-place` | top synthesis and placement with the partition abstract |
+| `make port-final`, `make top-route` | partition to GDS; top tree, route, fill and GDS with the partition merged (`TOP_PORT_VIEWS`, `TOP_ROUTE_ROUNDS`, `TOP_BUILD`) |
+| `make flat-timing` | both levels' final netlists linked flat in OpenSTA, each partition copy with its SPEF, slack and clk skew in both modes at the slow and fast corners (`FLAT_FROM=flow` for the flows' files) |
+| `make handoff-rcm_port`, `make handoff-rcm_top` | GDS, LEF, Liberty of each corner, netlist, SPEF and SDC of a level |
+| `make signoff` | every level from a clean checkout to GDS, both sign-off runs and the project's own checks; not yet run whole |
 | `make check-scan-top` | scan shift simulation of the top's own 40 chains |
 | `make ci` | the checks run on every landing |
