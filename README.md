@@ -23,7 +23,8 @@ routed partition's views, took four rounds to 1,175 violations and reads
 sign-off, and across the hierarchy (both netlists flat, each partition copy
 with its SPEF) a clk skew of 280.5 ps against the 100 ps target
 (runs/rcm_top_routed_views_route.rst, runs/flat_timing.rst). The older top,
-on the views of the partition with its tree, has a full sign-off run
+on the views of the partition with its tree, has a sign-off run of every
+check, stopped before drc, routing and the timing audit had reported
 (runs/rcm_top_signoff.rst). The open items are listed below and in
 `signoff/pending`.
 
@@ -132,7 +133,7 @@ Open:
 - the partition's `record` check: runs/signoff.csv has no row until a full
   run with `--record` (2 h 20 min)
 - `make signoff` from a clean checkout (never run whole: the partition route
-  alone takes 3 hours and each sign-off run 2 to 5), and the B0 ECO
+  alone takes 3 hours and each sign-off run 2 to 5 hours), and the B0 ECO
 
 ## Test command
 
