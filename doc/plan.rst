@@ -718,6 +718,12 @@ cleared one edge before the queues, so no queue is popped in the extra cycle,
 and a pulse still in the pop registers is not passed on because the credit
 register is already held in reset.
 
+The ring reset pipeline ends in two copies, one beside each ring stage, since
+the stages stand about 1,100 um apart. Its synchronizer is placed midway, so
+that the wire from the ``ring_rst_n`` pin on the west edge and each copy's hop
+span about 550 um. Both copies load the same synchronizer output, so the two
+stages enter and leave reset on the same ``ring_clk`` edge.
+
 Each reset alone
 ~~~~~~~~~~~~~~~~
 
@@ -835,6 +841,12 @@ top, the ``clk`` tree feeds the eight partition clock pins and the top's own
 registers. It is balanced against each partition's insertion delay so that
 the skew between any two registers of the block, across the hierarchy, is at
 most 100 ps.
+
+The ``ring_clk`` tree enters at the west edge and reaches stage 2 about
+1,100 um away. Stage 2's flops set its target arrival, and stage 1's gate,
+the west reset copy and the synchronizer are each fed from a tap whose
+arrival lands them on that target, with a chain of buffers near the west
+edge to make up the trunk's delay.
 
 Clock gates are ``rcm_clock_gate`` instances of the kit's integrated clock
 gate, whose test enable is tied to ``scan_en`` so that every gate is open

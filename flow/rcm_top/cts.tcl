@@ -41,6 +41,9 @@ clock_tree_synthesis -sink_clustering_enable -repair_clock_nets \
 # flops' mean arrival
 source $::env(TOP_FLOW)/gate_feeds.tcl
 
+# ring_clk sinks away from stage 2 onto feeds that land them on its arrival
+source $::env(TOP_FLOW)/ring_feeds.tcl
+
 # chains by clock leaf
 # Most hold misses were scan hops between the subtrees of two crossbar queue
 # entries, so the chains are stitched again by clock leaf net once the tree

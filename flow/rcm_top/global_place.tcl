@@ -123,6 +123,21 @@ if {[info exists ::env(TOP_RING_STAGE2_X)]} {
 place_region stage2 "u_ring/u_stage2/*" \
   [list [expr {$stage2_x - $ring_column / 2}] $strip_bottom [expr {$stage2_x + $ring_column / 2}] [expr {$strip_bottom + 34.0}]]
 
+# ring reset pipeline
+# Each reset copy stands beside its stage and the synchronizer midway between
+# them, so that the two copy hops and the ring_rst_n wire from the west pin
+# each span about 550 um, well inside a ring_clk period.
+set copy_width 6.0
+set copy_x0 [expr {$stage1_x + $ring_column / 2}]
+place_region ring_copy0 "u_rst_ring/gen_copy*0*.copy_q*" \
+  [list $copy_x0 [expr {$strip_bottom + 20.0}] [expr {$copy_x0 + $copy_width}] [expr {$strip_bottom + 62.0}]]
+set copy_x1 [expr {$stage2_x - $ring_column / 2 - $copy_width}]
+place_region ring_copy1 "u_rst_ring/gen_copy*1*.copy_q*" \
+  [list $copy_x1 $strip_bottom [expr {$copy_x1 + $copy_width}] [expr {$strip_bottom + 34.0}]]
+set sync_x [expr {($stage1_x + $stage2_x) / 2}]
+place_region ring_sync "u_rst_ring/u_sync/*" \
+  [list [expr {$sync_x - $copy_width / 2}] $strip_bottom [expr {$sync_x + $copy_width / 2}] [expr {$strip_bottom + 34.0}]]
+
 global_placement -density 0.55 -pad_left 1 -pad_right 1 -routability_driven
 
 stitch_top_chains

@@ -109,6 +109,13 @@ if {[info exists ::env(TOP_GRT_RING_LAYERS)] && $::env(TOP_GRT_RING_LAYERS)} {
   puts "grt: [llength $ring_nets] ring nets take the clock layers"
 }
 
+# The ring's hop nets on M4 crowd the slice groups' own wires there.
+# TOP_GRT_RING_RANGE narrows the clock range, the tree's nets included, for
+# the route alone.
+if {[info exists ::env(TOP_GRT_RING_RANGE)]} {
+  set_routing_layers -signal M2-M7 -clock $::env(TOP_GRT_RING_RANGE)
+}
+
 # The router moves the nets of the worst paths to the low-resistance upper
 # layers. On the top of run record rcm_top_ring_trials this took 112 ps off the
 # worst ring path, 121 ns off setup TNS and overflow from 458 to 431, with
@@ -122,6 +129,7 @@ global_route -congestion_iterations $iterations -allow_congestion -verbose \
 foreach net $ring_nets {
   $net setSigType SIGNAL
 }
+set_routing_layers -signal M2-M7 -clock M4-M7
 estimate_parasitics -global_routing
 
 # gate feeds again on the router's parasitics

@@ -1,6 +1,24 @@
 # chains of the top's own flops, by clock domain and by place
 set chain_ranges {clk {128 164} ring_clk {165 166} reg_clk {167 167}}
 
+# A chain that ends on a synchronizer's first stage would time an
+# asynchronous input into scan_out. The last flop that is not one moves to
+# the end, since a synchronizer's eight first stages can sit side by side.
+proc end_off_synchronizer {ordered} {
+  set last [expr {[llength $ordered] - 1}]
+  set swap $last
+  while {$swap >= 0 && [string match *sync_stage1* [[lindex $ordered $swap] getName]]} {
+    incr swap -1
+  }
+  if {$swap < 0} {
+    error "stitch: a chain holds only synchronizer first stages"
+  }
+  if {$swap == $last} {
+    return $ordered
+  }
+  return [concat [lreplace $ordered $swap $swap] [list [lindex $ordered $swap]]]
+}
+
 # After the tree, a gated flop lies behind the gate's subtree, its feed and the
 # builder's delay chain of the register tree, over 40 cells deep.
 proc clock_root {iterm} {
@@ -79,9 +97,7 @@ proc stitch_top_chains {} {
       set ordered [lsort -command [list snake_order $band] $slice]
       set ordered [lmap entry $ordered {lindex $entry 2}]
       # the last flop drives scan_out, which must not be a synchronizer's first stage
-      if {[string match *sync_stage1* [[lindex $ordered end] getName]]} {
-        set ordered [concat [lrange $ordered 0 end-2] [lindex $ordered end] [lindex $ordered end-1]]
-      }
+      set ordered [end_off_synchronizer $ordered]
       set previous [port_net "scan_in\[$chain\]"]
       foreach inst $ordered {
         [$inst findITerm SI] connect $previous
@@ -219,9 +235,7 @@ proc restitch_by_leaf {} {
     set size [expr {int(ceil(double([llength $ordered]) / $count))}]
     for {set chain $first} {$chain <= $last} {incr chain} {
       set slice [lrange $ordered [expr {($chain - $first) * $size}] [expr {($chain - $first + 1) * $size - 1}]]
-      if {[string match *sync_stage1* [[lindex $slice end] getName]]} {
-        set slice [concat [lrange $slice 0 end-2] [lindex $slice end] [lindex $slice end-1]]
-      }
+      set slice [end_off_synchronizer $slice]
       set previous [dict get $heads $chain]
       foreach inst $slice {
         [$inst findITerm SI] connect $previous

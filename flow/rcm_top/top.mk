@@ -108,7 +108,7 @@ $(TOP_BUILD)/reports/place_%.rpt: $(TOP_BUILD)/3_3_detail_place.odb $(TOP_FLOW)/
 
 top-place: $(TOP_BUILD)/reports/place_flow.rpt $(TOP_BUILD)/reports/place_func.rpt
 
-$(TOP_BUILD)/4_1_cts.odb: $(TOP_BUILD)/3_3_detail_place.odb $(TOP_FLOW)/cts.tcl $(TOP_FLOW)/gate_feeds.tcl $(TOP_FLOW)/feed_procs.tcl $(TOP_FLOW)/stitch.tcl $(TOP_FLOW)/report.tcl $(TOP_SDC) $(TOP_PORT_LIB_SLOW) $(TOP_PORT_LIB_FAST)
+$(TOP_BUILD)/4_1_cts.odb: $(TOP_BUILD)/3_3_detail_place.odb $(TOP_FLOW)/cts.tcl $(TOP_FLOW)/gate_feeds.tcl $(TOP_FLOW)/ring_feeds.tcl $(TOP_FLOW)/feed_procs.tcl $(TOP_FLOW)/stitch.tcl $(TOP_FLOW)/report.tcl $(TOP_SDC) $(TOP_PORT_LIB_SLOW) $(TOP_PORT_LIB_FAST)
 	$(call top_stage,cts)
 
 top-cts: $(TOP_BUILD)/4_1_cts.odb

@@ -2,7 +2,7 @@ module rcm_ring
   import rcm_pkg::*;
 (
   input  logic              clk,
-  input  logic              rst_n,
+  input  logic [1:0]        rst_n,
   input  logic              scan_en,
   input  logic              in_valid,
   input  logic [BEAT_W-1:0] in_data,
@@ -16,7 +16,7 @@ module rcm_ring
   // placed next to the west edge
   rcm_ring_stage u_stage1 (
     .clk       (clk),
-    .rst_n     (rst_n),
+    .rst_n     (rst_n[0]),
     .scan_en   (scan_en),
     .in_valid  (in_valid),
     .in_data   (in_data),
@@ -30,7 +30,7 @@ module rcm_ring
     .HOLD (1'b0)
   ) u_stage2 (
     .clk       (clk),
-    .rst_n     (rst_n),
+    .rst_n     (rst_n[1]),
     .scan_en   (scan_en),
     .in_valid  (middle_valid),
     .in_data   (middle_data),

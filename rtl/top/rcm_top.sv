@@ -133,7 +133,7 @@ module rcm_top
 );
 
   logic [NUM_PORTS+NUM_SLICES-1:0]         core_reset_n;
-  logic                                    ring_reset_n;
+  logic [1:0]                              ring_reset_n;
   logic                                    reg_reset_n;
 
   logic [NUM_PORTS-1:0]                    port_hdr_valid;
@@ -160,8 +160,9 @@ module rcm_top
     .reset_n    (core_reset_n)
   );
 
+  // one copy next to each ring stage, 1,100 um apart
   rcm_reset_pipe #(
-    .COPIES (1)
+    .COPIES (2)
   ) u_rst_ring (
     .clk        (ring_clk),
     .reset_in_n (ring_rst_n),
