@@ -4,7 +4,7 @@ Glaucodot-RCM design review
 The architecture plan was reviewed against the requirements by working
 concrete cases through it, and each fault shown is listed here with its
 failing case. Findings R1 to R13 come from that review and S1 to S4 from the
-second review of the plan. A1 to A13 are the later changes to the
+second review of the plan. A1 to A14 are the later changes to the
 architecture, each with the case worked through it. The fix is the one now in
 the Glaucodot-RCM plan, and the last column names the bench run, model or flow
 run that tests the case.
@@ -354,3 +354,17 @@ run that tests the case.
        456 ps of ``ring_clk`` skew after the tree, still open), every
        ``rcm_top_tb`` run (``ring_out_data`` held while ``ring_out_valid``
        is 0)
+   * - A14
+     - With the stages 1,100 um apart, the one ring reset copy next to the
+       west edge reaches the stage 2 valid over the whole strip, -644.9 ps
+       at global route, and the tree builder clocks the west group 456 ps
+       after stage 2.
+     - serious
+     - The ring reset pipeline has a copy beside each stage and its
+       synchronizer midway, so both stages still enter and leave reset on
+       the same edge. The flow feeds stage 1's gate, the west copy and the
+       synchronizer from taps that land them on stage 2's arrival. The
+       balance holds on the estimate of the tree stage but not on the
+       router's parasitics (stage 1 278 ps late), which is still open.
+     - ``runs/rcm_top_ring_feeds.rst`` (build rr), ``rcm_top_tb +test=ring``
+       and the reset runs

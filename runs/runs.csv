@@ -99,3 +99,7 @@ rcm_top_ring_west,rcm_top,global route,-432.0,-228460.0,-70.9,2895,,,d2f65da,rin
 rcm_top_ring_rg,rcm_top,global route,-644.9,-399724.8,-188.1,2366,,,d2f65da,RTL 2a03a27 (ring stage 2 ungated); stage 1 30 um from the west edge and stage 2 250 um from the east edge; hop nets on M4 to M7; placed -94.4 ps; ring_clk skew 456 ps after the tree; stage 2 valid reset -644.9 ps
 rcm_top_final_patches,rcm_top,sign-off,,,,,224,,ffdb6ab,routed top of rcm_top_routed_views_route with the final database keeping the 338649 router patches; routing lvs and drc only; drc 224 markers (V1.M2.EN.2 alone 213158 before); routing 1105 markers (120070 before); lvs 195 shorts
 rcm_top_timing_audit,rcm_top,sign-off,,,,,,,995f413,routed top of rcm_top_routed_views_route; clocks sdc constrained exceptions only (5 h 37 min); exceptions constrained sdc pass; clocks 16 of 22 (clk port skew 66.8 ps; 161 clock pins over 60 ps slew at TT; ring_clk port skew 45.9 ps)
+rcm_top_ring_feeds_first,rcm_top,global route,-677.9,-505863.3,-71.8,2926,,,11822e7,build rr first tree: ring reset copies and ring_clk feeds set on the M5 clock estimate; hop nets on M4 to M7; ring input -35.4 stage hop -154.6 output -56.7; WNS is the scan_en 10 ns bound of mode flow; on global routes stage 1 runs 366 ps after stage 2
+rcm_top_ring_range_m5,rcm_top,global route,-721.1,-574090.1,-74.4,257425,,,11822e7,same tree with the hop nets on M5 to M7; M6 overflow 256896; ring input -39.9 stage hop -163.9 output -6.5
+rcm_top_ring_range_none,rcm_top,global route,-709.3,-621847.6,-82.5,252,,,11822e7,same tree with the hop nets left to the router; ring input -74.2 stage hop -410.6 output -37.1
+rcm_top_ring_feeds,rcm_top,global route,-676.0,-475601.4,-81.3,2869,,,11822e7,build rr second tree: feeds set on the M6 clock estimate; ring input -64.6 stage hop -121.6 output -59.7; stage 1 278 ps after stage 2 on global routes; placed -90.6 (ring hop)

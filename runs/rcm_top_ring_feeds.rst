@@ -1,0 +1,127 @@
+rcm_top ring reset copies and ring_clk feeds
+============================================
+
+Build rg of run record "rcm_top ring trials at global route" placed the ring
+stages 30 um in from the west edge and 250 um in from the east edge and then
+lost the ring to its clock tree: ``ring_clk`` reached the west group 456 ps
+after stage 2, and the stage 2 valid took its synchronous reset from the one
+ring reset copy next to the west edge, 1,100 um away (-644.9 ps at global
+route). A probe of its tree database showed why. The tree builder rooted the
+register tree of ``ring_clk`` midway between the groups and reached the five
+west flops (stage 1 valid and the reset pipeline) back over the strip through
+four long repeaters, and it balanced the stage 1 gate on its own estimate
+behind 28 delay buffers.
+
+Changes
+-------
+
+Commit 11822e7 holds both changes and the flow around them.
+
+- RTL (review row A14). ``u_rst_ring`` has two copies, one for each stage,
+  and ``rcm_ring`` takes one reset a stage. The copies load the same
+  synchronizer output, so every cycle at the ports stays as it was.
+- Placement. Each copy stands beside its stage and the synchronizer midway
+  between them (``global_place.tcl``), so that the ``ring_rst_n`` wire and
+  each copy hop span about 550 um.
+- Tree (``ring_feeds.tcl``, sourced by ``cts.tcl`` after the gate feeds).
+  The mean arrival of stage 2 is the target. Stage 1's gate, the stage 1
+  valid, both copies and the synchronizer are each taken off their net and fed
+  by a buffer of their own from the tap of the ``ring_clk`` tree that lands
+  them on the target. Where no tap within 150 um is late enough, a chain of
+  BUFx4 is built from the latest one. Buffers left without a load are removed.
+- Scan. The first tree of build rr stitched chain 167 (``reg_clk``) to end on
+  ``u_reg_split/u_ack_sync/sync_stage1[7]``, which the top's scan shift
+  check reported (``SCAN FAIL chain 167: ends on the synchronizer stage``).
+  The old fix swapped only the last two flops, and the splitter's eight
+  first stages sit side by side. ``stitch.tcl`` now moves the last flop that
+  is not a first stage to the end of the chain.
+
+Results
+-------
+
+Build rr is the RTL and flow of 11822e7, synthesized and placed from the
+start on eight threads with the ring's hop nets on M4 to M7
+(``TOP_GRT_RING_LAYERS=1``). Its first tree (rr, first) set the feeds on the
+platform's M5 estimate for clock wires. Figures are the stages' own, slow
+corner, mode ``flow``.
+
+==========================  =========  ============  ============  ===========
+figure                      rg         rr, first     rr            rr, placed
+                                       tree          (11822e7)
+==========================  =========  ============  ============  ===========
+setup WNS, global route     -644.9     -677.9        -676.0        -90.6
+ring input (ps)             -315.5     -35.4         -64.6         +251.2
+ring stage to stage (ps)    -348.7     -154.6        -121.6        -90.6
+ring output (ps)            +294.7     -56.7         -59.7         +16.9
+worst clk path (ps)         -348.1     -453.0        -379.1
+hold WNS (ps)               -188.1     -71.8         -81.3
+hold TNS (ns)               -43.3      -0.8          -1.5
+overflow                    2,366      2,926         2,869
+==========================  =========  ============  ============  ===========
+
+Placed, the worst paths are the ring's stage hop and a slice's own logic
+(-27.5 ps). The ``ring_rst_n`` wire into the midway synchronizer meets its
+833 ps bound with 351.6 ps to spare. The setup WNS at global route is now the
+``scan_en`` bound of mode ``flow`` (10 ns), which repair_design reaches
+through a chain of about 130 buffers across the strip. Sign-off holds
+``scan_en`` by case analysis in both modes, so that path is not in its
+timing, but the chain is a weakness of the flow. The worst ``clk`` path is the
+core reset copy of port 2 into ``u_port2/rst_n`` (445 ps slew at the pin).
+
+After the tree the ring groups land within 27 ps of each other on the
+estimate of the feeds: stage 1 886.9 to 889.3 ps, stage 2 887.0 to 913.9 ps,
+the copies and the synchronizer 889.0 to 906.3 ps (rr, first tree). The
+router's parasitics move them apart again. On global routes stage 2 arrives at
+about 457 ps instead of 892 and stage 1, whose delay is mostly in cells, at
+824 ps, so the west group runs 366 ps late. For the second tree the feeds
+were set on the M6 estimate (822 ps for stage 2), and at global route stage 1
+still runs 278 ps late (754 against 476 ps). Probes of the same tree database
+with other wire estimates gave stage 2 at 770 ps on M7 and 588 ps with half
+of M7's resistance and capacitance, so no layer estimate reproduces the
+global routes' trunk. The balance has to be set on routed parasitics: the
+next step is to move the west feeds along their taps on the extracted
+database by ECO.
+
+Global route options
+--------------------
+
+The same tree database (rr, first tree) was routed three ways on four
+threads.
+
+====================================  =========  =========  =========  =========
+figure                                M4 to M7   M5 to M7   none
+====================================  =========  =========  =========  =========
+ring input (ps)                       -35.4      -39.9      -74.2
+ring stage to stage (ps)              -154.6     -163.9     -410.6
+ring output (ps)                      -56.7      -6.5       -37.1
+hold WNS (ps)                         -71.8      -74.4      -82.5
+overflow                              2,926      257,425    252
+====================================  =========  =========  =========  =========
+
+With the hop nets on M5 to M7 (``TOP_GRT_RING_RANGE=M5-M7``) M6 alone
+overflows by 256,896. Left to the router, the hop nets take M2 and the stage
+hop misses by -410.6 ps. The overflow on M4 lies in the slice groups, where
+every horizontal layer of the strip is shared with the slice logic, and the
+513 ring bits must cross them. Build rr was routed with M4 to M7.
+
+Checks
+------
+
+- ``make bench-top``: every run passes with the two reset copies.
+- ``signoff run signoff/rcm_top.toml --only design,bench,mutants,coverage``:
+  design, bench, coverage and mutants pass (survivors 91, 92 and 96 as
+  before).
+- ``make check-scan-top`` on the second tree database: 40 chains, 35,666
+  flops, SCAN PASS.
+
+Not run: equivalence and gate-level simulation of the new netlist, which need
+the final database, and the four-state reset check (it runs on the
+partition). The feeds were not corrected on the router's parasitics.
+
+.. image:: rcm_top_ring_feeds.png
+   :width: 100%
+
+Placement of build rr after the tree: ring stage 1 next to the west edge,
+stage 2 250 um in from the east edge, crossbar inputs and slices by colour.
+Generated by ``flow/rcm_top/picture.tcl`` and ``picture.py`` from
+build/rcm_top_rr/4_1_cts.odb of the first tree.
