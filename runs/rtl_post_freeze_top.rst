@@ -200,3 +200,22 @@ runs) and ``--only coverage,mutants`` on the top (coverage 3 of 3, mutants 2
 of 2 with survivors 91, 92 and 96 as before). ``equiv`` needs a final
 database and was not run on the new netlist, nor were gate-level simulation
 and the top's scan shift simulation.
+
+Ring reset copies (review row A14)
+----------------------------------
+
+Commit 11822e7 gives the ring reset pipeline two copies, one beside each
+stage (``rcm_reset_pipe`` with ``COPIES = 2``, and ``rcm_ring`` takes one
+reset a stage). The reason is the global route of build rg in run record
+"rcm_top ring trials at global route", where the stage 2 valid took its
+reset from the one copy next to the west edge and missed by -644.9 ps. Both
+copies load the synchronizer's output on the same edge, so the stages enter
+and leave reset in the same cycles as before.
+
+``make bench-top`` passed every run, and ``signoff run --only
+design,bench,mutants,coverage`` on the top passed all four (15 of 15 bench
+runs, coverage 3 of 3, mutants 2 of 2 with survivors 91, 92 and 96 as
+before). The top's scan shift simulation passed on the tree database of
+build rr (run record "rcm_top ring reset copies and ring_clk feeds").
+Equivalence and gate-level simulation need a final database and were not
+run on this netlist at the time of the change.
