@@ -363,8 +363,9 @@ run that tests the case.
      - The ring reset pipeline has a copy beside each stage and its
        synchronizer midway, so both stages still enter and leave reset on
        the same edge. The flow feeds stage 1's gate, the west copy and the
-       synchronizer from taps that land them on stage 2's arrival. The
-       balance holds on the estimate of the tree stage but not on the
-       router's parasitics (stage 1 278 ps late), which is still open.
+       synchronizer from a branch that leaves the ``ring_clk`` trunk midway,
+       with taps that land them on stage 2's arrival. At global route the
+       stages stay within about 25 ps, and the stage hop still misses by
+       about -120 ps in its repeated wire, which is open.
      - ``runs/rcm_top_ring_feeds.rst`` (build rr), ``rcm_top_tb +test=ring``
        and the reset runs

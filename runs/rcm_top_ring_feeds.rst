@@ -41,46 +41,72 @@ Results
 
 Build rr is the RTL and flow of 11822e7, synthesized and placed from the
 start on eight threads with the ring's hop nets on M4 to M7
-(``TOP_GRT_RING_LAYERS=1``). Its first tree (rr, first) set the feeds on the
-platform's M5 estimate for clock wires. Figures are the stages' own, slow
-corner, mode ``flow``.
+(``TOP_GRT_RING_LAYERS=1``). Its first tree set the feeds on the platform's
+M5 estimate for clock wires and its second on the M6 estimate. Build rt is
+the placement of rr with the return branch of the next section (commit
+after 11822e7, four threads). Figures are the stages' own, slow corner, mode
+``flow``.
 
-==========================  =========  ============  ============  ===========
-figure                      rg         rr, first     rr            rr, placed
-                                       tree          (11822e7)
-==========================  =========  ============  ============  ===========
-setup WNS, global route     -644.9     -677.9        -676.0        -90.6
-ring input (ps)             -315.5     -35.4         -64.6         +251.2
-ring stage to stage (ps)    -348.7     -154.6        -121.6        -90.6
-ring output (ps)            +294.7     -56.7         -59.7         +16.9
-worst clk path (ps)         -348.1     -453.0        -379.1
-hold WNS (ps)               -188.1     -71.8         -81.3
-hold TNS (ns)               -43.3      -0.8          -1.5
-overflow                    2,366      2,926         2,869
-==========================  =========  ============  ============  ===========
+==========================  =========  ===========  ===========  ===========
+figure                      rg         rr, first    rr           rt
+                                       tree
+==========================  =========  ===========  ===========  ===========
+setup WNS, global route     -644.9     -677.9       -676.0       -671.8
+ring input (ps)             -315.5     -35.4        -64.6        +37.8
+ring stage to stage (ps)    -348.7     -154.6       -121.6       -126.0
+ring output (ps)            +294.7     -56.7        -59.7        -100.2
+stage hop clocks (ps)       n/r        896.8,       837.2,       932.0,
+                                       790.7, 8.8   799.5, 8.8   864.8, 52.1
+worst ``clk`` path (ps)     -348.1     -453.0       -379.1       -399.4
+hold WNS (ps)               -188.1     -71.8        -81.3        -60.7
+hold TNS (ns)               -43.3      -0.8         -1.5         -9.9
+overflow                    2,366      2,926        2,869        2,761
+==========================  =========  ===========  ===========  ===========
 
-Placed, the worst paths are the ring's stage hop and a slice's own logic
-(-27.5 ps). The ``ring_rst_n`` wire into the midway synchronizer meets its
-833 ps bound with 351.6 ps to spare. The setup WNS at global route is now the
-``scan_en`` bound of mode ``flow`` (10 ns), which repair_design reaches
-through a chain of about 130 buffers across the strip. Sign-off holds
-``scan_en`` by case analysis in both modes, so that path is not in its
-timing, but the chain is a weakness of the flow. The worst ``clk`` path is the
-core reset copy of port 2 into ``u_port2/rst_n`` (445 ps slew at the pin).
+The stage hop clocks are the launch clock at stage 1 (late, with the 5%
+derate), the capture clock at stage 2 (early) and the reconvergence credit,
+from the global route report's worst stage hop path. Placed, rr reads -90.6
+ps on the stage hop, +251.2 ps on the ring input and +16.9 ps on the ring
+output, and a slice's own logic -27.5 ps. The ``ring_rst_n`` wire into the
+midway synchronizer meets its 833 ps bound with 351.6 ps to spare.
 
-After the tree the ring groups land within 27 ps of each other on the
-estimate of the feeds: stage 1 886.9 to 889.3 ps, stage 2 887.0 to 913.9 ps,
-the copies and the synchronizer 889.0 to 906.3 ps (rr, first tree). The
-router's parasitics move them apart again. On global routes stage 2 arrives at
-about 457 ps instead of 892 and stage 1, whose delay is mostly in cells, at
-824 ps, so the west group runs 366 ps late. For the second tree the feeds
-were set on the M6 estimate (822 ps for stage 2), and at global route stage 1
-still runs 278 ps late (754 against 476 ps). Probes of the same tree database
-with other wire estimates gave stage 2 at 770 ps on M7 and 588 ps with half
-of M7's resistance and capacitance, so no layer estimate reproduces the
-global routes' trunk. The balance has to be set on routed parasitics: the
-next step is to move the west feeds along their taps on the extracted
-database by ECO.
+After the first tree the ring groups land within 27 ps of each other on the
+tree stage's estimate: stage 1 886.9 to 889.3 ps, stage 2 887.0 to 913.9 ps,
+the copies and the synchronizer 889.0 to 906.3 ps. They stay balanced at
+global route. Backed out of the derate, the first tree gives about 854 ps at
+stage 1 and 832 ps at stage 2, the second 797 and 842 ps, and rt 888 and
+910 ps. In rr the two stages share only the first repeater after the pin (8.8 ps of
+reconvergence credit), in rt the trunk up to midway (52.1 ps), so the clock
+cost of the hop (launch less capture less credit) falls from 28.9 ps to 15.1
+ps. The worst hop of rt is a data bit whose repeaters are slower than those
+of rr's worst (the valid), and its WNS is about the same. The ring output
+loses 40 ps in rt, because stage 2 arrives about 68 ps later there. The
+remaining misses of the hop and the output are in the wire: 11 repeaters
+of about 70 ps each over 1,130 um.
+
+A probe that read the guide file back into a fresh session and estimated
+from it gave about half of these clock latencies (stage 2 at about 457 ps)
+and suggested that the west group ran 278 to 366 ps late. The stages' own
+reports, which estimate from the routes in memory, do not bear that out, and
+the probe's figures are not used. The second tree's M6 estimate came from
+it.
+
+The setup WNS at global route is the ``scan_en`` bound of mode ``flow``
+(10 ns), which repair_design reaches through a chain of about 130 buffers
+across the strip. Sign-off holds ``scan_en`` by case analysis in both modes,
+so that path is not in its timing, but the chain is a weakness of the flow.
+The worst ``clk`` path is the core reset copy of port 2 into
+``u_port2/rst_n`` (445 ps slew at the pin).
+
+Return branch
+-------------
+
+In rt the west group hangs on a branch that leaves the ``ring_clk`` trunk at
+the tap nearest to midway (``clknet_0_ring_clk_regs``, 595.6 um) and runs
+back west through six BUFx12f, with a short chain at its end. Both halves
+are then mostly wire of the same length, and the trunk up to midway is
+common to both stages. The feeds' misses on the tree estimate were -3.1 to
++28.5 ps.
 
 Global route options
 --------------------
@@ -116,7 +142,7 @@ Checks
 
 Not run: equivalence and gate-level simulation of the new netlist, which need
 the final database, and the four-state reset check (it runs on the
-partition). The feeds were not corrected on the router's parasitics.
+partition). Build rt was not routed.
 
 .. image:: rcm_top_ring_feeds.png
    :width: 100%

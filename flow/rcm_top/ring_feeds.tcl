@@ -23,10 +23,9 @@ set ring_leaf_delay 22.0
 set clk_feed_root $feed_root
 set feed_root ring_clk
 
-# The trunk to stage 2 is one long horizontal run, which the router puts on
-# M6 or M7. On the M5 estimate it read 890 ps and on the global routes 457,
-# so the west group, balanced on M5, came 366 ps late (build rr, first tree).
-# The feeds are set on the M6 estimate.
+# The trunk to stage 2 is one long horizontal run on M6 or M7, so the feeds
+# are set on the M6 estimate. With it and the return branch below, build rt
+# landed the two stages within 22 ps of each other at global route.
 set_wire_rc -clock -layer M6
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
@@ -78,7 +77,24 @@ foreach iterm [ring_register_pins] {
 }
 puts "ring_feeds: [llength $ring_sinks] sinks to feed"
 
-# taps: outputs of the ring_clk tree's buffers, other than the feeds
+# taps: outputs of the ring_clk tree's buffers below the anchor, other than the feeds
+proc ring_below_anchor {net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    if {$net eq $::ring_anchor} {
+      return 1
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![feed_is_buffer [$driver getInst]]} {
+      return 0
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+    if {$net eq "NULL"} {
+      return 0
+    }
+  }
+  return 0
+}
+
 proc ring_taps {} {
   set taps {}
   foreach inst [$::ring_block getInsts] {
@@ -87,6 +103,9 @@ proc ring_taps {} {
     }
     set net [[$inst findITerm Y] getNet]
     if {$net eq "NULL" || [$net getSigType] ne "CLOCK" || [feed_source $net] ne "ring_clk"} {
+      continue
+    }
+    if {![ring_below_anchor $net]} {
       continue
     }
     lassign [$inst getLocation] x y
@@ -129,6 +148,60 @@ proc ring_sink_place {entry} {
   }
   return [list $x $y]
 }
+
+# return branch
+# Fed over delay cells next to the pin, the west group shares only the first
+# repeater with stage 2, and on-chip variation then costs the stage hop about
+# 100 ps of the 890 ps latency. The west group hangs instead on a branch that
+# leaves the trunk at the tap nearest to midway and runs back west with
+# repeaters about as far apart as the trunk's. Both halves are then mostly
+# wire of the same length, so they follow the wire model alike, and the trunk
+# up to midway is common to both stages.
+set stage1_xs {}
+set stage2_xs {}
+foreach entry $ring_sinks {
+  lappend stage1_xs [lindex [ring_sink_place $entry] 0]
+}
+foreach iterm [ring_register_pins] {
+  if {[string match $ring_stage_pattern [[$iterm getInst] getName]]} {
+    lassign [$iterm getAvgXY] found x y
+    lappend stage2_xs $x
+  }
+}
+set west_x [tcl::mathfunc::min {*}$stage1_xs]
+set middle_x [expr {($west_x + [feed_mean $stage2_xs]) / 2}]
+set ring_anchor [$ring_block findNet ring_clk]
+set anchor ""
+set anchor_cost 1e18
+foreach tap [ring_taps] {
+  lassign $tap net arrival tx ty
+  if {$arrival < $ring_target - 200.0 && abs($tx - $middle_x) < $anchor_cost} {
+    set anchor_cost [expr {abs($tx - $middle_x)}]
+    set anchor $tap
+  }
+}
+if {$anchor eq ""} {
+  error "ring_feeds: no tap of the ring_clk trunk near midway"
+}
+lassign $anchor anchor_net anchor_arrival anchor_x anchor_y
+set return_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+set return_step [expr {100.0 * [[ord::get_db_tech] getDbUnitsPerMicron]}]
+set return_count [expr {max(1, int(round(($anchor_x - $west_x) / $return_step)))}]
+set from $anchor_net
+for {set stage 1} {$stage <= $return_count} {incr stage} {
+  set buffer [odb::dbInst_create $ring_block $return_master "clkbuf_ring_return_$stage"]
+  set out [odb::dbNet_create $ring_block "clknet_ring_return_$stage"]
+  $out setSigType CLOCK
+  [$buffer findITerm A] connect $from
+  [$buffer findITerm Y] connect $out
+  $buffer setLocation [expr {round($anchor_x - $stage * ($anchor_x - $west_x) / $return_count)}] [expr {round($anchor_y)}]
+  $buffer setPlacementStatus PLACED
+  set from $out
+}
+set ring_anchor $anchor_net
+estimate_parasitics -placement
+puts [format "ring_feeds: return branch of %d buffers from %s at x %.1f um (%.1f ps), midway %.1f um" \
+  $return_count [$anchor_net getName] [expr {$anchor_x / 1000.0}] $anchor_arrival [expr {$middle_x / 1000.0}]]
 
 # delay chains where the tree has no tap late enough
 set chain_count 0
