@@ -44,7 +44,7 @@ start on eight threads with the ring's hop nets on M4 to M7
 (``TOP_GRT_RING_LAYERS=1``). Its first tree set the feeds on the platform's
 M5 estimate for clock wires and its second on the M6 estimate. Build rt is
 the placement of rr with the return branch of the next section (commit
-after 11822e7, four threads). Figures are the stages' own, slow corner, mode
+39f6d04, four threads). Figures are the stages' own, slow corner, mode
 ``flow``.
 
 ==========================  =========  ===========  ===========  ===========
