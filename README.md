@@ -29,10 +29,12 @@ record (runs/rcm_top_signoff.rst) holds every check, from a run of every
 check and runs of their own for ir, routing, the timing audit and the
 final database with the router's patches. The ring's second stage now loads
 in every cycle, and the stages stand next to the west edge and 250 um in
-from the east edge (review row A13), which takes the placed top from
--153.1 ps to -94.4 ps. After the tree the ring's clock reaches its two
-groups 456 ps apart, so the top is not routed with it
-(runs/rcm_top_ring_trials.rst). The open items are listed below and in
+from the east edge (review row A13). The ring reset pipeline has a copy
+beside each stage, and the flow feeds the west group of `ring_clk` so that it
+lands on stage 2's arrival (review row A14). At global route the ring then
+reads -64.6 ps at its input, -121.6 ps on the stage hop and -59.7 ps at its
+output, against -315.5, -348.7 and +294.7 ps before, and hold -81.3 ps
+against -188.1 ps (runs/rcm_top_ring_feeds.rst). The open items are listed below and in
 `signoff/pending`.
 
 ![rcm_top routed at 943 ps, partitions as blocks](runs/rcm_top_route.png)
@@ -62,14 +64,15 @@ only, so every timing figure is an estimate.
 | partition detailed route | 0 violations | 4,096 after four rounds with the RTL after the freeze (83,498 after one), GDS written; 135,640 after two rounds of the round 3 RTL | rcm_port_post_freeze_route, 776ee1f; rcm_port_detail_route, c2107d3 |
 | partition WNS and hold, routed and extracted | >= -47 ps, >= 0 | sign-off -336.4 ps (refill loop, 10,961 endpoints), hold -56.8 ps SS and -53.8 ps FF, with the RTL after the freeze (estimates, wires shorted) | rcm_port_post_freeze_route, 776ee1f |
 | partition sign-off, every check with `--record` | SIGNOFF PASS | SIGNOFF OPEN: 21 checks pass; drc 113 markers in 7 rules (30,400 V1 enclosure markers and more before the final database kept the router's patches), lvs 361 shorts, routing 4,038 markers, 37 slew misses | rcm_port_final_patches, daf9219 |
-| top WNS, placed (mode flow) | >= -47 ps | -94.4 ps with the ring change of review row A13, a ring stage 2 data bit (ring input +247.2 ps, output +5.3 ps); -154.6 ps before, `ring_in` to stage 1 | rcm_top_ring_trials (build rg), 2a03a27 and d2f65da; rcm_top_relay_place, 10b19e4 |
+| top WNS, placed (mode flow) | >= -47 ps | -90.6 ps with the reset copies of review row A14, a ring stage 2 data bit (ring input +251.2 ps, output +16.9 ps); -94.4 ps with A13 alone; -154.6 ps before, `ring_in` to stage 1 | rcm_top_ring_feeds (build rr), 11822e7; rcm_top_ring_trials (build rg), 2a03a27 and d2f65da; rcm_top_relay_place, 10b19e4 |
 | top WNS after the tree, at global route (mode flow) | >= -47 ps | -403.7 ps, -472.9 ps; hold -172.5 ps, -227.3 ps (top RTL after the freeze, clock gates fed by arrival, views of the routed partition) | rcm_top_gate_feeds, 19b0ff7 |
 | top routed and extracted (mode flow) | >= -47 ps, >= 0, 0 violations | -569.9 ps, hold -200.6 ps, 1,175 violations after four rounds, GDS with the partition merged (views of the routed partition; estimates, wires shorted); the older top on the views with the tree: -523.8 ps, -229.4 ps, 16,755 violations after two rounds | rcm_top_routed_views_route, 8b77ff8; rcm_top_post_freeze_route, 19b0ff7 |
 | top sign-off, func SS | >= 0 | setup -568.9 ps (`ring_in_valid` into the ring stage 1 gate, 2,179 endpoints), hold -200.6 ps (10,148 endpoints), 438 slew misses, IR drop 2.82% (routed top on the routed views, every check); timing audit: exceptions, constrained and sdc pass, clocks fails (clk port skew 66.8 ps, 161 clock pins over the slew limit); with the router's patches kept, 195 traced shorts, 224 drc markers, 1,105 routing markers | rcm_top_signoff, 83a4570 and ffdb6ab |
 | flat timing across the hierarchy, func slow and fast | >= 0 | setup -568.0 and -313.3 ps, hold -200.6 and -174.3 ps (routed top on the routed partition's views) | flat_timing, c2e766f |
 | clk skew across the hierarchy, all clk flops | 100 ps | 280.5 ps slow (1,296.2 to 1,576.7 ps), 205.5 ps fast; 348.9 ps with the register files | flat_timing, c2e766f |
 | top ring at global route, RTL before A13 (mode flow) | >= -47 ps | resistance-aware route -360.5 ps (from -472.9 ps), overflow 431; stage 1 30 um from the west edge with the hop nets on M4 to M7: ring input +18.1 ps, stage 2 gate -20.7 ps, output -179.0 ps, overflow 2,895 | rcm_top_ring_trials (ra, ring5), 6997b8e and d2f65da |
-| top with the ring change at global route (mode flow) | >= -47 ps | -644.9 ps on the stage 2 valid's reset, `ring_clk` skew 469 ps, hold -188.1 ps, overflow 2,366 | rcm_top_ring_trials (rg), d2f65da |
+| top with the ring change at global route (mode flow) | >= -47 ps | ring input -64.6 ps, stage hop -121.6 ps, output -59.7 ps; hold -81.3 ps; overflow 2,869; `clk` -379.1 ps (core reset copy into `u_port2/rst_n`); -644.9 ps on the stage 2 valid's reset before the reset copies (rg) | rcm_top_ring_feeds (rr), 11822e7; rcm_top_ring_trials (rg), d2f65da |
+| top ring with the `ring_clk` return branch, global route (mode flow) | >= -47 ps | ring input +37.8 ps, stage hop -126.0 ps, output -100.2 ps; hold -60.7 ps; overflow 2,761 | rcm_top_ring_feeds (rt), 39f6d04 |
 | top hold at global route, tree with chains by clock leaf and delay cells (mode flow) | >= 0 | -45.0 ps, TNS -12.6 ns (-227.3 ps and -486.4 ns before); setup -472.9 ps, TNS -508.3 ns (-362.3 ns before) | rcm_top_hold_margin_grt, 8286e60 |
 | top global route overflow | 0 | 135; 458 with the chains by clock leaf | rcm_top_gate_feeds, 19b0ff7; rcm_top_hold_margin_grt, 8286e60 |
 | clock skew of the top's own clk flops | 100 ps | 147.1 ps (1,244.2 to 1,391.3 ps) after the tree and repair | rcm_top_gate_feeds, 19b0ff7 |
@@ -122,16 +125,23 @@ Open:
   (runs/rcm_port_post_freeze_route.rst). A rewrite of the refill loop (branch
   `port-refill`, not merged) placed at -248.9 ps against -267.9 ps; the limit
   moved to the select broadcasts across the queue table
-  (runs/rtl_post_freeze_refill.rst)
+  (runs/rtl_post_freeze_refill.rst). A third entry register for each queue
+  with the table read ending in a register (branch `port-queue-read`, not
+  merged) placed at -141.5 ps against -267.9 ps with the same flow, with
+  the worst paths spread over five units within 10 ps. It is not merged:
+  its starting utilization of 54.4% fails the floorplan check (52% +- 2),
+  and the partition would need a new route and views (run record
+  rtl_post_freeze_queue_read on that branch)
 - top timing: the ring. Two valid-gated stages do not fit the die at the
   ring's wire speed, so stage 2 now loads in every cycle and the stages
   stand next to the west edge and 250 um in from the east edge (review row
-  A13). Placed, the top then reads -94.4 ps, but after the tree `ring_clk`
-  reaches its two groups 456 ps apart and the stage 2 valid's reset comes
-  from a copy 1,100 um away (-644.9 ps at global route). The ring needs a
-  balanced `ring_clk` tree and a reset copy by stage 2, and the ring's hop
-  nets on M4 to M7 cost overflow (2,366 against 431)
-  (runs/rcm_top_ring_trials.rst). Hold -200.6 ps routed, mostly scan hops
+  A13), with a reset copy beside each and a balanced `ring_clk` (review row
+  A14). At global route the stage hop still misses by about -120 ps and the
+  output by -60 to -100 ps in their repeated wire, and the hop nets on M4
+  to M7 cost overflow (2,869 against 252 without them)
+  (runs/rcm_top_ring_feeds.rst). The `scan_en` net of mode `flow` is a
+  chain of about 130 buffers (10.6 ns against its 10 ns bound), which
+  sign-off does not time. Hold -200.6 ps routed, mostly scan hops
   between crossbar queue entries; the tree stage's hold repair reaches -45.0
   ps at global route (-29.5 ps with the resistance-aware route) but is not
   routed (runs/rcm_top_hold_repair.rst). The gate feeds miss by -90.5 to
