@@ -130,6 +130,34 @@ hop misses by -410.6 ps. The overflow on M4 lies in the slice groups, where
 every horizontal layer of the strip is shared with the slice logic, and the
 513 ring bits must cross them. Build rr was routed with M4 to M7.
 
+Detailed route of build rr
+--------------------------
+
+Build rr (second tree, hop nets on M4 to M7, 2,869 overflow) was taken into
+detailed routing on eight threads with four rounds. The rounds left 105,652,
+34,723 and 34,917 violations (66, 66 and 38 minutes), so the third round
+gained nothing, and the route was stopped there without a database. The top of
+run record "rcm_top routed on the views of the routed partition", whose global
+route overflowed by 135, had 16,465 and 14,738 after the same rounds.
+
+End-of-line keep-out (M4 7,025, M2 6,279, M3 2,192) and shorts (M2 2,316, M4
+1,958) hold most of the third round's count:
+
+.. code-block:: text
+
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   CutSpcTbl            0      0      0      0   1149      0    967      0    180      0    109      0
+   EOL                  0   1551      0    626      0   1475      0    170      0    102      0     10
+   Metal Spacing        5    665      0   2194      0    784      0    118      0     92      0     10
+   Short                0   2316    142    876     33   1958     18    220     11    279      4      9
+   eolKeepOut           0   6279      0   2192      0   7025      0    921      0    546      0     30
+
+The overflow of the ring's hop nets on the clock layers is therefore not
+routable as it stands. The global route's congestion map put it in slice 1
+(x 400 to 475 um) and where stage 2's region (x 1,138 to 1,152 um) overlapped
+slice 2's (from x 1,128.5 um). The placement now keeps stage 2 clear of slice
+2's region.
+
 Checks
 ------
 

@@ -116,7 +116,9 @@ if {[info exists ::env(TOP_RING_STAGE1_X)]} {
 }
 place_region stage1 "u_ring/u_stage1/*" \
   [list [expr {$stage1_x - $ring_column / 2}] [expr {$strip_bottom + 20.0}] [expr {$stage1_x + $ring_column / 2}] [expr {$strip_bottom + 62.0}]]
-set stage2_x [expr {$east - 250.0}]
+# Stage 2 stays clear of slice 2's region, since the two overlapping put the
+# worst overflow of global route on them (build rr).
+set stage2_x [expr {min($east - 250.0, $slice_x(2) - $ring_column / 2 - 2.0)}]
 if {[info exists ::env(TOP_RING_STAGE2_X)]} {
   set stage2_x [expr {$east - $::env(TOP_RING_STAGE2_X)}]
 }
