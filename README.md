@@ -151,6 +151,10 @@ Open:
   wire in the strip
 - clk skew across the hierarchy 280.5 ps against 100 ps (runs/flat_timing.rst)
 - the crossbar capacity margin (review row A7)
+- no routed top of the current RTL: build rr (reset copies, hop nets on M4
+  to M7, 2,869 overflow) stood at 34,917 violations after three rounds of
+  detailed routing, with no gain in the third, and was stopped
+  (runs/rcm_top_ring_feeds.rst)
 - routing: 4,096 violations left in the partition after four rounds and
   1,175 in the top after four, so drc (113 markers in the partition, 224 in
   the top), lvs (361 traced shorts in the partition, 195 in the top) and
