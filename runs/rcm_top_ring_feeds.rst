@@ -155,8 +155,18 @@ End-of-line keep-out (M4 7,025, M2 6,279, M3 2,192) and shorts (M2 2,316, M4
 The overflow of the ring's hop nets on the clock layers is therefore not
 routable as it stands. The global route's congestion map put it in slice 1
 (x 400 to 475 um) and where stage 2's region (x 1,138 to 1,152 um) overlapped
-slice 2's (from x 1,128.5 um). The placement now keeps stage 2 clear of slice
-2's region.
+slice 2's (from x 1,128.5 um).
+
+Build rs (commit 77515ae, six threads) keeps stage 2 clear of slice 2's
+region, 2 um west of it (stage 2 at x 1,119.5 um, 283 um in from the east
+edge), with the return branch. Placed it reads -70.0 ps (the stage hop),
+and at global route the ring input -18.6 ps, the stage hop -65.5 ps, the
+ring output -24.3 ps and hold -49.0 ps (TNS -3.9 ns), the best ring of these
+builds. The overflow did not fall (2,983, M4 2,414): the east hot spot moved
+to the north-east corner, next to slice 3 and the ``ring_out_`` pins, and
+the one in slice 1 stayed. The ring synchronizer's feed missed by -135 ps on
+the tree estimate in rs, which the synchronizer's two 550 um hops absorb.
+Build rs was not routed.
 
 Checks
 ------

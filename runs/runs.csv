@@ -105,3 +105,4 @@ rcm_top_ring_range_none,rcm_top,global route,-709.3,-621847.6,-82.5,252,,,11822e
 rcm_top_ring_feeds,rcm_top,global route,-676.0,-475601.4,-81.3,2869,,,11822e7,build rr second tree: feeds set on the M6 clock estimate; ring input -64.6 stage hop -121.6 output -59.7; stage 1 278 ps after stage 2 on global routes; placed -90.6 (ring hop)
 rcm_top_ring_return,rcm_top,global route,-671.8,-508455.7,-60.7,2761,,,39f6d04,build rt: placement of rr with the ring_clk return branch from midway; ring input +37.8 stage hop -126.0 output -100.2; stage hop reconvergence credit 52.1 ps against 8.8; not routed
 rcm_top_ring_route,rcm_top,detailed route,,,,2869,,,11822e7,build rr second tree routed on 8 threads; rounds left 105652 34723 34917 violations; stopped after the third round without a database; end-of-line keep-out and shorts on M2 and M4
+rcm_top_ring_clear,rcm_top,global route,-599.9,-693779.8,-49.0,2983,,,77515ae,build rs: stage 2 clear of slice 2's region (x 1119.5 um) with the ring_clk return branch; placed -70.0 (stage hop); ring input -18.6 stage hop -65.5 output -24.3; overflow moved to the north-east corner; not routed

@@ -73,6 +73,7 @@ only, so every timing figure is an estimate.
 | top ring at global route, RTL before A13 (mode flow) | >= -47 ps | resistance-aware route -360.5 ps (from -472.9 ps), overflow 431; stage 1 30 um from the west edge with the hop nets on M4 to M7: ring input +18.1 ps, stage 2 gate -20.7 ps, output -179.0 ps, overflow 2,895 | rcm_top_ring_trials (ra, ring5), 6997b8e and d2f65da |
 | top with the ring change at global route (mode flow) | >= -47 ps | ring input -64.6 ps, stage hop -121.6 ps, output -59.7 ps; hold -81.3 ps; overflow 2,869; `clk` -379.1 ps (core reset copy into `u_port2/rst_n`); -644.9 ps on the stage 2 valid's reset before the reset copies (rg) | rcm_top_ring_feeds (rr), 11822e7; rcm_top_ring_trials (rg), d2f65da |
 | top ring with the `ring_clk` return branch, global route (mode flow) | >= -47 ps | ring input +37.8 ps, stage hop -126.0 ps, output -100.2 ps; hold -60.7 ps; overflow 2,761 | rcm_top_ring_feeds (rt), 39f6d04 |
+| top ring with the return branch and stage 2 clear of slice 2, global route (mode flow) | >= -47 ps | ring input -18.6 ps, stage hop -65.5 ps, output -24.3 ps; hold -49.0 ps; overflow 2,983; placed -70.0 ps | rcm_top_ring_feeds (rs), 77515ae |
 | top hold at global route, tree with chains by clock leaf and delay cells (mode flow) | >= 0 | -45.0 ps, TNS -12.6 ns (-227.3 ps and -486.4 ns before); setup -472.9 ps, TNS -508.3 ns (-362.3 ns before) | rcm_top_hold_margin_grt, 8286e60 |
 | top global route overflow | 0 | 135; 458 with the chains by clock leaf | rcm_top_gate_feeds, 19b0ff7; rcm_top_hold_margin_grt, 8286e60 |
 | clock skew of the top's own clk flops | 100 ps | 147.1 ps (1,244.2 to 1,391.3 ps) after the tree and repair | rcm_top_gate_feeds, 19b0ff7 |
@@ -136,9 +137,9 @@ Open:
   ring's wire speed, so stage 2 now loads in every cycle and the stages
   stand next to the west edge and 250 um in from the east edge (review row
   A13), with a reset copy beside each and a balanced `ring_clk` (review row
-  A14). At global route the stage hop still misses by about -120 ps and the
-  output by -60 to -100 ps in their repeated wire, and the hop nets on M4
-  to M7 cost overflow (2,869 against 252 without them)
+  A14). At global route the stage hop still misses by -65.5 ps and the
+  output by -24.3 ps in their repeated wire (build rs), and the hop nets on
+  M4 to M7 cost overflow (2,983 against 252 without them)
   (runs/rcm_top_ring_feeds.rst). The `scan_en` net of mode `flow` is a
   chain of about 130 buffers (10.6 ns against its 10 ns bound), which
   sign-off does not time. Hold -200.6 ps routed, mostly scan hops
