@@ -366,6 +366,6 @@ run that tests the case.
        synchronizer from a branch that leaves the ``ring_clk`` trunk midway,
        with taps that land them on stage 2's arrival. At global route the
        stages stay within about 25 ps, and the stage hop still misses by
-       about -120 ps in its repeated wire, which is open.
+       -65.5 ps in its repeated wire (build rs), which is open.
      - ``runs/rcm_top_ring_feeds.rst`` (build rr), ``rcm_top_tb +test=ring``
        and the reset runs
