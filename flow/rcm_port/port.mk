@@ -23,6 +23,12 @@ PORT_THREADS ?= 6
 PORT_OPENROAD := STAGE_VARS=$(PORT_VARS) STAGE_RESULTS=$(PORT_RESULTS) \
   STAGE_REPORTS=$(PORT_REPORTS) openroad -exit -no_init -threads $(PORT_THREADS)
 
+# OpenROAD reads its command file as it runs, so a script edited during a run
+# would be read on from the old offset. Each run sources its script from a file
+# of its own instead: $(call port_run,LOG,SCRIPT,ENVIRONMENT,OPTIONS).
+port_run = mkdir -p $(PORT_LOGS) && echo 'source $(abspath $(2))' > $(PORT_LOGS)/$(1).run.tcl && \
+  $(3) $(PORT_OPENROAD) $(4) -log $(PORT_LOGS)/$(1).log $(PORT_LOGS)/$(1).run.tcl
+
 .PHONY: port-synth port-floorplan port-gpl port-place port-abstract port-picture \
   check-floorplan check-floorplan-fails
 
@@ -35,7 +41,7 @@ $(PORT_RESULTS)/1_synth.odb: $(PORT_SOURCES) $(PORT_VARS) constraints/rcm_port.s
 	mkdir -p $(PORT_RESULTS) $(PORT_REPORTS) $(PORT_LOGS)
 	cp $(PORT_ORFS_RESULTS)/1_2_yosys.v $(PORT_RESULTS)/1_synth.v
 	cp $(PORT_ORFS_RESULTS)/1_synth.odb $@
-	$(PORT_OPENROAD) -log $(PORT_LOGS)/1_synth_cells.log flow/rcm_port/synth_report.tcl
+	$(call port_run,1_synth_cells,flow/rcm_port/synth_report.tcl)
 
 port-synth: $(PORT_RESULTS)/1_synth.odb
 
@@ -44,7 +50,7 @@ define port_stage
 $(PORT_RESULTS)/$(1).odb: $(PORT_RESULTS)/$(2).odb flow/rcm_port/$(3).tcl constraints/rcm_port.sdc \
   $(wildcard flow/common/*.tcl) flow/rcm_port/config.mk
 	mkdir -p $(PORT_REPORTS) $(PORT_LOGS)
-	$(PORT_OPENROAD) -log $(PORT_LOGS)/$(1).log flow/rcm_port/$(3).tcl
+	$(call port_run,$(1),flow/rcm_port/$(3).tcl)
 endef
 
 $(eval $(call port_stage,2_1_scan,1_synth,scan))
@@ -64,8 +70,7 @@ $(eval $(call port_stage,4_1_cts,3_3_detail,cts))
 $(PORT_RESULTS)/5_1_grt.odb: $(PORT_RESULTS)/4_1_cts.odb flow/rcm_port/global_route.tcl \
   constraints/rcm_port.sdc $(wildcard flow/common/*.tcl) flow/rcm_port/config.mk
 	mkdir -p $(PORT_REPORTS) $(PORT_LOGS)
-	QT_QPA_PLATFORM=offscreen $(PORT_OPENROAD) -gui -log $(PORT_LOGS)/5_1_grt.log \
-	  flow/rcm_port/global_route.tcl
+	$(call port_run,5_1_grt,flow/rcm_port/global_route.tcl,QT_QPA_PLATFORM=offscreen,-gui)
 
 # detailed route, then antennas and fill, then the final database
 $(eval $(call port_stage,5_2_route,5_1_grt,detail_route))
@@ -91,8 +96,7 @@ port-final: $(PORT_RESULTS)/6_final.gds
 # nothing in any mode, an illegal or overlapping macro, or an open supply pin.
 port-gpl: $(PORT_GPL_ODB)
 	for mode in flow func shift; do \
-	  SIGNOFF_MODE=$$mode GATE_ODB=3_1_gpl.odb $(PORT_OPENROAD) \
-	    -log $(PORT_LOGS)/gate_$$mode.log flow/common/gate.tcl || exit 1; \
+	  $(call port_run,gate_$$mode,flow/common/gate.tcl,SIGNOFF_MODE=$$mode GATE_ODB=3_1_gpl.odb) || exit 1; \
 	  if grep -E 'WARNING STA-03[3-6][0-9]\].* not found' $(PORT_LOGS)/gate_$$mode.log; then \
 	    echo "gate: the SDC names objects that do not exist in mode $$mode"; exit 1; \
 	  fi; \
@@ -102,13 +106,11 @@ port-place: $(PORT_PLACED_ODB)
 
 # floorplan and scan targets, and a broken case that must fail them
 check-floorplan: port-gpl
-	CHECK_FLOORPLAN=2_3_pdn.odb CHECK_PLACED=3_1_gpl.odb $(PORT_OPENROAD) \
-	  -log $(PORT_LOGS)/check_floorplan.log scripts/check_floorplan.tcl
+	$(call port_run,check_floorplan,scripts/check_floorplan.tcl,CHECK_FLOORPLAN=2_3_pdn.odb CHECK_PLACED=3_1_gpl.odb)
 
 check-floorplan-fails: port-gpl
-	if CHECK_FLOORPLAN=2_3_pdn.odb CHECK_PLACED=3_1_gpl.odb \
-	  CHECK_CASE=tests/cases/floorplan_flipped_macro.def $(PORT_OPENROAD) \
-	  -log $(PORT_LOGS)/check_floorplan_fails.log scripts/check_floorplan.tcl; then \
+	if $(call port_run,check_floorplan_fails,scripts/check_floorplan.tcl,CHECK_FLOORPLAN=2_3_pdn.odb \
+	  CHECK_PLACED=3_1_gpl.odb CHECK_CASE=tests/cases/floorplan_flipped_macro.def); then \
 	  echo "check_floorplan passed a macro turned away from the logic"; exit 1; \
 	fi
 	grep -q 'FAIL macro_pins_face_logic' $(PORT_LOGS)/check_floorplan_fails.log
@@ -121,14 +123,14 @@ PORT_VIEW_FILES := $(PORT_VIEWS)/rcm_port.lef $(foreach corner,slow typical fast
 PORT_VIEW_SOURCE ?= 3_3_detail.odb
 
 $(PORT_VIEWS)/rcm_port_%.lib: $(PORT_RESULTS)/$(PORT_VIEW_SOURCE) flow/rcm_port/abstract.tcl constraints/rcm_port.sdc
-	mkdir -p $(PORT_VIEWS) $(PORT_LOGS)
-	PORT_VIEW=1 VIEW_ODB=$(PORT_VIEW_SOURCE) VIEW_CORNER=$* VIEW_DIR=$(PORT_VIEWS) $(PORT_OPENROAD) \
-	  -log $(PORT_LOGS)/abstract_$*.log flow/rcm_port/abstract.tcl
+	mkdir -p $(PORT_VIEWS)
+	$(call port_run,abstract_$*,flow/rcm_port/abstract.tcl,PORT_VIEW=1 VIEW_ODB=$(PORT_VIEW_SOURCE) \
+	  VIEW_CORNER=$* VIEW_DIR=$(PORT_VIEWS))
 
 $(PORT_VIEWS)/rcm_port.lef: $(PORT_VIEWS)/rcm_port_typical.lib
 
 port-abstract: $(PORT_VIEW_FILES)
 
 port-picture: $(PORT_PLACED_ODB)
-	PICTURE_ODB=3_3_detail.odb PICTURE_FILE=$(PORT_REPORTS)/3_3_detail.png \
-	  $(PORT_OPENROAD) -log $(PORT_LOGS)/picture.log flow/common/picture.tcl
+	$(call port_run,picture,flow/common/picture.tcl,PICTURE_ODB=3_3_detail.odb \
+	  PICTURE_FILE=$(PORT_REPORTS)/3_3_detail.png)
