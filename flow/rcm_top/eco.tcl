@@ -19,33 +19,64 @@ proc eco_summary {label} {
 eco_summary before
 
 # routed cells stay where they are
-# Only the cells that the repair adds are legalized, into the gaps that fill
-# would take, so that every routed net keeps its wires.
+# Only the cells that the repair adds or resizes are legalized, into the gaps
+# that fill would take, so that every other routed net keeps its wires.
 set routed_cells {}
+set masters {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus FIRM
     lappend routed_cells $inst
+    dict set masters [$inst getName] [[$inst getMaster] getName]
   }
 }
+read_guides $stage_dir/5_1_grt.guide
+global_route -start_incremental
 
-# hold on the routed parasitics
+# slew and capacitance on the routed parasitics
+# Swapped pins and cloned or removed gates would change the connections of
+# routed cells, so the repairs below only resize cells and add buffers.
+proc eco_setting {name default} {
+  expr {[info exists ::env($name)] ? $::env($name) : $default}
+}
+if {[eco_setting TOP_ECO_DESIGN 1]} {
+  repair_design -slew_margin 10 -cap_margin 10
+  eco_summary design
+}
+
+# setup, capped to the worst endpoints
+if {[eco_setting TOP_ECO_SETUP 1]} {
+  if {[catch {repair_timing -setup -setup_margin 0 -repair_tns 0 -max_iterations 200 \
+    -skip_pin_swap -skip_gate_cloning -skip_buffer_removal} message]} {
+    summary_line "eco: setup repair stopped: $message"
+  }
+  eco_summary setup
+}
+
+# hold
 # The same delay cells as the tree stage's repair. The nets that the repair
 # changes are estimated on their incremental global routes, so setup keeps a
 # margin for them.
-read_guides $stage_dir/5_1_grt.guide
-global_route -start_incremental
 set hold_cells [get_lib_cells */HB*xp67_ASAP7_75t_R]
 unset_dont_use $hold_cells
-set hold_setup_margin 40
-if {[info exists ::env(TOP_ECO_SETUP_MARGIN)]} {
-  set hold_setup_margin $::env(TOP_ECO_SETUP_MARGIN)
-}
-if {[catch {repair_timing -hold -hold_margin 5 -setup_margin $hold_setup_margin -max_buffer_percent 4 -verbose} message]} {
+set hold_setup_margin [eco_setting TOP_ECO_SETUP_MARGIN 40]
+if {[catch {repair_timing -hold -hold_margin 5 -setup_margin $hold_setup_margin -max_buffer_percent 4 \
+  -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -verbose} message]} {
   summary_line "eco: hold repair stopped: $message"
 }
 set_dont_use $hold_cells
-eco_summary repair
+eco_summary hold
+
+# resized cells are legalized with the new ones
+set resized 0
+foreach inst $routed_cells {
+  set name [$inst getName]
+  if {[[$inst getMaster] getName] ne [dict get $masters $name]} {
+    $inst setPlacementStatus PLACED
+    incr resized
+  }
+}
+summary_line "eco: $resized cells resized"
 detailed_placement
 check_placement -verbose
 

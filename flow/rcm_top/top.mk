@@ -128,8 +128,9 @@ top-grt: $(TOP_BUILD)/5_1_grt.odb
 $(TOP_BUILD)/5_2_route.odb: $(TOP_BUILD)/5_1_grt.odb $(TOP_FLOW)/route.tcl
 	$(call top_stage,route)
 
-# post-route ECO: routed parasitics from a session of their own, then hold
-# repair and an incremental route of the changed nets, with TOP_ECO=1
+# post-route ECO: routed parasitics from a session of their own, then slew,
+# setup and hold repair and an incremental route of the changed nets, with
+# TOP_ECO=1 (TOP_ECO_DESIGN=0 and TOP_ECO_SETUP=0 leave out the first two)
 $(TOP_BUILD)/5_2_route.spef: $(TOP_BUILD)/5_2_route.odb $(TOP_FLOW)/route_spef.tcl
 	$(call top_stage,route_spef)
 
