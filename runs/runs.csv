@@ -131,3 +131,10 @@ port_timing_grt,rcm_port,global route,-155.9,-442983.2,-43.5,762,,,e2f698a,place
 port_timing_gate_feed_trial,rcm_port,clock tree,-246.4,-402981.7,-225.5,,,,96c7834,placement of 96c7834; after the tree before repair; trial script outside the flow moving the 289 gates onto the flops' tree without counting the feed wires; gated flops 603.7 ps against 537.8; not kept
 rcm_top_rf_grt,rcm_top,global route,-564.5,-680952.6,-50.9,2854,,,2ddc052,tree of rf (restitch fix cb7eea8); ring hop nets on M4 to M7; ring input -15.5 stage hop -66.3 output -41.4; WNS is the scan_en 10 ns bound of mode flow; func on the global routes -24.9 over 53 endpoints; equiv and gatesim PASS
 rcm_top_rf_route,rcm_top,detailed route,,,,2854,589,,2ddc052,twelve rounds in 4 h 45 min on eight threads peak 26.9 GB; database not written since route.tcl was edited during the run
+rcm_top_rf_route2,rcm_top,detailed route,,,,2854,589,,2a2b649,second route from the same global route on twelve threads in 3 h 41 min peak 29.7 GB; same count in every round; database written; fill and final and GDS with the partition merged
+rcm_top_rf_signoff,rcm_top,sign-off,-368.2,-365800,-57.5,,589,,2a2b649,routed database before fill; func SS worst on the ring stage hop (2205 endpoints); clk -334.8 with slice lane registers 281.9 ps early; hold at FF on 1478 endpoints; shift SS -507.2 on one scan input; 587 slew misses at SS; equiv and gatesim PASS
+rcm_top_rf_eco_trial,rcm_top,post-route ECO,-288.7,-411800,-45.6,,,,0e7e484,own timing in mode flow on the route's SPEF after slew and setup and hold repair (450 and 2464 buffers; 1813 cells resized); route of the 9170 changed nets stopped in its first round; database not written
+port_timing2_read_synth,rcm_port,synthesis,-67.2,-2366.2,,,,16010.9,8b65c87,late reset of the register block counters; registered bank order; both table rows read; 129335 cells; 15985 flops; 70 failing endpoints at the store read addresses or free_entry; slack without wires; branch port-timing2 not merged
+port_timing2_read_place,rcm_port,detailed placement,-242.0,-935216.7,-9.1,,,19115.3,8b65c87,137203 cells; 6473 failing endpoints; 769 routability iterations and 0.59% inflation in global placement; most families 70 to 160 ps worse; read of both rows reverted in 62083f9; branch port-timing2 not merged
+port_timing2_synth,rcm_port,synthesis,-37.7,-1436.7,,,,15329.3,62083f9,late reset of the register block counters; registered bank order; loop counts and bundler sums precomputed; 121768 cells; 15985 flops; 54 failing endpoints at free_entry or the store read addresses; slack without wires; branch port-timing2 not merged
+port_timing2_place,rcm_port,detailed placement,-131.7,-128835.8,-7.4,,,18321.8,62083f9,129792 cells; 3878 failing endpoints; worst table read (22 levels) with its RTL unchanged; no rst_n path into the register block counters; allocation loop 27 to 22 levels; tree not run; branch port-timing2 not merged

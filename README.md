@@ -36,10 +36,14 @@ lands on stage 2's arrival (review row A14). The top of that RTL is routed
 -447.2 ps of setup and -69.2 ps of hold in the flow, with the ring's hop
 nets left to the router (-376.1 ps on the stage hop at global route). Its
 equivalence check fails on two bits that the tree stage breaks, and
-gate-level simulation with it, so it is not a valid layout; the fault was
-in the tree stage's restitch, which is fixed but not yet routed
-(runs/rcm_top_reset_copies_route.rst). The open items are listed below and in
-`signoff/pending`.
+gate-level simulation with it, so it is not a valid layout
+(runs/rcm_top_reset_copies_route.rst). With the restitch fixed, build rf
+routes in twelve rounds to 589 violations and streams with the partition
+merged. Equivalence and gate-level simulation pass on it, and sign-off
+reads -368.2 ps of setup at SS on the ring's stage hop, -334.8 ps on `clk`
+where gated crossbar lanes are clocked early, -57.5 ps of hold at FF and 587
+slew misses (runs/rcm_top_stitch_fix_route.rst). The open items are listed
+below and in `signoff/pending`.
 
 ![rcm_top routed at 943 ps, partitions as blocks](runs/rcm_top_route.png)
 
@@ -72,7 +76,8 @@ only, so every timing figure is an estimate.
 | top WNS after the tree, at global route (mode flow) | >= -47 ps | -403.7 ps, -472.9 ps; hold -172.5 ps, -227.3 ps (top RTL after the freeze, clock gates fed by arrival, views of the routed partition) | rcm_top_gate_feeds, 19b0ff7 |
 | top routed and extracted (mode flow) | >= -47 ps, >= 0, 0 violations | -569.9 ps, hold -200.6 ps, 1,175 violations after four rounds, GDS with the partition merged (views of the routed partition; estimates, wires shorted); the older top on the views with the tree: -523.8 ps, -229.4 ps, 16,755 violations after two rounds | rcm_top_routed_views_route, 8b77ff8; rcm_top_post_freeze_route, 19b0ff7 |
 | top routed and extracted with the ring reset copies (mode flow) | >= -47 ps, >= 0, 0 violations | -447.2 ps, hold -69.2 ps (TNS -24.2 ns), 416 violations after twelve rounds, GDS with the partition merged; equiv and gatesim FAIL on two bits broken in the tree stage | rcm_top_reset_copies_route (ro), 1baf1bb |
-| top routed with the restitch fix | 0 violations | 589 violations after twelve rounds (ring hop nets on the clock layers, overflow 2,854 at global route), database not written; equiv and gatesim PASS at global route | rcm_top_stitch_fix_route (rf), 2ddc052 |
+| top routed with the restitch fix | 0 violations | 589 violations after twelve rounds (ring hop nets on the clock layers, overflow 2,854 at global route), GDS with the partition merged; equiv and gatesim PASS | rcm_top_stitch_fix_route (rf), 2a2b649 |
+| top sign-off of build rf, func | >= 0 | setup -368.2 ps SS (ring stage hop, 2,205 endpoints), -150.0 ps TT, -16.1 ps FF; hold -57.5 ps FF (1,478 endpoints); 587 slew misses at SS; size, slack and electrical open, equiv and gatesim pass | rcm_top_stitch_fix_route (rf), 2a2b649 |
 | top sign-off, func SS | >= 0 | setup -568.9 ps (`ring_in_valid` into the ring stage 1 gate, 2,179 endpoints), hold -200.6 ps (10,148 endpoints), 438 slew misses, IR drop 2.82% (routed top on the routed views, every check); timing audit: exceptions, constrained and sdc pass, clocks fails (clk port skew 66.8 ps, 161 clock pins over the slew limit); with the router's patches kept, 195 traced shorts, 224 drc markers, 1,105 routing markers | rcm_top_signoff, 83a4570 and ffdb6ab |
 | flat timing across the hierarchy, func slow and fast | >= 0 | setup -568.0 and -313.3 ps, hold -200.6 and -174.3 ps (routed top on the routed partition's views) | flat_timing, c2e766f |
 | clk skew across the hierarchy, all clk flops | 100 ps | 280.5 ps slow (1,296.2 to 1,576.7 ps), 205.5 ps fast; 348.9 ps with the register files | flat_timing, c2e766f |
@@ -146,7 +151,12 @@ Open:
   overflow 762 (runs/rtl_post_freeze_port_timing.rst). The worst paths are
   now the `rst_n` input, the table read and the bank choice, within 3 ps of
   each other. It has no route or sign-off yet, and the top still stands on
-  the routed partition of the RTL before the queue read
+  the routed partition of the RTL before the queue read. A second round
+  (branch `port-timing2`, not merged) took the reset into the register
+  block off the input and precomputed the bank order and the allocation
+  loop's next counts. Its benches, lockstep comparison and mutant bars pass,
+  but it placed at -131.7 ps, with families whose RTL did not change 30 to
+  50 ps worse than before (runs/rtl_post_freeze_port_timing2.rst)
 - top timing: the ring. Two valid-gated stages do not fit the die at the
   ring's wire speed, so stage 2 now loads in every cycle and the stages
   stand next to the west edge and 250 um in from the east edge (review row
@@ -166,18 +176,20 @@ Open:
   wire in the strip
 - clk skew across the hierarchy 280.5 ps against 100 ps (runs/flat_timing.rst)
 - the crossbar capacity margin (review row A7)
-- the top of the current RTL has no valid routed database. Build ro failed
-  equivalence on two bits that the tree stage's restitch had broken. With
-  the fix, build rf passes equivalence and gate-level simulation at global
-  route (overflow 2,854, the ring's hop nets on the clock layers, stage hop
-  -66.3 ps in mode flow, func setup -24.9 ps on the global routes), and its
-  detailed route reached 589 violations after twelve rounds, but the
-  database was lost when the stage script was edited during the run; the
-  top's stages now run through a sourcing wrapper
-  (runs/rcm_top_stitch_fix_route.rst, runs/rcm_top_reset_copies_route.rst)
+- the routed top of the current RTL (build rf) misses sign-off timing.
+  The ring's stage hop takes 983.5 ps of repeated wire against the 833 ps
+  period of `ring_clk` (-66.3 ps estimated at global route, -368.2 ps
+  signed off), so two ring stages do not span the die (review row A13).
+  Gated crossbar lanes are clocked up to 281.9 ps before the queue
+  registers that feed them (-334.8 ps), since the gate feeds were placed on
+  estimated clock wires and the ungated tree, at about 1.3 ns of insertion,
+  came out later once routed. The post-route ECO stage (slew, setup and hold
+  repair on the routed extraction) took its own timing from -368.1 to
+  -288.7 ps and hold from -63.7 to -45.6 ps, but its route was stopped in
+  its first round (runs/rcm_top_stitch_fix_route.rst)
 - routing: 4,096 violations left in the partition after four rounds and
-  1,175 in the top after four, so drc (113 markers in the partition, 224 in
-  the top), lvs (361 traced shorts in the partition, 195 in the top) and
+  589 in the top after twelve (build rf), so drc (113 markers in the partition, 224 in
+  the top), lvs (361 traced shorts in the partition, 150 in the top) and
   the slew limits (37 misses in the partition, slews to 653 ps in the top,
   with no repair after the route) are open at both levels
 - the top's clocks check: port register skew 66.8 ps at clk against 47.15
