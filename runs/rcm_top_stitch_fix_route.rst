@@ -139,20 +139,20 @@ electrical stay open. The earlier column is the routed top of run record
 "rcm_top sign-off" (four route rounds, 1,175 violations, before the ring
 change).
 
-=================================  ==========================  ======================
-sign-off item                      rf                          earlier routed top
-=================================  ==========================  ======================
-setup, func SS                     -368.2 ps (2,205 of 40,379)  -568.9 ps (2,179)
+=================================  ============================  ======================
+sign-off item                      rf                            earlier routed top
+=================================  ============================  ======================
+setup, func SS                     -368.2 ps (2,205 of 40,379)   -568.9 ps (2,179)
 setup, func TT                     -150.0 ps (419)
 setup, func FF                     -16.1 ps (2)
 output setup, func SS              -114.6 ps (478 of 5,898)
-hold, func FF                      -57.5 ps (1,478 of 75,970)  -200.6 ps (10,148)
+hold, func FF                      -57.5 ps (1,478 of 75,970)    -200.6 ps (10,148)
 hold, func SS                      -38.1 ps (33)
 output hold, func FF               -11.0 ps (483 of 6,066)
-setup, shift SS                    -507.2 ps (1 endpoint)      -256.0 ps
-slew over 320 ps, SS / TT / FF     587 / 199 / 193 pins        438 / 121 / 118
-capacitance                        pass                        pass
-=================================  ==========================  ======================
+setup, shift SS                    -507.2 ps (1 endpoint)
+slew over 320 ps, SS / TT / FF     587 / 199 / 193 pins          438 / 121 / 118
+capacitance                        pass                          pass
+=================================  ============================  ======================
 
 The worst setup path is the ring's hop from stage 1 to stage 2
 (``timing/func/SS/setup.rpt``):
