@@ -214,8 +214,11 @@ violations lie:
            fail shorts: 150 shorts: VSS to u_xbar/u_slice1/_2780_, net15791 to
            u_xbar/gen_route[7].gen_slice[0].gen_relay.u_relay/net24800, ...
 
-The drc and routing checks of the same run had not ended when this record
-was written.
+The drc and routing checks of the same run were stopped after 1 h 30 min,
+unfinished, so that the database and records could be committed: drc had
+written 96 of its 1,016 windows, on one process. They give no figure for
+build rf, and the rows of the earlier routed top (224 drc markers, 1,105
+routing markers) stand in ``signoff/pending``.
 
 Post-route ECO trial
 --------------------
@@ -250,8 +253,9 @@ those checks. Its database was not written.
 Not run
 -------
 
-The ECO's route, and sign-off of any ECO database. The timing audit, ir,
-and the other checks outside the three runs above were not run on build rf.
+The ECO's route, and sign-off of any ECO database. The drc and routing
+checks of build rf did not finish, and the timing audit, ir and the other
+checks outside the runs above were not run on it.
 Flat timing across the hierarchy (``make flat-timing FLAT_FROM=flow``) was
 started on build rf and stopped in its first corner, at 31.4 GB, to keep the
 machine's memory for the layout checks.
