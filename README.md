@@ -188,10 +188,11 @@ Open:
   -288.7 ps and hold from -63.7 to -45.6 ps, but its route was stopped in
   its first round (runs/rcm_top_stitch_fix_route.rst)
 - routing: 4,096 violations left in the partition after four rounds and
-  589 in the top after twelve (build rf), so drc (113 markers in the partition, 224 in
-  the top), lvs (361 traced shorts in the partition, 150 in the top) and
-  the slew limits (37 misses in the partition, slews to 653 ps in the top,
-  with no repair after the route) are open at both levels
+  589 in the top after twelve (build rf), so drc (113 markers in the
+  partition, 224 in the earlier routed top, unfinished on build rf), lvs
+  (361 traced shorts in the partition, 150 in build rf) and the slew limits
+  (37 misses in the partition, 587 in build rf with slews to 673 ps, with
+  no repair after the route) are open at both levels
 - the top's clocks check: port register skew 66.8 ps at clk against 47.15
   ps and 161 register clock pins over the 60 ps slew limit at TT, from the
   timing audit of its own (runs/rcm_top_signoff.rst)
