@@ -22,8 +22,8 @@ package rcm_pkg;
   localparam int DATA_TAG_W = 3;
 
   // crossbar
-  localparam int XBAR_REQ_DEPTH = 4;
-  localparam int XBAR_RSP_DEPTH = 4;
+  localparam int XBAR_REQ_DEPTH = 7;
+  localparam int XBAR_RSP_DEPTH = 7;
 
   // relay stages by input and slice
   /* verilator lint_off ASCRANGE */

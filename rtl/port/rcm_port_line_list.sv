@@ -26,7 +26,11 @@ module rcm_port_line_list
   output logic                       busy
 );
 
-  localparam int LIST_DEPTH = 16;
+  // A beat's headers join at edge 2, while the chunk that completes the
+  // oldest entry pops it at edge 3, so for one edge the list holds the
+  // entries at the start of the beat plus the beat's headers: up to 17.
+  localparam int LIST_DEPTH = 32;
+  localparam int LIST_W = $clog2(LIST_DEPTH);
 
   logic [3:0]                          stage_valid;
   logic [3:0]                          stage_next;
@@ -36,9 +40,9 @@ module rcm_port_line_list
   logic [LIST_DEPTH-1:0]               list_has_line;
   logic [LIST_DEPTH-1:0][LINE_W-1:0]   list_line;
   logic [LIST_DEPTH-1:0][ENTRY_W-1:0]  list_entry;
-  logic [3:0]                          head;
-  logic [4:0]                          count;
-  logic [3:0]                          second;
+  logic [LIST_W-1:0]                   head;
+  logic [LIST_W:0]                     count;
+  logic [LIST_W-1:0]                   second;
   logic [2:0]                          pushes;
   logic                                pop;
 
@@ -67,7 +71,7 @@ module rcm_port_line_list
   assign busy = |stage_valid;
 
   // chunk writes to the oldest owing header or the one after it
-  assign second = head + 4'd1;
+  assign second = head + 1'b1;
 
   always_comb begin
     for (int p = 0; p < 4; p++) begin
@@ -96,8 +100,8 @@ module rcm_port_line_list
       head <= '0;
       count <= '0;
     end else begin
-      head <= head + 4'(pop);
-      count <= count + 5'(pushes) - 5'(pop);
+      head <= head + LIST_W'(pop);
+      count <= count + (LIST_W+1)'(pushes) - (LIST_W+1)'(pop);
     end
   end
 
@@ -109,14 +113,14 @@ module rcm_port_line_list
   end
 
   always_ff @(posedge clk) begin
-    logic [3:0] place;
-    place = head + count[3:0];
+    logic [LIST_W-1:0] place;
+    place = head + count[LIST_W-1:0];
     for (int h = 0; h < 4; h++) begin
       if (hdr_valid[h] && hdr_line[h]) begin
         list_has_line[place] <= accept[h];
         list_line[place] <= hdr_line_id[h];
         list_entry[place] <= hdr_entry[h];
-        place = place + 4'd1;
+        place = place + 1'b1;
       end
     end
   end
