@@ -77,28 +77,63 @@ flat-timing: $(PORT_VARS)
 	! grep -q '^FLAT FAIL' $(FLAT_DIR)/summary.txt
 
 # hand-off views of each level from its final database: GDS, LEF, Liberty of
-# each corner, netlist, SPEF and SDC
+# each corner, netlist, SPEF and an SDC of each mode
 HANDOFF := build/handoff
 HANDOFF_RUN = STAGE_VARS=$(PORT_VARS) openroad -exit -no_init -threads 4
+HANDOFF_MODES := func shift
+
+# the variable that takes the driving cells out of a level's SDC for its views
+HANDOFF_VIEW_rcm_port := PORT_VIEW=1
+HANDOFF_VIEW_rcm_top := TOP_VIEW=1
 
 handoff-rcm_port: $(PORT_RESULTS)/6_final.gds
 	mkdir -p $(HANDOFF)/rcm_port
 	for corner in slow typical fast; do \
-	  PORT_VIEW=1 HANDOFF_NAME=rcm_port HANDOFF_CORNER=$$corner HANDOFF_DIR=$(HANDOFF)/rcm_port \
+	  $(HANDOFF_VIEW_rcm_port) HANDOFF_NAME=rcm_port HANDOFF_CORNER=$$corner HANDOFF_DIR=$(HANDOFF)/rcm_port \
 	    HANDOFF_ODB=$(PORT_RESULTS)/6_final.odb HANDOFF_SDC=constraints/rcm_port.sdc HANDOFF_LIBS= \
 	    $(HANDOFF_RUN) -log $(HANDOFF)/rcm_port/$$corner.log flow/common/handoff.tcl > /dev/null || exit 1; \
+	done
+	for mode in $(HANDOFF_MODES); do \
+	  SIGNOFF_MODE=$$mode HANDOFF_NAME=rcm_port HANDOFF_DIR=$(HANDOFF)/rcm_port \
+	    HANDOFF_ODB=$(PORT_RESULTS)/6_final.odb HANDOFF_SDC=constraints/rcm_port.sdc HANDOFF_LIBS= \
+	    $(HANDOFF_RUN) -log $(HANDOFF)/rcm_port/sdc_$$mode.log flow/common/handoff_sdc.tcl > /dev/null || exit 1; \
 	done
 	cp $(PORT_RESULTS)/6_final.gds $(HANDOFF)/rcm_port/rcm_port.gds
 
 handoff-rcm_top: $(TOP_BUILD)/results/6_final.gds
 	mkdir -p $(HANDOFF)/rcm_top
 	for corner in slow typical fast; do \
-	  HANDOFF_NAME=rcm_top HANDOFF_CORNER=$$corner HANDOFF_DIR=$(HANDOFF)/rcm_top \
+	  $(HANDOFF_VIEW_rcm_top) HANDOFF_NAME=rcm_top HANDOFF_CORNER=$$corner HANDOFF_DIR=$(HANDOFF)/rcm_top \
 	    HANDOFF_ODB=$(TOP_BUILD)/results/6_final.odb HANDOFF_SDC=constraints/rcm_top.sdc \
 	    HANDOFF_LIBS=$(TOP_PORT_VIEWS)/rcm_port_$$corner.lib \
 	    $(HANDOFF_RUN) -log $(HANDOFF)/rcm_top/$$corner.log flow/common/handoff.tcl > /dev/null || exit 1; \
 	done
+	for mode in $(HANDOFF_MODES); do \
+	  SIGNOFF_MODE=$$mode HANDOFF_NAME=rcm_top HANDOFF_DIR=$(HANDOFF)/rcm_top \
+	    HANDOFF_ODB=$(TOP_BUILD)/results/6_final.odb HANDOFF_SDC=constraints/rcm_top.sdc \
+	    HANDOFF_LIBS=$(TOP_PORT_VIEWS)/rcm_port_typical.lib \
+	    $(HANDOFF_RUN) -log $(HANDOFF)/rcm_top/sdc_$$mode.log flow/common/handoff_sdc.tcl > /dev/null || exit 1; \
+	done
 	cp $(TOP_BUILD)/results/6_final.gds $(HANDOFF)/rcm_top/rcm_top.gds
+
+# hand-off constraints of both levels, checked on the synthesized netlists, and
+# a top SDC whose driving cells are not left out for the views, which must fail
+HANDOFF_CHECK := build/check_handoff
+HANDOFF_CHECK_RUN = STAGE_VARS=$(PORT_VARS) scripts/check_handoff_sdc.sh
+
+check-handoff: port-synth top-synth $(TOP_STANDIN)/rcm_port_slow.lib
+	$(HANDOFF_CHECK_RUN) rcm_port $(PORT_RESULTS)/1_synth.v constraints/rcm_port.sdc \
+	  $(HANDOFF_VIEW_rcm_port) $(HANDOFF_CHECK)/rcm_port
+	$(HANDOFF_CHECK_RUN) rcm_top $(TOP_NETLIST) constraints/rcm_top.sdc \
+	  $(HANDOFF_VIEW_rcm_top) $(HANDOFF_CHECK)/rcm_top $(TOP_STANDIN)/rcm_port_slow.lib
+
+check-handoff-fails: top-synth $(TOP_STANDIN)/rcm_port_slow.lib
+	mkdir -p $(HANDOFF_CHECK)/rcm_top_driver
+	sed -f tests/cases/handoff_view_driver.sed constraints/rcm_top.sdc > $(HANDOFF_CHECK)/rcm_top_driver/rcm_top.sdc
+	if $(HANDOFF_CHECK_RUN) rcm_top $(TOP_NETLIST) $(HANDOFF_CHECK)/rcm_top_driver/rcm_top.sdc \
+	  $(HANDOFF_VIEW_rcm_top) $(HANDOFF_CHECK)/rcm_top_driver $(TOP_STANDIN)/rcm_port_slow.lib; then \
+	  echo "hand-off check passed a top SDC that keeps its drivers in the views"; exit 1; \
+	fi
 
 # Every level from a clean checkout to GDS, both sign-off runs and the
 # project's own checks. A failing step does not stop the others, and the
@@ -111,11 +146,12 @@ signoff:
 	$(SIGNOFF) run signoff/rcm_port.toml -j $(SIGNOFF_JOBS) || touch build/signoff_failed
 	$(SIGNOFF) run signoff/rcm_top.toml -j $(SIGNOFF_JOBS) || touch build/signoff_failed
 	$(MAKE) flat-timing || touch build/signoff_failed
-	$(MAKE) check-floorplan check-four-state check-scan-port check-scan-top || touch build/signoff_failed
+	$(MAKE) check-floorplan check-four-state check-scan-port check-scan-top check-handoff || touch build/signoff_failed
 	$(MAKE) handoff-rcm_port handoff-rcm_top || touch build/signoff_failed
 	test ! -e build/signoff_failed
 
 ci: $(addprefix function-,$(LEVELS)) early-rcm_port early-rcm_top check-floorplan check-floorplan-fails \
-  check-four-state check-four-state-fails check-scan-port check-scan-port-fails
+  check-four-state check-four-state-fails check-scan-port check-scan-port-fails check-handoff check-handoff-fails
 
-.PHONY: help ci check-four-state check-four-state-fails flat-timing handoff-rcm_port handoff-rcm_top signoff
+.PHONY: help ci check-four-state check-four-state-fails flat-timing handoff-rcm_port handoff-rcm_top signoff \
+  check-handoff check-handoff-fails

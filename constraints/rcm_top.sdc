@@ -36,7 +36,11 @@ if {$mode eq "func"} {
 }
 
 # drivers, loads and derates
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+# Hand-off views are written without a driver, because write_timing_model
+# counts the clock port's driver into every arc.
+if {![info exists ::env(TOP_VIEW)]} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 10 [all_outputs]
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05

@@ -28,5 +28,4 @@ if {$corner eq "typical"} {
   write_abstract_lef -bloat_occupied_layers $out/$name.lef
   source $::env(FLOW_HOME)/scripts/util.tcl
   write_verilog $out/$name.v -remove_cells [find_physical_only_masters]
-  write_sdc -no_timestamp $out/$name.sdc
 }

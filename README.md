@@ -213,7 +213,11 @@ endpoint, an SDC name that matches nothing, an illegal macro or an open supply
 fails it); `signoff run --early` on both levels; the floorplan and scan check
 (`scripts/check_floorplan.tcl`) with a broken case that must fail it; and the
 four-state reset check of the synthesized partition and the scan shift
-simulation of the partition's 16 chains, each with a case that must fail it. `.ci/run` installs what it needs and calls it.
+simulation of the partition's 16 chains, each with a case that must fail it;
+and the hand-off constraints check of both levels (`scripts/check_handoff_sdc.sh`:
+the SDC that the timing views read sets no driving cell, and each mode's SDC
+holds `scan_en` at its level), with a top SDC that keeps its drivers, which
+must fail it. `.ci/run` installs what it needs and calls it.
 
 ## Tools
 
@@ -233,7 +237,7 @@ Python 3.
 | `make top-synth`, `make top-place` | top synthesis and placement with the partition abstract |
 | `make port-final`, `make top-route` | partition to GDS; top tree, route, fill and GDS with the partition merged (`TOP_PORT_VIEWS`, `TOP_ROUTE_ROUNDS`, `TOP_BUILD`) |
 | `make flat-timing` | both levels' final netlists linked flat in OpenSTA, each partition copy with its SPEF, slack and clk skew in both modes at the slow and fast corners (`FLAT_FROM=flow` for the flows' files) |
-| `make handoff-rcm_port`, `make handoff-rcm_top` | GDS, LEF, Liberty of each corner, netlist, SPEF and SDC of a level |
+| `make handoff-rcm_port`, `make handoff-rcm_top` | GDS, LEF, Liberty of each corner (written without driving cells), netlist, SPEF and an SDC of each mode (`func`, `shift`) of a level |
 | `make signoff` | every level from a clean checkout to GDS, both sign-off runs and the project's own checks; not yet run whole |
 | `make check-scan-top` | scan shift simulation of the top's own 40 chains as the tree stage stitches them (`TOP_SCAN_RESTITCH=0`: as placement stitches them) |
 | `make ci` | the checks run on every landing |
