@@ -345,15 +345,14 @@ run that tests the case.
      - Stage 1 keeps its gate and stands 30 um in from the west edge. The
        data registers of stage 2 load in every cycle: their input is stage
        1's data, which changes only under its valid, so ``ring_out_data``
-       still holds while ``ring_out_valid`` is 0 and the ports see no
-       change. Stage 2 stands 250 um in from the east edge, and the global
-       route stage can give the hop nets the clock nets' layers. The 512
+       holds while ``ring_out_valid`` is 0 outside the ring reset. Stage 2
+       stands 250 um in from the east edge, and the global route stage can
+       give the hop nets the clock nets' layers. The 512
        data flops of stage 2 are clocked in every cycle, at the cost of
        their clock power.
      - ``runs/rcm_top_ring_trials.rst`` (build rg: placed -94.4 ps, but
        456 ps of ``ring_clk`` skew after the tree, still open), every
-       ``rcm_top_tb`` run (``ring_out_data`` held while ``ring_out_valid``
-       is 0)
+       ``rcm_top_tb`` run (the ``ring_out_data`` hold check)
    * - A14
      - With the stages 1,100 um apart, the one ring reset copy next to the
        west edge reaches the stage 2 valid over the whole strip, -644.9 ps

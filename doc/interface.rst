@@ -411,7 +411,8 @@ Ring
 ``ring_in_valid`` and ``ring_in_data`` pass through two register stages and
 leave at ``ring_out_valid`` and ``ring_out_data`` two ``ring_clk`` cycles
 later. While ``ring_out_valid`` is 0, ``ring_out_data`` holds its last
-value.
+value, except from the start of a ring reset to the first cycle after it, when
+it may change.
 
 Register port
 ~~~~~~~~~~~~~
@@ -461,7 +462,8 @@ Reset               Clears                                      Minimum length  
 ``rst_n``           partitions' cores, crossbar                 16 ``clk`` cycles          no beat taken, ``crd``, ``hdr`` and
                                                                                            ``data`` valids 0, partition accesses
                                                                                            answered with ``ERROR_VALUE``
-``ring_rst_n``      ring stages                                 4 ``ring_clk`` cycles      ``ring_out_valid`` 0
+``ring_rst_n``      ring stages                                 4 ``ring_clk`` cycles      ``ring_out_valid`` 0, ``ring_out_data``
+                                                                                           may change
 ``reg_rst_n``       splitter, top registers, partitions'        4 ``reg_clk`` cycles       ``reg_ack`` 0, no access taken
                     handshake sides
 ==================  ==========================================  =========================  ==========================================

@@ -749,8 +749,8 @@ sequence below. The ring and the register port keep running, and accesses to a
 partition in core reset are answered with the error value.
 
 ``ring_rst_n`` alone clears the valids of the two ring stages. Data already in
-the stages is dropped, ``ring_in_`` is ignored while the reset lasts, and the
-core and the register port are not affected.
+the stages is dropped, ``ring_in_valid`` is ignored while the reset lasts, and
+the core and the register port are not affected.
 
 ``reg_rst_n`` alone resets the splitter, the top registers and the handshake
 side of every partition. An access in progress ends without an acknowledge,
