@@ -482,8 +482,9 @@ domain alone leaves the other domains running:
 - ``reg_rst_n`` alone ends any access in progress without an acknowledge and
   clears SCRATCH. The core keeps its registers and traffic.
 
-After a reset ends, the first cycle in which the input is high is followed by
-three cycles of pipeline, after which every port behind it takes a transfer.
+The fourth edge of its clock that samples a reset input high is the first at
+which the ports behind it take a transfer (a beat, a ring input, a register
+request).
 
 Port enable sequence
 ~~~~~~~~~~~~~~~~~~~~
