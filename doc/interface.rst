@@ -192,13 +192,16 @@ Bits         Field
 ===========  ==================================
 
 ``crd_field`` and ``crd_valid`` are registers. When ``crd_take`` is high in a
-cycle with ``crd_valid`` high, the transmit side has taken every return of the
-field, and the partition presents the next field one cycle later. A field
-carries at most 15 credits of one (channel, context) in one return and never
-two returns of one (channel, context). Which (channel, context) pairs are
-chosen, and in which return, is free. A credit freed at a drain reaches
-``crd_field`` within 4 cycles of the drain edge when no other credit is
-waiting. Enabling the port loads every advertised count as pending returns,
+cycle with ``crd_valid`` high, the transmit side takes every return of the
+field as it stands in that cycle. ``crd_valid`` is 0 in the cycle after a
+take, and ``crd_field`` carries nothing while ``crd_valid`` is 0. While
+``crd_valid`` is high and ``crd_take`` is low, a return's count may grow and an
+unused return may take a pair. A field carries at most 15 credits of one
+(channel, context) in one return and never two returns of one (channel,
+context). Which (channel, context) pairs are chosen, and in which return, is
+free. When no other credit is waiting, a freed credit reaches ``crd_field``
+within 4 cycles of its drain, the edge before its header is loaded into
+``hdr_*``. Enabling the port loads every advertised count as pending returns,
 the first grant. While the port is disabled, ``crd_valid`` is 0 and freed
 credits are discarded.
 
@@ -233,7 +236,7 @@ two messages of another queue, or while their own queue still holds a message
 of an earlier beat, the last can leave at edge 9. Two full beats of one queue
 captured four cycles apart are an example: the second beat's headers leave at
 edges 5, 7, 8 and 9. For this rule the H2D Rsp of all contexts form one
-queue. A freed credit reaches ``crd_field`` within 4 cycles of its drain.
+queue.
 
 Registers
 ~~~~~~~~~
