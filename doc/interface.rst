@@ -89,8 +89,8 @@ Code    Channel      Carries line  Class  Slice
 The address hash is ``a[1:0] ^ a[3:2] ^ a[5:4] ^ a[7:6]`` of the line address
 ``a`` (message bits ``[27:20]``).
 
-A header with a channel code of 5 to 7 is dropped and counted in
-``MALFORMED_COUNT``. It takes no credit and consumes no chunk.
+A header with a channel code of 5 to 7 is dropped as malformed. It takes no
+credit and consumes no chunk.
 
 Data chunks
 ~~~~~~~~~~~
@@ -101,8 +101,8 @@ written to chunk positions 0 to 3 of its line (line bytes ``16k`` to
 ``16k+15`` for position k). A chunk that arrives while no header owes chunks
 is discarded and counted in ``CHUNK_DISCARD_COUNT``. At most 16
 data-carrying headers may owe chunks at a time. A data-carrying header that
-would be the seventeenth is dropped, counted in ``MALFORMED_COUNT``, takes no
-credit and is owed no chunks.
+would be the seventeenth is dropped as malformed, takes no credit and is owed
+no chunks.
 
 Credits and overrun
 ~~~~~~~~~~~~~~~~~~~
@@ -112,11 +112,13 @@ context) the partition holds the advertised credit count ``ADV`` (a register)
 and the outstanding count ``OUT``, the number of accepted messages not yet
 drained. A header is accepted when ``OUT < ADV`` after counting the accepted
 headers ahead of it in the same beat, and ``OUT`` then rises by one. Otherwise
-it is an overrun: it is dropped, ``OVERRUN_COUNT`` rises by one, and a
-data-carrying header still consumes its four chunks, which are discarded. A
-header whose context is ``SRC_CTX`` or more is also an overrun. ``OUT`` falls
-by one when the message is drained, and the freed credit goes to the credit
-return.
+it is an overrun: it is dropped and ``OVERRUN_COUNT`` rises by one. The chunks
+of an overrun data-carrying header are still consumed, and they are discarded
+without a count. A header whose context is ``SRC_CTX`` or more is also an
+overrun. A header that is dropped as malformed (channel 5 to 7, or a
+seventeenth data-carrying header) is counted in ``MALFORMED_COUNT`` only,
+whatever its context. ``OUT`` falls by one when the message is drained, and
+the freed credit goes to the credit return.
 
 Order and outcomes
 ~~~~~~~~~~~~~~~~~~
