@@ -258,8 +258,8 @@ Offset                     Name                   Access  Content
 ``0x100 + 16*ch + ctx``    CREDIT                 RW      bits 8:0, advertised credits of (ch, ctx)
 =========================  =====================  ======  ==========================================
 
-Unused bits read 0. Counters and CTRL are cleared by ``rst_n``. CREDIT resets
-to ``128 / (2 * SRC_CTX)`` on channels 2 and 4 and to
+Unused bits read 0. Counters and CTRL are cleared by ``rst_n``. CREDIT is
+reset by ``rst_n`` to ``128 / (2 * SRC_CTX)`` on channels 2 and 4 and to
 ``(256 - 128) / (3 * SRC_CTX)`` on the others, rounded down. With ``SRC_CTX``
 = 4 these are 16 and 10 (128 lines and 248 headers in all), and with 8 they
 are 8 and 5.
@@ -275,13 +275,18 @@ register. A write that is carried out returns 0. The partition returns
   256, or the counts of channels 2 and 4 to more than 128;
 - any access while ``rst_n`` is low.
 
-A write of 0 to CTRL bit 0 disables the port from the next beat. Messages
-already accepted still drain. An accepted data-carrying message that still
-owes chunks can never complete, because the beats that would carry them are
-dropped. Once no beat is left in the pipeline, such a message is dropped
+A CREDIT write that meets the port's last drain may be carried out or
+refused. A refused write changes nothing.
+
+A write of 1 to CTRL bit 0 while the port is enabled returns 0 and grants
+nothing. A write of 0 to CTRL bit 0 disables the port from the next beat.
+Messages already accepted still drain. An accepted data-carrying message that
+still owes chunks can never complete, because the beats that would carry them
+are dropped. Once no beat is left in the pipeline, such a message is dropped
 without output when it reaches the head of its queue, and its credit is
-discarded with the others. ``drained`` is 1 when no message is held and no
-beat is in the pipeline, whether the port is enabled or not.
+discarded with the others. ``drained`` is 1 when the partition holds no
+message, no line waits on ``data_*`` and no beat is in the pipeline, whether
+the port is enabled or not. Headers in the crossbar are not counted.
 
 Register handshake
 ~~~~~~~~~~~~~~~~~~
