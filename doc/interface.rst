@@ -449,13 +449,13 @@ Offset     Name     Access   Content
 
 A read returns the register and a write that is carried out returns 0. A
 write to ID returns ``ERROR_VALUE``. Other offsets are unmapped and answered
-with ``ERROR_VALUE``. At most one access is in progress. An access to a
-partition takes at most 16 ``reg_clk`` cycles from ``reg_req`` rising to
-``reg_ack`` rising. An access to the top registers or to selects 9 to 15
-takes 2 ``reg_clk`` cycles from ``reg_req`` rising to ``reg_ack`` rising. The
-splitter's request register is ``reg_clk`` logic; the partition's acknowledge
-is synchronized back into ``reg_clk`` with two stages and the read data is
-captured with it.
+with ``ERROR_VALUE``. At most one access is in progress. ``reg_req`` must be
+0 while ``reg_rst_n`` is low. An access to a partition takes at most 16
+``reg_clk`` cycles from ``reg_req`` rising to ``reg_ack`` rising. An access to
+the top registers or to selects 9 to 15 takes 2 ``reg_clk`` cycles from
+``reg_req`` rising to ``reg_ack`` rising. The splitter's request register is
+``reg_clk`` logic; the partition's acknowledge is synchronized back into
+``reg_clk`` with two stages and the read data is captured with it.
 
 Resets and modes
 ----------------
