@@ -506,9 +506,10 @@ Port enable sequence
 Credits restart only through link re-initialization. Between every disable or
 core reset and the next enable, the link layer must re-initialize the link, so
 that the partner clears its credits and no flit sent on old credits remains in
-flight. Software then writes CREDIT as needed and sets CTRL bit 0. The first
-grant returns every advertised credit. A partner that keeps old credits across
-an enable will see its extra headers dropped as overruns.
+flight. Software then waits for STATUS.drained, writes CREDIT as needed and
+sets CTRL bit 0. The first grant returns every advertised credit. A partner
+that keeps old credits across an enable will see its extra headers dropped as
+overruns.
 
 In mode ``shift``, ``scan_en`` is 1 and every clock runs at 10 ns. Clock gates
 are open while ``scan_en`` is 1.
