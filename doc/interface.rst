@@ -413,7 +413,10 @@ Lines run ahead of their headers, since a header waits in the crossbar. The
 line sink must not hold ``data<p>_ready`` low until a header is taken, or a
 blocked request can stop a response's line. It must hold room for the lines of
 port p whose headers have not transferred, at most
-``4 * (XBAR_REQ_DEPTH + XBAR_RSP_DEPTH) + 8`` lines.
+``4 * (XBAR_REQ_DEPTH + XBAR_RSP_DEPTH) + 8`` lines. At a core reset the line
+sink discards every line of every port that it holds unmatched, including
+lines taken up to the edge at which the reset reaches the ``data<p>_``
+outputs.
 
 Ring
 ~~~~
