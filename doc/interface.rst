@@ -89,8 +89,8 @@ Code    Channel      Carries line  Class  Slice
 The address hash is ``a[1:0] ^ a[3:2] ^ a[5:4] ^ a[7:6]`` of the line address
 ``a`` (message bits ``[27:20]``).
 
-A header with a channel code of 5 to 7 is dropped and counted in
-``MALFORMED_COUNT``. It takes no credit and consumes no chunk.
+A header with a channel code of 5 to 7 is dropped as malformed. It takes no
+credit and consumes no chunk.
 
 Data chunks
 ~~~~~~~~~~~
@@ -101,8 +101,8 @@ written to chunk positions 0 to 3 of its line (line bytes ``16k`` to
 ``16k+15`` for position k). A chunk that arrives while no header owes chunks
 is discarded and counted in ``CHUNK_DISCARD_COUNT``. At most 16
 data-carrying headers may owe chunks at a time. A data-carrying header that
-would be the seventeenth is dropped, counted in ``MALFORMED_COUNT``, takes no
-credit and is owed no chunks.
+would be the seventeenth is dropped as malformed, takes no credit and is owed
+no chunks.
 
 Credits and overrun
 ~~~~~~~~~~~~~~~~~~~
@@ -112,11 +112,13 @@ context) the partition holds the advertised credit count ``ADV`` (a register)
 and the outstanding count ``OUT``, the number of accepted messages not yet
 drained. A header is accepted when ``OUT < ADV`` after counting the accepted
 headers ahead of it in the same beat, and ``OUT`` then rises by one. Otherwise
-it is an overrun: it is dropped, ``OVERRUN_COUNT`` rises by one, and a
-data-carrying header still consumes its four chunks, which are discarded. A
-header whose context is ``SRC_CTX`` or more is also an overrun. ``OUT`` falls
-by one when the message is drained, and the freed credit goes to the credit
-return.
+it is an overrun: it is dropped and ``OVERRUN_COUNT`` rises by one. The chunks
+of an overrun data-carrying header are still consumed, and they are discarded
+without a count. A header whose context is ``SRC_CTX`` or more is also an
+overrun. A header that is dropped as malformed (channel 5 to 7, or a
+seventeenth data-carrying header) is counted in ``MALFORMED_COUNT`` only,
+whatever its context. ``OUT`` falls by one when the message is drained, and
+the freed credit goes to the credit return.
 
 Order and outcomes
 ~~~~~~~~~~~~~~~~~~
@@ -192,13 +194,16 @@ Bits         Field
 ===========  ==================================
 
 ``crd_field`` and ``crd_valid`` are registers. When ``crd_take`` is high in a
-cycle with ``crd_valid`` high, the transmit side has taken every return of the
-field, and the partition presents the next field one cycle later. A field
-carries at most 15 credits of one (channel, context) in one return and never
-two returns of one (channel, context). Which (channel, context) pairs are
-chosen, and in which return, is free. A credit freed at a drain reaches
-``crd_field`` within 4 cycles of the drain edge when no other credit is
-waiting. Enabling the port loads every advertised count as pending returns,
+cycle with ``crd_valid`` high, the transmit side takes every return of the
+field as it stands in that cycle. ``crd_valid`` is 0 in the cycle after a
+take, and ``crd_field`` carries nothing while ``crd_valid`` is 0. While
+``crd_valid`` is high and ``crd_take`` is low, a return's count may grow and an
+unused return may take a pair. A field carries at most 15 credits of one
+(channel, context) in one return and never two returns of one (channel,
+context). Which (channel, context) pairs are chosen, and in which return, is
+free. When no other credit is waiting, a freed credit reaches ``crd_field``
+within 4 cycles of its drain, the edge before its header is loaded into
+``hdr_*``. Enabling the port loads every advertised count as pending returns,
 the first grant. While the port is disabled, ``crd_valid`` is 0 and freed
 credits are discarded.
 
@@ -233,7 +238,7 @@ two messages of another queue, or while their own queue still holds a message
 of an earlier beat, the last can leave at edge 9. Two full beats of one queue
 captured four cycles apart are an example: the second beat's headers leave at
 edges 5, 7, 8 and 9. For this rule the H2D Rsp of all contexts form one
-queue. A freed credit reaches ``crd_field`` within 4 cycles of its drain.
+queue.
 
 Registers
 ~~~~~~~~~
@@ -253,8 +258,8 @@ Offset                     Name                   Access  Content
 ``0x100 + 16*ch + ctx``    CREDIT                 RW      bits 8:0, advertised credits of (ch, ctx)
 =========================  =====================  ======  ==========================================
 
-Unused bits read 0. Counters and CTRL are cleared by ``rst_n``. CREDIT resets
-to ``128 / (2 * SRC_CTX)`` on channels 2 and 4 and to
+Unused bits read 0. Counters and CTRL are cleared by ``rst_n``. CREDIT is
+reset by ``rst_n`` to ``128 / (2 * SRC_CTX)`` on channels 2 and 4 and to
 ``(256 - 128) / (3 * SRC_CTX)`` on the others, rounded down. With ``SRC_CTX``
 = 4 these are 16 and 10 (128 lines and 248 headers in all), and with 8 they
 are 8 and 5.
@@ -270,13 +275,18 @@ register. A write that is carried out returns 0. The partition returns
   256, or the counts of channels 2 and 4 to more than 128;
 - any access while ``rst_n`` is low.
 
-A write of 0 to CTRL bit 0 disables the port from the next beat. Messages
-already accepted still drain. An accepted data-carrying message that still
-owes chunks can never complete, because the beats that would carry them are
-dropped. Once no beat is left in the pipeline, such a message is dropped
+A CREDIT write that meets the port's last drain may be carried out or
+refused. A refused write changes nothing.
+
+A write of 1 to CTRL bit 0 while the port is enabled returns 0 and grants
+nothing. A write of 0 to CTRL bit 0 disables the port from the next beat.
+Messages already accepted still drain. An accepted data-carrying message that
+still owes chunks can never complete, because the beats that would carry them
+are dropped. Once no beat is left in the pipeline, such a message is dropped
 without output when it reaches the head of its queue, and its credit is
-discarded with the others. ``drained`` is 1 when no message is held and no
-beat is in the pipeline, whether the port is enabled or not.
+discarded with the others. ``drained`` is 1 when the partition holds no
+message, no line waits on ``data_*`` and no beat is in the pipeline, whether
+the port is enabled or not. Headers in the crossbar are not counted.
 
 Register handshake
 ~~~~~~~~~~~~~~~~~~
@@ -403,7 +413,10 @@ Lines run ahead of their headers, since a header waits in the crossbar. The
 line sink must not hold ``data<p>_ready`` low until a header is taken, or a
 blocked request can stop a response's line. It must hold room for the lines of
 port p whose headers have not transferred, at most
-``4 * (XBAR_REQ_DEPTH + XBAR_RSP_DEPTH) + 8`` lines.
+``4 * (XBAR_REQ_DEPTH + XBAR_RSP_DEPTH) + 8`` lines. At a core reset the line
+sink discards every line of every port that it holds unmatched, including
+lines taken up to the edge at which the reset reaches the ``data<p>_``
+outputs.
 
 Ring
 ~~~~
@@ -411,7 +424,8 @@ Ring
 ``ring_in_valid`` and ``ring_in_data`` pass through two register stages and
 leave at ``ring_out_valid`` and ``ring_out_data`` two ``ring_clk`` cycles
 later. While ``ring_out_valid`` is 0, ``ring_out_data`` holds its last
-value.
+value, except from the start of a ring reset to the first cycle after it, when
+it may change.
 
 Register port
 ~~~~~~~~~~~~~
@@ -436,11 +450,15 @@ Offset     Name     Access   Content
 ``0x001``  SCRATCH  RW       32 bits, reset 0 by ``reg_rst_n``
 =========  =======  =======  ==============================
 
-Other offsets are unmapped and answered with ``ERROR_VALUE``. At most one
-access is in progress. An access to a partition takes at most 16 ``reg_clk``
-cycles from ``reg_req`` rising to ``reg_ack`` rising. The splitter's request
-register is ``reg_clk`` logic; the partition's acknowledge is synchronized
-back into ``reg_clk`` with two stages and the read data is captured with it.
+A read returns the register and a write that is carried out returns 0. A
+write to ID returns ``ERROR_VALUE``. Other offsets are unmapped and answered
+with ``ERROR_VALUE``. At most one access is in progress. ``reg_req`` must be
+0 while ``reg_rst_n`` is low. An access to a partition takes at most 16
+``reg_clk`` cycles from ``reg_req`` rising to ``reg_ack`` rising. An access to
+the top registers or to selects 9 to 15 takes 2 ``reg_clk`` cycles from
+``reg_req`` rising to ``reg_ack`` rising. The splitter's request register is
+``reg_clk`` logic; the partition's acknowledge is synchronized back into
+``reg_clk`` with two stages and the read data is captured with it.
 
 Resets and modes
 ----------------
@@ -461,7 +479,8 @@ Reset               Clears                                      Minimum length  
 ``rst_n``           partitions' cores, crossbar                 16 ``clk`` cycles          no beat taken, ``crd``, ``hdr`` and
                                                                                            ``data`` valids 0, partition accesses
                                                                                            answered with ``ERROR_VALUE``
-``ring_rst_n``      ring stages                                 4 ``ring_clk`` cycles      ``ring_out_valid`` 0
+``ring_rst_n``      ring stages                                 4 ``ring_clk`` cycles      ``ring_out_valid`` 0, ``ring_out_data``
+                                                                                           may change
 ``reg_rst_n``       splitter, top registers, partitions'        4 ``reg_clk`` cycles       ``reg_ack`` 0, no access taken
                     handshake sides
 ==================  ==========================================  =========================  ==========================================
@@ -480,8 +499,9 @@ domain alone leaves the other domains running:
 - ``reg_rst_n`` alone ends any access in progress without an acknowledge and
   clears SCRATCH. The core keeps its registers and traffic.
 
-After a reset ends, the first cycle in which the input is high is followed by
-three cycles of pipeline, after which every port behind it takes a transfer.
+The fourth edge of its clock that samples a reset input high is the first at
+which the ports behind it take a transfer (a beat, a ring input, a register
+request).
 
 Port enable sequence
 ~~~~~~~~~~~~~~~~~~~~
@@ -489,9 +509,10 @@ Port enable sequence
 Credits restart only through link re-initialization. Between every disable or
 core reset and the next enable, the link layer must re-initialize the link, so
 that the partner clears its credits and no flit sent on old credits remains in
-flight. Software then writes CREDIT as needed and sets CTRL bit 0. The first
-grant returns every advertised credit. A partner that keeps old credits across
-an enable will see its extra headers dropped as overruns.
+flight. Software then waits for STATUS.drained, writes CREDIT as needed and
+sets CTRL bit 0. The first grant returns every advertised credit. A partner
+that keeps old credits across an enable will see its extra headers dropped as
+overruns.
 
 In mode ``shift``, ``scan_en`` is 1 and every clock runs at 10 ns. Clock gates
 are open while ``scan_en`` is 1.
