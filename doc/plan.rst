@@ -820,8 +820,9 @@ the pipeline, the pending-chunk list is cleared and such a message is dropped
 with its line when it reaches its queue head, without output, so that the port
 can drain. The drain takes this condition from a register, one cycle after the
 list is cleared, and only while the port stays disabled. STATUS shows the port
-drained whenever no message is held and no beat is in the pipeline, whether it
-is enabled or not.
+drained when the partition holds no message, no line waits on ``data_*`` and
+no beat is in the pipeline, whether it is enabled or not. Headers in the
+crossbar are not counted.
 
 A partner that keeps its old credits across an enable holds more credits than
 the partition has granted, and its extra headers are dropped as overruns.
