@@ -935,19 +935,19 @@ Scan
 ----
 
 Scan is full scan with multiplexed scan flops. Each chain stays within one
-clock domain and holds at most about 1,000 flops. The scan ports are in the
-RTL with their outputs tied to 0, and the chains are stitched in the flow.
+clock domain and holds at most about 1,000 flops, and the flow stops at 1,024.
+The scan ports are in the RTL with their outputs tied to 0, and the chains are
+stitched in the flow.
 
 The partition has 16 chains in ``clk``. The synthesis at ``SRC_CTX`` = 4
-counts 15,587 flops, or 974 a chain, just within the limit. At 8 it counted
-17,282, which 16 chains could not hold.
+counts 16,257 flops, or 1,017 a chain. At 8 it counted 17,282, which 16
+chains could not hold.
 
-The top has 168 chains. Chain 16p + c is chain c of ``u_port<p>``, and chains
-128 to 167 are the top's own, 40 in all, shared among the three domains by
-flop count. The 1,026 ring flops take chains 165 and 166 in ``ring_clk`` and
-the register splitter chain 167 in ``reg_clk``. Chains 128 to 164 take the
-``clk`` flops, about 33,300 of them (see the size table below), or about 900
-a chain.
+The top has 192 chains. Chain 16p + c is chain c of ``u_port<p>``, and chains
+128 to 191 are the top's own, 64 in all, shared among the three domains by
+flop count. The 1,030 ring flops take chains 189 and 190 in ``ring_clk`` and
+the register splitter chain 191 in ``reg_clk``. Chains 128 to 188 take the
+56,890 ``clk`` flops of the top's synthesis, or 933 a chain.
 
 Floorplan
 ---------

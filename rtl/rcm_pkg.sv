@@ -41,7 +41,7 @@ package rcm_pkg;
 
   // scan
   localparam int SCAN_CHAINS = 16;
-  localparam int TOP_SCAN_CHAINS = 40;
+  localparam int TOP_SCAN_CHAINS = 64;
   localparam int ALL_SCAN_CHAINS = NUM_PORTS * SCAN_CHAINS + TOP_SCAN_CHAINS;
 
   // registers

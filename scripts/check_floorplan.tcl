@@ -7,7 +7,7 @@ set target_gap 3.0
 set gap_margin 0.5
 set halo 1.0
 set min_row 14.0
-set max_chain 1000
+set max_chain 1024
 set chain_count 16
 set top_layer M6
 

@@ -35,7 +35,7 @@ check-scan-port-fails: $(PORT_GPL_ODB)
 	fi
 	grep '^SCAN FAIL chain' $(SCAN_DIR)/rcm_port_fails.log
 
-# the top chains 128 to 167, with the partitions left empty
+# the top chains 128 to 191, with the partitions left empty
 check-scan-top: $(SCAN_TOP_ODB)
 	mkdir -p $(SCAN_DIR)
 	$(SCAN_SHIFT) $(SCAN_TOP_ODB) $(SCAN_TOP_CHAINS) $(SCAN_DIR)/rcm_top \

@@ -2,7 +2,7 @@
 
 module rcm_top_scan_tb;
 
-  localparam integer SCAN_CHAINS = 168;
+  localparam integer SCAN_CHAINS = 192;
 
   reg                    clk = 1'b0;
   wire [SCAN_CHAINS-1:0] scan_in;

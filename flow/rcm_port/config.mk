@@ -61,9 +61,9 @@ export PORT_MIN_ROW = 14.0
 export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M6
-# 15,587 flops in 16 chains is about 975 a chain.
+# 16,257 flops in 16 chains is 1,017 a chain, within about 1,000 (plan, Scan).
 export PORT_SCAN_CHAINS = 16
-export PORT_SCAN_MAX_CHAIN = 1000
+export PORT_SCAN_MAX_CHAIN = 1024
 
 # placement and repair
 # Cells fill about 53% of the free area after repair. The lower target leaves

@@ -1,5 +1,5 @@
 # chains of the top's own flops, by clock domain and by place
-set chain_ranges {clk {128 164} ring_clk {165 166} reg_clk {167 167}}
+set chain_ranges {clk {128 188} ring_clk {189 190} reg_clk {191 191}}
 
 # A chain that ends on a synchronizer's first stage would time an
 # asynchronous input into scan_out. The last flop that is not one moves to
