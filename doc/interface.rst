@@ -26,10 +26,10 @@ Name                          Value    Meaning
 ``NUM_CHANNELS``              5        channels, numbered as in the channel table
 ``HDR_ENTRIES``               256      header entries of a partition
 ``LINE_ENTRIES``              128      64-byte lines of a partition
-``XBAR_REQ_DEPTH``            4        crossbar request queue entries per (input, slice)
-``XBAR_RSP_DEPTH``            4        crossbar response queue entries per (input, slice)
+``XBAR_REQ_DEPTH``            7        crossbar request queue entries per (input, slice)
+``XBAR_RSP_DEPTH``            7        crossbar response queue entries per (input, slice)
 ``SCAN_CHAINS``               16       scan chains of a partition
-``TOP_SCAN_CHAINS``           40       scan chains of the top's own registers
+``TOP_SCAN_CHAINS``           64       scan chains of the top's own registers
 ``ERROR_VALUE``               all 1s   read data of a refused access
 ============================  =======  ==========================================
 
@@ -319,8 +319,8 @@ Port                          Dir    Width   Clock         Meaning
 ``ring_rst_n``                in     1       async         ring reset
 ``reg_rst_n``                 in     1       async         register reset
 ``scan_en``                   in     1       \-            scan shift enable
-``scan_in``                   in     168     own domain    chain inputs
-``scan_out``                  out    168     own domain    chain outputs
+``scan_in``                   in     192     own domain    chain inputs
+``scan_out``                  out    192     own domain    chain outputs
 ``flit<p>_valid``             in     1       ``clk``       as at the partition
 ``flit<p>_sof``               in     1       ``clk``
 ``flit<p>_slot_kind``         in     8       ``clk``
@@ -347,7 +347,7 @@ Port                          Dir    Width   Clock         Meaning
 ``reg_rdata``                 out    32      ``reg_clk``
 ============================  =====  ======  ============  ===============================
 
-Scan chain ``16p + c`` is chain c of ``u_port<p>``, and chains 128 to 167 are
+Scan chain ``16p + c`` is chain c of ``u_port<p>``, and chains 128 to 191 are
 the top's own. Scan outputs are 0 in the RTL.
 
 The ``flit<p>_``, ``crd<p>_`` and ``data<p>_`` ports connect to ``u_port<p>``

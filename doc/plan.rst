@@ -669,8 +669,8 @@ Lines run ahead of their headers, so the line sink must accept lines without
 waiting for headers. It must hold room for the lines of a port whose headers
 have not transferred. Those headers are in the partition's ``hdr_*`` register,
 the transport register, a relay stage or a queue, which together hold at most
-the port's 4 x (``XBAR_REQ_DEPTH`` + ``XBAR_RSP_DEPTH``) = 32 crossbar
-credits, or in a lane, at most two at each of four slices. The bound is 40 lines a port.
+the port's 4 x (``XBAR_REQ_DEPTH`` + ``XBAR_RSP_DEPTH``) = 56 crossbar
+credits, or in a lane, at most two at each of four slices. The bound is 64 lines a port.
 
 Register port
 -------------
@@ -1122,8 +1122,8 @@ which is derived here. The top synthesis run gives the top's cell count.
 ==========================================  ======================  =======
 Top flops                                   Size                    Flops
 ==========================================  ======================  =======
-queue entries                               256 x 112 bits          28,672
-counts stored in request-queue entries      128 x 4 bits            512
+queue entries                               448 x 112 bits          50,176
+counts stored in request-queue entries      224 x 5 bits            1,120
 transport registers                         8 x 120 bits            960
 relay stages                                19 x 116 bits           2,204
 lane registers                              4 x 2 x 116 bits        928

@@ -239,5 +239,5 @@ Python 3.
 | `make flat-timing` | both levels' final netlists linked flat in OpenSTA, each partition copy with its SPEF, slack and clk skew in both modes at the slow and fast corners (`FLAT_FROM=flow` for the flows' files) |
 | `make handoff-rcm_port`, `make handoff-rcm_top` | GDS, LEF, Liberty of each corner (written without driving cells), netlist, SPEF and an SDC of each mode (`func`, `shift`) of a level |
 | `make signoff` | every level from a clean checkout to GDS, both sign-off runs and the project's own checks; not yet run whole |
-| `make check-scan-top` | scan shift simulation of the top's own 40 chains as the tree stage stitches them (`TOP_SCAN_RESTITCH=0`: as placement stitches them) |
+| `make check-scan-top` | scan shift simulation of the top's own 64 chains as the tree stage stitches them (`TOP_SCAN_RESTITCH=0`: as placement stitches them) |
 | `make ci` | the checks run on every landing |
