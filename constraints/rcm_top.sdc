@@ -101,10 +101,10 @@ set_output_delay {*}$register -max [expr {0.50 * $reg_period}] [get_ports {reg_a
 set_output_delay {*}$register -min 0 [get_ports {reg_ack reg_rdata*}]
 
 # scan chains
-# Chains 0 to 127 are the partitions' and run on clk. Of the top's own 40 chains,
-# 128 to 164 hold clk registers, 165 and 166 ring_clk and 167 reg_clk, split by
+# Chains 0 to 127 are the partitions' and run on clk. Of the top's own 64 chains,
+# 128 to 188 hold clk registers, 189 and 190 ring_clk and 191 reg_clk, split by
 # the flop count of each domain in top synthesis, and the stitching keeps to it.
-foreach {first last launch period} [list 0 164 $core $clk_period 165 166 $ring $ring_period 167 167 $register $reg_period] {
+foreach {first last launch period} [list 0 188 $core $clk_period 189 190 $ring $ring_period 191 191 $register $reg_period] {
   for {set chain $first} {$chain <= $last} {incr chain} {
     set_input_delay {*}$launch -max [expr {0.50 * $period}] [get_ports "scan_in\[$chain\]"]
     set_input_delay {*}$launch -min 0 [get_ports "scan_in\[$chain\]"]
