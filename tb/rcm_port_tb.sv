@@ -378,8 +378,8 @@ module rcm_port_tb;
     hold_all_xbar(1);
     for (int s = 0; s < NUM_SLICES; s++)
       for (int c = 0; c < 2; c++)
-        for (int n = 0; n < 4; n++)
-          link.put_header((c == 1) ? CH_H2D_RSP : (n % 2 ? CH_M2S_REQ : CH_H2D_REQ), (s * 4 + n) % SRC_CTX, s);
+        for (int n = 0; n < ((c == 1) ? XBAR_RSP_DEPTH : XBAR_REQ_DEPTH); n++)
+          link.put_header((c == 1) ? CH_H2D_RSP : (n % 2 ? CH_M2S_REQ : CH_H2D_REQ), n % SRC_CTX, s);
     link.end_flit();
     traffic_on = 1;
     wait_cycles(60);
@@ -390,9 +390,9 @@ module rcm_port_tb;
   task automatic exhaust_xbar_requests();
     hold_all_xbar(1);
     for (int s = 0; s < NUM_SLICES; s++)
-      for (int n = 0; n < 4; n++)
-        link.put_header(CH_M2S_REQ, (s * 4 + n) % SRC_CTX, s);
-    for (int n = 0; n < 4; n++)
+      for (int n = 0; n < XBAR_REQ_DEPTH; n++)
+        link.put_header(CH_M2S_REQ, n % SRC_CTX, s);
+    for (int n = 0; n < XBAR_RSP_DEPTH; n++)
       link.put_header(CH_H2D_RSP, n % SRC_CTX, 0);
     link.end_flit();
     traffic_on = 1;
@@ -756,7 +756,7 @@ module rcm_port_tb;
     for (int round = 0; round < 4; round++) begin
       int go_slice = round % 4;
       xbar_hold[go_slice][1] = 1;
-      for (int n = 0; n < 4; n++)
+      for (int n = 0; n < XBAR_RSP_DEPTH; n++)
         link.put_header(CH_H2D_RSP, n % SRC_CTX, go_slice);
       link.end_flit();
       send_beats();
@@ -1259,8 +1259,8 @@ module rcm_port_tb;
     xbar_delay_min = 3;
     xbar_delay_max = 3;
     xbar_hold[0][0] = 1;
-    for (int n = 0; n < 4; n++)
-      link.put_header(CH_M2S_REQ, n, 0);
+    for (int n = 0; n < XBAR_REQ_DEPTH; n++)
+      link.put_header(CH_M2S_REQ, n % SRC_CTX, 0);
     link.end_flit();
     send_beats();
     wait_cycles(20);
@@ -1276,6 +1276,8 @@ module rcm_port_tb;
       while (model.rsp_low < first + 300)
         wait_cycles(10);
     end
+    if (model.queue[CH_H2D_REQ][0].size() != 1)
+      report("backpressure: the snoop did not wait for its crossbar credit while the GOs drained");
     link.stop();
     send_beats();
     xbar_hold[0][0] = 0;
