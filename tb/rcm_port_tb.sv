@@ -833,6 +833,58 @@ module rcm_port_tb;
       report($sformatf("overrun: model counted %0d", model.overrun_count));
   endtask
 
+  // Data headers owe chunks without any chunk sent, then a beat brings three
+  // chunks and the next beat has the shape given (C chunk, H data header, the
+  // rest empty). Its first chunk is the oldest header's fourth, so each new
+  // header is accepted although the list held owing_count headers before it.
+  task automatic pending_list_round(input int owing_count, input string shape);
+    int first_id = link.next_sequence;
+    int malformed_before = model.malformed_count;
+    int headers = owing_count;
+    int chunks_sent = 3;
+    logic [31:0] rdata;
+    logic [31:0] expected;
+
+    for (int n = 0; n < owing_count; n++)
+      link.put_header(n % 2 ? CH_M2S_RWD : CH_H2D_DATA, (n / 2) % SRC_CTX, n % NUM_SLICES);
+    link.end_flit();
+
+    link.put_chunks(3);
+    link.put_empty(1);
+    for (int k = 0; k < 4; k++)
+      if (k < shape.len() && shape[k] == "C") begin
+        link.put_chunks(1);
+        chunks_sent++;
+      end else if (k < shape.len() && shape[k] == "H") begin
+        link.put_header(headers % 2 ? CH_M2S_RWD : CH_H2D_DATA, (headers / 2) % SRC_CTX, headers % NUM_SLICES);
+        headers++;
+      end else begin
+        link.put_empty(1);
+      end
+    link.end_flit();
+    link.put_chunks(4 * headers - chunks_sent);
+    link.end_flit();
+    send_beats();
+    wait_quiet();
+
+    if (model.malformed_count != malformed_before)
+      report($sformatf("chunks: %0d owing and beat %s made the model drop a data header", owing_count, shape));
+    for (int n = 0; n < headers; n++) begin
+      int id = (link.port << 24) | ((first_id + n) & 24'hFF_FFFF);
+      if (!message_by_id.exists(id))
+        report($sformatf("chunks: %0d owing and beat %s, data header %0d of %0d not accepted",
+                         owing_count, shape, n, headers));
+      else if (message_by_id[id].drain_edge < 0)
+        report($sformatf("chunks: %0d owing and beat %s, data header %0d of %0d never left",
+                         owing_count, shape, n, headers));
+    end
+    reg_access(0, REG_STATUS, 0, rdata, expected);
+    if (rdata !== 32'h3 || expected !== 32'h3)
+      report($sformatf("chunks: %0d owing and beat %s, STATUS %08h at the end, expected enabled and drained",
+                       owing_count, shape, rdata));
+    check_counters();
+  endtask
+
   task automatic run_chunks();
     enable_port();
     traffic_on = 1;
@@ -888,6 +940,14 @@ module rcm_port_tb;
     send_beats();
     wait_quiet();
     check_counters();
+
+    // a full list, and new headers in the beat that completes its oldest entry
+    pending_list_round(MAX_OWING, "CH");
+    pending_list_round(MAX_OWING, "CCH");
+    pending_list_round(MAX_OWING, "CHCC");
+    pending_list_round(MAX_OWING - 1, "CHH");
+    pending_list_round(MAX_OWING - 2, "HCHH");
+    pending_list_round(MAX_OWING - 2, "CHHH");
     model.check_quiescent("after chunks");
   endtask
 
