@@ -368,6 +368,35 @@ module rcm_port_tb;
       reg_check(0, offset);
   endtask
 
+  // a CREDIT value other than the reset value, taken by a disabled and drained port
+  task automatic write_credit(input int channel, input int source, input int step);
+    logic [31:0] rdata;
+    logic [31:0] expected;
+    int value = model.reset_credit(channel) - 1 - step % 3;
+    reg_access(1, REG_CREDIT + 16 * channel + source, value, rdata, expected);
+    if (expected !== 32'h0)
+      report($sformatf("CREDIT(%0d,%0d) written while the port refuses it", channel, source));
+    if (rdata !== expected)
+      report($sformatf("write of CREDIT(%0d,%0d): expected %08h, seen %08h", channel, source, expected, rdata));
+  endtask
+
+  task automatic write_credits(input int step);
+    for (int ch = 0; ch < NUM_CHANNELS; ch++)
+      for (int ctx = 0; ctx < SRC_CTX; ctx++)
+        write_credit(ch, ctx, step + ch + ctx);
+  endtask
+
+  task automatic check_credits();
+    logic [31:0] rdata;
+    logic [31:0] expected;
+    for (int ch = 0; ch < NUM_CHANNELS; ch++)
+      for (int ctx = 0; ctx < SRC_CTX; ctx++) begin
+        reg_access(0, REG_CREDIT + 16 * ch + ctx, 0, rdata, expected);
+        model.learn_credit(ch, ctx, rdata);
+      end
+    model.credit_known = 1;
+  endtask
+
   task automatic hold_all_xbar(input bit hold);
     foreach (xbar_hold[s, c])
       xbar_hold[s][c] = hold;
@@ -952,12 +981,11 @@ module rcm_port_tb;
   endtask
 
   task automatic run_core_reset();
-    logic [31:0] rdata;
-    logic [31:0] expected;
     link.channel_weight = '{2, 2, 2, 1, 2};
     link.slice_mode = SLICE_RANDOM;
     link.gap_percent = 10;
     for (int round = 0; round < 3; round++) begin
+      write_credits(round);
       enable_port();
       traffic_on = 1;
       link.start(cycle);
@@ -976,11 +1004,7 @@ module rcm_port_tb;
       if (model.beat_drop_count != 1)
         report("core_reset: the beat after reset was not placed");
       check_counters();
-      for (int ch = 0; ch < NUM_CHANNELS; ch++)
-        for (int ctx = 0; ctx < SRC_CTX; ctx += 3) begin
-          reg_access(0, REG_CREDIT + 16 * ch + ctx, 0, rdata, expected);
-          model.learn_credit(ch, ctx, rdata);
-        end
+      check_credits();
     end
 
     // register reset alone leaves traffic running
@@ -1045,6 +1069,7 @@ module rcm_port_tb;
     int read_cycles;
     int over;
     longint start;
+    watchdog_cycles = 80000;
 
     // every register at reset
     check_counters();
@@ -1102,6 +1127,7 @@ module rcm_port_tb;
     reg_check(1, REG_CREDIT + 16 * CH_H2D_RSP + 2, 32'd3);
     reg_check(0, REG_CREDIT + 16 * CH_H2D_RSP + 2);
     link.restart();
+    write_credits(3);
 
     // every access while the core is in reset
     @(negedge clk);
@@ -1113,14 +1139,12 @@ module rcm_port_tb;
     reg_check(0, 'h7FF);
     core_reset_request = 1;
     wait_cycles(2);
-    for (int ch = 0; ch < NUM_CHANNELS; ch++)
-      for (int ctx = 0; ctx < SRC_CTX; ctx++) begin
-        reg_access(0, REG_CREDIT + 16 * ch + ctx, 0, rdata, expected);
-        model.learn_credit(ch, ctx, rdata);
-      end
+    check_credits();
     check_counters();
 
-    // core reset in each clk cycle of a read of CTRL
+    // core reset in each clk cycle of a read of CTRL, each with one CREDIT
+    // register changed before it
+    write_credit(0, 0, 0);
     enable_port();
     start = cycle;
     reg_access(0, REG_CTRL, 0, rdata, expected);
@@ -1142,6 +1166,8 @@ module rcm_port_tb;
                          offset, rdata, ERROR_VALUE));
       wait_cycles(4);
       reg_check(0, REG_CTRL);
+      check_credits();
+      write_credit(((offset + 1) / SRC_CTX) % NUM_CHANNELS, (offset + 1) % SRC_CTX, offset + 1);
       enable_port();
     end
     wait_quiet();

@@ -259,21 +259,20 @@ package rcm_ref_pkg;
       lines_ahead = 0;
     endfunction
 
-    // CREDIT may keep its value or take its reset value
+    // credit_known stays 0 until CREDIT has been read back after the reset
     function void core_reset();
-      foreach (adv[ch, ctx])
+      foreach (adv[ch, ctx]) begin
         credit_before_reset[ch][ctx] = adv[ch][ctx];
+        adv[ch][ctx] = reset_credit(ch);
+      end
       credit_known = 0;
       clear_core();
     endfunction
 
     function void learn_credit(int channel, int source, logic [31:0] value);
-      int kept = credit_before_reset[channel][source];
-      int fresh = reset_credit(channel);
-      if (value != kept && value != fresh)
-        report($sformatf("port %0d CREDIT(%0d,%0d) after core reset: expected %0d or %0d, read %0d",
-                         port, channel, source, fresh, kept, value));
-      adv[channel][source] = int'(value[8:0]);
+      if (value !== 32'(adv[channel][source]))
+        report($sformatf("port %0d CREDIT(%0d,%0d) after core reset: expected the reset value %0d, read %0d (%0d before the reset)",
+                         port, channel, source, adv[channel][source], value, credit_before_reset[channel][source]));
     endfunction
 
     function void enable();
