@@ -88,14 +88,24 @@ module rcm_port_tb;
   longint watchdog_cycles = 30000;
   localparam int FIRST_DRAIN_EDGE = 5;
 
+  // At the top, a pair without relay stages loads the credit return register
+  // five edges after the partition's hdr_* register (transport register,
+  // queue, then the slice's pop and credit registers and the return
+  // register). The bench sees the header one edge after it is loaded.
+  localparam int XBAR_LOOP_DELAY = 4;
+
+  // throughput window, in cycles from the start of each workload stream
+  localparam int WARM_UP_CYCLES = 2000;
+  localparam int WINDOW_CYCLES = 24000;
+
   // controls, written on the falling edge and applied on the rising edge
   bit core_reset_request = 1;
   bit traffic_on = 0;
   bit monitor_on = 0;
   bit check_latency = 0;
   int data_ready_percent = 100;
-  int xbar_delay_min = 4;
-  int xbar_delay_max = 4;
+  int xbar_delay_min = XBAR_LOOP_DELAY;
+  int xbar_delay_max = XBAR_LOOP_DELAY;
   bit xbar_hold[NUM_SLICES][2];
   int xbar_release[NUM_SLICES][2];
   int xbar_hold_percent = 0;
@@ -119,6 +129,10 @@ module rcm_port_tb;
   rcm_time_fifo credit_due[NUM_CHANNELS][CTX_SLOTS];
   longint drains = 0;
   longint lines = 0;
+  longint count_from = -1;
+  longint count_until = -1;
+  longint counted_headers = 0;
+  int held_at_window_end = 0;
   int head_wait_worst = -1;
   string head_wait_rounds = "";
 
@@ -149,6 +163,8 @@ module rcm_port_tb;
     if (line_now && !data_valid)
       report($sformatf("line of id %0h not presented with its header", message_id(hdr_msg)));
     drains++;
+    if (cycle - 1 >= count_from && cycle - 1 < count_until)
+      counted_headers++;
   endfunction
 
   function automatic void credit_taken();
@@ -194,6 +210,8 @@ module rcm_port_tb;
         reset_cleared = 0;
         if (hdr_valid)
           header_out();
+        if (cycle - 1 == count_until)
+          held_at_window_end = model.held;
 
         if (data_valid_before && !data_ready_before &&
             !(data_valid && data_line === data_line_before && data_tag === data_tag_before))
@@ -460,23 +478,41 @@ module rcm_port_tb;
   // runs
 
   task automatic run_workload();
-    real flit_cycles;
-    enable_port();
-    link.channel_weight = '{2, 2, 2, 1, 2};
-    link.slice_mode = SLICE_EVEN;
+    string stream_name[2] = '{"uniform mix", "H2D Rsp alone"};
+    real worst = 0.0;
+    watchdog_cycles = 80000;
+    link.slice_mode = SLICE_ADDRESS;
     link.take_period = 4;
-    xbar_delay_min = 5;
-    xbar_delay_max = 5;
+    xbar_delay_min = XBAR_LOOP_DELAY;
+    xbar_delay_max = XBAR_LOOP_DELAY;
+    enable_port();
     traffic_on = 1;
-    link.start(cycle + 1);
-    link.set_window(cycle + 201, cycle + 1801);
-    wait_cycles(1800);
-    link.stop();
-    wait_quiet();
-    check_counters();
-    model.check_quiescent("after workload");
-    flit_cycles = link.window_flits ? real'(link.window_end - link.window_start) / real'(link.window_flits) : 1.0e9;
-    $display("FIGURE flit_cycles %0.3f", flit_cycles);
+
+    // the H2D Rsp of every context form one partition queue
+    for (int stream = 0; stream < 2; stream++) begin
+      real flit_cycles;
+      link.channel_weight = (stream == 0) ? '{1, 1, 1, 1, 1} : '{0, 1, 0, 0, 0};
+      link.start(cycle + 1);
+      count_from = cycle + WARM_UP_CYCLES;
+      count_until = count_from + WINDOW_CYCLES;
+      counted_headers = 0;
+      link.set_window(count_from, count_until);
+      wait_cycles(WARM_UP_CYCLES + WINDOW_CYCLES);
+      link.stop();
+      wait_quiet();
+      check_counters();
+      model.check_quiescent($sformatf("after workload stream %s", stream_name[stream]));
+      flit_cycles = counted_headers ? 4.0 * real'(WINDOW_CYCLES) / real'(counted_headers) : 1.0e9;
+      $display("workload %s: %0d headers left hdr_* in %0d cycles, %0.3f cycles a four-header flit, %0d flits started, %0d messages held at the end of the window",
+               stream_name[stream], counted_headers, WINDOW_CYCLES, flit_cycles, link.window_flits, held_at_window_end);
+      if (flit_cycles > worst)
+        worst = flit_cycles;
+    end
+
+    // judged at the three decimals printed, which one header in the window does not move
+    $display("FIGURE flit_cycles %0.3f", worst);
+    if ($rtoi(worst * 1000.0 + 0.5) > 4000)
+      report($sformatf("workload: %0.3f cycles a flit, more than 4", worst));
     $display("workload: %0d flits, worst drain latency %0d cycles", link.flits_sent, model.latency_worst);
   endtask
 

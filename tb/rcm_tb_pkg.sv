@@ -76,6 +76,8 @@ package rcm_tb_pkg;
   localparam int SLICE_RANDOM = 0;
   localparam int SLICE_EVEN = 1;
   localparam int SLICE_FIXED = 2;
+  // slice from the random address or CQID, as it falls
+  localparam int SLICE_ADDRESS = 3;
 
   class rcm_link_partner;
 
@@ -170,6 +172,8 @@ package rcm_tb_pkg;
     endfunction
 
     function int pick_slice();
+      if (slice_mode == SLICE_ADDRESS)
+        return -1;
       if (slice_mode == SLICE_FIXED)
         return fixed_slice;
       if (slice_mode == SLICE_EVEN)
@@ -182,9 +186,9 @@ package rcm_tb_pkg;
       logic [7:0] address;
       slot[2:0] = 3'(channel);
       slot[6:3] = 4'(source);
-      if (channel == CH_H2D_RSP || channel == CH_H2D_DATA) begin
+      if (slice >= 0 && (channel == CH_H2D_RSP || channel == CH_H2D_DATA)) begin
         slot[19:18] = 2'(slice);
-      end else begin
+      end else if (slice >= 0) begin
         address = slot[27:20];
         address[1:0] ^= 2'(hash_slice(address)) ^ 2'(slice);
         slot[27:20] = address;
