@@ -1332,6 +1332,71 @@ module rcm_port_tb;
     end
   endtask
 
+  // A queue of three waits for the last credit of slice 0 and its class
+  // while an M2S Req queue of three, waiting for slice 1, holds the table
+  // read. One credit comes back and the queue restarts. A beat of three more
+  // headers for it arrives at an offset that moves their append across the
+  // cycle in which the restarted head waits for its successor. Then slice 0
+  // alone takes headers again, so that the queue drains through them with
+  // the read still on it. Random flits before each round place the headers
+  // in other entries, so that the rows that a wrong read would fetch hold
+  // other links. H2D Rsp of every context form one queue.
+  task automatic restart_append_round(input int channel, input int source, input int offset);
+    int c = class_of(channel);
+    int reader = (channel == CH_M2S_REQ && source == 1) ? 2 : 1;
+
+    xbar_delay_min = 3;
+    xbar_delay_max = 9;
+    link.start(cycle);
+    wait_cycles(20 + random.below(40));
+    link.stop();
+    send_beats();
+    wait_quiet();
+
+    xbar_delay_min = 1;
+    xbar_delay_max = 1;
+    xbar_hold[0][c] = 1;
+    xbar_hold[1][0] = 1;
+    for (int n = 0; n < (c == 1 ? XBAR_RSP_DEPTH : XBAR_REQ_DEPTH); n++)
+      link.put_header(c == 1 ? CH_H2D_RSP : CH_H2D_REQ, n % SRC_CTX, 0);
+    for (int n = 0; n < XBAR_REQ_DEPTH; n++)
+      link.put_header(CH_M2S_REQ, n % SRC_CTX, 1);
+    link.end_flit();
+    send_beats();
+    wait_cycles(10);
+    for (int n = 0; n < 3; n++)
+      link.put_header(CH_M2S_REQ, reader, 1);
+    link.end_flit();
+    send_beats();
+    put_queue_headers(channel, source, 3);
+    send_beats();
+    wait_cycles(6);
+
+    if (offset < 0) begin
+      put_queue_headers(channel, source, 3);
+      wait_cycles(-offset);
+      xbar_release[0][c] = 1;
+    end else begin
+      xbar_release[0][c] = 1;
+      wait_cycles(offset);
+      put_queue_headers(channel, source, 3);
+    end
+    wait_cycles(20);
+    xbar_hold[0][c] = 0;
+    wait_cycles(30);
+    hold_all_xbar(0);
+    wait_quiet();
+  endtask
+
+  // headers of one queue for slice 0 in one beat, their chunks in the beats after
+  function automatic void put_queue_headers(int channel, int source, int count);
+    for (int n = 0; n < count; n++)
+      link.put_header(channel, channel == CH_H2D_RSP ? n % SRC_CTX : source, 0);
+    if (has_line(channel))
+      link.put_chunks(4 * count);
+    link.end_flit();
+  endfunction
+
   task automatic run_backpressure();
     link.channel_weight = '{2, 2, 2, 1, 2};
     link.slice_mode = SLICE_RANDOM;
@@ -1404,6 +1469,13 @@ module rcm_port_tb;
     send_beats();
     xbar_hold[0][0] = 0;
     wait_quiet();
+
+    // every drain queue restarts and takes headers in its head_wait cycle
+    link.slice_mode = SLICE_RANDOM;
+    for (int ch = 0; ch < NUM_CHANNELS; ch++)
+      for (int ctx = 0; ctx < (ch == CH_H2D_RSP ? 1 : SRC_CTX); ctx++)
+        for (int offset = -2; offset <= 0; offset++)
+          restart_append_round(ch, ctx, offset);
     model.check_quiescent("after backpressure");
   endtask
 
