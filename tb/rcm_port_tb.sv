@@ -88,14 +88,24 @@ module rcm_port_tb;
   longint watchdog_cycles = 30000;
   localparam int FIRST_DRAIN_EDGE = 5;
 
+  // At the top, a pair without relay stages loads the credit return register
+  // five edges after the partition's hdr_* register (transport register,
+  // queue, then the slice's pop and credit registers and the return
+  // register). The bench sees the header one edge after it is loaded.
+  localparam int XBAR_LOOP_DELAY = 4;
+
+  // throughput window, in cycles from the start of each workload stream
+  localparam int WARM_UP_CYCLES = 2000;
+  localparam int WINDOW_CYCLES = 24000;
+
   // controls, written on the falling edge and applied on the rising edge
   bit core_reset_request = 1;
   bit traffic_on = 0;
   bit monitor_on = 0;
   bit check_latency = 0;
   int data_ready_percent = 100;
-  int xbar_delay_min = 4;
-  int xbar_delay_max = 4;
+  int xbar_delay_min = XBAR_LOOP_DELAY;
+  int xbar_delay_max = XBAR_LOOP_DELAY;
   bit xbar_hold[NUM_SLICES][2];
   int xbar_release[NUM_SLICES][2];
   int xbar_hold_percent = 0;
@@ -119,6 +129,10 @@ module rcm_port_tb;
   rcm_time_fifo credit_due[NUM_CHANNELS][CTX_SLOTS];
   longint drains = 0;
   longint lines = 0;
+  longint count_from = -1;
+  longint count_until = -1;
+  longint counted_headers = 0;
+  int held_at_window_end = 0;
   int head_wait_worst = -1;
   string head_wait_rounds = "";
 
@@ -149,6 +163,8 @@ module rcm_port_tb;
     if (line_now && !data_valid)
       report($sformatf("line of id %0h not presented with its header", message_id(hdr_msg)));
     drains++;
+    if (cycle - 1 >= count_from && cycle - 1 < count_until)
+      counted_headers++;
   endfunction
 
   function automatic void credit_taken();
@@ -194,6 +210,8 @@ module rcm_port_tb;
         reset_cleared = 0;
         if (hdr_valid)
           header_out();
+        if (cycle - 1 == count_until)
+          held_at_window_end = model.held;
 
         if (data_valid_before && !data_ready_before &&
             !(data_valid && data_line === data_line_before && data_tag === data_tag_before))
@@ -368,6 +386,35 @@ module rcm_port_tb;
       reg_check(0, offset);
   endtask
 
+  // a CREDIT value other than the reset value, taken by a disabled and drained port
+  task automatic write_credit(input int channel, input int source, input int step);
+    logic [31:0] rdata;
+    logic [31:0] expected;
+    int value = model.reset_credit(channel) - 1 - step % 3;
+    reg_access(1, REG_CREDIT + 16 * channel + source, value, rdata, expected);
+    if (expected !== 32'h0)
+      report($sformatf("CREDIT(%0d,%0d) written while the port refuses it", channel, source));
+    if (rdata !== expected)
+      report($sformatf("write of CREDIT(%0d,%0d): expected %08h, seen %08h", channel, source, expected, rdata));
+  endtask
+
+  task automatic write_credits(input int step);
+    for (int ch = 0; ch < NUM_CHANNELS; ch++)
+      for (int ctx = 0; ctx < SRC_CTX; ctx++)
+        write_credit(ch, ctx, step + ch + ctx);
+  endtask
+
+  task automatic check_credits();
+    logic [31:0] rdata;
+    logic [31:0] expected;
+    for (int ch = 0; ch < NUM_CHANNELS; ch++)
+      for (int ctx = 0; ctx < SRC_CTX; ctx++) begin
+        reg_access(0, REG_CREDIT + 16 * ch + ctx, 0, rdata, expected);
+        model.learn_credit(ch, ctx, rdata);
+      end
+    model.credit_known = 1;
+  endtask
+
   task automatic hold_all_xbar(input bit hold);
     foreach (xbar_hold[s, c])
       xbar_hold[s][c] = hold;
@@ -378,8 +425,8 @@ module rcm_port_tb;
     hold_all_xbar(1);
     for (int s = 0; s < NUM_SLICES; s++)
       for (int c = 0; c < 2; c++)
-        for (int n = 0; n < 4; n++)
-          link.put_header((c == 1) ? CH_H2D_RSP : (n % 2 ? CH_M2S_REQ : CH_H2D_REQ), (s * 4 + n) % SRC_CTX, s);
+        for (int n = 0; n < ((c == 1) ? XBAR_RSP_DEPTH : XBAR_REQ_DEPTH); n++)
+          link.put_header((c == 1) ? CH_H2D_RSP : (n % 2 ? CH_M2S_REQ : CH_H2D_REQ), n % SRC_CTX, s);
     link.end_flit();
     traffic_on = 1;
     wait_cycles(60);
@@ -390,9 +437,9 @@ module rcm_port_tb;
   task automatic exhaust_xbar_requests();
     hold_all_xbar(1);
     for (int s = 0; s < NUM_SLICES; s++)
-      for (int n = 0; n < 4; n++)
-        link.put_header(CH_M2S_REQ, (s * 4 + n) % SRC_CTX, s);
-    for (int n = 0; n < 4; n++)
+      for (int n = 0; n < XBAR_REQ_DEPTH; n++)
+        link.put_header(CH_M2S_REQ, n % SRC_CTX, s);
+    for (int n = 0; n < XBAR_RSP_DEPTH; n++)
       link.put_header(CH_H2D_RSP, n % SRC_CTX, 0);
     link.end_flit();
     traffic_on = 1;
@@ -431,23 +478,41 @@ module rcm_port_tb;
   // runs
 
   task automatic run_workload();
-    real flit_cycles;
-    enable_port();
-    link.channel_weight = '{2, 2, 2, 1, 2};
-    link.slice_mode = SLICE_EVEN;
+    string stream_name[2] = '{"uniform mix", "H2D Rsp alone"};
+    real worst = 0.0;
+    watchdog_cycles = 80000;
+    link.slice_mode = SLICE_ADDRESS;
     link.take_period = 4;
-    xbar_delay_min = 5;
-    xbar_delay_max = 5;
+    xbar_delay_min = XBAR_LOOP_DELAY;
+    xbar_delay_max = XBAR_LOOP_DELAY;
+    enable_port();
     traffic_on = 1;
-    link.start(cycle + 1);
-    link.set_window(cycle + 201, cycle + 1801);
-    wait_cycles(1800);
-    link.stop();
-    wait_quiet();
-    check_counters();
-    model.check_quiescent("after workload");
-    flit_cycles = link.window_flits ? real'(link.window_end - link.window_start) / real'(link.window_flits) : 1.0e9;
-    $display("FIGURE flit_cycles %0.3f", flit_cycles);
+
+    // the H2D Rsp of every context form one partition queue
+    for (int stream = 0; stream < 2; stream++) begin
+      real flit_cycles;
+      link.channel_weight = (stream == 0) ? '{1, 1, 1, 1, 1} : '{0, 1, 0, 0, 0};
+      link.start(cycle + 1);
+      count_from = cycle + WARM_UP_CYCLES;
+      count_until = count_from + WINDOW_CYCLES;
+      counted_headers = 0;
+      link.set_window(count_from, count_until);
+      wait_cycles(WARM_UP_CYCLES + WINDOW_CYCLES);
+      link.stop();
+      wait_quiet();
+      check_counters();
+      model.check_quiescent($sformatf("after workload stream %s", stream_name[stream]));
+      flit_cycles = counted_headers ? 4.0 * real'(WINDOW_CYCLES) / real'(counted_headers) : 1.0e9;
+      $display("workload %s: %0d headers left hdr_* in %0d cycles, %0.3f cycles a four-header flit, %0d flits started, %0d messages held at the end of the window",
+               stream_name[stream], counted_headers, WINDOW_CYCLES, flit_cycles, link.window_flits, held_at_window_end);
+      if (flit_cycles > worst)
+        worst = flit_cycles;
+    end
+
+    // judged at the three decimals printed, which one header in the window does not move
+    $display("FIGURE flit_cycles %0.3f", worst);
+    if ($rtoi(worst * 1000.0 + 0.5) > 4000)
+      report($sformatf("workload: %0.3f cycles a flit, more than 4", worst));
     $display("workload: %0d flits, worst drain latency %0d cycles", link.flits_sent, model.latency_worst);
   endtask
 
@@ -756,7 +821,7 @@ module rcm_port_tb;
     for (int round = 0; round < 4; round++) begin
       int go_slice = round % 4;
       xbar_hold[go_slice][1] = 1;
-      for (int n = 0; n < 4; n++)
+      for (int n = 0; n < XBAR_RSP_DEPTH; n++)
         link.put_header(CH_H2D_RSP, n % SRC_CTX, go_slice);
       link.end_flit();
       send_beats();
@@ -833,6 +898,58 @@ module rcm_port_tb;
       report($sformatf("overrun: model counted %0d", model.overrun_count));
   endtask
 
+  // Data headers owe chunks without any chunk sent, then a beat brings three
+  // chunks and the next beat has the shape given (C chunk, H data header, the
+  // rest empty). Its first chunk is the oldest header's fourth, so each new
+  // header is accepted although the list held owing_count headers before it.
+  task automatic pending_list_round(input int owing_count, input string shape);
+    int first_id = link.next_sequence;
+    int malformed_before = model.malformed_count;
+    int headers = owing_count;
+    int chunks_sent = 3;
+    logic [31:0] rdata;
+    logic [31:0] expected;
+
+    for (int n = 0; n < owing_count; n++)
+      link.put_header(n % 2 ? CH_M2S_RWD : CH_H2D_DATA, (n / 2) % SRC_CTX, n % NUM_SLICES);
+    link.end_flit();
+
+    link.put_chunks(3);
+    link.put_empty(1);
+    for (int k = 0; k < 4; k++)
+      if (k < shape.len() && shape[k] == "C") begin
+        link.put_chunks(1);
+        chunks_sent++;
+      end else if (k < shape.len() && shape[k] == "H") begin
+        link.put_header(headers % 2 ? CH_M2S_RWD : CH_H2D_DATA, (headers / 2) % SRC_CTX, headers % NUM_SLICES);
+        headers++;
+      end else begin
+        link.put_empty(1);
+      end
+    link.end_flit();
+    link.put_chunks(4 * headers - chunks_sent);
+    link.end_flit();
+    send_beats();
+    wait_quiet();
+
+    if (model.malformed_count != malformed_before)
+      report($sformatf("chunks: %0d owing and beat %s made the model drop a data header", owing_count, shape));
+    for (int n = 0; n < headers; n++) begin
+      int id = (link.port << 24) | ((first_id + n) & 24'hFF_FFFF);
+      if (!message_by_id.exists(id))
+        report($sformatf("chunks: %0d owing and beat %s, data header %0d of %0d not accepted",
+                         owing_count, shape, n, headers));
+      else if (message_by_id[id].drain_edge < 0)
+        report($sformatf("chunks: %0d owing and beat %s, data header %0d of %0d never left",
+                         owing_count, shape, n, headers));
+    end
+    reg_access(0, REG_STATUS, 0, rdata, expected);
+    if (rdata !== 32'h3 || expected !== 32'h3)
+      report($sformatf("chunks: %0d owing and beat %s, STATUS %08h at the end, expected enabled and drained",
+                       owing_count, shape, rdata));
+    check_counters();
+  endtask
+
   task automatic run_chunks();
     enable_port();
     traffic_on = 1;
@@ -888,16 +1005,23 @@ module rcm_port_tb;
     send_beats();
     wait_quiet();
     check_counters();
+
+    // a full list, and new headers in the beat that completes its oldest entry
+    pending_list_round(MAX_OWING, "CH");
+    pending_list_round(MAX_OWING, "CCH");
+    pending_list_round(MAX_OWING, "CHCC");
+    pending_list_round(MAX_OWING - 1, "CHH");
+    pending_list_round(MAX_OWING - 2, "HCHH");
+    pending_list_round(MAX_OWING - 2, "CHHH");
     model.check_quiescent("after chunks");
   endtask
 
   task automatic run_core_reset();
-    logic [31:0] rdata;
-    logic [31:0] expected;
     link.channel_weight = '{2, 2, 2, 1, 2};
     link.slice_mode = SLICE_RANDOM;
     link.gap_percent = 10;
     for (int round = 0; round < 3; round++) begin
+      write_credits(round);
       enable_port();
       traffic_on = 1;
       link.start(cycle);
@@ -916,11 +1040,7 @@ module rcm_port_tb;
       if (model.beat_drop_count != 1)
         report("core_reset: the beat after reset was not placed");
       check_counters();
-      for (int ch = 0; ch < NUM_CHANNELS; ch++)
-        for (int ctx = 0; ctx < SRC_CTX; ctx += 3) begin
-          reg_access(0, REG_CREDIT + 16 * ch + ctx, 0, rdata, expected);
-          model.learn_credit(ch, ctx, rdata);
-        end
+      check_credits();
     end
 
     // register reset alone leaves traffic running
@@ -985,6 +1105,7 @@ module rcm_port_tb;
     int read_cycles;
     int over;
     longint start;
+    watchdog_cycles = 80000;
 
     // every register at reset
     check_counters();
@@ -1042,6 +1163,7 @@ module rcm_port_tb;
     reg_check(1, REG_CREDIT + 16 * CH_H2D_RSP + 2, 32'd3);
     reg_check(0, REG_CREDIT + 16 * CH_H2D_RSP + 2);
     link.restart();
+    write_credits(3);
 
     // every access while the core is in reset
     @(negedge clk);
@@ -1053,14 +1175,12 @@ module rcm_port_tb;
     reg_check(0, 'h7FF);
     core_reset_request = 1;
     wait_cycles(2);
-    for (int ch = 0; ch < NUM_CHANNELS; ch++)
-      for (int ctx = 0; ctx < SRC_CTX; ctx++) begin
-        reg_access(0, REG_CREDIT + 16 * ch + ctx, 0, rdata, expected);
-        model.learn_credit(ch, ctx, rdata);
-      end
+    check_credits();
     check_counters();
 
-    // core reset in each clk cycle of a read of CTRL
+    // core reset in each clk cycle of a read of CTRL, each with one CREDIT
+    // register changed before it
+    write_credit(0, 0, 0);
     enable_port();
     start = cycle;
     reg_access(0, REG_CTRL, 0, rdata, expected);
@@ -1082,6 +1202,8 @@ module rcm_port_tb;
                          offset, rdata, ERROR_VALUE));
       wait_cycles(4);
       reg_check(0, REG_CTRL);
+      check_credits();
+      write_credit(((offset + 1) / SRC_CTX) % NUM_CHANNELS, (offset + 1) % SRC_CTX, offset + 1);
       enable_port();
     end
     wait_quiet();
@@ -1210,6 +1332,71 @@ module rcm_port_tb;
     end
   endtask
 
+  // A queue of three waits for the last credit of slice 0 and its class
+  // while an M2S Req queue of three, waiting for slice 1, holds the table
+  // read. One credit comes back and the queue restarts. A beat of three more
+  // headers for it arrives at an offset that moves their append across the
+  // cycle in which the restarted head waits for its successor. Then slice 0
+  // alone takes headers again, so that the queue drains through them with
+  // the read still on it. Random flits before each round place the headers
+  // in other entries, so that the rows that a wrong read would fetch hold
+  // other links. H2D Rsp of every context form one queue.
+  task automatic restart_append_round(input int channel, input int source, input int offset);
+    int c = class_of(channel);
+    int reader = (channel == CH_M2S_REQ && source == 1) ? 2 : 1;
+
+    xbar_delay_min = 3;
+    xbar_delay_max = 9;
+    link.start(cycle);
+    wait_cycles(20 + random.below(40));
+    link.stop();
+    send_beats();
+    wait_quiet();
+
+    xbar_delay_min = 1;
+    xbar_delay_max = 1;
+    xbar_hold[0][c] = 1;
+    xbar_hold[1][0] = 1;
+    for (int n = 0; n < (c == 1 ? XBAR_RSP_DEPTH : XBAR_REQ_DEPTH); n++)
+      link.put_header(c == 1 ? CH_H2D_RSP : CH_H2D_REQ, n % SRC_CTX, 0);
+    for (int n = 0; n < XBAR_REQ_DEPTH; n++)
+      link.put_header(CH_M2S_REQ, n % SRC_CTX, 1);
+    link.end_flit();
+    send_beats();
+    wait_cycles(10);
+    for (int n = 0; n < 3; n++)
+      link.put_header(CH_M2S_REQ, reader, 1);
+    link.end_flit();
+    send_beats();
+    put_queue_headers(channel, source, 3);
+    send_beats();
+    wait_cycles(6);
+
+    if (offset < 0) begin
+      put_queue_headers(channel, source, 3);
+      wait_cycles(-offset);
+      xbar_release[0][c] = 1;
+    end else begin
+      xbar_release[0][c] = 1;
+      wait_cycles(offset);
+      put_queue_headers(channel, source, 3);
+    end
+    wait_cycles(20);
+    xbar_hold[0][c] = 0;
+    wait_cycles(30);
+    hold_all_xbar(0);
+    wait_quiet();
+  endtask
+
+  // headers of one queue for slice 0 in one beat, their chunks in the beats after
+  function automatic void put_queue_headers(int channel, int source, int count);
+    for (int n = 0; n < count; n++)
+      link.put_header(channel, channel == CH_H2D_RSP ? n % SRC_CTX : source, 0);
+    if (has_line(channel))
+      link.put_chunks(4 * count);
+    link.end_flit();
+  endfunction
+
   task automatic run_backpressure();
     link.channel_weight = '{2, 2, 2, 1, 2};
     link.slice_mode = SLICE_RANDOM;
@@ -1259,8 +1446,8 @@ module rcm_port_tb;
     xbar_delay_min = 3;
     xbar_delay_max = 3;
     xbar_hold[0][0] = 1;
-    for (int n = 0; n < 4; n++)
-      link.put_header(CH_M2S_REQ, n, 0);
+    for (int n = 0; n < XBAR_REQ_DEPTH; n++)
+      link.put_header(CH_M2S_REQ, n % SRC_CTX, 0);
     link.end_flit();
     send_beats();
     wait_cycles(20);
@@ -1276,10 +1463,19 @@ module rcm_port_tb;
       while (model.rsp_low < first + 300)
         wait_cycles(10);
     end
+    if (model.queue[CH_H2D_REQ][0].size() != 1)
+      report("backpressure: the snoop did not wait for its crossbar credit while the GOs drained");
     link.stop();
     send_beats();
     xbar_hold[0][0] = 0;
     wait_quiet();
+
+    // every drain queue restarts and takes headers in its head_wait cycle
+    link.slice_mode = SLICE_RANDOM;
+    for (int ch = 0; ch < NUM_CHANNELS; ch++)
+      for (int ctx = 0; ctx < (ch == CH_H2D_RSP ? 1 : SRC_CTX); ctx++)
+        for (int offset = -2; offset <= 0; offset++)
+          restart_append_round(ch, ctx, offset);
     model.check_quiescent("after backpressure");
   endtask
 
