@@ -586,9 +586,11 @@ module rcm_top_tb;
     // beat, after two snoops for other slices. The GO drains at edge 7 and
     // the snoop at edge 8, and the snoop enters its crossbar queue in the
     // cycle in which the GO leaves its own, so it reaches the slice at
-    // exactly 9 cycles plus the crossbar latency of its pair. Four rounds
-    // for each (port, slice) place the snoop in each request queue entry.
-    // Four ports run at a time, each on its own slice.
+    // exactly 9 cycles plus the crossbar latency of its pair. Every fourth
+    // round leaves a (port, slice) request queue unwritten, so the snoops of
+    // XBAR_REQ_DEPTH rounds for each (port, slice) land in every entry while
+    // the depth is not a multiple of three. Four ports run at a time, each on
+    // its own slice.
     for (int group = 0; group < NUM_PORTS / NUM_SLICES; group++)
       for (int round = 0; round < NUM_SLICES * XBAR_REQ_DEPTH; round++) begin
         int first [NUM_PORTS];
@@ -675,12 +677,18 @@ module rcm_top_tb;
     // of the five offsets its fourth header joins it in its head_wait cycle.
     // Slice 0 is then let go alone, so that its next drain takes its third
     // entry from the read. The extra headers for slice 2 vary the entries.
+    // The M2S Req queue of context ctx keeps four headers in the partition
+    // at any crossbar depth, because another context fills the rest of the
+    // slice 1 queue ahead of it.
     for (int round = 0; round < 5 * SRC_CTX; round++) begin
       int ctx = round / 5;
       int extra;
       hdr_hold[0][0] = 1;
       hdr_hold[1][0] = 1;
       for (int p = 0; p < NUM_PORTS; p++) begin
+        for (int n = 0; n < XBAR_REQ_DEPTH - 4; n++)
+          link[p].put_header(CH_M2S_REQ, (ctx + 3) % SRC_CTX, 1);
+        link[p].end_flit();
         for (int n = 0; n < 8; n++)
           link[p].put_header(CH_M2S_REQ, ctx, 1);
         link[p].end_flit();
@@ -688,7 +696,7 @@ module rcm_top_tb;
       send_beats();
       wait_cycles(20);
       for (int p = 0; p < NUM_PORTS; p++) begin
-        for (int n = 0; n < 3; n++)
+        for (int n = 0; n < XBAR_REQ_DEPTH - 1; n++)
           link[p].put_header(CH_M2S_REQ, (ctx + 2) % SRC_CTX, 0);
         link[p].end_flit();
         extra = 1 + random.below(6);
@@ -928,10 +936,10 @@ module rcm_top_tb;
     // fill every (port, slice, class) path until nothing more can drain
     traffic_on = 1;
     for (int p = 0; p < NUM_PORTS; p++) begin
-      for (int n = 0; n < 28; n++) begin
-        link[p].put_header(CH_M2S_REQ, n % SRC_CTX, n % 4);
-        link[p].put_header(CH_H2D_RSP, n % SRC_CTX, n % 4);
-      end
+      for (int n = 0; n < NUM_SLICES * (XBAR_REQ_DEPTH + 1); n++)
+        link[p].put_header(CH_M2S_REQ, n % SRC_CTX, n % NUM_SLICES);
+      for (int n = 0; n < NUM_SLICES * (XBAR_RSP_DEPTH + 1); n++)
+        link[p].put_header(CH_H2D_RSP, n % SRC_CTX, n % NUM_SLICES);
       link[p].end_flit();
     end
     send_beats();
