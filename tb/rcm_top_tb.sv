@@ -214,6 +214,93 @@ module rcm_top_tb;
   int data_ready_percent = 100;
   longint crd_quiet_from [NUM_PORTS];
 
+  // throughput streams
+  localparam int STREAM_OFF = 0;
+  localparam int STREAM_MIX = 1;
+  localparam int STREAM_RESPONSE = 2;
+  localparam int STREAM_REQUEST = 3;
+  localparam int STREAM_ONE_SLICE = 4;
+  localparam int STREAM_OWED_LIMIT = 16;
+
+  int stream_mode [NUM_PORTS];
+  int stream_context [NUM_PORTS];
+  int stream_slice [NUM_PORTS];
+  int stream_beat_index [NUM_PORTS];
+  int stream_flit_headers [NUM_PORTS];
+  int stream_owed [NUM_PORTS];
+  bit stream_stopping [NUM_PORTS];
+  int warmup_cycles = 2000;
+  int workload_window = 16000;
+  int random_window = 8000;
+
+  // The slice follows from the random address or, for H2D Rsp and H2D Data,
+  // from the random CQID[11:10]. Only the one-slice stream sets CQID[11:10].
+  function automatic logic [SLOT_W-1:0] stream_header(int p, int channel, int source);
+    logic [SLOT_W-1:0] slot = link[p].random.slot_bits();
+    slot[2:0] = 3'(channel);
+    slot[6:3] = 4'(source);
+    if (stream_mode[p] == STREAM_ONE_SLICE)
+      slot[19:18] = 2'(stream_slice[p]);
+    slot[ID_LSB +: ID_W] = ID_W'(link[p].next_id()) ^ {ID_W{slot[7]}};
+    link[p].credits[channel][source]--;
+    return slot;
+  endfunction
+
+  function automatic bit stream_pick(int p, output int channel, output int source);
+    int sources[$];
+    if (stream_mode[p] == STREAM_MIX)
+      return link[p].pick_queue(stream_owed[p] + 4 <= STREAM_OWED_LIMIT, channel, source);
+    if (stream_mode[p] == STREAM_REQUEST) begin
+      channel = CH_M2S_REQ;
+      source = stream_context[p];
+      return link[p].credits[channel][source] > 0;
+    end
+    channel = CH_H2D_RSP;
+    for (int ctx = 0; ctx < SRC_CTX; ctx++)
+      if (link[p].credits[channel][ctx] > 0)
+        sources.push_back(ctx);
+    if (sources.size() == 0)
+      return 0;
+    source = sources[link[p].random.below(sources.size())];
+    return 1;
+  endfunction
+
+  // One beat in every cycle. A header goes into the first slot after its
+  // credit is taken, up to four in a flit, and chunks fill the other slots.
+  function automatic void stream_beat(int p);
+    logic [7:0] kind = '0;
+    logic [BEAT_W-1:0] data = '0;
+    for (int k = 0; k < 4; k++) begin
+      int channel;
+      int source;
+      if (!stream_stopping[p] && stream_flit_headers[p] < 4 && stream_pick(p, channel, source)) begin
+        kind[2*k +: 2] = SLOT_HEADER;
+        data[SLOT_W*k +: SLOT_W] = stream_header(p, channel, source);
+        stream_flit_headers[p]++;
+        if (has_line(channel))
+          stream_owed[p] += 4;
+      end else if (stream_owed[p] > 0) begin
+        kind[2*k +: 2] = SLOT_CHUNK;
+        data[SLOT_W*k +: SLOT_W] = link[p].chunk_slot();
+        stream_owed[p]--;
+      end
+    end
+    link[p].push_beat(stream_beat_index[p] == 0, kind, data);
+    stream_beat_index[p] = (stream_beat_index[p] + 1) % 4;
+    if (stream_beat_index[p] == 0)
+      stream_flit_headers[p] = 0;
+  endfunction
+
+  // a stopping stream ends its flit and sends the chunks it owes
+  function automatic void stream_next(int p);
+    if (stream_mode[p] == STREAM_OFF || link[p].beats.size() != 0)
+      return;
+    if (stream_stopping[p] && stream_beat_index[p] == 0 && stream_owed[p] == 0)
+      stream_mode[p] = STREAM_OFF;
+    else
+      stream_beat(p);
+  endfunction
+
   // ready bits driven k + 1 rising edges ago
   logic [1:0] ready_driven [NUM_SLICES][4];
 
@@ -291,6 +378,8 @@ module rcm_top_tb;
     for (int p = 0; p < NUM_PORTS; p++) begin
       if (!core_reset_request)
         link[p].restart();
+      if (traffic_on && core_reset_request && cycle >= beats_from)
+        stream_next(p);
       if (traffic_on && core_reset_request && cycle >= beats_from && link[p].next_beat(cycle, b)) begin
         flit_valid[p] <= 1;
         flit_sof[p] <= b.sof;
@@ -538,6 +627,53 @@ module rcm_top_tb;
     send_beats();
   endtask
 
+  task automatic stream_start(input int p, input int mode, input int context_or_slice = 0);
+    stream_mode[p] = mode;
+    stream_context[p] = context_or_slice;
+    stream_slice[p] = context_or_slice;
+    stream_beat_index[p] = 0;
+    stream_flit_headers[p] = 0;
+    stream_owed[p] = 0;
+    stream_stopping[p] = 0;
+    link[p].take_period = 1;
+    traffic_on = 1;
+  endtask
+
+  task automatic streams_stop();
+    int waited = 0;
+    bit running = 1;
+    for (int p = 0; p < NUM_PORTS; p++)
+      stream_stopping[p] = 1;
+    while (running && waited < 100) begin
+      wait_cycles(1);
+      waited++;
+      running = 0;
+      for (int p = 0; p < NUM_PORTS; p++)
+        running |= stream_mode[p] != STREAM_OFF;
+    end
+    send_beats();
+    for (int p = 0; p < NUM_PORTS; p++)
+      link[p].take_period = 4;
+  endtask
+
+  function automatic longint slice_headers(int p);
+    longint total = 0;
+    for (int s = 0; s < NUM_SLICES; s++)
+      total += monitor[s].port_transfers[p];
+    return total;
+  endfunction
+
+  // headers of each port that reached the slices in the window after the warm-up
+  task automatic measure_window(input int warmup, input int window, output longint headers [NUM_PORTS]);
+    longint at_start [NUM_PORTS];
+    wait_cycles(warmup);
+    for (int p = 0; p < NUM_PORTS; p++)
+      at_start[p] = slice_headers(p);
+    wait_cycles(window);
+    for (int p = 0; p < NUM_PORTS; p++)
+      headers[p] = slice_headers(p) - at_start[p];
+  endtask
+
   // One class of a slice must keep moving while the other is held. A wait is
   // counted from the start of the hold, since before it the head may rightly
   // have waited behind an earlier message of its partition queue.
@@ -560,6 +696,13 @@ module rcm_top_tb;
 
   task automatic run_workload();
     real worst = 0.0;
+    longint headers [NUM_PORTS];
+    int judged [5] = '{0, 7, 2, 5, 4};
+    string stream_name [5] = '{"M2S Req of context 0", "H2D Rsp", "uniform mix", "uniform mix", "H2D Req and H2D Rsp"};
+
+    // The single M2S Req queue gets the eight spare header entries, because
+    // ten credits do not cover the link credit loop at a header a cycle.
+    reg_check(1, port_reg(0, REG_CREDIT + 16 * CH_M2S_REQ + 0), header_credit_reset() + 8);
     enable_ports();
     set_ready(100);
 
@@ -618,39 +761,68 @@ module rcm_top_tb;
     for (int s = 0; s < NUM_SLICES; s++)
       monitor[s].drain_bound = 0;
 
-    // sustained: a four-header flit every four cycles on every port
-    traffic_profile(SLICE_EVEN, 4, 1, 0);
-    start_all(200, 1200);
-    wait_cycles(1400);
-    stop_all();
+    // Sustained streams of a four-header flit every four cycles. Port 0 has
+    // the most relay stages and sends one M2S Req queue, port 7 sends the
+    // H2D Rsp queue, ports 2 and 5 the uniform mix, and port 4 snoops and
+    // GOs in equal parts.
+    traffic_profile(SLICE_RANDOM, 4, 1, 0);
+    link[4].channel_weight = '{1, 1, 0, 0, 0};
+    stream_start(0, STREAM_REQUEST, 0);
+    stream_start(7, STREAM_RESPONSE);
+    stream_start(2, STREAM_MIX);
+    stream_start(5, STREAM_MIX);
+    stream_start(4, STREAM_MIX);
+    measure_window(warmup_cycles, workload_window, headers);
+    streams_stop();
     wait_quiet();
-    check_quiescent("after workload");
-    check_counters(0);
-    for (int p = 0; p < NUM_PORTS; p++) begin
-      real flit_cycles = link[p].window_flits ? 1200.0 / real'(link[p].window_flits) : 1.0e9;
+    foreach (judged[i]) begin
+      int p = judged[i];
+      real flit_cycles = headers[p] > 0 ? 4.0 * real'(workload_window) / real'(headers[p]) : 1.0e9;
+      $display("workload: port %0d %s, %0d headers in %0d cycles, %0.4f a cycle, %0.3f cycles a flit",
+               p, stream_name[i], headers[p], workload_window, real'(headers[p]) / real'(workload_window), flit_cycles);
       if (flit_cycles > worst)
         worst = flit_cycles;
     end
-    $display("FIGURE flit_cycles %0.3f", worst);
+
+    // one queue for one slice over two relay stages, measured and not judged
+    stream_start(0, STREAM_ONE_SLICE, NUM_SLICES - 1);
+    measure_window(500, 1000, headers);
+    streams_stop();
+    wait_quiet();
+    check_quiescent("after workload");
+    check_counters(0);
+    $display("workload: port 0 H2D Rsp for slice %0d, %0d headers in 1000 cycles", NUM_SLICES - 1, headers[0]);
+    $display("FIGURE one_slice_header_rate %0.3f", real'(headers[0]) / 1000.0);
+
+    // The count at the slices can differ from the carried load by the few
+    // headers in flight at the window edges, so the goal is judged on the
+    // figure as printed, to two decimals.
+    $display("FIGURE flit_cycles %0.2f", worst);
+    if (worst >= 4.005)
+      report($sformatf("workload: %0.3f cycles a four-header flit on the worst stream, goal 4.0", worst));
   endtask
 
   task automatic run_random();
     real worst = 1.0e9;
-    longint window = 20 * 106;
+    longint headers [NUM_PORTS];
     enable_ports();
     set_ready(100);
-    traffic_profile(SLICE_RANDOM, 106, 25, 0);
-    start_all(3 * 106, window);
-    wait_cycles(3 * 106 + window);
-    stop_all();
+    traffic_profile(SLICE_RANDOM, 4, 1, 0);
+    for (int p = 0; p < NUM_PORTS; p++)
+      stream_start(p, STREAM_MIX);
+    measure_window(warmup_cycles, random_window, headers);
+    streams_stop();
     wait_quiet();
     check_quiescent("after random");
     for (int p = 0; p < NUM_PORTS; p++) begin
-      real gbps = real'(link[p].window_flits) * 2048.0 / (real'(window) * period_ns);
+      real gbps = real'(headers[p]) * 512.0 / (real'(random_window) * period_ns);
+      $display("random: port %0d, %0d headers in %0d cycles, %0.1f Gb/s", p, headers[p], random_window, gbps);
       if (gbps < worst)
         worst = gbps;
     end
     $display("FIGURE random_gbps %0.1f", worst);
+    if (worst < 512.0)
+      report($sformatf("random: %0.1f Gb/s on the worst port, goal 512", worst));
   endtask
 
   task automatic run_stalls();
@@ -1372,6 +1544,11 @@ module rcm_top_tb;
   initial begin
     void'($value$plusargs("test=%s", test));
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("warmup=%d", warmup_cycles));
+    if ($value$plusargs("window=%d", workload_window))
+      random_window = workload_window;
+    if (warmup_cycles + workload_window + 12000 > watchdog_cycles)
+      watchdog_cycles = warmup_cycles + workload_window + 12000;
     model = new();
     random = new(seed + 17);
     ring_random = new(seed + 29);
