@@ -76,7 +76,7 @@
     ],
     "inc": [],
     "data": [],
-    "seconds": 30,
+    "seconds": 36,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
