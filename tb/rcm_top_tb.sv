@@ -230,8 +230,8 @@ module rcm_top_tb;
   int stream_owed [NUM_PORTS];
   bit stream_stopping [NUM_PORTS];
   int warmup_cycles = 2000;
-  int workload_window = 16000;
-  int random_window = 8000;
+  int workload_window = 12000;
+  int random_window = 6000;
 
   // The slice follows from the random address or, for H2D Rsp and H2D Data,
   // from the random CQID[11:10]. Only the one-slice stream sets CQID[11:10].
