@@ -76,7 +76,7 @@
     ],
     "inc": [],
     "data": [],
-    "seconds": 36,
+    "seconds": 38,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
