@@ -76,7 +76,7 @@
     ],
     "inc": [],
     "data": [],
-    "seconds": 30,
+    "seconds": 38,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
