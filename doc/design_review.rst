@@ -189,10 +189,14 @@ run that tests the case.
      - Crossbar pipeline: the transport register and the three credit return
        stages make a credit's round trip 8 cycles, so four credits carry at
        most 0.5 headers a cycle from one input to one (slice, class).
-     - minor
-     - None needed, since one input sends 0.24 headers a cycle to one slice on
-       average and the queue model includes the loop.
-     - queue model, ``rcm_top_tb +test=random``, top placement run
+     - serious
+     - One queue drains in order, so a single queue with random slices was
+       carried at 0.82 to 0.85 headers a cycle. ``XBAR_REQ_DEPTH`` and
+       ``XBAR_RSP_DEPTH`` are now 7, which carries it at 0.995 to 0.999. A
+       queue whose headers all go to one slice over two relay stages is
+       still carried at 7/12 of a header a cycle, and it stays open.
+     - ``rcm_top_tb +test=workload`` (single-queue and one-slice streams),
+       queue model, ``runs/rtl_post_freeze_chunk_list_xbar_depth.rst``
    * - A3
      - Snoop count: with H2D Rsp in a queue for each context, a later GO of
        another context can drain first, and the drained count then lets the
@@ -239,8 +243,8 @@ run that tests the case.
        one round-robin order a class. The queue model gives a capacity of
        525 Gb/s a port at depths of four and ``SRC_CTX`` = 4, against
        510 Gb/s with the parity groups, so the link's 512 Gb/s is carried.
-       The 3% margin of 527 Gb/s needs a request depth of 8 at four contexts
-       and stays open, because the top cannot afford the storage.
+       At the depths of 7 that A2 led to, it gives 527 Gb/s, the 3%
+       margin.
      - queue model with ``--arbiter parity`` and ``--arbiter any``,
        ``rcm_top_tb +test=random``
    * - A8

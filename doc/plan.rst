@@ -585,11 +585,9 @@ the same 525 Gb/s. The pairs with a request depth of 6 lie on either side of
 the goal, and a request depth of 8 clears it with any response depth from 3.
 What remains is the credit loop of a (slice, class), as the gain with deeper
 request queues shows. With a response depth of 2 the capacity stays between
-522 and 525 Gb/s at every request depth from four. The design keeps depths
-of four, which carry the link's 512 Gb/s with a capacity of 525 Gb/s at
-``SRC_CTX`` = 4. The 3% margin of 527 Gb/s is not reached at four contexts
-without deeper request queues, whose storage the top cannot afford (see Sizes
-and margins), and it stays open (Glaucodot-RCM design review, A7).
+522 and 525 Gb/s at every request depth from four. On this uniform traffic,
+depths of four carry the link's 512 Gb/s with a capacity of 525 Gb/s at
+``SRC_CTX`` = 4.
 
 The two tables above have no relay stages, which the script now models by
 default (``--relay placed``, the stages of the table under Relay stages).
@@ -615,19 +613,29 @@ Req depth   Rsp depth   Carried         Capacity        Capacity
 
 A far pair's credit loop is two to four cycles longer, which costs capacity
 only where the queues are shallow. At depths of four the capacity stays at
-525 Gb/s and the offered 512 Gb/s is carried, so the depths stay at four.
-Every pair from a request depth of three carries the offered load, and a
-request depth of two does not. With two stages on every pair (``--relay 2``)
-depths of four give 520 Gb/s. The figures at eight contexts were not run
-again with the stages.
+525 Gb/s and the offered 512 Gb/s is carried. Every pair from a request depth
+of three carries the offered load, and a request depth of two does not. With
+two stages on every pair (``--relay 2``) depths of four give 520 Gb/s. The
+figures at eight contexts were not run again with the stages. The same
+script with ``--depths 4,7`` gives a capacity of 527 Gb/s at depths of 7.
 
-The top bench's random run (``rcm_top_tb +test=random``) measures
-``random_gbps`` on the RTL against the goal of 512 Gb/s. Its window of 2,120
-cycles is short against the partition's 248 credits, which can absorb a
-shortfall of this size for the whole window, so the run can pass with a
-capacity below the link rate.
+The model's traffic is uniform, and a port's traffic need not be. A
+partition queue drains in order, so a single queue with random slices waits
+whenever its head's (slice, class) has spent its credits, although the other
+slices have credit. A pair carries at most its depth in headers per credit
+loop, 8 cycles and 2 more for each relay stage. The top bench's workload run
+measures such streams (Glaucodot-RCM testbenches, section Throughput
+results). At depths of four a single M2S Req or H2D Rsp queue is carried at
+0.82 to 0.85 headers a cycle, below the link's 0.943. At depths of 7 it is
+carried at 0.995 to 0.999, so ``XBAR_REQ_DEPTH`` and ``XBAR_RSP_DEPTH`` are
+both 7, which the partition's 3-bit credit counters hold. A depth of 8 would
+give about 0.9995 but needs a wider counter and another 7,168 flops. A queue
+whose headers all go to one slice over two relay stages is still carried at
+7/12 of a header a cycle, and snoops and GOs in equal parts at 0.88, a limit
+of the partition's drain that the depths do not change. Both are open
+(Glaucodot-RCM design review, A2).
 
-The crossbar's storage at depths of four is 64 queues of four entries of 112
+The crossbar's storage at depths of 7 is 64 queues of seven entries of 112
 bits. Its place in the strip follows from the horizontal track count, which
 is derived under the floorplan.
 

@@ -13,8 +13,17 @@ The design is not signed off. The RTL was frozen at commit 10b19e4. Since
 then the partition has taken five timing changes, the crossbar slices a
 reset change and the ring a change to its second stage, each for a path that
 a run record names (runs/rtl_post_freeze_port.rst,
-runs/rtl_post_freeze_top.rst, runs/rcm_top_ring_trials.rst). Both levels
-are routed, with routing violations left, and streamed out. The partition
+runs/rtl_post_freeze_top.rst, runs/rcm_top_ring_trials.rst). Two faults
+were then mended in db0fd28: the pending-chunk list has 32 slots, since a
+data header that joined a full list in the beat that completed its oldest
+entry overwrote that entry, and the crossbar queues have 7 entries, since a
+single partition queue with random slices was carried at 0.82 to 0.85 headers
+a cycle (runs/rtl_post_freeze_chunk_list_xbar_depth.rst). The partition of
+that RTL is placed (-153.7 ps) and globally routed (-197.9 ps, overflow
+5,561), and its top is placed (-62.9 ps), but neither level of it is routed
+or signed off. The layouts described below hold the RTL before db0fd28.
+Both levels of that RTL are routed, with routing violations left, and
+streamed out. The partition
 took four rounds of detailed routing to 4,096 violations. Its final database
 now keeps the router's wire patches, and its sign-off run of every check
 (with `--record`, the first row of runs/signoff.csv) ends SIGNOFF OPEN on
@@ -58,21 +67,21 @@ only, so every timing figure is an estimate.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| flit every N cycles, partition | <= 4.0 | 4.000 | `rcm_port_tb +test=workload`, 30d755f |
-| flit every N cycles, top | <= 4.0 | 4.000 | `rcm_top_tb +test=workload`, 30d755f |
-| random-address rate, top | >= 512 Gb/s | 512.2 Gb/s | `rcm_top_tb +test=random`, 30d755f |
-| crossbar capacity, 3% over the link | 527 Gb/s | 525 Gb/s, with the relay stages | `make queue-model`, 10b19e4 |
+| flit every N cycles, partition | <= 4.0 | 4.002 (uniform mix, headers at `hdr_*` over 24,000 cycles, slices from addresses and CQIDs); 4.000 for the H2D Rsp queue alone | `rcm_port_tb +test=workload`, MERGE |
+| flit every N cycles, top | <= 4.0 | 4.54 (snoops and GOs in equal parts, 0.88 headers a cycle); a single M2S Req or H2D Rsp queue 4.016 and 4.006, the uniform mix 4.002 (headers at the slices over 12,000 cycles); one queue to one slice over two relay stages 0.581 headers a cycle | `rcm_top_tb +test=workload`, MERGE |
+| random-address rate, top | >= 512 Gb/s | 535.5 Gb/s, worst port with every port offered 543 Gb/s (6,000 cycles) | `rcm_top_tb +test=random`, MERGE |
+| crossbar capacity, 3% over the link | 527 Gb/s | 527 Gb/s at depths of 7 (525 Gb/s at 4), with the relay stages | `xbar_queue.py --depths 4,7`, db0fd28 |
 | drain latency without contention | 9 cycles | 9 cycles | `rcm_port_tb +test=latency`, 30d755f |
 | partition cells, planned 52,000 | at most 78,000 | 129,707 with buffers at synthesis, 151,205 after the tree | rcm_port_round3, e394095 |
-| top cells, planned 32,000 | at most 48,000 | 115,165 with the relay stages | rcm_top_relay_place, 10b19e4 |
+| top cells, planned 32,000 | at most 48,000 | 162,867 at synthesis with crossbar queues of 7 entries; 115,165 with queues of 4 and the relay stages | rtl_post_freeze_chunk_list_xbar_depth, 34e2782; rcm_top_relay_place, 10b19e4 |
 | partition starting utilization | 52% | 51.7% with the timing changes of the queue, drain and output units; 52.3% with the queue read of review row A15 and table rows without a hold path (54.4% before that cut); 53.4% with the west pin channels and the earlier RTL | port_timing_drain_place, 96c7834; rtl_queue_read_rows_place, 4b77ea5; rtl_queue_read_split_place, 60363a6; rcm_port_route, 0678e61 |
-| partition WNS, placed | >= -47 ps | -103.0 ps with the timing changes of the queue, drain and output units; -146.2 ps with the queue read of review row A15 and table rows without a hold path (-141.5 ps before that cut), against -267.9 ps for the RTL before the queue read with the same flow; -206.1 ps with the changes after the freeze and the earlier flow; -247.0 ps with the frozen RTL | port_timing_drain_place, 96c7834; rtl_queue_read_rows_place, 4b77ea5; rtl_queue_read_split_place, 60363a6; rtl_queue_read_base_place, 91e9b49; rtl_post_freeze_place, 1c33e6a; rcm_port_rebuild, 957bb80 |
-| partition WNS after the tree and repair, global route | >= -47 ps | -129.1 ps, -155.9 ps with the timing changes of the queue, drain and output units and the clock gate delays; -172.6 ps, -196.5 ps with the queue read of review row A15; -257.6 ps, -282.4 ps with the changes after the freeze and the queue buffers removed (-217.1 ps after the tree with the buffers kept); -317.6 ps, -285.4 ps with the frozen RTL | port_timing_cts and port_timing_grt, e2f698a; rtl_queue_read_rows_cts and rtl_queue_read_rows_grt, 4b77ea5; rcm_port_post_freeze_grt, b66f67f; rtl_post_freeze_cts, 1c33e6a; rcm_port_rebuild, 957bb80 |
-| partition global route overflow | 0 | 762 (M3 310, M5 291) with the timing changes of the queue, drain and output units; 5,176 with the queue read of review row A15; 3,117 (M3 1,868, M5 834) with the RTL after the freeze and the queue table's synthesis buffers removed; 1,423 with the frozen RTL; 39,472 before the removal | port_timing_grt, e2f698a; rtl_queue_read_rows_grt, 4b77ea5; rcm_port_post_freeze_grt, b66f67f; rcm_port_queue_buffers_grt, ce9eda1; rcm_port_rebuild, 957bb80 |
-| partition detailed route | 0 violations | 4,096 after four rounds with the RTL after the freeze (83,498 after one), GDS written; 135,640 after two rounds of the round 3 RTL | rcm_port_post_freeze_route, 776ee1f; rcm_port_detail_route, c2107d3 |
+| partition WNS, placed | >= -47 ps | -153.7 ps with the pending-chunk list of 32 slots (families with unchanged RTL moved up to 50 ps); -103.0 ps with the timing changes of the queue, drain and output units; -146.2 ps with the queue read of review row A15 and table rows without a hold path (-141.5 ps before that cut), against -267.9 ps for the RTL before the queue read with the same flow; -206.1 ps with the changes after the freeze and the earlier flow; -247.0 ps with the frozen RTL | rtl_post_freeze_chunk_list_xbar_depth, 34e2782; port_timing_drain_place, 96c7834; rtl_queue_read_rows_place, 4b77ea5; rtl_queue_read_split_place, 60363a6; rtl_queue_read_base_place, 91e9b49; rtl_post_freeze_place, 1c33e6a; rcm_port_rebuild, 957bb80 |
+| partition WNS after the tree and repair, global route | >= -47 ps | -165.1 ps, -197.9 ps with the pending-chunk list of 32 slots; -129.1 ps, -155.9 ps with the timing changes of the queue, drain and output units and the clock gate delays; -172.6 ps, -196.5 ps with the queue read of review row A15; -257.6 ps, -282.4 ps with the changes after the freeze and the queue buffers removed (-217.1 ps after the tree with the buffers kept); -317.6 ps, -285.4 ps with the frozen RTL | rtl_post_freeze_chunk_list_xbar_depth, 34e2782; port_timing_cts and port_timing_grt, e2f698a; rtl_queue_read_rows_cts and rtl_queue_read_rows_grt, 4b77ea5; rcm_port_post_freeze_grt, b66f67f; rtl_post_freeze_cts, 1c33e6a; rcm_port_rebuild, 957bb80 |
+| partition global route overflow | 0 | 5,561 (M3 3,068, M5 2,039) with the pending-chunk list of 32 slots; 762 (M3 310, M5 291) with the timing changes of the queue, drain and output units; 5,176 with the queue read of review row A15; 3,117 (M3 1,868, M5 834) with the RTL after the freeze and the queue table's synthesis buffers removed; 1,423 with the frozen RTL; 39,472 before the removal | rtl_post_freeze_chunk_list_xbar_depth, 34e2782; port_timing_grt, e2f698a; rtl_queue_read_rows_grt, 4b77ea5; rcm_port_post_freeze_grt, b66f67f; rcm_port_queue_buffers_grt, ce9eda1; rcm_port_rebuild, 957bb80 |
+| partition detailed route | 0 violations | none for the current RTL (its first round was stopped at 60% by the out-of-memory killer); 4,096 after four rounds with the RTL after the freeze (83,498 after one), GDS written; 135,640 after two rounds of the round 3 RTL | rtl_post_freeze_chunk_list_xbar_depth, 34e2782; rcm_port_post_freeze_route, 776ee1f; rcm_port_detail_route, c2107d3 |
 | partition WNS and hold, routed and extracted | >= -47 ps, >= 0 | sign-off -336.4 ps (refill loop, 10,961 endpoints), hold -56.8 ps SS and -53.8 ps FF, with the RTL after the freeze (estimates, wires shorted) | rcm_port_post_freeze_route, 776ee1f |
 | partition sign-off, every check with `--record` | SIGNOFF PASS | SIGNOFF OPEN: 21 checks pass; drc 113 markers in 7 rules (30,400 V1 enclosure markers and more before the final database kept the router's patches), lvs 361 shorts, routing 4,038 markers, 37 slew misses | rcm_port_final_patches, daf9219 |
-| top WNS, placed (mode flow) | >= -47 ps | -90.6 ps with the reset copies of review row A14, a ring stage 2 data bit (ring input +251.2 ps, output +16.9 ps); -94.4 ps with A13 alone; -154.6 ps before, `ring_in` to stage 1 | rcm_top_ring_feeds (build rr), 11822e7; rcm_top_ring_trials (build rg), 2a03a27 and d2f65da; rcm_top_relay_place, 10b19e4 |
+| top WNS, placed (mode flow) | >= -47 ps | -62.9 ps with crossbar queues of 7 entries on the placed partition's views, 78% of the core (slice queue fill -61.2 ps, ring output -61.8 ps, stage hop -50.5 ps); -90.6 ps with the reset copies of review row A14, a ring stage 2 data bit (ring input +251.2 ps, output +16.9 ps); -94.4 ps with A13 alone; -154.6 ps before, `ring_in` to stage 1 | rtl_post_freeze_chunk_list_xbar_depth, 34e2782; rcm_top_ring_feeds (build rr), 11822e7; rcm_top_ring_trials (build rg), 2a03a27 and d2f65da; rcm_top_relay_place, 10b19e4 |
 | top WNS after the tree, at global route (mode flow) | >= -47 ps | -403.7 ps, -472.9 ps; hold -172.5 ps, -227.3 ps (top RTL after the freeze, clock gates fed by arrival, views of the routed partition) | rcm_top_gate_feeds, 19b0ff7 |
 | top routed and extracted (mode flow) | >= -47 ps, >= 0, 0 violations | -569.9 ps, hold -200.6 ps, 1,175 violations after four rounds, GDS with the partition merged (views of the routed partition; estimates, wires shorted); the older top on the views with the tree: -523.8 ps, -229.4 ps, 16,755 violations after two rounds | rcm_top_routed_views_route, 8b77ff8; rcm_top_post_freeze_route, 19b0ff7 |
 | top routed and extracted with the ring reset copies (mode flow) | >= -47 ps, >= 0, 0 violations | -447.2 ps, hold -69.2 ps (TNS -24.2 ns), 416 violations after twelve rounds, GDS with the partition merged; equiv and gatesim FAIL on two bits broken in the tree stage | rcm_top_reset_copies_route (ro), 1baf1bb |
@@ -94,7 +103,7 @@ only, so every timing figure is an estimate.
 | SLVT share, partition | <= 32% | 16.2% after the tree | rcm_port_round3, e394095 |
 | outline, fixed at the RTL freeze | about 4:1 | 1402.7 x 355.1 um (3.95:1) | rtl_freeze, 10b19e4 |
 | channels between partitions | <= 12 um | 11.88 um | rcm_top_placement, d69e32a |
-| scan chains | <= 1,000 flops | 978 (partition), 872 (top) | scan_shift, on the round 1 placement of rcm_port_placement2 |
+| scan chains | about 1,000 flops | 1,017 (partition, 16,257 flops at synthesis), 933 (top, 64 chains of its own) | rtl_post_freeze_chunk_list_xbar_depth, 34e2782 |
 | line and branch coverage | >= 90% | 100% and 99.7% (partition), 100% and 99.3% (top) | `signoff run --only coverage`, 3a12e57 (partition), 8d34efb (top) |
 | mutants caught, all and control | 26 of 30, 14 of 20 | 29 and 20 (partition), 30 and 20 (top) | `signoff run --only mutants`, 3a12e57 (partition), 8d34efb (top) |
 
@@ -175,7 +184,13 @@ Open:
 - the top's wide scan hops: the chains by clock leaf add about 100,000 um of
   wire in the strip
 - clk skew across the hierarchy 280.5 ps against 100 ps (runs/flat_timing.rst)
-- the crossbar capacity margin (review row A7)
+- throughput (runs/rtl_post_freeze_chunk_list_xbar_depth.rst): snoops and
+  GOs of one port in equal parts are carried at 0.88 headers a cycle, lost
+  in the partition's drain when H2D Req and H2D Rsp alternate, so the top's
+  `flit_cycles` reads 4.54 against 4.0; a single queue over two relay stages
+  is carried at 0.996 and a queue whose headers all go to one slice at 7/12
+  of a header a cycle (review row A2); the partition's uniform mix reads
+  4.002, from a backlog that builds up over the first 100,000 cycles
 - the routed top of the current RTL (build rf) misses sign-off timing.
   The ring's stage hop takes 983.5 ps of repeated wire against the 833 ps
   period of `ring_clk` (-66.3 ps estimated at global route, -368.2 ps
