@@ -67,9 +67,9 @@ only, so every timing figure is an estimate.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| flit every N cycles, partition | <= 4.0 | 4.002 (uniform mix, headers at `hdr_*` over 24,000 cycles, slices from addresses and CQIDs); 4.000 for the H2D Rsp queue alone | `rcm_port_tb +test=workload`, MERGE |
-| flit every N cycles, top | <= 4.0 | 4.54 (snoops and GOs in equal parts, 0.88 headers a cycle); a single M2S Req or H2D Rsp queue 4.016 and 4.006, the uniform mix 4.002 (headers at the slices over 12,000 cycles); one queue to one slice over two relay stages 0.581 headers a cycle | `rcm_top_tb +test=workload`, MERGE |
-| random-address rate, top | >= 512 Gb/s | 535.5 Gb/s, worst port with every port offered 543 Gb/s (6,000 cycles) | `rcm_top_tb +test=random`, MERGE |
+| flit every N cycles, partition | <= 4.0 | 4.002 (uniform mix, headers at `hdr_*` over 24,000 cycles, slices from addresses and CQIDs); 4.000 for the H2D Rsp queue alone | `rcm_port_tb +test=workload`, d699242 |
+| flit every N cycles, top | <= 4.0 | 4.54 (snoops and GOs in equal parts, 0.88 headers a cycle); a single M2S Req or H2D Rsp queue 4.016 and 4.006, the uniform mix 4.002 (headers at the slices over 12,000 cycles); one queue to one slice over two relay stages 0.581 headers a cycle | `rcm_top_tb +test=workload`, d699242 |
+| random-address rate, top | >= 512 Gb/s | 535.5 Gb/s, worst port with every port offered 543 Gb/s (6,000 cycles) | `rcm_top_tb +test=random`, d699242 |
 | crossbar capacity, 3% over the link | 527 Gb/s | 527 Gb/s at depths of 7 (525 Gb/s at 4), with the relay stages | `xbar_queue.py --depths 4,7`, db0fd28 |
 | drain latency without contention | 9 cycles | 9 cycles | `rcm_port_tb +test=latency`, 30d755f |
 | partition cells, planned 52,000 | at most 78,000 | 129,707 with buffers at synthesis, 151,205 after the tree | rcm_port_round3, e394095 |
