@@ -138,3 +138,10 @@ port_timing2_read_synth,rcm_port,synthesis,-67.2,-2366.2,,,,16010.9,8b65c87,late
 port_timing2_read_place,rcm_port,detailed placement,-242.0,-935216.7,-9.1,,,19115.3,8b65c87,137203 cells; 6473 failing endpoints; 769 routability iterations and 0.59% inflation in global placement; most families 70 to 160 ps worse; read of both rows reverted in 62083f9; branch port-timing2 not merged
 port_timing2_synth,rcm_port,synthesis,-37.7,-1436.7,,,,15329.3,62083f9,late reset of the register block counters; registered bank order; loop counts and bundler sums precomputed; 121768 cells; 15985 flops; 54 failing endpoints at free_entry or the store read addresses; slack without wires; branch port-timing2 not merged
 port_timing2_place,rcm_port,detailed placement,-131.7,-128835.8,-7.4,,,18321.8,62083f9,129792 cells; 3878 failing endpoints; worst table read (22 levels) with its RTL unchanged; no rst_n path into the register block counters; allocation loop 27 to 22 levels; tree not run; branch port-timing2 not merged
+chunk_list_port_synth,rcm_port,synthesis,,,,,,15327.4,34e2782,pending-chunk list of 32 slots and crossbar credits of 7; 120324 cells; 16257 flops (1017 a scan chain)
+chunk_list_port_place,rcm_port,detailed placement,-153.7,-329844.3,20.3,,,18243.2,34e2782,PORT_THREADS=10; 127919 cells; worst queue state into head_snoop_ok (26 levels); families with unchanged RTL 30 to 50 ps worse than at 96c7834
+chunk_list_port_cts,rcm_port,clock tree,-165.1,-539147.0,-30.8,,,19485.0,34e2782,139059 cells; fast hold -57.7
+chunk_list_port_grt,rcm_port,global route,-197.9,-662476.6,-25.5,5561,,,34e2782,M3 3068 M5 2039; fast hold -62.7
+chunk_list_port_route,rcm_port,detailed route,,,,,,,34e2782,first round stopped at 60% (38646 violations; 36.4 GB) by the out-of-memory killer beside two Yosys runs of 9 GB; no database
+chunk_list_top_synth,rcm_top,synthesis,,,,,,27436.6,db0fd28,crossbar queues of 7 entries; 162867 cells 58066 flops; top's own paths +141.9 ps without wires; worst -628.7 ps is reg_wdata into the interface stand-in of rcm_port
+chunk_list_top_place,rcm_top,detailed placement,-62.9,-51285.9,,,,,34e2782,mode flow on the placed partition's views; 78% of the core; slice queue fill -61.2 ring output -61.8 stage hop -50.5 data7_line -51.0; scan budgets of 40 top chains (SDC fixed in 238df20)
