@@ -104,8 +104,8 @@ only, so every timing figure is an estimate.
 | outline, fixed at the RTL freeze | about 4:1 | 1402.7 x 355.1 um (3.95:1) | rtl_freeze, 10b19e4 |
 | channels between partitions | <= 12 um | 11.88 um | rcm_top_placement, d69e32a |
 | scan chains | about 1,000 flops | 1,017 (partition, 16,257 flops at synthesis), 933 (top, 64 chains of its own) | rtl_post_freeze_chunk_list_xbar_depth, 34e2782 |
-| line and branch coverage | >= 90% | 100% and 99.7% (partition), 100% and 99.3% (top) | `signoff run --only coverage`, 3a12e57 (partition), 8d34efb (top) |
-| mutants caught, all and control | 26 of 30, 14 of 20 | 29 and 20 (partition), 30 and 20 (top) | `signoff run --only mutants`, 3a12e57 (partition), 8d34efb (top) |
+| line and branch coverage | >= 90% | 100% and 99.7% (partition), 100% and 99.4% (top) | `signoff run --only coverage` in `make ci`, 36892e0 |
+| mutants caught, all and control | 26 of 30, 14 of 20 | 28 and 20 (partition), 29 and 20 (top) | `signoff run --only mutants` in `make ci`, 36892e0 |
 
 ## Status
 
