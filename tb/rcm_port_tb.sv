@@ -478,7 +478,8 @@ module rcm_port_tb;
   // runs
 
   task automatic run_workload();
-    string stream_name[2] = '{"uniform mix", "H2D Rsp alone"};
+    string stream_name[3] = '{"uniform mix", "H2D Rsp alone", "snoops and GOs"};
+    int stream_weight[3][NUM_CHANNELS] = '{'{1, 1, 1, 1, 1}, '{0, 1, 0, 0, 0}, '{1, 1, 0, 0, 0}};
     real worst = 0.0;
     watchdog_cycles = 80000;
     link.slice_mode = SLICE_ADDRESS;
@@ -488,10 +489,11 @@ module rcm_port_tb;
     enable_port();
     traffic_on = 1;
 
-    // the H2D Rsp of every context form one partition queue
-    for (int stream = 0; stream < 2; stream++) begin
+    // The H2D Rsp of every context form one partition queue, and in the
+    // third stream every snoop waits for the GOs accepted before it.
+    for (int stream = 0; stream < 3; stream++) begin
       real flit_cycles;
-      link.channel_weight = (stream == 0) ? '{1, 1, 1, 1, 1} : '{0, 1, 0, 0, 0};
+      link.channel_weight = stream_weight[stream];
       link.start(cycle + 1);
       count_from = cycle + WARM_UP_CYCLES;
       count_until = count_from + WINDOW_CYCLES;
