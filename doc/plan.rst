@@ -321,6 +321,19 @@ The partition holds ``XBAR_REQ_DEPTH`` request credits and ``XBAR_RSP_DEPTH``
 response credits for each slice. A credit is spent at the drain decision and
 returned by a pulse on ``hdr_credit``.
 
+While the H2D Rsp queue holds two or more messages and its head is eligible,
+the H2D Req heads take no part in the round robin, so the GO drains first.
+A snoop can only follow the GOs before it, and without this rule a GO that
+drains between two snoops takes the table read from the snoop's queue. The
+next GO then waits a cycle (``head_wait``), and when every snoop head waits
+for it the cycle carries nothing. With snoops and GOs in equal parts this
+lost one cycle in eight. The queue signals its second message from the
+successor's valid register, so the rule adds one gate between the heads'
+eligibility and the round robin. The H2D Rsp queue receives less than one
+header a cycle whenever other traffic shares the link, so it empties and the
+requests that it holds back wait a bounded time. Every other queue keeps its
+place in the round robin.
+
 The last rule keeps a snoop behind an earlier GO of the same port. The
 partition counts the H2D Rsp that it accepts and those that it drains, in 9
 bits. When an H2D Req becomes the head of its queue, and in every cycle after
@@ -631,9 +644,9 @@ carried at 0.995 to 0.999, so ``XBAR_REQ_DEPTH`` and ``XBAR_RSP_DEPTH`` are
 both 7, which the partition's 3-bit credit counters hold. A depth of 8 would
 give about 0.9995 but needs a wider counter and another 7,168 flops. A queue
 whose headers all go to one slice over two relay stages is still carried at
-7/12 of a header a cycle, and snoops and GOs in equal parts at 0.88, a limit
-of the partition's drain that the depths do not change. Both are open
-(Glaucodot-RCM design review, A2).
+7/12 of a header a cycle, which stays open (Glaucodot-RCM design review, A2).
+Snoops and GOs in equal parts are carried at the link rate since the GOs
+drain first (section Drain arbiter).
 
 The crossbar's storage at depths of 7 is 64 queues of seven entries of 112
 bits. Its place in the strip follows from the horizontal track count, which

@@ -31,6 +31,7 @@ module rcm_port_queues
   output logic [DRAIN_QUEUES-1:0][ENTRY_W-1:0] head_entry,
   output logic [DRAIN_QUEUES-1:0][1:0]        head_slice,
   output logic [DRAIN_QUEUES-1:0][AUX_W-1:0]  head_aux,
+  output logic                                rsp_backlog,
   output logic [AUX_W-1:0]                    rsp_allocated
 );
 
@@ -175,6 +176,7 @@ module rcm_port_queues
 
   assign queue_valid = queue_valid_q;
   assign head_written = head_written_q & ~head_wait;
+  assign rsp_backlog = succ_valid[RSP_QUEUE];
 
   function automatic logic write_event(input logic [ENTRY_W-1:0] entry);
     return bank_wr_en[entry[7:6]] && bank_wr_addr[entry[7:6]] == entry[5:0];
