@@ -776,9 +776,7 @@ module rcm_top_tb;
     streams_stop();
     wait_quiet();
     // Every stream enters the figure, whose goal of 4 cycles a flit sign-off
-    // judges. A stream below the link's flit every 4.24 cycles fails the run,
-    // except the snoops and GOs of port 4, whose shortfall in the partition's
-    // drain is a listed miss.
+    // judges. A stream below the link's flit every 4.24 cycles fails the run.
     foreach (measured[i]) begin
       int p = measured[i];
       real flit_cycles = headers[p] > 0 ? 4.0 * real'(workload_window) / real'(headers[p]) : 1.0e9;
@@ -786,7 +784,7 @@ module rcm_top_tb;
                p, stream_name[i], headers[p], workload_window, real'(headers[p]) / real'(workload_window), flit_cycles);
       if (flit_cycles > worst)
         worst = flit_cycles;
-      if (p != 4 && flit_cycles > 4.24)
+      if (flit_cycles > 4.24)
         report($sformatf("workload: port %0d %s at %0.3f cycles a flit, below the link rate of a flit every 4.24 cycles",
                          p, stream_name[i], flit_cycles));
     end
