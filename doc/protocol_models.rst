@@ -89,8 +89,10 @@ Edge   Model content
        written marks, line chunk counts
 4      round robin over queues whose head is written, whose line is
        complete, whose (slice, class) has a crossbar credit, with line
-       output space and the snoop mark set, entry and line freed, and the
-       snoop mark of the H2D Req head updated from this cycle's counts
+       output space and the snoop mark set, the H2D Req queue left out while
+       the H2D Rsp queue holds two messages and its head is ready, entry and
+       line freed, and the snoop mark of the H2D Req head updated from this
+       cycle's counts
 5      header and line read, line output register with ``data_ready``
 =====  ===============================================================
 
@@ -177,6 +179,11 @@ link            1,344,245    10,942,287    20 s        no error
 pipeline run 0  28,386       105,028       5 s         no error
 pipeline run 1  94,522       651,851       24 s        no error
 ==============  ===========  ============  ==========  ========
+
+Both pipeline runs give the same counts and no error with the H2D Req queue
+left out beside two ready GOs. The case is reached in run 0, where a probe
+invariant against a ready H2D Req head beside two ready GOs fails after 92
+states. Every variant of ``make model-bugs`` still gives its counterexample.
 
 Run of ``make model-bugs`` on 2026-12-24, in which every variant gives a
 counterexample. With two threads the first error found can change from run
