@@ -4,7 +4,7 @@ Glaucodot-RCM design review
 The architecture plan was reviewed against the requirements by working
 concrete cases through it, and each fault shown is listed here with its
 failing case. Findings R1 to R13 come from that review and S1 to S4 from the
-second review of the plan. A1 to A15 are the later changes to the
+second review of the plan. A1 to A16 are the later changes to the
 architecture, each with the case worked through it. The fix is the one now in
 the Glaucodot-RCM plan, and the last column names the bench run, model or flow
 run that tests the case.
@@ -400,3 +400,21 @@ run that tests the case.
      - every ``rcm_port_tb`` and ``rcm_top_tb`` run (``rcm_port_tb
        +test=third_entry``, ``rcm_top_tb +test=stalls``), ``make
        check-floorplan``, ``runs/rtl_post_freeze_queue_read.rst``
+   * - A16
+     - Snoops and GOs of one port in equal parts are carried at 0.88 headers a
+       cycle. A snoop drains and takes the table read, the GO after it
+       restarts the H2D Rsp queue, whose head waits a cycle for its read, and
+       when every snoop head waits for the next GO nothing drains in that
+       cycle.
+     - serious
+     - The H2D Req heads take no part in the round robin while the H2D Rsp
+       queue holds two or more messages and its head is eligible, so the GOs
+       drain in a row with the read. The arbiter stays a round robin over the
+       queues that contend. The link brings at most 0.943 headers a cycle,
+       so a held snoop waits a bounded time (186 and 282 cycles at worst with
+       three and nine GOs to a snoop offered at a header a cycle). Snoops and
+       GOs are carried at 0.9998 headers a cycle. One gate is added between
+       the heads' eligibility and the round robin.
+     - ``rcm_port_tb +test=workload`` (snoop and GO stream),
+       ``rcm_top_tb +test=workload`` (port 4), model rcm_pipe,
+       ``runs/rtl_post_freeze_drain_go_first.rst``

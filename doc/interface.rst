@@ -246,12 +246,13 @@ Rate
 The link offers a four-header flit every 4.24 cycles (512 Gb/s), and the goal
 is a flit every four cycles, one header a cycle. With every slice ready, a
 port of ``rcm_top`` carries the link rate for a uniform mix of channels and
-contexts and for any single partition queue, with slices from random
-addresses and CQIDs, at 0.995 to 1.000 headers a cycle. This includes
-snoops and GOs of one port in equal parts. One kind of traffic is carried
-below the link rate. A queue whose headers all go to one slice is carried at ``XBAR_REQ_DEPTH`` or ``XBAR_RSP_DEPTH`` headers per
-credit loop of its (port, slice), which is 8 cycles plus 2 for each relay
-stage of ``XBAR_RELAY_STAGES``, so 7/12 of a header a cycle over two stages.
+contexts, for snoops and GOs in equal parts and for any single partition
+queue, with slices from random addresses and CQIDs, at 0.995 to 1.000
+headers a cycle. Only a queue whose
+headers all go to one slice is carried below it, at ``XBAR_REQ_DEPTH`` or
+``XBAR_RSP_DEPTH`` headers per credit loop of its (port, slice). The loop is
+8 cycles plus 2 for each relay stage of ``XBAR_RELAY_STAGES``, so such a
+queue gets 7/12 of a header a cycle over two stages.
 
 Registers
 ~~~~~~~~~

@@ -321,19 +321,6 @@ The partition holds ``XBAR_REQ_DEPTH`` request credits and ``XBAR_RSP_DEPTH``
 response credits for each slice. A credit is spent at the drain decision and
 returned by a pulse on ``hdr_credit``.
 
-While the H2D Rsp queue holds two or more messages and its head is eligible,
-the H2D Req heads take no part in the round robin, so the GO drains first.
-A snoop can only follow the GOs before it, and without this rule a GO that
-drains between two snoops takes the table read from the snoop's queue. The
-next GO then waits a cycle (``head_wait``), and when every snoop head waits
-for it the cycle carries nothing. With snoops and GOs in equal parts this
-lost one cycle in eight. The queue signals its second message from the
-successor's valid register, so the rule adds one gate between the heads'
-eligibility and the round robin. The H2D Rsp queue receives less than one
-header a cycle whenever other traffic shares the link, so it empties and the
-requests that it holds back wait a bounded time. Every other queue keeps its
-place in the round robin.
-
 The last rule keeps a snoop behind an earlier GO of the same port. The
 partition counts the H2D Rsp that it accepts and those that it drains, in 9
 bits. When an H2D Req becomes the head of its queue, and in every cycle after
@@ -353,6 +340,20 @@ request behind the head, while the head waits for its crossbar credit, can see
 256 or more later H2D Rsp drain and then read as not eligible when it becomes
 the head. It then waits until no H2D Rsp is held or until 256 more are
 drained. This costs time only, and it never depends on a request being taken.
+
+While the H2D Rsp queue holds two or more messages and its head is eligible,
+the H2D Req heads take no part in the round robin, so the GO drains first.
+Without this rule a GO that drains between two snoops takes the table read
+from the snoop's queue, the next GO waits a cycle (``head_wait``), and when
+every snoop head waits for that GO the cycle carries nothing. Snoops and GOs
+in equal parts lost one cycle in eight that way. The second message is
+signalled by the successor's valid register, so the rule adds one gate
+between the heads' eligibility and the round robin. The link brings at most
+0.943 headers a cycle, so a GO queue that drains one a cycle empties and a
+held snoop waits a bounded time. With three to nine GOs to a snoop offered at
+one header a cycle, the worst drain latency was 186 to 282 cycles, and 17 to
+18 cycles at the link rate. Every other queue keeps its place in the round
+robin.
 
 Output and credit return
 ~~~~~~~~~~~~~~~~~~~~~~~~

@@ -67,9 +67,9 @@ only, so every timing figure is an estimate.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| flit every N cycles, partition | <= 4.0 | 4.002 (uniform mix, headers at `hdr_*` over 24,000 cycles, slices from addresses and CQIDs); 4.000 for the H2D Rsp queue alone | `rcm_port_tb +test=workload`, d699242 |
-| flit every N cycles, top | <= 4.0 | 4.54 (snoops and GOs in equal parts, 0.88 headers a cycle); a single M2S Req or H2D Rsp queue 4.016 and 4.006, the uniform mix 4.002 (headers at the slices over 12,000 cycles); one queue to one slice over two relay stages 0.581 headers a cycle | `rcm_top_tb +test=workload`, d699242 |
-| random-address rate, top | >= 512 Gb/s | 535.5 Gb/s, worst port with every port offered 543 Gb/s (6,000 cycles) | `rcm_top_tb +test=random`, d699242 |
+| flit every N cycles, partition | <= 4.0 | 4.000 for the uniform mix, the H2D Rsp queue alone and snoops and GOs in equal parts (headers at `hdr_*` over 24,000 cycles, slices from addresses and CQIDs) | `rcm_port_tb +test=workload`, 2b746a5 |
+| flit every N cycles, top | <= 4.0 | 4.015 (the single M2S Req queue of port 0, 0.9962 headers a cycle); H2D Rsp alone 0.9984, the uniform mix 0.9998 and 0.9999, snoops and GOs 0.9998 (headers at the slices over 12,000 cycles); one queue to one slice over two relay stages 0.581 headers a cycle | `rcm_top_tb +test=workload`, 2b746a5 |
+| random-address rate, top | >= 512 Gb/s | 535.6 Gb/s, worst port with every port offered 543 Gb/s (6,000 cycles) | `rcm_top_tb +test=random`, 2b746a5 |
 | crossbar capacity, 3% over the link | 527 Gb/s | 527 Gb/s at depths of 7 (525 Gb/s at 4), with the relay stages | `xbar_queue.py --depths 4,7`, db0fd28 |
 | drain latency without contention | 9 cycles | 9 cycles | `rcm_port_tb +test=latency`, 30d755f |
 | partition cells, planned 52,000 | at most 78,000 | 129,707 with buffers at synthesis, 151,205 after the tree | rcm_port_round3, e394095 |
@@ -184,13 +184,10 @@ Open:
 - the top's wide scan hops: the chains by clock leaf add about 100,000 um of
   wire in the strip
 - clk skew across the hierarchy 280.5 ps against 100 ps (runs/flat_timing.rst)
-- throughput (runs/rtl_post_freeze_chunk_list_xbar_depth.rst): snoops and
-  GOs of one port in equal parts are carried at 0.88 headers a cycle, lost
-  in the partition's drain when H2D Req and H2D Rsp alternate, so the top's
-  `flit_cycles` reads 4.54 against 4.0; a single queue over two relay stages
-  is carried at 0.996 and a queue whose headers all go to one slice at 7/12
-  of a header a cycle (review row A2); the partition's uniform mix reads
-  4.002, from a backlog that builds up over the first 100,000 cycles
+- throughput (runs/rtl_post_freeze_drain_go_first.rst): the single M2S Req
+  queue of port 0 is carried at 0.9962 headers a cycle, so the top's
+  `flit_cycles` reads 4.015 against 4.0, and a queue whose headers all go to
+  one slice over two relay stages at 7/12 of a header a cycle (review row A2)
 - the routed top of the current RTL (build rf) misses sign-off timing.
   The ring's stage hop takes 983.5 ps of repeated wire against the 833 ps
   period of `ring_clk` (-66.3 ps estimated at global route, -368.2 ps
