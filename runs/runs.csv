@@ -145,3 +145,7 @@ chunk_list_port_grt,rcm_port,global route,-197.9,-662476.6,-25.5,5561,,,34e2782,
 chunk_list_port_route,rcm_port,detailed route,,,,,,,34e2782,first round stopped at 60% (38646 violations; 36.4 GB) by the out-of-memory killer beside two Yosys runs of 9 GB; no database
 chunk_list_top_synth,rcm_top,synthesis,,,,,,27436.6,db0fd28,crossbar queues of 7 entries; 162867 cells 58066 flops; top's own paths +141.9 ps without wires; worst -628.7 ps is reg_wdata into the interface stand-in of rcm_port
 chunk_list_top_place,rcm_top,detailed placement,-62.9,-51285.9,,,,,34e2782,mode flow on the placed partition's views; 78% of the core; slice queue fill -61.2 ring output -61.8 stage hop -50.5 data7_line -51.0; scan budgets of 40 top chains (SDC fixed in 238df20)
+go_first_port_synth,rcm_port,synthesis,,,,,,15368.8,6891004,drain with GOs ahead of snoops (2b746a5); 121201 cells; 16257 flops
+go_first_port_place,rcm_port,detailed placement,-116.1,-141364.6,11.4,,,18289.2,6891004,PORT_THREADS=8; 128973 cells; worst xbar_credit_any into the queue read row (28 levels) and the table read into ahead (20 levels); fast hold -8.0
+go_first_port_cts,rcm_port,clock tree,-143.4,-342104.7,-12.8,,,19549.0,6891004,140191 cells; worst data_ready into the line output gate enable (2 levels); fast hold -23.8; clk skew 320.1 ps
+go_first_port_grt,rcm_port,global route,-176.1,-503079.9,-8.6,6892,,,6891004,M3 4306 M5 2449 M4 116; fast hold -14.7; worst u_credit.at_least into the bank write queue slots (19 levels); hot spots over the queue link table rows and the queue state
