@@ -4,7 +4,7 @@ rcm_port with the GO-first drain, placed and routed
 The partition of commit 6891004 (pending-chunk list of 32 slots, crossbar
 credits of 7 and the GO-first drain of 2b746a5) was built from synthesis with
 the flow as it stands, ``make port-grt PORT_THREADS=8`` and then ``make
-port-final PORT_THREADS=11`` for detailed routing. Timing is read in mode
+port-final PORT_THREADS=11`` for detailed routing. Timing in the stages is read in mode
 ``flow`` with 5% OCV, setup at the slow corner and hold at both, with
 placement or global-route parasitics. The register files have a typical view
 only, so every timing figure is an estimate.
@@ -71,14 +71,36 @@ Detailed route
 
 Detailed routing was started with the overflow of 6,892, against the rule of
 starting only from a clean global route, so that the final RTL has a routed
-database. On 11 threads the router took 46 GB and went into swap in its first
-round.
+database. On 11 threads the router peaked at 47.5 GB, so the machine was
+given swap. Four rounds took 2 h 51 min:
 
 =======  ==========  ===========
-Round    Ended       Violations
+Round    Time        Violations
 =======  ==========  ===========
-0        05:58       79,092
+0        38 min      88,615
+1        47 min      37,001
+2        46 min      33,738
+3        40 min      12,175
 =======  ==========  ===========
+
+The violations left are mostly shorts (M3 2,110, M2 765) and end-of-line
+keep-out (M2 1,893, M3 1,677). Fill, the final database and the GDS were
+written (``make port-final``), and ``make handoff-rcm_port`` wrote the views
+of every corner and the SDC of each mode from it.
+
+.. image:: rcm_port_go_first_route.png
+
+``signoff run signoff/rcm_port.toml --only slack,electrical,clocks`` read the
+routed partition. Its ``clocks`` check was stopped unfinished.
+
+=================  ======  ===========================================================
+Check              Result  Figure
+=================  ======  ===========================================================
+slack              OPEN    27 of 36; func SS setup -213.3 ps (``from_ahead`` into ``ahead``), 8,265 of 33,996 endpoints; TT -16.8 ps (``data_ready`` into the line gate); hold -15.7 ps SS, -17.7 ps FF (440 endpoints, scan inputs)
+electrical         OPEN    7 of 13; 111 pins over the 320 ps slew limit at SS, 10 at TT and FF
+=================  ======  ===========================================================
+
+These are estimates while the route has shorts.
 
 Top
 ---

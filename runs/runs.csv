@@ -149,3 +149,4 @@ go_first_port_synth,rcm_port,synthesis,,,,,,15368.8,6891004,drain with GOs ahead
 go_first_port_place,rcm_port,detailed placement,-116.1,-141364.6,11.4,,,18289.2,6891004,PORT_THREADS=8; 128973 cells; worst xbar_credit_any into the queue read row (28 levels) and the table read into ahead (20 levels); fast hold -8.0
 go_first_port_cts,rcm_port,clock tree,-143.4,-342104.7,-12.8,,,19549.0,6891004,140191 cells; worst data_ready into the line output gate enable (2 levels); fast hold -23.8; clk skew 320.1 ps
 go_first_port_grt,rcm_port,global route,-176.1,-503079.9,-8.6,6892,,,6891004,M3 4306 M5 2449 M4 116; fast hold -14.7; worst u_credit.at_least into the bank write queue slots (19 levels); hot spots over the queue link table rows and the queue state
+go_first_port_route,rcm_port,detailed route,-213.3,-674221.8,-15.7,,12175,,6891004,four rounds 88615 37001 33738 12175 in 2 h 51 min on 11 threads; peak 47.5 GB; GDS and hand-off views written; sign-off slack func SS -213.3 on 8265 endpoints and hold FF -17.7; 111 slew misses at SS
