@@ -72,12 +72,16 @@ export PLACE_DENSITY = 0.58
 export SETUP_SLACK_MARGIN = 0
 
 # routing
-# The detailed router is held to four rounds, so that a route that does not
-# converge ends with its violations reported rather than running for hours.
-# With the global route overflowing by 48,029 (round 3 RTL) two rounds took
-# about five hours and 45 GB; the queue buffer removal took the overflow to a
-# few thousand. Antenna repair, which would route again, stays off: the kit's
-# technology LEF has no antenna rules.
-export PORT_GRT_ROUNDS = 0
+# The global router gets 30 rip-up rounds. With none, its first pass left an
+# overflow of 6,892 on M3 and M5 (commit 6891004), from which four rounds of
+# detailed routing took 2 h 51 min and 47.5 GB and left 12,175 violations.
+# The same tree routed to no overflow in four rip-up rounds (run record
+# "rcm_port global route with rip-up rounds").
+# From that clean global route, four rounds of detailed routing took 3 h 12 min
+# on ten threads (peak 44.6 GB) and left 1,611 violations. The router is held
+# to four rounds, so that a route that does not converge ends with its
+# violations reported rather than running for hours. Antenna repair, which
+# would route again, stays off: the kit's technology LEF has no antenna rules.
+export PORT_GRT_ROUNDS = 30
 export PORT_ROUTE_ROUNDS = 4
 export PORT_ANTENNA_REPAIR = 0

@@ -18,10 +18,9 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
 
 # route
 pin_access
-# The partition overflows on its two vertical layers (M3, M5). The router's
-# rip-up rounds ran on for 45 minutes without ending, each about four minutes,
-# so its first result is kept, the overflow is reported, and the detailed
-# router takes the rest.
+# The partition's first pass overflows on its two vertical layers (M3, M5).
+# PORT_GRT_ROUNDS rip-up rounds follow; the last overflow is reported and the
+# detailed router takes what is left.
 global_route -congestion_iterations $::env(PORT_GRT_ROUNDS) -allow_congestion -verbose \
   -congestion_report_file $::env(STAGE_REPORTS)/5_1_grt_congestion.rpt
 write_guides $::env(STAGE_RESULTS)/5_1_grt.guide
