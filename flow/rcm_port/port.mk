@@ -32,7 +32,10 @@ port_run = mkdir -p $(PORT_LOGS) && echo 'source $(abspath $(2))' > $(PORT_LOGS)
 .PHONY: port-synth port-floorplan port-gpl port-place port-abstract port-picture \
   check-floorplan check-floorplan-fails
 
+# The flow's vars target leaves an existing file as it is, so a changed
+# setting would not reach the stages without the removal.
 $(PORT_VARS): flow/rcm_port/config.mk flow/rcm_port/port.mk
+	rm -f $@
 	$(PORT_ORFS) vars
 
 # synthesis
