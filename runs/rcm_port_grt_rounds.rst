@@ -74,8 +74,10 @@ setting, which ``config.mk`` now states.
 Not run
 -------
 
-No sign-off check, no extraction-based timing report and no hand-off view
-were made from this route. The top's clock tree was built on the views of the
+``make handoff-rcm_port`` wrote the three corner views, the SPEF and the
+func and shift SDCs from this route (``build/handoff/rcm_port``); the LEF is
+the same as that of the earlier route. No sign-off check and no
+extraction-based timing report were made from it. The top's clock tree was built on the views of the
 earlier route (the top's LEF is the same); its global route with 30 rip-up
 rounds had not ended after more than four hours beside the partition's
 detailed route, with the machine in swap, and was stopped.

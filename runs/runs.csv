@@ -151,4 +151,4 @@ go_first_port_cts,rcm_port,clock tree,-143.4,-342104.7,-12.8,,,19549.0,6891004,1
 go_first_port_grt,rcm_port,global route,-176.1,-503079.9,-8.6,6892,,,6891004,M3 4306 M5 2449 M4 116; fast hold -14.7; worst u_credit.at_least into the bank write queue slots (19 levels); hot spots over the queue link table rows and the queue state
 go_first_port_route,rcm_port,detailed route,-213.3,-674221.8,-15.7,,12175,,6891004,four rounds 88615 37001 33738 12175 in 2 h 51 min on 11 threads; peak 47.5 GB; GDS and hand-off views written; sign-off slack func SS -213.3 on 8265 endpoints and hold FF -17.7; 111 slew misses at SS
 grt_rounds_port_grt,rcm_port,global route,-174.9,-525726.9,-19.8,0,,,6891004,tree of go_first_port_cts; PORT_GRT_ROUNDS 30; overflow 0 after four rip-up rounds (first pass as go_first_port_grt); fast hold -22.1; wire length 1705301 um; 21 min on 4 threads
-grt_rounds_port_route,rcm_port,detailed route,,,,0,1611,,6891004,from grt_rounds_port_grt; four rounds 77368 23823 22453 1611 in 3 h 12 min on 10 threads; peak 44.6 GB; fill final and GDS written; no sign-off check and no hand-off views from it yet
+grt_rounds_port_route,rcm_port,detailed route,,,,0,1611,,6891004,from grt_rounds_port_grt; four rounds 77368 23823 22453 1611 in 3 h 12 min on 10 threads; peak 44.6 GB; fill final GDS and hand-off views written; no sign-off check on it yet

@@ -24,9 +24,9 @@ since snoops and GOs in equal parts lost one cycle in eight (2b746a5,
 runs/rtl_post_freeze_drain_go_first.rst, review row A16). The partition of
 that RTL is placed (-116.1 ps) and globally routed (-174.9 ps) with rip-up
 rounds to no overflow, and detail-routed in four rounds to 1,611 violations,
-with GDS (runs/rcm_port_grt_rounds.rst). No sign-off check has read that
-route. The route before it, from the router's first pass (overflow 6,892,
-12,175 violations), has hand-off views, and sign-off's slack check reads
+with GDS and hand-off views (runs/rcm_port_grt_rounds.rst). No sign-off
+check has read that route. On the route before it, from the router's first
+pass (overflow 6,892, 12,175 violations), sign-off's slack check reads
 -213.3 ps of setup and -17.7 ps of hold on it
 (runs/rcm_port_go_first_route.rst). The top of the crossbar change is placed
 (-62.9 ps) on the views of the earlier partition. The top of this RTL is not
@@ -86,7 +86,7 @@ only, so every timing figure is an estimate.
 | partition WNS, placed | >= -47 ps | -116.1 ps with the GO-first drain; -153.7 ps with the pending-chunk list of 32 slots (families with unchanged RTL moved up to 50 ps); -103.0 ps with the timing changes of the queue, drain and output units; -146.2 ps with the queue read of review row A15 and table rows without a hold path (-141.5 ps before that cut), against -267.9 ps for the RTL before the queue read with the same flow; -206.1 ps with the changes after the freeze and the earlier flow; -247.0 ps with the frozen RTL | go_first_port_place, 6891004; rtl_post_freeze_chunk_list_xbar_depth, 34e2782; port_timing_drain_place, 96c7834; rtl_queue_read_rows_place, 4b77ea5; rtl_queue_read_split_place, 60363a6; rtl_queue_read_base_place, 91e9b49; rtl_post_freeze_place, 1c33e6a; rcm_port_rebuild, 957bb80 |
 | partition WNS after the tree and repair, global route | >= -47 ps | -143.4 ps, -174.9 ps with the GO-first drain and rip-up rounds (-176.1 ps from the first pass); -165.1 ps, -197.9 ps with the pending-chunk list of 32 slots; -129.1 ps, -155.9 ps with the timing changes of the queue, drain and output units and the clock gate delays; -172.6 ps, -196.5 ps with the queue read of review row A15; -257.6 ps, -282.4 ps with the changes after the freeze and the queue buffers removed (-217.1 ps after the tree with the buffers kept); -317.6 ps, -285.4 ps with the frozen RTL | go_first_port_cts, grt_rounds_port_grt and go_first_port_grt, 6891004; rtl_post_freeze_chunk_list_xbar_depth, 34e2782; port_timing_cts and port_timing_grt, e2f698a; rtl_queue_read_rows_cts and rtl_queue_read_rows_grt, 4b77ea5; rcm_port_post_freeze_grt, b66f67f; rtl_post_freeze_cts, 1c33e6a; rcm_port_rebuild, 957bb80 |
 | partition global route overflow | 0 | 0 with the GO-first drain and 30 rip-up rounds (four used); 6,892 (M3 4,306, M5 2,449) from the router's first pass of the same tree; 5,561 (M3 3,068, M5 2,039) with the pending-chunk list of 32 slots; 762 (M3 310, M5 291) with the timing changes of the queue, drain and output units; 5,176 with the queue read of review row A15; 3,117 (M3 1,868, M5 834) with the RTL after the freeze and the queue table's synthesis buffers removed; 1,423 with the frozen RTL; 39,472 before the removal | grt_rounds_port_grt, 6891004; go_first_port_grt, 6891004; rtl_post_freeze_chunk_list_xbar_depth, 34e2782; port_timing_grt, e2f698a; rtl_queue_read_rows_grt, 4b77ea5; rcm_port_post_freeze_grt, b66f67f; rcm_port_queue_buffers_grt, ce9eda1; rcm_port_rebuild, 957bb80 |
-| partition detailed route | 0 violations | 1,611 violations after four rounds with the GO-first drain from a global route without overflow (77,368 after one), GDS written; 12,175 after four rounds from the router's first pass (88,615 after one), GDS and hand-off views written; none for the current RTL (its first round was stopped at 60% by the out-of-memory killer); 4,096 after four rounds with the RTL after the freeze (83,498 after one), GDS written; 135,640 after two rounds of the round 3 RTL | grt_rounds_port_route, 6891004; go_first_port_route, 6891004; rtl_post_freeze_chunk_list_xbar_depth, 34e2782; rcm_port_post_freeze_route, 776ee1f; rcm_port_detail_route, c2107d3 |
+| partition detailed route | 0 violations | 1,611 violations after four rounds with the GO-first drain from a global route without overflow (77,368 after one), GDS and hand-off views written; 12,175 after four rounds from the router's first pass (88,615 after one), GDS and hand-off views written; none for the current RTL (its first round was stopped at 60% by the out-of-memory killer); 4,096 after four rounds with the RTL after the freeze (83,498 after one), GDS written; 135,640 after two rounds of the round 3 RTL | grt_rounds_port_route, 6891004; go_first_port_route, 6891004; rtl_post_freeze_chunk_list_xbar_depth, 34e2782; rcm_port_post_freeze_route, 776ee1f; rcm_port_detail_route, c2107d3 |
 | partition WNS and hold, routed and extracted | >= -47 ps, >= 0 | sign-off -336.4 ps (refill loop, 10,961 endpoints), hold -56.8 ps SS and -53.8 ps FF, with the RTL after the freeze (estimates, wires shorted) | rcm_port_post_freeze_route, 776ee1f |
 | partition sign-off, every check with `--record` | SIGNOFF PASS | SIGNOFF OPEN: 21 checks pass; drc 113 markers in 7 rules (30,400 V1 enclosure markers and more before the final database kept the router's patches), lvs 361 shorts, routing 4,038 markers, 37 slew misses | rcm_port_final_patches, daf9219 |
 | top WNS, placed (mode flow) | >= -47 ps | -62.9 ps with crossbar queues of 7 entries on the placed partition's views, 78% of the core (slice queue fill -61.2 ps, ring output -61.8 ps, stage hop -50.5 ps); -90.6 ps with the reset copies of review row A14, a ring stage 2 data bit (ring input +251.2 ps, output +16.9 ps); -94.4 ps with A13 alone; -154.6 ps before, `ring_in` to stage 1 | rtl_post_freeze_chunk_list_xbar_depth, 34e2782; rcm_top_ring_feeds (build rr), 11822e7; rcm_top_ring_trials (build rg), 2a03a27 and d2f65da; rcm_top_relay_place, 10b19e4 |
