@@ -75,8 +75,11 @@ Not run
 -------
 
 ``make handoff-rcm_port`` wrote the three corner views, the SPEF and the
-func and shift SDCs from this route (``build/handoff/rcm_port``); the LEF is
-the same as that of the earlier route. No sign-off check and no
+func and shift SDCs from this route (``build/handoff/rcm_port``). Its LEF
+differs from that of the earlier route in one obstruction layer, whose
+rectangle reaches x = 163.043 um where it reached 162.54 um; the cause was
+not looked into, and the top's tree was built on the earlier LEF. No
+sign-off check and no
 extraction-based timing report were made from it. The top's clock tree was built on the views of the
 earlier route (the top's LEF is the same); its global route with 30 rip-up
 rounds had not ended after more than four hours beside the partition's
