@@ -658,17 +658,17 @@ Snoop after GO in the crossbar
 
 The partition sends an H2D Req after the earlier H2D Rsp of its port, but the
 two use different queues in the crossbar. For each input, the slice group
-counts in 4 bits the H2D Rsp written into the response queue and the H2D Rsp
+counts in 5 bits the H2D Rsp written into the response queue and the H2D Rsp
 that leave it. A GO that leaves its queue is loaded into a lane and, with the
 ready latency of two, transfers when it is presented, so a request loaded in a
 later cycle reaches the slice after it.
 
 Each request-queue entry stores the entered count at its write, and an H2D
-Req waits until the left count less the stored count, modulo 16, is below 8.
+Req waits until the left count less the stored count, modulo 32, is below 16.
 The comparison is made for every entry in every cycle, and the wait is cleared
 for good the first time it holds. At most ``XBAR_RSP_DEPTH`` H2D Rsp of one
 input lie in the response queue beside the request, so a request still waiting
-for a GO sees a difference of 12 or more. The left count rises by one a cycle
+for a GO sees a difference of 25 or more. The left count rises by one a cycle
 at most, so the difference cannot wrap past the request before its wait is
 cleared, however long a stopped request class holds it.
 
