@@ -220,6 +220,8 @@ module rcm_top_tb;
   localparam int STREAM_RESPONSE = 2;
   localparam int STREAM_REQUEST = 3;
   localparam int STREAM_ONE_SLICE = 4;
+  // GOs for slices 0 to 3 in turn, and one snoop when asked for
+  localparam int STREAM_GO_TURNS = 5;
   localparam int STREAM_OWED_LIMIT = 16;
 
   int stream_mode [NUM_PORTS];
@@ -229,19 +231,31 @@ module rcm_top_tb;
   int stream_flit_headers [NUM_PORTS];
   int stream_owed [NUM_PORTS];
   bit stream_stopping [NUM_PORTS];
+  longint stream_base [NUM_PORTS];
+  longint stream_flits [NUM_PORTS];
+  bit stream_snoop_wanted [NUM_PORTS];
+  int stream_snoop_id [NUM_PORTS];
   int warmup_cycles = 2000;
   int workload_window = 12000;
   int random_window = 6000;
 
   // The slice follows from the random address or, for H2D Rsp and H2D Data,
-  // from the random CQID[11:10]. Only the one-slice stream sets CQID[11:10].
+  // from the random CQID[11:10]. Only the one-slice stream and the GOs of the
+  // GO stream set CQID[11:10].
   function automatic logic [SLOT_W-1:0] stream_header(int p, int channel, int source);
     logic [SLOT_W-1:0] slot = link[p].random.slot_bits();
+    int id = link[p].next_id();
     slot[2:0] = 3'(channel);
     slot[6:3] = 4'(source);
     if (stream_mode[p] == STREAM_ONE_SLICE)
       slot[19:18] = 2'(stream_slice[p]);
-    slot[ID_LSB +: ID_W] = ID_W'(link[p].next_id()) ^ {ID_W{slot[7]}};
+    if (stream_mode[p] == STREAM_GO_TURNS && channel == CH_H2D_RSP) begin
+      slot[19:18] = 2'(stream_slice[p]);
+      stream_slice[p] = (stream_slice[p] + 1) % NUM_SLICES;
+    end
+    if (stream_mode[p] == STREAM_GO_TURNS && channel == CH_H2D_REQ)
+      stream_snoop_id[p] = id;
+    slot[ID_LSB +: ID_W] = ID_W'(id) ^ {ID_W{slot[7]}};
     link[p].credits[channel][source]--;
     return slot;
   endfunction
@@ -254,6 +268,17 @@ module rcm_top_tb;
       channel = CH_M2S_REQ;
       source = stream_context[p];
       return link[p].credits[channel][source] > 0;
+    end
+    if (stream_mode[p] == STREAM_GO_TURNS && stream_snoop_wanted[p]) begin
+      for (int ctx = 0; ctx < SRC_CTX; ctx++)
+        if (link[p].credits[CH_H2D_REQ][ctx] > 0)
+          sources.push_back(ctx);
+      if (sources.size() > 0) begin
+        channel = CH_H2D_REQ;
+        source = sources[link[p].random.below(sources.size())];
+        stream_snoop_wanted[p] = 0;
+        return 1;
+      end
     end
     channel = CH_H2D_RSP;
     for (int ctx = 0; ctx < SRC_CTX; ctx++)
@@ -286,18 +311,25 @@ module rcm_top_tb;
       end
     end
     link[p].push_beat(stream_beat_index[p] == 0, kind, data);
+    if (stream_beat_index[p] == 0)
+      stream_flits[p]++;
     stream_beat_index[p] = (stream_beat_index[p] + 1) % 4;
     if (stream_beat_index[p] == 0)
       stream_flit_headers[p] = 0;
   endfunction
 
-  // a stopping stream ends its flit and sends the chunks it owes
+  // A stopping stream ends its flit and sends the chunks it owes. A flit
+  // starts no earlier than the partner's flit period allows, which a period
+  // of four cycles never delays.
   function automatic void stream_next(int p);
+    longint due;
     if (stream_mode[p] == STREAM_OFF || link[p].beats.size() != 0)
       return;
+    due = stream_base[p] + (stream_flits[p] * link[p].flit_period_cycles + link[p].flit_period_flits - 1)
+          / link[p].flit_period_flits;
     if (stream_stopping[p] && stream_beat_index[p] == 0 && stream_owed[p] == 0)
       stream_mode[p] = STREAM_OFF;
-    else
+    else if (stream_beat_index[p] != 0 || cycle >= due)
       stream_beat(p);
   endfunction
 
@@ -635,6 +667,10 @@ module rcm_top_tb;
     stream_flit_headers[p] = 0;
     stream_owed[p] = 0;
     stream_stopping[p] = 0;
+    stream_base[p] = cycle;
+    stream_flits[p] = 0;
+    stream_snoop_wanted[p] = 0;
+    stream_snoop_id[p] = -1;
     link[p].take_period = 1;
     traffic_on = 1;
   endtask
@@ -1525,6 +1561,124 @@ module rcm_top_tb;
       report($sformatf("ring: only %0d words passed", ring_words));
   endtask
 
+  // A snoop that arrives behind a backlog of GOs may leave only after the GOs
+  // that arrived before it, and then within a turn of the round robin. The
+  // gap is counted at the slices, from the last earlier GO of port 0 to reach
+  // its slice to the snoop reaching its own. A snoop still held 4,000 cycles
+  // after its beat counts with its gap at that cycle.
+  localparam int SNOOP_GAP_LIMIT = 16;
+  localparam int SNOOP_WAIT_LIMIT = 4000;
+
+  task automatic snoop_trial(input string rate, input int trial, output int gap, output bit held);
+    int first_sequence;
+    int snoop_id;
+    int snoop_sequence;
+    int next_go;
+    int go_count;
+    longint arrival;
+    longint last_go_edge = -1;
+    longint held_from;
+    rcm_message snoop;
+
+    first_sequence = link[0].next_sequence;
+    stream_start(0, STREAM_GO_TURNS, 0);
+    wait_cycles(300);
+
+    // response class held at every slice
+    for (int s = 0; s < NUM_SLICES; s++)
+      hdr_hold[s][1] = 1;
+    wait_cycles(30 + random.below(31));
+    for (int s = 0; s < NUM_SLICES; s++)
+      hdr_hold[s][1] = 0;
+    held_from = cycle;
+    go_count = model.ports[0].held;
+    wait_cycles(20 + random.below(181));
+
+    stream_snoop_wanted[0] = 1;
+    while (stream_snoop_id[0] < 0)
+      wait_cycles(1);
+    snoop_id = stream_snoop_id[0];
+    wait_cycles(1);
+    if (!message_by_id.exists(snoop_id)) begin
+      report($sformatf("snoop_wait: %s trial %0d, snoop id %0h was not accepted", rate, trial, snoop_id));
+      streams_stop();
+      wait_quiet();
+      gap = 0;
+      held = 0;
+      return;
+    end
+    snoop = message_by_id[snoop_id];
+    snoop_sequence = snoop_id & 24'hFF_FFFF;
+    arrival = snoop.arrival_edge;
+
+    // every earlier GO at its slice, and the snoop at its own (on port 0 an
+    // id is its sequence number)
+    next_go = first_sequence;
+    while (cycle - arrival < SNOOP_WAIT_LIMIT) begin
+      while (next_go < snoop_sequence && message_by_id.exists(next_go) && message_by_id[next_go].drain_edge >= 0) begin
+        if (message_by_id[next_go].drain_edge > last_go_edge)
+          last_go_edge = message_by_id[next_go].drain_edge;
+        next_go++;
+      end
+      if (next_go == snoop_sequence && snoop.drain_edge >= 0)
+        break;
+      wait_cycles(1);
+    end
+    held = snoop.drain_edge < 0;
+
+    if (next_go != snoop_sequence) begin
+      report($sformatf("snoop_wait: %s trial %0d, GO id %0h arrived before the snoop and is not at its slice %0d cycles after it",
+                       rate, trial, next_go, SNOOP_WAIT_LIMIT));
+      gap = 0;
+    end else if (held) begin
+      gap = int'(cycle - last_go_edge);
+      report($sformatf("snoop_wait: %s trial %0d, snoop id %0h not at slice %0d %0d cycles after its beat at edge %0d, last earlier GO at its slice at edge %0d",
+                       rate, trial, snoop_id, snoop.slice, SNOOP_WAIT_LIMIT, arrival, last_go_edge));
+    end else begin
+      gap = int'(snoop.drain_edge - last_go_edge);
+      if (gap > SNOOP_GAP_LIMIT)
+        report($sformatf("snoop_wait: %s trial %0d, snoop id %0h reached slice %0d %0d cycles after its last earlier GO, limit %0d",
+                         rate, trial, snoop_id, snoop.slice, gap, SNOOP_GAP_LIMIT));
+    end
+    $display("snoop_wait: %s trial %0d, %0d messages of port 0 in the partition and crossbar at the release (edge %0d), snoop after %0d GOs at edge %0d for slice %0d, last earlier GO at edge %0d, snoop %s, gap %0d%s",
+             rate, trial, go_count, held_from, snoop_sequence - first_sequence, arrival, snoop.slice, last_go_edge,
+             held ? "held" : $sformatf("at edge %0d", snoop.drain_edge), gap, held ? " or more" : "");
+
+    streams_stop();
+    wait_quiet();
+  endtask
+
+  task automatic run_snoop_wait();
+    string rate_name [2] = '{"flit_4", "link"};
+    int period_cycles [2] = '{4, 106};
+    int period_flits [2] = '{1, 25};
+
+    enable_ports();
+    set_ready(100);
+    for (int rate = 0; rate < 2; rate++) begin
+      int worst = 0;
+      int held_count = 0;
+      int trials = 0;
+      traffic_profile(SLICE_RANDOM, period_cycles[rate], period_flits[rate], 0);
+
+      // A held snoop takes the whole wait, so it ends the trials of its rate.
+      while (trials < 3 && held_count == 0) begin
+        int gap;
+        bit held;
+        snoop_trial(rate_name[rate], trials, gap, held);
+        if (gap > worst)
+          worst = gap;
+        held_count += held;
+        trials++;
+      end
+      $display("snoop_wait: %s, %0d trials, %0d snoops held", rate_name[rate], trials, held_count);
+      $display("FIGURE snoop_gap_%s %0d", rate_name[rate], worst);
+      $display("FIGURE snoop_held_%s %0d", rate_name[rate], held_count);
+    end
+    check_quiescent("after snoop_wait");
+    check_counters(0);
+  endtask
+
   function automatic void finish_run();
     int messages = 0;
     int lines = 0;
@@ -1593,6 +1747,7 @@ module rcm_top_tb;
       "registers": run_registers();
       "reenable": run_reenable();
       "ring": run_ring();
+      "snoop_wait": run_snoop_wait();
       default: report($sformatf("unknown run %s", test));
     endcase
     finish_run();
