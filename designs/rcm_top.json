@@ -76,7 +76,7 @@
     ],
     "inc": [],
     "data": [],
-    "seconds": 38,
+    "seconds": 42,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
@@ -88,7 +88,8 @@
       "+test=reset_min +seed=5",
       "+test=registers",
       "+test=reenable",
-      "+test=ring"
+      "+test=ring",
+      "+test=snoop_wait"
     ]
   },
   "spec": "doc/interface.rst",

@@ -640,12 +640,10 @@ ruleset s0: 0..5; s1: 0..5; event: 0..4 do
     endif;
 
     -- edge 4: drain arbiter
-    -- The H2D Req queue stands aside while the H2D Rsp queue holds two
-    -- messages and its head is ready.
     found := false;
     for k: 0..QUEUES-1 do
       q := (round_robin + k) % QUEUES;
-      if !found & head_ready(q) & !(q = 0 & held_start[1] = 2 & head_ready(1)) then
+      if !found & head_ready(q) then
         found := true;
         winner := q;
       endif;

@@ -119,7 +119,6 @@ module rcm_port
   logic [DRAIN_QUEUES-1:0][ENTRY_W-1:0] head_entry;
   logic [DRAIN_QUEUES-1:0][1:0]         head_slice;
   logic [DRAIN_QUEUES-1:0][AUX_W-1:0]   head_aux;
-  logic                                 rsp_backlog;
   logic                                 drain_valid;
   logic [DRAIN_QUEUES-1:0]              drain_queue;
   logic [HDR_BANKS-1:0]                 bank_rd_en;
@@ -424,7 +423,6 @@ module rcm_port
     .head_entry      (head_entry),
     .head_slice      (head_slice),
     .head_aux        (head_aux),
-    .rsp_backlog     (rsp_backlog),
     .rsp_allocated   (rsp_allocated)
   );
 
@@ -491,7 +489,6 @@ module rcm_port
     .head_entry      (head_entry),
     .head_slice      (head_slice),
     .head_aux        (head_aux),
-    .rsp_backlog     (rsp_backlog),
     .hdr_credit      (hdr_credit),
     .line_taken      (line_taken),
     .drain_valid     (drain_valid),

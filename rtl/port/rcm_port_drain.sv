@@ -13,7 +13,6 @@ module rcm_port_drain
   input  logic [DRAIN_QUEUES-1:0][ENTRY_W-1:0] head_entry,
   input  logic [DRAIN_QUEUES-1:0][1:0]         head_slice,
   input  logic [DRAIN_QUEUES-1:0][AUX_W-1:0]   head_aux,
-  input  logic                                 rsp_backlog,
 
   input  logic [2*NUM_SLICES-1:0]              hdr_credit,
   input  logic                                 line_taken,
@@ -62,7 +61,6 @@ module rcm_port_drain
   logic                           line_room;
   logic [1:0]                     lines_kept;
   logic [DRAIN_QUEUES-1:0]        eligible;
-  logic [DRAIN_QUEUES-1:0]        contending;
   logic [DRAIN_QUEUES-1:0]        silent;
   logic [DRAIN_QUEUES-1:0]        priority_mask;
   logic [DRAIN_QUEUES-1:0]        winner;
@@ -127,29 +125,17 @@ module rcm_port_drain
     end
   end
 
-  // GOs ahead of snoops
-  // The H2D Req heads stand aside while the H2D Rsp queue holds two or more
-  // messages and its head is eligible. Otherwise a GO that drains between two
-  // snoops takes the table read back, and the next GO waits a cycle in which
-  // the snoops behind it cannot go either.
-  always_comb begin
-    contending = eligible;
-    for (int q = 0; q < SRC_CTX; q++) begin
-      contending[q] = eligible[q] && !(eligible[RSP_QUEUE] && rsp_backlog);
-    end
-  end
-
   // round robin, starting after the last winner
   // Each queue checks all lower queues at once rather than through a chain,
   // which keeps the choice a few gates deep.
-  assign masked = contending & priority_mask;
+  assign masked = eligible & priority_mask;
 
   always_comb begin
     for (int q = 0; q < DRAIN_QUEUES; q++) begin
       logic [DRAIN_QUEUES-1:0] lower;
       lower = DRAIN_QUEUES'((2 ** q) - 1);
       first_masked[q] = masked[q] && !(|(masked & lower));
-      first_eligible[q] = contending[q] && !(|(contending & lower));
+      first_eligible[q] = eligible[q] && !(|(eligible & lower));
     end
     winner = (|masked) ? first_masked : first_eligible;
   end
@@ -167,7 +153,7 @@ module rcm_port_drain
       head_choice[q].response = is_response(channel_of_queue(q));
       head_choice[q].index = DRAIN_W'(q);
     end
-    winner_choice = (|masked) ? first_choice(masked, head_choice) : first_choice(contending, head_choice);
+    winner_choice = (|masked) ? first_choice(masked, head_choice) : first_choice(eligible, head_choice);
   end
 
   assign winner_entry = winner_choice.entry;

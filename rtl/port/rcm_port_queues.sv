@@ -31,7 +31,6 @@ module rcm_port_queues
   output logic [DRAIN_QUEUES-1:0][ENTRY_W-1:0] head_entry,
   output logic [DRAIN_QUEUES-1:0][1:0]        head_slice,
   output logic [DRAIN_QUEUES-1:0][AUX_W-1:0]  head_aux,
-  output logic                                rsp_backlog,
   output logic [AUX_W-1:0]                    rsp_allocated
 );
 
@@ -88,6 +87,11 @@ module rcm_port_queues
   logic                                 refill_useful;
   logic                                 refill_advance;
   logic                                 restart;
+  logic [DRAIN_QUEUES-1:0]              succ_snoop_ok;
+  logic [DRAIN_QUEUES-1:0]              park;
+  logic [DRAIN_QUEUES-1:0]              parked_ready;
+  logic [DRAIN_QUEUES-1:0]              first_parked;
+  logic                                 take;
   logic                                 pick_valid;
   logic [DRAIN_QUEUES-1:0]              pick_queue;
   link_t                                refill;
@@ -176,7 +180,6 @@ module rcm_port_queues
 
   assign queue_valid = queue_valid_q;
   assign head_written = head_written_q & ~head_wait;
-  assign rsp_backlog = succ_valid[RSP_QUEUE];
 
   function automatic logic write_event(input logic [ENTRY_W-1:0] entry);
     return bank_wr_en[entry[7:6]] && bank_wr_addr[entry[7:6]] == entry[5:0];
@@ -497,6 +500,28 @@ module rcm_port_queues
     end
   end
 
+  // parked snoop queues
+  // An H2D Req queue that drains from its successor while another queue
+  // holds the read leaves the read there when its new head still waits for a
+  // GO. Taking it would restart the H2D Rsp queue, whose head would then wait
+  // a cycle that the snoops behind that GO cannot use. The parked queue takes
+  // the read once its head may drain, unless a restart or another queue's
+  // wait for its successor holds the read in that cycle.
+  always_comb begin
+    for (int q = 0; q < DRAIN_QUEUES; q++) begin
+      succ_snoop_ok[q] = rsp_none_kept || reached(rsp_drained, succ[q].aux);
+      park[q] = q < SRC_CTX && !succ_snoop_ok[q] && refill_useful;
+      parked_ready[q] = head_wait[q] && !refill_hit[q] && head_snoop_ok[q];
+    end
+    for (int q = 0; q < DRAIN_QUEUES; q++) begin
+      logic [DRAIN_QUEUES-1:0] lower;
+      lower = DRAIN_QUEUES'((2 ** q) - 1);
+      first_parked[q] = parked_ready[q] && !(|(parked_ready & lower));
+    end
+  end
+
+  assign take = |parked_ready && !restart && !(|(refill_hit & head_wait));
+
   // queue heads
   // A queue drains from its head and successor registers and keeps its third
   // entry in a register too. The link table is read for one queue at a time,
@@ -517,7 +542,7 @@ module rcm_port_queues
   assign refill_useful = |(refill_hit & (head_wait | (succ_valid & ~pair)));
   assign drain_hit = drain_valid ? drain_queue : '0;
   assign refill_advance = |(refill_hit & (head_wait | (succ_valid & ~pair & drain_hit)));
-  assign restart = |(drain_hit & ~single & ~pair & ~refill_hit);
+  assign restart = |(drain_hit & ~single & ~pair & ~refill_hit & ~park);
   assign candidate = queue_valid_q & succ_valid & ~pair;
   assign fresh = ~queue_valid_q & append_three;
 
@@ -564,6 +589,9 @@ module rcm_port_queues
     if (restart) begin
       refill_valid_next = 1'b1;
       refill_queue_next = drain_queue;
+    end else if (take) begin
+      refill_valid_next = 1'b1;
+      refill_queue_next = first_parked;
     end else if (refill_advance) begin
       refill_valid_next = 1'b1;
     end
@@ -593,6 +621,7 @@ module rcm_port_queues
     logic [ENTRY_W-1:0] useful_row;
     logic [ENTRY_W-1:0] drained_row;
     logic [ENTRY_W-1:0] early_row;
+    logic [ENTRY_W-1:0] parked_row;
     logic               drained;
     logic               drained_three;
     logic               waiting_two;
@@ -600,6 +629,7 @@ module rcm_port_queues
     useful_row = '0;
     drained_row = '0;
     early_row = '0;
+    parked_row = '0;
     drained_three = 1'b0;
     waiting_two = 1'b0;
     for (int h = 0; h < 4; h++) begin
@@ -620,6 +650,9 @@ module rcm_port_queues
       if (drain_queue[q]) begin
         drained_row = drained_row | third_now[q].entry;
       end
+      if (first_parked[q]) begin
+        parked_row = parked_row | succ[q].entry;
+      end
       if (!(|fresh) && pick_queue[q]) begin
         early_row = early_row | third_now[q].entry;
       end
@@ -630,6 +663,8 @@ module rcm_port_queues
     other_row_next = read_row;
     if (restart) begin
       other_row_next = drained_row;
+    end else if (take) begin
+      other_row_next = parked_row;
     end else if (refill_useful) begin
       if (drained ? drained_three : waiting_two) begin
         other_row_next = useful_row;
@@ -645,7 +680,7 @@ module rcm_port_queues
     if (!rst_n) begin
       restart_last <= 1'b0;
     end else begin
-      restart_last <= restart;
+      restart_last <= restart || take;
     end
   end
 
@@ -742,12 +777,14 @@ module rcm_port_queues
         succ_next[q] = append_first[q];
         succ_written_next[q] = first_written[q];
         succ_complete_next[q] = first_complete[q];
-      end else if (head_wait[q]) begin
+      end else if (head_wait[q] && refill_hit[q]) begin
         // the successor was loaded when the queue drained
         succ_valid_next[q] = 1'b1;
         succ_written_next[q] = 1'b0;
         succ_complete_next[q] = 1'b0;
         succ_pending_next[q] = 1'b1;
+      end else if (head_wait[q]) begin
+        head_wait_next[q] = 1'b1;
       end
 
       head_next[q].aux = head_next[q].aux & aux_used(q);
@@ -758,7 +795,7 @@ module rcm_port_queues
       // The H2D Rsp queue never drains in the cycle in which an H2D Req queue
       // does, so a head that moves on its own drain is compared with the
       // drained count as it stands. Only the other cases wait for the drain.
-      snoop_from_succ = rsp_none_kept || reached(rsp_drained, succ[q].aux);
+      snoop_from_succ = succ_snoop_ok[q];
       snoop_from_first = rsp_drain_now
         ? rsp_none_drained || reached(rsp_drained_next, append_first[q].aux)
         : rsp_none_kept || reached(rsp_drained, append_first[q].aux);
