@@ -407,14 +407,14 @@ run that tests the case.
        when every snoop head waits for the next GO nothing drains in that
        cycle.
      - serious
-     - The H2D Req heads take no part in the round robin while the H2D Rsp
-       queue holds two or more messages and its head is eligible, so the GOs
-       drain in a row with the read. The arbiter stays a round robin over the
-       queues that contend. The link brings at most 0.943 headers a cycle,
-       so a held snoop waits a bounded time (186 and 282 cycles at worst with
-       three and nine GOs to a snoop offered at a header a cycle). Snoops and
-       GOs are carried at 0.9998 headers a cycle. One gate is added between
-       the heads' eligibility and the round robin.
+     - An H2D Req queue that drains while another queue holds a useful read
+       parks when its new head still waits for a GO, and takes the read once
+       that head is marked, so the GOs keep the read while the snoops wait
+       for them. The drain is a plain round robin, and a snoop whose earlier
+       GOs have drained waits only for its turn. Snoops and GOs are carried
+       at 0.9989 headers a cycle, and a snoop behind a backlog of GOs reaches
+       its slice 0 to 2 cycles after its last earlier GO. No flops are added.
      - ``rcm_port_tb +test=workload`` (snoop and GO stream),
-       ``rcm_top_tb +test=workload`` (port 4), model rcm_pipe,
-       ``runs/rtl_post_freeze_drain_go_first.rst``
+       ``rcm_top_tb +test=workload`` (port 4), ``rcm_top_tb
+       +test=snoop_wait``, model rcm_pipe,
+       ``runs/rtl_post_freeze_snoop_park.rst``

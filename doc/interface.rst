@@ -248,8 +248,9 @@ is a flit every four cycles, one header a cycle. With every slice ready, a
 port of ``rcm_top`` carries the link rate for a uniform mix of channels and
 contexts, for snoops and GOs in equal parts and for any single partition
 queue, with slices from random addresses and CQIDs, at 0.995 to 1.000
-headers a cycle. Only a queue whose
-headers all go to one slice is carried below it, at ``XBAR_REQ_DEPTH`` or
+headers a cycle. An H2D Req whose earlier H2D Rsp have all drained waits
+only for its turn in the drain's round robin, however many GOs follow it.
+Only a queue whose headers all go to one slice is carried below it, at ``XBAR_REQ_DEPTH`` or
 ``XBAR_RSP_DEPTH`` headers per credit loop of its (port, slice). The loop is
 8 cycles plus 2 for each relay stage of ``XBAR_RELAY_STAGES``, so such a
 queue gets 7/12 of a header a cycle over two stages.

@@ -285,17 +285,28 @@ entry, and for that cycle the head is not eligible (``head_wait``). The cycle
 is lost to the drain only when no other queue is eligible in it, so queues
 that drain in turn still give one drain a cycle.
 
+An H2D Req queue parks instead when its new head still waits for a GO and
+another queue holds the read with more than two entries. Its head then waits
+without the read. Taking the read would restart the H2D Rsp queue at its next
+drain, and its head would wait a cycle that the snoops behind that GO could
+not use. Snoops and GOs in equal parts lost one cycle in ten that way. A
+parked queue takes the read in the cycle after its head's snoop mark is set,
+unless a queue restarts in that cycle or the served queue waits for its
+successor, and its head then waits one cycle as after a restart.
+
 The read takes its queue in this order of priority:
 
 1. a queue that drains from its successor while the read is not on it, as
-   above;
-2. the queue that it serves, while that queue holds more than two entries;
-3. an empty queue that takes three or more headers in one append, the
+   above, unless it parks;
+2. the lowest-numbered parked queue whose head is marked, unless the served
+   queue waits for its successor;
+3. the queue that it serves, while that queue holds more than two entries;
+4. an empty queue that takes three or more headers in one append, the
    lowest-numbered first;
-4. the lowest-numbered queue that holds more than two entries, picked one
+5. the lowest-numbered queue that holds more than two entries, picked one
    cycle earlier and dropped if it drains in that cycle.
 
-A queue that the read takes up by rules 3 and 4 already holds its third
+A queue that the read takes up by rules 4 and 5 already holds its third
 entry, and the read starts at it in the next cycle. An empty queue that takes
 three or more headers in one beat is therefore served before its first drain
 when the read is free, and a beat of four headers of one queue leaves at
@@ -341,19 +352,12 @@ request behind the head, while the head waits for its crossbar credit, can see
 the head. It then waits until no H2D Rsp is held or until 256 more are
 drained. This costs time only, and it never depends on a request being taken.
 
-While the H2D Rsp queue holds two or more messages and its head is eligible,
-the H2D Req heads take no part in the round robin, so the GO drains first.
-Without this rule a GO that drains between two snoops takes the table read
-from the snoop's queue, the next GO waits a cycle (``head_wait``), and when
-every snoop head waits for that GO the cycle carries nothing. Snoops and GOs
-in equal parts lost one cycle in eight that way. The second message is
-signalled by the successor's valid register, so the rule adds one gate
-between the heads' eligibility and the round robin. The link brings at most
-0.943 headers a cycle, so a GO queue that drains one a cycle empties and a
-held snoop waits a bounded time. With three to nine GOs to a snoop offered at
-one header a cycle, the worst drain latency was 186 to 282 cycles, and 17 to
-18 cycles at the link rate. Every other queue keeps its place in the round
-robin.
+A snoop whose earlier GOs have all drained takes its turn in the round robin
+like any other head, however many GOs arrive after it. When its queue was
+parked (section Queue heads) its head waits two cycles more, one to take the
+read and one for the read. Snoops and GOs in equal parts are carried at 4.004
+cycles a flit, and a snoop behind a backlog of GOs reached its slice 0 to 2
+cycles after its last earlier GO (``rcm_top_tb +test=snoop_wait``).
 
 Output and credit return
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -386,7 +390,7 @@ With no contention at the drain, the first header of a beat leaves at edge 5
 and the fourth at edge 8. When three or four headers of the beat go to one
 queue while another queue that holds more than two entries keeps the table
 read (section Queue heads), or while their own queue still holds the last
-message of an earlier beat, so that it is not empty at the append and rule 3
+message of an earlier beat, so that it is not empty at the append and rule 4
 does not pick it, the second of them waits one cycle and the last header of
 the beat leaves by edge 9. Two full beats of one queue captured four cycles
 apart leave the second beat at edges 5, 7, 8 and 9. Both meet the bound of 9 cycles at the
