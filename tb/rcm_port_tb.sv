@@ -1474,11 +1474,14 @@ module rcm_port_tb;
     wait_quiet();
 
     // every drain queue restarts and takes headers in its head_wait cycle
+    // Each round runs twice after other random flits. A stale row read by
+    // mistake can hold the right link by chance in one pass.
     link.slice_mode = SLICE_RANDOM;
     for (int ch = 0; ch < NUM_CHANNELS; ch++)
       for (int ctx = 0; ctx < (ch == CH_H2D_RSP ? 1 : SRC_CTX); ctx++)
-        for (int offset = -2; offset <= 0; offset++)
-          restart_append_round(ch, ctx, offset);
+        for (int pass = 0; pass < 2; pass++)
+          for (int offset = -2; offset <= 0; offset++)
+            restart_append_round(ch, ctx, offset);
     model.check_quiescent("after backpressure");
   endtask
 
