@@ -1128,8 +1128,20 @@ module rcm_top_tb;
         wait_cycles(24);
       end
     end
-    foreach (hdr_hold[s, c])
-      hdr_hold[s][c] = 0;
+
+    // Then each flit carries one header while the slices take headers
+    // slowly. The banks stay nearly full and none can take three headers,
+    // which splits the ranks of every beat over the banks while each write
+    // queue takes single headers in consecutive slots.
+    set_ready(10);
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      link[p].headers_per_flit = 1;
+      link[p].flit_period_cycles = 4;
+    end
+    start_all();
+    wait_cycles(200);
+    stop_all();
+    set_ready(100);
     wait_quiet();
     check_quiescent("after bursts");
     $display("class_block: at most %0d lines ahead of their headers", ahead_peak);
