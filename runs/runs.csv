@@ -152,3 +152,9 @@ go_first_port_grt,rcm_port,global route,-176.1,-503079.9,-8.6,6892,,,6891004,M3 
 go_first_port_route,rcm_port,detailed route,-213.3,-674221.8,-15.7,,12175,,6891004,four rounds 88615 37001 33738 12175 in 2 h 51 min on 11 threads; peak 47.5 GB; GDS and hand-off views written; sign-off slack func SS -213.3 on 8265 endpoints and hold FF -17.7; 111 slew misses at SS
 grt_rounds_port_grt,rcm_port,global route,-174.9,-525726.9,-19.8,0,,,6891004,tree of go_first_port_cts; PORT_GRT_ROUNDS 30; overflow 0 after four rip-up rounds (first pass as go_first_port_grt); fast hold -22.1; wire length 1705301 um; 21 min on 4 threads
 grt_rounds_port_route,rcm_port,detailed route,,,,0,1611,,6891004,from grt_rounds_port_grt; four rounds 77368 23823 22453 1611 in 3 h 12 min on 10 threads; peak 44.6 GB; fill final GDS and hand-off views written; no sign-off check on it yet
+park_port_synth,rcm_port,synthesis,,,,,,15428.6,6d4845f,parked snoop queues and the plain round robin; 122017 cells; 16257 flops
+park_port_place,rcm_port,detailed placement,-129.6,-100255.8,11.9,,,18344.9,6d4845f,PORT_THREADS=8; 129569 cells; worst xbar_credit_any into the queue read row (30 levels)
+park_port_cts,rcm_port,clock tree,-150.9,-284460.8,-35.7,,,19595.3,6d4845f,140786 cells; worst data_ready into the line output gate enable (2 levels); fast hold -41.2; setup skew 313.9 ps; 6920 hold buffers
+park_port_grt,rcm_port,global route,-154.5,-420865.5,-39.3,0,,,6d4845f,overflow 0 on the first pass in 2 min 24 s; fast hold -44.5; worst succ into pick_queue (14 levels); wire length 1654016 um
+park_top_grt,rcm_top,global route,-430.2,,-274.6,12021,,,bac73bd,clk group; top of 4_1_cts (603433b netlist on the 6891004 first-pass views); TOP_GRT_ITERATIONS 12; M4 5694 M6 3305 M2 2897; ring hop nets on M4 to M7; stage hop -131.4 ring out -173.7; scan_en bound -2833.5; 1 h 17 min
+park_top_grt_rings_free,rcm_top,global route,-381.7,,-184.2,7150,,,bac73bd,as park_top_grt with TOP_GRT_RING_LAYERS=0; M2 3023 M6 2533 M4 1570; stage hop -168.9 ring out -241.1 ring in -55.5; scan_en bound -2859.7; 1 h 19 min

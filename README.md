@@ -18,19 +18,23 @@ were then mended. The pending-chunk list has 32 slots, since a data header
 that joined a full list in the beat that completed its oldest entry
 overwrote that entry, and the crossbar queues have 7 entries, since a single
 partition queue with random slices was carried at 0.82 to 0.85 headers a
-cycle (db0fd28, runs/rtl_post_freeze_chunk_list_xbar_depth.rst). The drain
-lets the GOs go first while the H2D Rsp queue holds two or more messages,
-since snoops and GOs in equal parts lost one cycle in eight (2b746a5,
-runs/rtl_post_freeze_drain_go_first.rst, review row A16). The partition of
-that RTL is placed (-116.1 ps) and globally routed (-174.9 ps) with rip-up
-rounds to no overflow, and detail-routed in four rounds to 1,611 violations,
-with GDS and hand-off views (runs/rcm_port_grt_rounds.rst). No sign-off
-check has read that route. On the route before it, from the router's first
-pass (overflow 6,892, 12,175 violations), sign-off's slack check reads
--213.3 ps of setup and -17.7 ps of hold on it
-(runs/rcm_port_go_first_route.rst). The top of the crossbar change is placed
-(-62.9 ps) on the views of the earlier partition. The top of this RTL is not
-routed, and neither level is signed off. The layouts described below hold the RTL before
+cycle (db0fd28, runs/rtl_post_freeze_chunk_list_xbar_depth.rst). An H2D Req
+queue whose new head still waits for a GO leaves the queue table's read with
+the queue that holds it, so snoops and GOs in equal parts keep one header a
+cycle while the drain stays a plain round robin, and a snoop takes its turn
+once its earlier GOs have drained (6d4845f,
+runs/rtl_post_freeze_snoop_park.rst, review row A16). The partition of that
+RTL is placed (-129.6 ps), has its tree (-150.9 ps) and is globally routed
+with no overflow on the router's first pass (-154.5 ps, hold -39.3 ps). Its
+detailed route is described in runs/rcm_port_park_route.rst. The partition of
+the RTL before it (6891004, whose drain let the GOs go first) was
+detail-routed to 1,611 violations (runs/rcm_port_grt_rounds.rst), and no
+sign-off check has read that route either. The top of the crossbar change is
+placed (-62.9 ps) on the views of the earlier partition and has its tree on
+the views of the routed partition of 6891004. Its global route ends with
+overflow 12,021 in the crossbar slice 1 group, where two relay columns of
+port 0 stand among the group's queues (runs/rcm_top_slice_congestion.rst).
+The top of this RTL is not routed, and neither level is signed off. The layouts described below hold the RTL before
 db0fd28. Both levels of that RTL are routed, with routing violations left,
 and streamed out. The partition took four rounds of detailed routing to 4,096 violations. Its final database
 now keeps the router's wire patches, and its sign-off run of every check
@@ -75,17 +79,18 @@ only, so every timing figure is an estimate.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| flit every N cycles, partition | <= 4.0 | 4.000 for the uniform mix, the H2D Rsp queue alone and snoops and GOs in equal parts (headers at `hdr_*` over 24,000 cycles, slices from addresses and CQIDs) | `rcm_port_tb +test=workload`, 2b746a5 |
-| flit every N cycles, top | <= 4.0 | 4.015 (the single M2S Req queue of port 0, 0.9962 headers a cycle); H2D Rsp alone 0.9984, the uniform mix 0.9998 and 0.9999, snoops and GOs 0.9998 (headers at the slices over 12,000 cycles); one queue to one slice over two relay stages 0.581 headers a cycle | `rcm_top_tb +test=workload`, 2b746a5 |
-| random-address rate, top | >= 512 Gb/s | 535.6 Gb/s, worst port with every port offered 543 Gb/s (6,000 cycles) | `rcm_top_tb +test=random`, 2b746a5 |
+| flit every N cycles, partition | <= 4.0 | 4.001 for the uniform mix, 4.000 for the H2D Rsp queue alone, 4.004 for snoops and GOs in equal parts (headers at `hdr_*` over 24,000 cycles, slices from addresses and CQIDs) | `rcm_port_tb +test=workload`, 6d4845f |
+| flit every N cycles, top | <= 4.0 | 4.016 (the single M2S Req queue of port 0, 0.9961 headers a cycle); H2D Rsp alone 0.9983, the uniform mix 0.9998 and 0.9998, snoops and GOs 0.9989 (headers at the slices over 12,000 cycles); one queue to one slice over two relay stages 0.581 headers a cycle | `rcm_top_tb +test=workload`, 6d4845f |
+| random-address rate, top | >= 512 Gb/s | 530.1 Gb/s, worst port with every port offered 543 Gb/s (6,000 cycles) | `rcm_top_tb +test=random`, 6d4845f |
+| snoop behind a backlog of GOs, top | its turn in the round robin once its earlier GOs have drained | 0 to 2 cycles after its last earlier GO at a flit every four cycles, 1 cycle at the link rate (bound 16) | `rcm_top_tb +test=snoop_wait`, 6d4845f |
 | crossbar capacity, 3% over the link | 527 Gb/s | 527 Gb/s at depths of 7 (525 Gb/s at 4), with the relay stages | `xbar_queue.py --depths 4,7`, db0fd28 |
 | drain latency without contention | 9 cycles | 9 cycles | `rcm_port_tb +test=latency`, 30d755f |
 | partition cells, planned 52,000 | at most 78,000 | 129,707 with buffers at synthesis, 151,205 after the tree | rcm_port_round3, e394095 |
 | top cells, planned 32,000 | at most 48,000 | 162,867 at synthesis with crossbar queues of 7 entries; 115,165 with queues of 4 and the relay stages | rtl_post_freeze_chunk_list_xbar_depth, 34e2782; rcm_top_relay_place, 10b19e4 |
 | partition starting utilization | 52% | 51.7% with the timing changes of the queue, drain and output units; 52.3% with the queue read of review row A15 and table rows without a hold path (54.4% before that cut); 53.4% with the west pin channels and the earlier RTL | port_timing_drain_place, 96c7834; rtl_queue_read_rows_place, 4b77ea5; rtl_queue_read_split_place, 60363a6; rcm_port_route, 0678e61 |
-| partition WNS, placed | >= -47 ps | -116.1 ps with the GO-first drain; -153.7 ps with the pending-chunk list of 32 slots (families with unchanged RTL moved up to 50 ps); -103.0 ps with the timing changes of the queue, drain and output units; -146.2 ps with the queue read of review row A15 and table rows without a hold path (-141.5 ps before that cut), against -267.9 ps for the RTL before the queue read with the same flow; -206.1 ps with the changes after the freeze and the earlier flow; -247.0 ps with the frozen RTL | go_first_port_place, 6891004; rtl_post_freeze_chunk_list_xbar_depth, 34e2782; port_timing_drain_place, 96c7834; rtl_queue_read_rows_place, 4b77ea5; rtl_queue_read_split_place, 60363a6; rtl_queue_read_base_place, 91e9b49; rtl_post_freeze_place, 1c33e6a; rcm_port_rebuild, 957bb80 |
-| partition WNS after the tree and repair, global route | >= -47 ps | -143.4 ps, -174.9 ps with the GO-first drain and rip-up rounds (-176.1 ps from the first pass); -165.1 ps, -197.9 ps with the pending-chunk list of 32 slots; -129.1 ps, -155.9 ps with the timing changes of the queue, drain and output units and the clock gate delays; -172.6 ps, -196.5 ps with the queue read of review row A15; -257.6 ps, -282.4 ps with the changes after the freeze and the queue buffers removed (-217.1 ps after the tree with the buffers kept); -317.6 ps, -285.4 ps with the frozen RTL | go_first_port_cts, grt_rounds_port_grt and go_first_port_grt, 6891004; rtl_post_freeze_chunk_list_xbar_depth, 34e2782; port_timing_cts and port_timing_grt, e2f698a; rtl_queue_read_rows_cts and rtl_queue_read_rows_grt, 4b77ea5; rcm_port_post_freeze_grt, b66f67f; rtl_post_freeze_cts, 1c33e6a; rcm_port_rebuild, 957bb80 |
-| partition global route overflow | 0 | 0 with the GO-first drain and 30 rip-up rounds (four used); 6,892 (M3 4,306, M5 2,449) from the router's first pass of the same tree; 5,561 (M3 3,068, M5 2,039) with the pending-chunk list of 32 slots; 762 (M3 310, M5 291) with the timing changes of the queue, drain and output units; 5,176 with the queue read of review row A15; 3,117 (M3 1,868, M5 834) with the RTL after the freeze and the queue table's synthesis buffers removed; 1,423 with the frozen RTL; 39,472 before the removal | grt_rounds_port_grt, 6891004; go_first_port_grt, 6891004; rtl_post_freeze_chunk_list_xbar_depth, 34e2782; port_timing_grt, e2f698a; rtl_queue_read_rows_grt, 4b77ea5; rcm_port_post_freeze_grt, b66f67f; rcm_port_queue_buffers_grt, ce9eda1; rcm_port_rebuild, 957bb80 |
+| partition WNS, placed | >= -47 ps | -129.6 ps with the parked snoop queues; -116.1 ps with the GO-first drain; -153.7 ps with the pending-chunk list of 32 slots (families with unchanged RTL moved up to 50 ps); -103.0 ps with the timing changes of the queue, drain and output units; -146.2 ps with the queue read of review row A15 and table rows without a hold path (-141.5 ps before that cut), against -267.9 ps for the RTL before the queue read with the same flow; -206.1 ps with the changes after the freeze and the earlier flow; -247.0 ps with the frozen RTL | park_port_place, 6d4845f; go_first_port_place, 6891004; rtl_post_freeze_chunk_list_xbar_depth, 34e2782; port_timing_drain_place, 96c7834; rtl_queue_read_rows_place, 4b77ea5; rtl_queue_read_split_place, 60363a6; rtl_queue_read_base_place, 91e9b49; rtl_post_freeze_place, 1c33e6a; rcm_port_rebuild, 957bb80 |
+| partition WNS after the tree and repair, global route | >= -47 ps | -150.9 ps, -154.5 ps with the parked snoop queues; -143.4 ps, -174.9 ps with the GO-first drain and rip-up rounds (-176.1 ps from the first pass); -165.1 ps, -197.9 ps with the pending-chunk list of 32 slots; -129.1 ps, -155.9 ps with the timing changes of the queue, drain and output units and the clock gate delays; -172.6 ps, -196.5 ps with the queue read of review row A15; -257.6 ps, -282.4 ps with the changes after the freeze and the queue buffers removed (-217.1 ps after the tree with the buffers kept); -317.6 ps, -285.4 ps with the frozen RTL | park_port_cts and park_port_grt, 6d4845f; go_first_port_cts, grt_rounds_port_grt and go_first_port_grt, 6891004; rtl_post_freeze_chunk_list_xbar_depth, 34e2782; port_timing_cts and port_timing_grt, e2f698a; rtl_queue_read_rows_cts and rtl_queue_read_rows_grt, 4b77ea5; rcm_port_post_freeze_grt, b66f67f; rtl_post_freeze_cts, 1c33e6a; rcm_port_rebuild, 957bb80 |
+| partition global route overflow | 0 | 0 on the first pass with the parked snoop queues; 0 with the GO-first drain and 30 rip-up rounds (four used); 6,892 (M3 4,306, M5 2,449) from the router's first pass of the same tree; 5,561 (M3 3,068, M5 2,039) with the pending-chunk list of 32 slots; 762 (M3 310, M5 291) with the timing changes of the queue, drain and output units; 5,176 with the queue read of review row A15; 3,117 (M3 1,868, M5 834) with the RTL after the freeze and the queue table's synthesis buffers removed; 1,423 with the frozen RTL; 39,472 before the removal | park_port_grt, 6d4845f; grt_rounds_port_grt, 6891004; go_first_port_grt, 6891004; rtl_post_freeze_chunk_list_xbar_depth, 34e2782; port_timing_grt, e2f698a; rtl_queue_read_rows_grt, 4b77ea5; rcm_port_post_freeze_grt, b66f67f; rcm_port_queue_buffers_grt, ce9eda1; rcm_port_rebuild, 957bb80 |
 | partition detailed route | 0 violations | 1,611 violations after four rounds with the GO-first drain from a global route without overflow (77,368 after one), GDS and hand-off views written; 12,175 after four rounds from the router's first pass (88,615 after one), GDS and hand-off views written; none for the current RTL (its first round was stopped at 60% by the out-of-memory killer); 4,096 after four rounds with the RTL after the freeze (83,498 after one), GDS written; 135,640 after two rounds of the round 3 RTL | grt_rounds_port_route, 6891004; go_first_port_route, 6891004; rtl_post_freeze_chunk_list_xbar_depth, 34e2782; rcm_port_post_freeze_route, 776ee1f; rcm_port_detail_route, c2107d3 |
 | partition WNS and hold, routed and extracted | >= -47 ps, >= 0 | sign-off -336.4 ps (refill loop, 10,961 endpoints), hold -56.8 ps SS and -53.8 ps FF, with the RTL after the freeze (estimates, wires shorted) | rcm_port_post_freeze_route, 776ee1f |
 | partition sign-off, every check with `--record` | SIGNOFF PASS | SIGNOFF OPEN: 21 checks pass; drc 113 markers in 7 rules (30,400 V1 enclosure markers and more before the final database kept the router's patches), lvs 361 shorts, routing 4,038 markers, 37 slew misses | rcm_port_final_patches, daf9219 |
@@ -113,7 +118,7 @@ only, so every timing figure is an estimate.
 | channels between partitions | <= 12 um | 11.88 um | rcm_top_placement, d69e32a |
 | scan chains | about 1,000 flops | 1,017 (partition, 16,257 flops at synthesis), 933 (top, 64 chains of its own) | rtl_post_freeze_chunk_list_xbar_depth, 34e2782 |
 | line and branch coverage | >= 90% | 100% and 99.7% (partition), 100% and 99.4% (top) | `signoff run --only coverage` in `make ci`, 36892e0 |
-| mutants caught, all and control | 26 of 30, 14 of 20 | 28 and 20 (partition), 29 and 20 (top) | `signoff run --only mutants` in `make ci`, 36892e0 |
+| mutants caught, all and control | 26 of 30, 14 of 20 | 28 and 19 (partition), 28 and 20 (top) with the benches of 6d4845f; partition 91 and top 29 are caught by the benches of 40a8a32 and 0ea92cd, tried on the tool's mutated netlists, with no new sign-off run | `signoff run --only mutants`, 6d4845f; 28 and 20, 29 and 20 in `make ci` at 36892e0 |
 
 ## Status
 
@@ -192,9 +197,9 @@ Open:
 - the top's wide scan hops: the chains by clock leaf add about 100,000 um of
   wire in the strip
 - clk skew across the hierarchy 280.5 ps against 100 ps (runs/flat_timing.rst)
-- throughput (runs/rtl_post_freeze_drain_go_first.rst): the single M2S Req
-  queue of port 0 is carried at 0.9962 headers a cycle, so the top's
-  `flit_cycles` reads 4.015 against 4.0, and a queue whose headers all go to
+- throughput (runs/rtl_post_freeze_snoop_park.rst): the single M2S Req
+  queue of port 0 is carried at 0.9961 headers a cycle, so the top's
+  `flit_cycles` reads 4.016 against 4.0, and a queue whose headers all go to
   one slice over two relay stages at 7/12 of a header a cycle (review row A2)
 - the routed top of the current RTL (build rf) misses sign-off timing.
   The ring's stage hop takes 983.5 ps of repeated wire against the 833 ps
