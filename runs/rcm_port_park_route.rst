@@ -33,9 +33,35 @@ levels), and at global route the queue successors into the pick register
 rip-up round. Hold after the tree is -35.7 ps at SS and -41.2 ps at FF,
 after 6,920 hold buffers, where the repair stopped on RSZ-0060 as before.
 
+Detailed route
+--------------
+
+Four rounds on 10 threads took 2 h 30 min with a peak of 46.3 GB, and left
+74,411, 22,069, 20,143 and 1,471 violations (77,368, 23,823, 22,453 and
+1,611 at 6891004). The router's report of the last round:
+
+======================  ====  ====  ====  ====  ====  ====  ====  ====  =====
+Rule                    M2    V2    M3    V3    M4    V4    M5    V5    total
+======================  ====  ====  ====  ====  ====  ====  ====  ====  =====
+end-of-line keep-out    666   0     84    0     38    0     6     0     794
+metal spacing           58    0     172   0     13    0     6     0     256
+short                   128   14    78    0     12    0     3     0     235
+end-of-line spacing     105   0     25    0     8     0     1     0     139
+cut spacing             0     0     0     19    0     8     0     1     28
+recheck                 10    0     8     0     1     0     0     0     19
+======================  ====  ====  ====  ====  ====  ====  ====  ====  =====
+
+The metal spacing total includes 7 on M1. The flow's estimate on the
+routed database reads -210.1 ps at SS (TNS -586.3 ns), from the queue
+successors into the pick register over 14 levels, and hold -40.2 ps at SS
+and -40.6 ps at FF. The routed wire is 1,392,797 um. Fill, the final
+database and the GDS are written, and ``make handoff-rcm_port`` writes the
+hand-off views from it.
+
+.. image:: rcm_port_park_route.png
+
 Not run
 -------
 
-The detailed route (``make port-final PORT_THREADS=10``) had not finished at
-this commit. No sign-off check has read this partition, and its hand-off
-views are not written, so the top still uses the views of 6891004.
+No sign-off check has read this partition. The top still uses the
+abstracts of the partition of 6891004, which were not written again.
