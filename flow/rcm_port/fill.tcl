@@ -6,7 +6,7 @@ source flow/common/timing.tcl
 # its own, so that a new fill or report reads the routed database again
 # without routing it again.
 set ::clock_tree_built 1
-read_stage 5_2_route.odb
+read_stage $::env(PORT_FILL_INPUT).odb
 # The kit has no antenna rules, so this confirms only that none is checked.
 check_antennas -report_file $::env(STAGE_REPORTS)/5_2_route_antennas.txt
 

@@ -77,7 +77,21 @@ $(PORT_RESULTS)/5_1_grt.odb: $(PORT_RESULTS)/4_1_cts.odb flow/rcm_port/global_ro
 
 # detailed route, then antennas and fill, then the final database
 $(eval $(call port_stage,5_2_route,5_1_grt,detail_route))
-$(eval $(call port_stage,5_3_fill,5_2_route,fill))
+
+# post-route ECO: routed parasitics from a session of their own, slew and hold
+# repair with the changed nets' wires removed, then the route of those nets
+# (PORT_ECO = 1 puts it between the route and fill)
+PORT_ECO ?= 0
+export PORT_ECO_ROUTE_ROUNDS ?= 8
+$(PORT_RESULTS)/5_2_route.spef: $(PORT_RESULTS)/5_2_route.odb flow/rcm_port/route_spef.tcl
+	$(call port_run,5_2_route_spef,flow/rcm_port/route_spef.tcl)
+
+$(PORT_RESULTS)/5_2_eco_place.odb: $(PORT_RESULTS)/5_2_route.spef
+$(eval $(call port_stage,5_2_eco_place,5_2_route,eco_place))
+$(eval $(call port_stage,5_2_eco,5_2_eco_place,eco_route))
+
+export PORT_FILL_INPUT := $(if $(filter 1,$(PORT_ECO)),5_2_eco,5_2_route)
+$(eval $(call port_stage,5_3_fill,$(PORT_FILL_INPUT),fill))
 $(eval $(call port_stage,6_final,5_3_fill,final))
 
 # The stream-out runs in the flow's own results folder, because the layer
