@@ -32,7 +32,7 @@ parasitics     PASS
 sdc            PASS
 constrained    PASS
 exceptions     PASS
-size           OPEN    105,540 cells without buffers and ties, against 78,000
+size           OPEN    105,542 cells without buffers and ties, against 78,000
 routing        OPEN    1,422 markers in 22 rules: M2 end-of-line keep-out
                        666, M2 end-of-line spacing 105, M3 keep-out 87, M4
                        keep-out 38, V3 cut spacing 19, V2 cut shorts 14, and
