@@ -159,3 +159,5 @@ park_port_grt,rcm_port,global route,-154.5,-420865.5,-39.3,0,,,6d4845f,overflow 
 park_top_grt,rcm_top,global route,-430.2,,-274.6,12021,,,bac73bd,clk group; top of 4_1_cts (603433b netlist on the 6891004 first-pass views); TOP_GRT_ITERATIONS 12; M4 5694 M6 3305 M2 2897; ring hop nets on M4 to M7; stage hop -131.4 ring out -173.7; scan_en bound -2833.5; 1 h 17 min
 park_top_grt_rings_free,rcm_top,global route,-381.7,,-184.2,7150,,,bac73bd,as park_top_grt with TOP_GRT_RING_LAYERS=0; M2 3023 M6 2533 M4 1570; stage hop -168.9 ring out -241.1 ring in -55.5; scan_en bound -2859.7; 1 h 19 min
 park_port_route,rcm_port,detailed route,-210.1,-586250.1,-40.2,,1471,19595.3,6d4845f,from park_port_grt; four rounds 74411 22069 20143 1471 in 2 h 30 min on 10 threads; peak 46.3 GB; fast hold -40.6; eol keep-out 794 spacing 256 shorts 235; fill final GDS and hand-off views written; no sign-off check on it yet
+park_port_signoff,rcm_port,sign-off,-210.1,-589700,-40.6,,1422,19595.3,6d4845f,partial runs --only logic layout timing gatesim and --only decks; hold SS -40.2 TT -34.2; output setup -70.1; 142 traced shorts; 13 deck markers in 92 of 459 windows; 164 slew misses at SS; size open at 105542 cells
+park_port_eco_repair,rcm_port,post-route repair,-200.8,-583400,-13.3,,,19829.5,a55e2be,eco_place on the route of 6d4845f; 124 slew buffers and 2200 delay cells; 27 hold endpoints left; 4602 nets unrouted; its route stopped at 45 GB and not run
