@@ -161,3 +161,6 @@ park_top_grt_rings_free,rcm_top,global route,-381.7,,-184.2,7150,,,bac73bd,as pa
 park_port_route,rcm_port,detailed route,-210.1,-586250.1,-40.2,,1471,19595.3,6d4845f,from park_port_grt; four rounds 74411 22069 20143 1471 in 2 h 30 min on 10 threads; peak 46.3 GB; fast hold -40.6; eol keep-out 794 spacing 256 shorts 235; fill final GDS and hand-off views written; no sign-off check on it yet
 park_port_signoff,rcm_port,sign-off,-210.1,-589700,-40.6,,1422,19595.3,6d4845f,partial runs --only logic layout timing gatesim and --only decks; hold SS -40.2 TT -34.2; output setup -70.1; 142 traced shorts; 13 deck markers in 92 of 459 windows; 164 slew misses at SS; size open at 105542 cells
 park_port_eco_repair,rcm_port,post-route repair,-200.8,-583400,-13.3,,,19829.5,a55e2be,eco_place on the route of 6d4845f; 124 slew buffers and 2200 delay cells; 27 hold endpoints left; 4602 nets unrouted; its route stopped at 45 GB and not run
+relay_columns_v1_place,rcm_top,detailed placement,-1592.9,-321731.5,,,,386862,ed8758b,variant 1 of runs/rcm_top_relay_columns.rst; relay columns out of other slice groups; views of the routed partition of 6d4845f; core reset copy 0 legalized 890 um from its inverter; slice internal -364.1
+relay_columns_v4_place,rcm_top,detailed placement,-550.9,,,,,,ed8758b,variant 4; copies at their ports' inputs and slice groups; copy 1 into a relay register of port 1 to slice 2; slice internal -173.3
+relay_columns_v5_place,rcm_top,detailed placement,-444.2,-135697.2,,18064,,386782,ed8758b,variant 5 (runs/rcm_top_relay_columns.patch); copies mid-die; u_port0/rst_n; first-pass global route overflow 18064 against 7087 for park_top_grt; not kept

@@ -45,6 +45,12 @@ placed (-62.9 ps) on the views of the earlier partition and has its tree on
 the views of the routed partition of 6891004. Its global route ends with
 overflow 12,021 in the crossbar slice 1 group, where two relay columns of
 port 0 stand among the group's queues (runs/rcm_top_slice_congestion.rst).
+Moving those columns out of the group was placed on the views of the routed
+partition of 6d4845f in five variants, none better than -62.9 ps: a
+port's core reset copy feeds both its partition's `rst_n` pin and relay
+registers at the far end of the die, which no single place serves, and the
+first-pass global route at placement rose from 7,087 to 18,064, so the
+change is not kept (runs/rcm_top_relay_columns.rst, with its patch).
 The top of this RTL is not routed, and neither level is signed off. The layouts described below hold the RTL before
 db0fd28. Both levels of that RTL are routed, with routing violations left,
 and streamed out. The partition took four rounds of detailed routing to 4,096 violations. Its final database
@@ -232,8 +238,13 @@ Open:
   is the next step for hold and slew, run with nothing beside it
 - the top's global route: overflow 12,021 over crossbar slice group 1
   (7,150 with the ring's hop nets left to the router), with two relay
-  columns of port 0 inside the group; the move of such columns out of the
-  groups is not yet run (runs/rcm_top_slice_congestion.rst)
+  columns of port 0 inside the group (runs/rcm_top_slice_congestion.rst).
+  Moving the columns out of the group, tried at placement, left the core
+  reset copies with loads 1,000 um apart (-444.2 ps at best) and a
+  first-pass overflow of 18,064 against 7,087, spread over the partitions'
+  rows and not traced (runs/rcm_top_relay_columns.rst). The next step is a
+  reset copy for the relay registers apart from the partition's, an RTL
+  change that needs a review row
 - routing: 4,096 violations left in the partition after four rounds and
   589 in the top after twelve (build rf), so drc (113 markers in the
   partition, 224 in the earlier routed top, unfinished on build rf), lvs
