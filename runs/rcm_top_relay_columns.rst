@@ -46,26 +46,32 @@ Variants
 Results
 -------
 
-==========================  ===============  ==============
-Figure                      park_top_grt     variant 5
-==========================  ===============  ==============
-placed WNS (mode flow)      -62.9 ps         -444.2 ps
-slice internal              -61.2 ps         -173.0 ps
-ring stage hop              -50.5 ps         -51.2 ps
-ring output                 -61.8 ps         -94.0 ps
-global placement overflow   2,143            2,592
-first-pass global route     7,087            18,064
-... over x = 350 to 557 um  6,586            4,678
-... horizontal, vertical    7,054, 33        12,742, 5,322
-==========================  ===============  ==============
+==========================  ==============  ==============  ==============
+Figure                      park_top_grt    reference,      variant 5
+                                            new views
+==========================  ==============  ==============  ==============
+placed WNS (mode flow)      -62.9 ps        -56.8 ps        -444.2 ps
+slice internal              -61.2 ps        -56.3 ps        -173.0 ps
+ring stage hop              -50.5 ps        -50.5 ps        -51.2 ps
+ring output                 -61.8 ps        -56.8 ps        -94.0 ps
+global placement overflow   2,143           2,143           2,592
+first-pass global route     7,087           19,884          18,064
+... over x = 350 to 557 um  6,586           5,554           4,678
+... horizontal, vertical    7,054, 33       13,655, 6,229   12,742, 5,322
+==========================  ==============  ==============  ==============
 
 The first-pass global route is the detail placement stage's estimate (no
-rip-up round), summed from ``reports/congestion.rpt``. In variant 5 the
-overflow over slice group 1 fell by 29%, but the total rose 2.5 times and
-spread over the partitions' rows (y = 0 to 250 um), with vertical overflow
-where the reference had almost none. That spread was not traced; the
-placement and the partition views changed together, so the two causes are
-not separated.
+rip-up round), summed from ``reports/congestion.rpt``. The middle column is
+the flow without any variant, placed on the same new views (build
+``rcm_top_base``): its global placement equals the reference's, and its
+first-pass overflow rises to 19,884 as well, spread over the partitions'
+rows (y = 0 to 250 um) with vertical overflow where the reference had almost
+none. The rise therefore comes with the new views, whose only change in the
+LEF is the obstruction of M1 to M6, now 163.073 um wide on the 163.08 um
+block where it was 162.54 um, so that no track is left along a partition's
+east edge; that cause was not tested. On the same views, variant 5 takes
+the overflow over slice group 1 from 5,554 to 4,678 and the total from
+19,884 to 18,064.
 
 .. image:: rcm_top_relay_columns.png
 
@@ -84,7 +90,11 @@ Findings
 - Global placement leaves tens of cells over the partitions; the
   legalizer's nearest free row can be far from their nets (variant 1).
 
-None of the variants is better than the reference, so the flow keeps the
+- The partition's views of 6d4845f raise the first-pass overflow at the top
+  from 7,087 to 19,884 with the same placement flow.
+
+The relay columns lower the overflow, but every variant that keeps them
+misses timing by 380 ps or more on the core reset, so the flow keeps the
 placement of the reference, and the patch of variant 5 stays in ``runs/``
 for the next trial. No tree, global or detailed route of the top was run on
 any variant.
