@@ -55,23 +55,22 @@ slice internal              -61.2 ps        -56.3 ps        -173.0 ps
 ring stage hop              -50.5 ps        -50.5 ps        -51.2 ps
 ring output                 -61.8 ps        -56.8 ps        -94.0 ps
 global placement overflow   2,143           2,143           2,592
-first-pass global route     7,087           19,884          18,064
-... over x = 350 to 557 um  6,586           5,554           4,678
-... horizontal, vertical    7,054, 33       13,655, 6,229   12,742, 5,322
+first-pass global route     (not kept)      19,884          18,064
+... over x = 350 to 557 um                  5,554           4,678
+... horizontal, vertical                    13,655, 6,229   12,742, 5,322
 ==========================  ==============  ==============  ==============
 
 The first-pass global route is the detail placement stage's estimate (no
-rip-up round), summed from ``reports/congestion.rpt``. The middle column is
-the flow without any variant, placed on the same new views (build
-``rcm_top_base``): its global placement equals the reference's, and its
-first-pass overflow rises to 19,884 as well, spread over the partitions'
-rows (y = 0 to 250 um) with vertical overflow where the reference had almost
-none. The rise therefore comes with the new views, whose only change in the
-LEF is the obstruction of M1 to M6, now 163.073 um wide on the 163.08 um
-block where it was 162.54 um, so that no track is left along a partition's
-east edge; that cause was not tested. On the same views, variant 5 takes
-the overflow over slice group 1 from 5,554 to 4,678 and the total from
-19,884 to 18,064.
+rip-up round), summed from ``reports/congestion.rpt``. The reference's file
+was overwritten by its later global route (12 rip-up rounds: 7,087 in the
+file's sum, 6,586 of it over x = 350 to 557 um, 12,021 in the router's own
+count), so it has no first-pass figure. The middle column is the flow
+without any variant, placed on the same new views (build ``rcm_top_base``):
+its global placement equals the reference's. On those views variant 5 takes
+the first-pass overflow from 19,884 to 18,064, and over slice group 1 from
+5,554 to 4,678. Both spread over the partitions' rows (y = 0 to 250 um);
+trimming the partition's obstructions back to 162.54 um, where the earlier
+views ended them, left the figure at 19,884, so that is not the cause.
 
 .. image:: rcm_top_relay_columns.png
 
@@ -89,9 +88,6 @@ Findings
   review row first.
 - Global placement leaves tens of cells over the partitions; the
   legalizer's nearest free row can be far from their nets (variant 1).
-
-- The partition's views of 6d4845f raise the first-pass overflow at the top
-  from 7,087 to 19,884 with the same placement flow.
 
 The relay columns lower the overflow, but every variant that keeps them
 misses timing by 380 ps or more on the core reset, so the flow keeps the

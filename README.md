@@ -51,8 +51,7 @@ port's core reset copy feeds both its partition's `rst_n` pin and relay
 registers at the far end of the die, which no single place serves, and the
 change is not kept (runs/rcm_top_relay_columns.rst, with its patch). On
 those views the top's first-pass global route at placement reads 19,884
-without the change (7,087 on the earlier views), spread over the
-partitions' rows, and 18,064 with it.
+without the change and 18,064 with it.
 The top of this RTL is not routed, and neither level is signed off. The layouts described below hold the RTL before
 db0fd28. Both levels of that RTL are routed, with routing violations left,
 and streamed out. The partition took four rounds of detailed routing to 4,096 violations. Its final database
@@ -247,10 +246,6 @@ Open:
   it is not kept (runs/rcm_top_relay_columns.rst). The next step is a
   reset copy for the relay registers apart from the partition's, an RTL
   change that needs a review row
-- the partition's views of 6d4845f raise the top's first-pass overflow at
-  placement from 7,087 to 19,884 with the same flow, over the partitions'
-  rows; their LEF obstructs M1 to M6 up to 163.073 um of the 163.08 um
-  block, where the earlier views stopped at 162.54 um. Not traced further
 - routing: 4,096 violations left in the partition after four rounds and
   589 in the top after twelve (build rf), so drc (113 markers in the
   partition, 224 in the earlier routed top, unfinished on build rf), lvs
