@@ -10,8 +10,9 @@ PORT_VIEW_SOURCE=6_final.odb``). Their interface latency is 369.8, 275.6
 and 222.8 ps at the slow, typical and fast corners (346.7, 258.4 and 208.9
 ps for the views of 6891004), and their LEF differs from the earlier one
 only in the width of the obstructions (163.073 against 162.54 um). Each
-variant ran from the floorplan or from global placement in build
-``rcm_top`` with ``TOP_THREADS=8``. The reference is build
+variant ran from the floorplan or from global placement with
+``TOP_THREADS=8``; variant 5's databases are kept as build
+``rcm_top_relay_v5``. The reference is build
 ``park_top_grt``, placed on the views of the placed partition of 34e2782.
 
 Variants
@@ -65,7 +66,8 @@ rip-up round), summed from ``reports/congestion.rpt``. The reference's file
 was overwritten by its later global route (12 rip-up rounds: 7,087 in the
 file's sum, 6,586 of it over x = 350 to 557 um, 12,021 in the router's own
 count), so it has no first-pass figure. The middle column is the flow
-without any variant, placed on the same new views (build ``rcm_top_base``):
+without any variant, placed on the same new views (build ``rcm_top``, from which the
+tree stage was started):
 its global placement equals the reference's. On those views variant 5 takes
 the first-pass overflow from 19,884 to 18,064, and over slice group 1 from
 5,554 to 4,678. Both spread over the partitions' rows (y = 0 to 250 um);

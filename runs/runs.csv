@@ -164,4 +164,4 @@ park_port_eco_repair,rcm_port,post-route repair,-200.8,-583400,-13.3,,,19829.5,a
 relay_columns_v1_place,rcm_top,detailed placement,-1592.9,-321731.5,,,,386862,ed8758b,variant 1 of runs/rcm_top_relay_columns.rst; relay columns out of other slice groups; views of the routed partition of 6d4845f; core reset copy 0 legalized 890 um from its inverter; slice internal -364.1
 relay_columns_v4_place,rcm_top,detailed placement,-550.9,,,,,,ed8758b,variant 4; copies at their ports' inputs and slice groups; copy 1 into a relay register of port 1 to slice 2; slice internal -173.3
 relay_columns_v5_place,rcm_top,detailed placement,-444.2,-135697.2,,18064,,386782,ed8758b,variant 5 (runs/rcm_top_relay_columns.patch); copies mid-die; u_port0/rst_n; first-pass global route overflow 18064 against 19884 for relay_columns_reference_place; not kept
-relay_columns_reference_place,rcm_top,detailed placement,-56.8,-38141.1,,19884,,386879,65d9faf,flow without the relay change on the views of the routed partition of 6d4845f (build rcm_top_base); first-pass global route overflow 19884 (13655 horizontal 6229 vertical)
+relay_columns_reference_place,rcm_top,detailed placement,-56.8,-38141.1,,19884,,386879,65d9faf,flow without the relay change on the views of the routed partition of 6d4845f (build rcm_top); first-pass global route overflow 19884 (13655 horizontal 6229 vertical)
