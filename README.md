@@ -113,7 +113,7 @@ only, so every timing figure is an estimate.
 | partition detailed route | 0 violations | 1,471 violations after four rounds with the parked snoop queues (74,411 after one), GDS and hand-off views written; 1,611 violations after four rounds with the GO-first drain from a global route without overflow (77,368 after one), GDS and hand-off views written; 12,175 after four rounds from the router's first pass (88,615 after one), GDS and hand-off views written; none for the current RTL (its first round was stopped at 60% by the out-of-memory killer); 4,096 after four rounds with the RTL after the freeze (83,498 after one), GDS written; 135,640 after two rounds of the round 3 RTL | park_port_route, 6d4845f; grt_rounds_port_route, 6891004; go_first_port_route, 6891004; rtl_post_freeze_chunk_list_xbar_depth, 34e2782; rcm_port_post_freeze_route, 776ee1f; rcm_port_detail_route, c2107d3 |
 | partition WNS and hold, routed and extracted | >= -47 ps, >= 0 | sign-off -210.1 ps (queue successors into the pick register, 7,291 endpoints), hold -40.2 ps SS and -40.6 ps FF, with the parked snoop queues (partial sign-off runs; post-route ECO repair, not routed: -200.8 ps and -13.3 ps); sign-off -336.4 ps (refill loop, 10,961 endpoints), hold -56.8 ps SS and -53.8 ps FF, with the RTL after the freeze (estimates, wires shorted) | rcm_port_park_signoff, 6d4845f and a55e2be; rcm_port_post_freeze_route, 776ee1f |
 | partition sign-off, every check with `--record` | SIGNOFF PASS | SIGNOFF OPEN: 21 checks pass; drc 113 markers in 7 rules (30,400 V1 enclosure markers and more before the final database kept the router's patches), lvs 361 shorts, routing 4,038 markers, 37 slew misses | rcm_port_final_patches, daf9219 |
-| top WNS, placed (mode flow) | >= -47 ps | -56.8 ps on the views of the routed partition of 6d4845f (slice internal -56.3 ps, ring output -56.8 ps, stage hop -50.5 ps), -444.2 ps at best with the relay columns moved out of the slice groups; -62.9 ps with crossbar queues of 7 entries on the placed partition's views, 78% of the core (slice queue fill -61.2 ps, ring output -61.8 ps, stage hop -50.5 ps); -90.6 ps with the reset copies of review row A14, a ring stage 2 data bit (ring input +251.2 ps, output +16.9 ps); -94.4 ps with A13 alone; -154.6 ps before, `ring_in` to stage 1 | relay_columns_reference_place and relay_columns_v5_place, 65d9faf; rtl_post_freeze_chunk_list_xbar_depth, 34e2782; rcm_top_ring_feeds (build rr), 11822e7; rcm_top_ring_trials (build rg), 2a03a27 and d2f65da; rcm_top_relay_place, 10b19e4 |
+| top WNS, placed (mode flow) | >= -47 ps | -56.8 ps on the views of the routed partition of 6d4845f (slice internal -56.3 ps, ring output -56.8 ps, stage hop -50.5 ps), -444.2 ps at best with the relay columns moved out of the slice groups; -62.9 ps with crossbar queues of 7 entries on the placed partition's views, 78% of the core (slice queue fill -61.2 ps, ring output -61.8 ps, stage hop -50.5 ps); -90.6 ps with the reset copies of review row A14, a ring stage 2 data bit (ring input +251.2 ps, output +16.9 ps); -94.4 ps with A13 alone; -154.6 ps before, `ring_in` to stage 1 | relay_columns_reference_place, 65d9faf; relay_columns_v5_place, ed8758b; rtl_post_freeze_chunk_list_xbar_depth, 34e2782; rcm_top_ring_feeds (build rr), 11822e7; rcm_top_ring_trials (build rg), 2a03a27 and d2f65da; rcm_top_relay_place, 10b19e4 |
 | top WNS after the tree, at global route (mode flow) | >= -47 ps | -403.7 ps, -472.9 ps; hold -172.5 ps, -227.3 ps (top RTL after the freeze, clock gates fed by arrival, views of the routed partition) | rcm_top_gate_feeds, 19b0ff7 |
 | top routed and extracted (mode flow) | >= -47 ps, >= 0, 0 violations | -569.9 ps, hold -200.6 ps, 1,175 violations after four rounds, GDS with the partition merged (views of the routed partition; estimates, wires shorted); the older top on the views with the tree: -523.8 ps, -229.4 ps, 16,755 violations after two rounds | rcm_top_routed_views_route, 8b77ff8; rcm_top_post_freeze_route, 19b0ff7 |
 | top routed and extracted with the ring reset copies (mode flow) | >= -47 ps, >= 0, 0 violations | -447.2 ps, hold -69.2 ps (TNS -24.2 ns), 416 violations after twelve rounds, GDS with the partition merged; equiv and gatesim FAIL on two bits broken in the tree stage | rcm_top_reset_copies_route (ro), 1baf1bb |
