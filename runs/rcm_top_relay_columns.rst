@@ -66,8 +66,7 @@ rip-up round), summed from ``reports/congestion.rpt``. The reference's file
 was overwritten by its later global route (12 rip-up rounds: 7,087 in the
 file's sum, 6,586 of it over x = 350 to 557 um, 12,021 in the router's own
 count), so it has no first-pass figure. The middle column is the flow
-without any variant, placed on the same new views (build ``rcm_top``, from which the
-tree stage was started):
+without any variant, placed on the same new views (build ``rcm_top``):
 its global placement equals the reference's. On those views variant 5 takes
 the first-pass overflow from 19,884 to 18,064, and over slice group 1 from
 5,554 to 4,678. Both spread over the partitions' rows (y = 0 to 250 um);
@@ -90,6 +89,12 @@ Findings
   review row first.
 - Global placement leaves tens of cells over the partitions; the
   legalizer's nearest free row can be far from their nets (variant 1).
+
+The tree stage on build ``rcm_top`` (``make top-cts TOP_THREADS=12``, 47
+minutes) reads -220.6 ps of setup and -136.4 ps of hold in mode flow after
+its repair, with 342.1 ps of clk skew (1,031.2 to 1,373.3 ps); the tree on
+the views of 6891004 read -214.8 ps and -93.7 ps. No global route was run
+on it.
 
 The relay columns lower the overflow, but every variant that keeps them
 misses timing by 380 ps or more on the core reset, so the flow keeps the

@@ -165,3 +165,4 @@ relay_columns_v1_place,rcm_top,detailed placement,-1592.9,-321731.5,,,,386862,ed
 relay_columns_v4_place,rcm_top,detailed placement,-550.9,,,,,,ed8758b,variant 4; copies at their ports' inputs and slice groups; copy 1 into a relay register of port 1 to slice 2; slice internal -173.3
 relay_columns_v5_place,rcm_top,detailed placement,-444.2,-135697.2,,18064,,386782,ed8758b,variant 5 (runs/rcm_top_relay_columns.patch); copies mid-die; u_port0/rst_n; first-pass global route overflow 18064 against 19884 for relay_columns_reference_place; not kept
 relay_columns_reference_place,rcm_top,detailed placement,-56.8,-38141.1,,19884,,386879,65d9faf,flow without the relay change on the views of the routed partition of 6d4845f (build rcm_top); first-pass global route overflow 19884 (13655 horizontal 6229 vertical)
+relay_columns_reference_cts,rcm_top,clock tree,-220.6,-245767.8,-136.4,,,,65d9faf,tree and repair of relay_columns_reference_place (build rcm_top) on the views of the routed partition of 6d4845f; TOP_THREADS 12; clk skew 342.1 ps (1031.2 to 1373.3); flow mode; the earlier tree on the 6891004 views read -214.8 and hold -93.7

@@ -50,7 +50,8 @@ partition of 6d4845f in five variants, none better than -62.9 ps: a
 port's core reset copy feeds both its partition's `rst_n` pin and relay
 registers at the far end of the die, which no single place serves, and the
 change is not kept (runs/rcm_top_relay_columns.rst, with its patch). On
-those views the top places at -56.8 ps without the change, and its
+those views the top places at -56.8 ps without the change (-220.6 ps and
+-136.4 ps of hold after its tree, no global route yet), and its
 first-pass global route at placement reads 19,884 without it and 18,064
 with it.
 The top of this RTL is not routed, and neither level is signed off. The layouts described below hold the RTL before
