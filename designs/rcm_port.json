@@ -65,6 +65,7 @@
       "+test=reenable",
       "+test=backpressure",
       "+test=third_entry",
+      "+test=read_keep",
       "+test=random +seed=7"
     ]
   },

@@ -89,7 +89,8 @@
       "+test=registers",
       "+test=reenable",
       "+test=ring",
-      "+test=snoop_wait"
+      "+test=snoop_wait",
+      "+test=snoop_turn"
     ]
   },
   "spec": "doc/interface.rst",

@@ -408,13 +408,18 @@ run that tests the case.
        cycle.
      - serious
      - An H2D Req queue that drains while another queue holds a useful read
-       parks when its new head still waits for a GO, and takes the read once
-       that head is marked, so the GOs keep the read while the snoops wait
-       for them. The drain is a plain round robin, and a snoop whose earlier
-       GOs have drained waits only for its turn. Snoops and GOs are carried
-       at 0.9989 headers a cycle, and a snoop behind a backlog of GOs reaches
-       its slice 0 to 2 cycles after its last earlier GO. No flops are added.
+       parks when its new head still waits for a GO. A served snoop queue
+       whose head waits for a GO hands the read to the H2D Rsp queue, so the
+       GOs keep the read while the snoops wait for them. Waiting queues take
+       the read in round-robin order, and after four refused cycles ahead of
+       every restart but the H2D Rsp queue's, so a snoop whose earlier GOs
+       have drained waits a bounded time for the read and then only for its
+       turn in a plain round robin. Snoops and GOs are carried at 0.9998
+       headers a cycle, H2D Req, H2D Rsp and M2S Req in equal parts at
+       0.9999, and after a stop of every slice a snoop waits at most 14
+       cycles for its turn. The read's arbiter adds 20 flops.
      - ``rcm_port_tb +test=workload`` (snoop and GO stream),
-       ``rcm_top_tb +test=workload`` (port 4), ``rcm_top_tb
-       +test=snoop_wait``, model rcm_pipe,
-       ``runs/rtl_post_freeze_snoop_park.rst``
+       ``rcm_top_tb +test=workload`` (ports 4 and 5), ``rcm_top_tb
+       +test=snoop_wait``, ``rcm_top_tb +test=snoop_turn``, model rcm_pipe,
+       ``runs/rtl_post_freeze_snoop_park.rst``,
+       ``runs/rtl_post_freeze_snoop_turn.rst``

@@ -246,10 +246,13 @@ Rate
 The link offers a four-header flit every 4.24 cycles (512 Gb/s), and the goal
 is a flit every four cycles, one header a cycle. With every slice ready, a
 port of ``rcm_top`` carries the link rate for a uniform mix of channels and
-contexts, for snoops and GOs in equal parts and for any single partition
-queue, with slices from random addresses and CQIDs, at 0.995 to 1.000
-headers a cycle. An H2D Req whose earlier H2D Rsp have all drained waits
-only for its turn in the drain's round robin, however many GOs follow it.
+contexts, for snoops and GOs in equal parts, for H2D Req, H2D Rsp and M2S
+Req in equal parts and for any single partition queue, with slices from
+random addresses and CQIDs, at 0.995 to 1.000 headers a cycle. Both mixes
+with snoops are carried at 0.9997 headers a cycle or more. An H2D Req whose
+earlier H2D Rsp have all drained waits only for its turn in the drain's round
+robin, however many GOs or other messages follow it, and for at most a few
+cycles to take its queue's table read.
 Only a queue whose headers all go to one slice is carried below it, at ``XBAR_REQ_DEPTH`` or
 ``XBAR_RSP_DEPTH`` headers per credit loop of its (port, slice). The loop is
 8 cycles plus 2 for each relay stage of ``XBAR_RELAY_STAGES``, so such a

@@ -289,24 +289,40 @@ An H2D Req queue parks instead when its new head still waits for a GO and
 another queue holds the read with more than two entries. Its head then waits
 without the read. Taking the read would restart the H2D Rsp queue at its next
 drain, and its head would wait a cycle that the snoops behind that GO could
-not use. Snoops and GOs in equal parts lost one cycle in ten that way. A
-parked queue takes the read in the cycle after its head's snoop mark is set,
-unless a queue restarts in that cycle or the served queue waits for its
-successor, and its head then waits one cycle as after a restart.
+not use. A queue that drains without the read in a cycle in which a waiting
+queue takes it also waits in this way. A waiting queue whose head may drain
+takes the read, and its head then waits one cycle as after a restart.
+Waiting queues take the read in round-robin order. A take normally yields to
+a restart and to a served queue that waits for its successor. Queues that
+drain in turn can restart in every cycle, so after four cycles in which a
+take was refused, takes go ahead of every restart but the H2D Rsp queue's
+until no queue waits. A waiting queue thus takes the read within a bounded
+time, whatever the other queues hold.
+
+When the served queue is an H2D Req queue whose head, or the head that its
+drain brings, waits for a GO, the read turns to the H2D Rsp queue if that
+queue holds more than two entries. The H2D Rsp queue keeps its third entry in
+a register, so the read starts at that entry in the next cycle, and the next
+GO drains without a restart. A snoop queue that kept the read instead would
+hold it while its head waited, the next GO would restart the H2D Rsp queue,
+and nothing could drain in the cycle that its new head waits.
 
 The read takes its queue in this order of priority:
 
-1. a queue that drains from its successor while the read is not on it, as
+1. a waiting queue whose head is marked, the next after the last one taken,
+   when no queue restarts and the served queue does not wait for its
+   successor, or after four refused cycles as above;
+2. a queue that drains from its successor while the read is not on it, as
    above, unless it parks;
-2. the lowest-numbered parked queue whose head is marked, unless the served
-   queue waits for its successor;
-3. the queue that it serves, while that queue holds more than two entries;
-4. an empty queue that takes three or more headers in one append, the
+3. the H2D Rsp queue, while it holds more than two entries and the served
+   queue is an H2D Req queue whose head waits for a GO;
+4. the queue that it serves, while that queue holds more than two entries;
+5. an empty queue that takes three or more headers in one append, the
    lowest-numbered first;
-5. the lowest-numbered queue that holds more than two entries, picked one
+6. the lowest-numbered queue that holds more than two entries, picked one
    cycle earlier and dropped if it drains in that cycle.
 
-A queue that the read takes up by rules 4 and 5 already holds its third
+A queue that the read takes up by rules 3, 5 and 6 already holds its third
 entry, and the read starts at it in the next cycle. An empty queue that takes
 three or more headers in one beat is therefore served before its first drain
 when the read is free, and a beat of four headers of one queue leaves at
@@ -353,11 +369,14 @@ the head. It then waits until no H2D Rsp is held or until 256 more are
 drained. This costs time only, and it never depends on a request being taken.
 
 A snoop whose earlier GOs have all drained takes its turn in the round robin
-like any other head, however many GOs arrive after it. When its queue was
-parked (section Queue heads) its head waits two cycles more, one to take the
-read and one for the read. Snoops and GOs in equal parts are carried at 4.004
-cycles a flit, and a snoop behind a backlog of GOs reached its slice 0 to 2
-cycles after its last earlier GO (``rcm_top_tb +test=snoop_wait``).
+like any other head, however many GOs arrive after it. When its queue waits
+for the table read (section Queue heads) its head first takes the read, within
+a bounded time, and then waits one cycle for it. Snoops and GOs in equal parts
+are carried at 4.000 cycles a flit in the partition. Behind a backlog of GOs a
+snoop reached its slice 0 to 2 cycles after its last earlier GO
+(``rcm_top_tb +test=snoop_wait``), and after a stop of every slice, with every
+queue of the port holding a backlog, it waited at most 14 cycles for its turn
+(``rcm_top_tb +test=snoop_turn``).
 
 Output and credit return
 ~~~~~~~~~~~~~~~~~~~~~~~~

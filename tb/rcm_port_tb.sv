@@ -1491,6 +1491,48 @@ module rcm_port_tb;
   // read wrong waits for the later GOs, which are held. The data rounds
   // cover every context and both data channels, and their lines pass through
   // the whole line store.
+  // One M2S Req queue drains back to back beside an H2D Rsp queue of GOs
+  // that cannot drain, which it can only while it keeps the table read.
+  localparam int READ_KEEP_WINDOW = 2000;
+  localparam real READ_KEEP_LIMIT = 0.7;
+
+  task automatic run_read_keep();
+    real rate;
+    link.slice_mode = SLICE_RANDOM;
+    link.take_period = 1;
+    xbar_delay_min = XBAR_LOOP_DELAY;
+    xbar_delay_max = XBAR_LOOP_DELAY;
+    enable_port();
+    traffic_on = 1;
+    foreach (xbar_hold[s])
+      xbar_hold[s][1] = 1;
+
+    link.channel_weight = '{0, 1, 0, 0, 0};
+    link.start(cycle + 1);
+    wait_cycles(200);
+
+    link.channel_weight = '{0, 0, 0, 1, 0};
+    link.context_count = 1;
+    count_from = cycle + 200;
+    count_until = count_from + READ_KEEP_WINDOW;
+    counted_headers = 0;
+    link.set_window(count_from, count_until);
+    wait_cycles(200 + READ_KEEP_WINDOW);
+    link.stop();
+    foreach (xbar_hold[s])
+      xbar_hold[s][1] = 0;
+    wait_quiet();
+    check_counters();
+    model.check_quiescent("after read_keep");
+
+    rate = real'(counted_headers) / real'(READ_KEEP_WINDOW);
+    $display("read_keep: %0d M2S Req headers in %0d cycles beside held GOs", counted_headers, READ_KEEP_WINDOW);
+    $display("FIGURE read_keep_rate %0.3f", rate);
+    if (rate < READ_KEEP_LIMIT)
+      report($sformatf("read_keep: one M2S Req queue at %0.3f headers a cycle beside held GOs, below %0.3f",
+                       rate, READ_KEEP_LIMIT));
+  endtask
+
   task automatic run_third_entry();
     link.take_period = 1;
     xbar_delay_min = 1;
@@ -1628,6 +1670,7 @@ module rcm_port_tb;
       "backpressure": run_backpressure();
       "random": run_random();
       "third_entry": run_third_entry();
+      "read_keep": run_read_keep();
       default: report($sformatf("unknown run %s", test));
     endcase
     finish_run();

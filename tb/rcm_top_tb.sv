@@ -730,11 +730,17 @@ module rcm_top_tb;
 
   // runs
 
+  // A window of 12,000 cycles ends with a few headers still in the crossbar,
+  // so the limit leaves six headers of the window short.
+  localparam int MIX_PORTS [2] = '{4, 5};
+  localparam real MIX_RATE_LIMIT = 0.9995;
+
   task automatic run_workload();
     real worst = 0.0;
     longint headers [NUM_PORTS];
     int measured [5] = '{0, 7, 2, 5, 4};
-    string stream_name [5] = '{"M2S Req of context 0", "H2D Rsp", "uniform mix", "uniform mix", "H2D Req and H2D Rsp"};
+    string stream_name [5] = '{"M2S Req of context 0", "H2D Rsp", "uniform mix", "H2D Req, H2D Rsp and M2S Req",
+                               "H2D Req and H2D Rsp"};
 
     // The single M2S Req queue gets the eight spare header entries, because
     // ten credits do not cover the link credit loop at a header a cycle.
@@ -799,10 +805,11 @@ module rcm_top_tb;
 
     // Sustained streams of a four-header flit every four cycles. Port 0 has
     // the most relay stages and sends one M2S Req queue, port 7 sends the
-    // H2D Rsp queue, ports 2 and 5 the uniform mix, and port 4 snoops and
-    // GOs in equal parts.
+    // H2D Rsp queue, port 2 the uniform mix, port 4 snoops and GOs in equal
+    // parts, and port 5 H2D Req, H2D Rsp and M2S Req in equal parts.
     traffic_profile(SLICE_RANDOM, 4, 1, 0);
     link[4].channel_weight = '{1, 1, 0, 0, 0};
+    link[5].channel_weight = '{1, 1, 0, 1, 0};
     stream_start(0, STREAM_REQUEST, 0);
     stream_start(7, STREAM_RESPONSE);
     stream_start(2, STREAM_MIX);
@@ -823,6 +830,14 @@ module rcm_top_tb;
       if (flit_cycles > 4.24)
         report($sformatf("workload: port %0d %s at %0.3f cycles a flit, below the link rate of a flit every 4.24 cycles",
                          p, stream_name[i], flit_cycles));
+    end
+
+    // the snoop mixes must be carried at one header a cycle
+    foreach (MIX_PORTS[i]) begin
+      real rate = real'(headers[MIX_PORTS[i]]) / real'(workload_window);
+      $display("FIGURE mix_rate_port%0d %0.4f", MIX_PORTS[i], rate);
+      if (rate < MIX_RATE_LIMIT)
+        report($sformatf("workload: port %0d at %0.4f headers a cycle, below %0.4f", MIX_PORTS[i], rate, MIX_RATE_LIMIT));
     end
 
     // one queue for one slice over two relay stages, measured and not judged
@@ -1691,6 +1706,149 @@ module rcm_top_tb;
     check_counters(0);
   endtask
 
+  // After a slice stop every queue of the port holds a backlog. A snoop whose
+  // earlier GOs and whose predecessor in its own queue have reached their
+  // slices must then wait only for its turn. The wait counts from the latest
+  // of those edges, its own beat and the end of the last stop.
+  localparam int SNOOP_TURN_PORT = 0;
+  localparam int SNOOP_TURN_LIMIT = 64;
+  localparam int SNOOP_TURN_STOPS = 4;
+
+  longint slice_release_edges[$];
+
+  function automatic longint last_release(longint edge_number);
+    longint found = -1;
+    foreach (slice_release_edges[i])
+      if (slice_release_edges[i] <= edge_number && slice_release_edges[i] > found)
+        found = slice_release_edges[i];
+    return found;
+  endfunction
+
+  task automatic snoop_turn_phase(input string rate, input int period_cycles, input int period_flits, output int worst);
+    int p = SNOOP_TURN_PORT;
+    int first_sequence = link[p].next_sequence;
+    longint go_edge = -1;
+    longint ahead_edge = -1;
+    int snoops = 0;
+    int late = 0;
+    int through_stop = 0;
+    string worst_text = "none";
+
+    // one header in eight a snoop, one in eight a GO, the rest M2S Req
+    link[p].channel_weight = '{2, 2, 0, 3, 0};
+    link[p].flit_period_cycles = period_cycles;
+    link[p].flit_period_flits = period_flits;
+    slice_release_edges.delete();
+    stream_start(p, STREAM_MIX);
+
+    for (int stop = 0; stop < SNOOP_TURN_STOPS; stop++) begin
+      wait_cycles(1000 + random.below(2001));
+      foreach (hdr_hold[s, c])
+        hdr_hold[s][c] = 1;
+      wait_cycles(40 + random.below(81));
+      foreach (hdr_hold[s, c])
+        hdr_hold[s][c] = 0;
+      slice_release_edges.push_back(cycle);
+    end
+    wait_cycles(3000);
+    streams_stop();
+    wait_quiet(6000);
+
+    // on this port an id is its sequence number, so ids run in arrival order
+    worst = 0;
+    for (int number = first_sequence; number < link[p].next_sequence; number++) begin
+      int id = (p << 24) | (number & 24'hFF_FFFF);
+      rcm_message m;
+      longint from;
+      longint release_edge;
+      string cause;
+      int waited;
+      if (!message_by_id.exists(id))
+        continue;
+      m = message_by_id[id];
+      if (m.channel == CH_H2D_RSP && m.drain_edge > go_edge)
+        go_edge = m.drain_edge;
+      if (m.channel != CH_H2D_REQ)
+        continue;
+      snoops++;
+      if (m.drain_edge < 0) begin
+        report($sformatf("snoop_turn: %s, snoop id %0h of edge %0d never reached slice %0d", rate, id, m.complete_edge, m.slice));
+        continue;
+      end
+
+      from = m.complete_edge;
+      cause = "its beat";
+      if (go_edge > from) begin
+        from = go_edge;
+        cause = "its last earlier GO";
+      end
+      if (ahead_edge > from) begin
+        from = ahead_edge;
+        cause = "the snoop ahead of it";
+      end
+      release_edge = last_release(m.drain_edge);
+      if (release_edge > from) begin
+        from = release_edge;
+        cause = "the end of a slice stop";
+      end
+      if (release_edge > m.complete_edge)
+        through_stop++;
+      ahead_edge = m.drain_edge;
+
+      waited = int'(m.drain_edge - from);
+      if (waited > SNOOP_TURN_LIMIT)
+        late++;
+      if (waited > worst) begin
+        worst = waited;
+        worst_text = $sformatf("id %0h of edge %0d for slice %0d, %0d cycles from %s at edge %0d to edge %0d",
+                               id, m.complete_edge, m.slice, waited, cause, from, m.drain_edge);
+      end
+    end
+
+    $display("snoop_turn: %s, %0d snoops, %0d held through a slice stop, %0d over %0d cycles, worst %s",
+             rate, snoops, through_stop, late, SNOOP_TURN_LIMIT, worst_text);
+    if (through_stop == 0)
+      report($sformatf("snoop_turn: %s, no snoop was held through a slice stop", rate));
+    if (late > 0)
+      report($sformatf("snoop_turn: %s, %0d snoops waited more than %0d cycles for their turn, worst %s",
+                       rate, late, SNOOP_TURN_LIMIT, worst_text));
+  endtask
+
+  task automatic run_snoop_turn();
+    int p = SNOOP_TURN_PORT;
+    string rate = "flit_4";
+    int worst;
+
+    void'($value$plusargs("rate=%s", rate));
+    watchdog_cycles = cycle + SNOOP_TURN_STOPS * 3120 + 12000;
+
+    // 208 headers and 16 lines, on a snoop queue, a GO queue and four M2S Req queues
+    reg_check(0, port_reg(p, REG_STATUS));
+    for (int ch = 0; ch < NUM_CHANNELS; ch++)
+      for (int ctx = 0; ctx < SRC_CTX; ctx++) begin
+        int credit = 0;
+        if (ctx == 0 && (ch == CH_H2D_REQ || ch == CH_H2D_RSP))
+          credit = 32;
+        if (ctx < 4 && ch == CH_M2S_REQ)
+          credit = 32;
+        if (ctx == 0 && has_line(ch))
+          credit = 8;
+        reg_check(1, port_reg(p, REG_CREDIT + 16 * ch + ctx), credit);
+      end
+    enable_ports(p, p);
+    set_ready(100);
+
+    if (rate == "flit_4")
+      snoop_turn_phase(rate, 4, 1, worst);
+    else if (rate == "link")
+      snoop_turn_phase(rate, 106, 25, worst);
+    else
+      report($sformatf("snoop_turn: unknown rate %s", rate));
+    $display("FIGURE snoop_turn_%s %0d", rate, worst);
+    check_quiescent("after snoop_turn");
+    check_counters(p);
+  endtask
+
   function automatic void finish_run();
     int messages = 0;
     int lines = 0;
@@ -1760,6 +1918,7 @@ module rcm_top_tb;
       "reenable": run_reenable();
       "ring": run_ring();
       "snoop_wait": run_snoop_wait();
+      "snoop_turn": run_snoop_turn();
       default: report($sformatf("unknown run %s", test));
     endcase
     finish_run();

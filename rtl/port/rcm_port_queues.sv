@@ -92,6 +92,11 @@ module rcm_port_queues
   logic [DRAIN_QUEUES-1:0]              parked_ready;
   logic [DRAIN_QUEUES-1:0]              first_parked;
   logic                                 take;
+  logic                                 take_forced;
+  logic [1:0]                           take_refused;
+  logic [DRAIN_QUEUES-1:0]              taken_last;
+  logic [DRAIN_QUEUES-1:0]              parked_after;
+  logic                                 yield;
   logic                                 pick_valid;
   logic [DRAIN_QUEUES-1:0]              pick_queue;
   link_t                                refill;
@@ -504,23 +509,62 @@ module rcm_port_queues
   // An H2D Req queue that drains from its successor while another queue
   // holds the read leaves the read there when its new head still waits for a
   // GO. Taking it would restart the H2D Rsp queue, whose head would then wait
-  // a cycle that the snoops behind that GO cannot use. The parked queue takes
-  // the read once its head may drain, unless a restart or another queue's
-  // wait for its successor holds the read in that cycle.
+  // a cycle that the snoops behind that GO cannot use. A queue that drains
+  // without the read while a parked queue takes it waits in the same way.
   always_comb begin
     for (int q = 0; q < DRAIN_QUEUES; q++) begin
+      logic [DRAIN_QUEUES-1:0] lower;
+      lower = DRAIN_QUEUES'((2 ** q) - 1);
       succ_snoop_ok[q] = rsp_none_kept || reached(rsp_drained, succ[q].aux);
       park[q] = q < SRC_CTX && !succ_snoop_ok[q] && refill_useful;
       parked_ready[q] = head_wait[q] && !refill_hit[q] && head_snoop_ok[q];
+      parked_after[q] = parked_ready[q] && |(taken_last & lower);
     end
     for (int q = 0; q < DRAIN_QUEUES; q++) begin
       logic [DRAIN_QUEUES-1:0] lower;
       lower = DRAIN_QUEUES'((2 ** q) - 1);
-      first_parked[q] = parked_ready[q] && !(|(parked_ready & lower));
+      if (|parked_after) begin
+        first_parked[q] = parked_after[q] && !(|(parked_after & lower));
+      end else begin
+        first_parked[q] = parked_ready[q] && !(|(parked_ready & lower));
+      end
     end
   end
 
-  assign take = |parked_ready && !restart && !(|(refill_hit & head_wait));
+  // A waiting queue takes the read in a cycle without a restart, unless the
+  // served queue waits for its successor. After four cycles refused, takes
+  // go ahead of restarts until no queue waits, because queues that drain in
+  // turn can restart in every cycle. The H2D Rsp queue still restarts first,
+  // since the snoops behind it could not use the cycles that it would wait.
+  assign take = |parked_ready && (take_forced ? !(restart && drain_hit[RSP_QUEUE])
+                                              : !restart && !(|(refill_hit & head_wait)));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      take_refused <= '0;
+      take_forced <= 1'b0;
+      taken_last <= '0;
+    end else begin
+      take_refused <= (|parked_ready && !take) ? take_refused + 2'd1 : 2'd0;
+      take_forced <= |parked_ready && (take_forced || (!take && &take_refused));
+      if (take) begin
+        taken_last <= first_parked;
+      end
+    end
+  end
+
+  // served snoop queue whose head waits for a GO
+  // The read goes back to the H2D Rsp queue, which holds its third entry, so
+  // the next GO drains without a restart.
+  always_comb begin
+    yield = 1'b0;
+    for (int q = 0; q < SRC_CTX; q++) begin
+      if (refill_hit[q] && !head_wait[q] && (drain_hit[q] ? !succ_snoop_ok[q] : !head_snoop_ok[q])) begin
+        yield = 1'b1;
+      end
+    end
+    yield = yield && candidate[RSP_QUEUE] && !drain_hit[RSP_QUEUE];
+  end
 
   // queue heads
   // A queue drains from its head and successor registers and keeps its third
@@ -586,12 +630,15 @@ module rcm_port_queues
   always_comb begin
     refill_valid_next = early_valid;
     refill_queue_next = early_queue;
-    if (restart) begin
-      refill_valid_next = 1'b1;
-      refill_queue_next = drain_queue;
-    end else if (take) begin
+    if (take) begin
       refill_valid_next = 1'b1;
       refill_queue_next = first_parked;
+    end else if (restart) begin
+      refill_valid_next = 1'b1;
+      refill_queue_next = drain_queue;
+    end else if (yield) begin
+      refill_valid_next = 1'b1;
+      refill_queue_next = DRAIN_QUEUES'(1) << RSP_QUEUE;
     end else if (refill_advance) begin
       refill_valid_next = 1'b1;
     end
@@ -661,10 +708,12 @@ module rcm_port_queues
 
     from_ahead_next = 1'b0;
     other_row_next = read_row;
-    if (restart) begin
-      other_row_next = drained_row;
-    end else if (take) begin
+    if (take) begin
       other_row_next = parked_row;
+    end else if (restart) begin
+      other_row_next = drained_row;
+    end else if (yield) begin
+      other_row_next = third_now[RSP_QUEUE].entry;
     end else if (refill_useful) begin
       if (drained ? drained_three : waiting_two) begin
         other_row_next = useful_row;

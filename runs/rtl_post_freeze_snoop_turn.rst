@@ -1,0 +1,120 @@
+Queue unit: waiting queues take the table read within a bounded time
+=====================================================================
+
+The parked snoop queues of 6d4845f (run record "Queue unit: parked snoop
+queues in place of GOs ahead of snoops") left two faults. A parked queue took
+the read only in a cycle without a restart, and queues that drain in turn
+restart in almost every cycle, so a snoop whose earlier GOs had drained could
+wait for as long as other queues kept a backlog. And a parked queue that took
+the read from the H2D Rsp queue kept it after its drain while its next head
+waited for the next GO, so that GO restarted the H2D Rsp queue and nothing
+drained in the cycle that its new head waited.
+
+Tests
+-----
+
+``rcm_top_tb +test=snoop_turn`` gives port 0 32 credits on the snoop and GO
+queues of context 0 and on four M2S Req queues, sends one snoop and one GO in
+eight headers with the rest M2S Req at a flit every four cycles, and stops
+every slice four times for 40 to 120 cycles. It fails when a snoop waits more
+than 64 cycles from the latest of its last earlier GO, the snoop ahead of it,
+its own beat and the end of the last stop. The workload run of ``rcm_top_tb``
+now sends H2D Req, H2D Rsp and M2S Req in equal parts on port 5 in place of
+its second uniform mix, and fails when port 4 (snoops and GOs) or port 5
+carries less than 0.9995 headers a cycle.
+
+================================  ==================  ==================
+Figure                            6d4845f             this change
+================================  ==================  ==================
+``snoop_turn_flit_4``, seeds 1-3  2946, 3143, 2303    14, 15, 15
+``snoop_turn`` at the link rate   114, 58, 59         14, 14, 13
+top port 4, snoops and GOs        0.9989              0.9998
+top port 5, three in equal parts  0.9993              0.9999
+one port, 24,000 cycles, three    0.9985 to 0.9992    0.9998 to 0.9999
+one port, 24,000 cycles, snoop    0.9991 to 0.9992    0.9997 to 0.9998
+partition, snoops and GOs         4.004               4.000
+partition worst drain latency     201                 43
+top ``flit_cycles``               4.014               4.019
+top ``random_gbps``               530.1               535.3
+================================  ==================  ==================
+
+The one-port rows come from a trial run of 24,000 cycles after 2,000 (seeds 1
+to 3), which the bench keeps as a 12,000-cycle check in the workload run. The
+snoop wait at the link rate is not among the registered runs. Port 0's single
+M2S Req queue sets ``flit_cycles`` in both columns.
+
+Cause and fix
+-------------
+
+Every queue that drains without the read while it holds three or more
+entries needs one read before its head may drain again. Parked queues and
+queues that restart compete for the single read, and the old order gave the
+restart every cycle. In 24,000 cycles of a three-way stream in the partition
+bench (seed 1), 22 cycles drained nothing while messages were held. In each
+of the ten of them that were read, a parked snoop queue had taken the read a
+few cycles earlier, drained with it, and kept it with its next head unmarked
+while the H2D Rsp queue restarted:
+
+::
+
+  81849 neSne............ d=1          PARK
+  81850 n.Sne............ d=2          PARK
+  81851 n.Nne............ d=4 RST      PARK
+  81852 n.nnw............ d=-1          PARK
+
+(one character a queue from 0, upper case for the queue that holds the read;
+``S`` served and eligible, ``N`` served with an unmarked head, ``w`` waiting
+for its successor with the read, ``d`` the queue drained.)
+
+Three changes, with no other change to the queue unit or the drain:
+
+- A served H2D Req queue whose head, or the head that its drain brings, waits
+  for a GO hands the read to the H2D Rsp queue when that queue holds more than
+  two entries. The H2D Rsp queue holds its third entry, so its next GO drains
+  with the read.
+- Waiting queues take the read in round-robin order after the last one taken,
+  not lowest-numbered first.
+- After four cycles in which a take was refused, takes go ahead of every
+  restart but the H2D Rsp queue's until no queue waits. A queue that drains
+  without the read in such a cycle waits for it like a parked queue.
+
+Trials that did not stay:
+
+- Takes ahead of every restart from the first cycle: the displaced queues
+  cascaded, and the partition's three-way stream fell to 4.009 cycles a flit.
+- Takes ahead of restarts after one refused cycle, lowest-numbered first:
+  snoops and GOs at 4.05 to 4.07 cycles a flit. The read moved between the
+  snoop queues and the H2D Rsp queue in every cycle, the GOs drained at most
+  every second cycle, and the partner ran out of snoop credits.
+- Forced takes after eight refused cycles that also displaced H2D Rsp
+  restarts: ``snoop_turn`` passed, but snoops and GOs on one port read 0.9971
+  to 0.9990 over three seeds. A displaced H2D Rsp queue waits for the read
+  while every snoop waits for its GOs.
+- The hand-back alone fixed the rates (0.9998) and left ``snoop_turn`` at
+  2,946 cycles.
+
+The read's arbiter adds 20 flops (16,276 in the partition's synthesis against
+16,257). The table read's order of priority in the Glaucodot-RCM plan,
+section Queue heads, review row A16 and the interface specification, section
+Rate, state the new behaviour.
+
+Mutants
+-------
+
+``signoff run --only lock,design,bench,mutants,coverage`` passes on the
+partition with two survivors. Survivor 4 is the one listed in the
+testbench's README. Survivor 104 holds the hand-back condition at 1, so the
+read turns to the H2D Rsp queue whenever nothing else claims it, and every
+workload stream still passes. The new partition run ``read_keep`` holds GOs
+while one M2S Req queue drains and fails with that change made by hand (0.500
+headers a cycle against 0.750). It was not run in a new mutant draw.
+
+Layout
+------
+
+Placed, the partition of this change reads -245.2 ps and a TNS of -778.9 ns,
+against -129.6 ps and -100.3 ns for 6d4845f. Before repair it read -910.9 ps
+at the queue read row against -787.9 ps, and after repair the worst paths
+run from the credit check into the free lists and from the unpacker into the
+line free list, which the change does not touch. This was not traced further
+before the route.
