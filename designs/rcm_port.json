@@ -65,7 +65,6 @@
       "+test=reenable",
       "+test=backpressure",
       "+test=third_entry",
-      "+test=read_keep",
       "+test=random +seed=7"
     ]
   },

@@ -105,9 +105,10 @@ Mutants
 partition with two survivors. Survivor 4 is the one listed in the
 testbench's README. Survivor 104 holds the hand-back condition at 1, so the
 read turns to the H2D Rsp queue whenever nothing else claims it, and every
-workload stream still passes. The new partition run ``read_keep`` holds GOs
-while one M2S Req queue drains and fails with that change made by hand (0.500
-headers a cycle against 0.750). It was not run in a new mutant draw.
+workload stream still passes. A new last phase of ``rcm_port_tb
++test=third_entry`` holds GOs while one M2S Req queue drains and fails with
+that change made by hand (0.500 headers a cycle against 0.750). It was not
+run in a new mutant draw.
 
 Layout
 ------

@@ -1496,14 +1496,12 @@ module rcm_port_tb;
   localparam int READ_KEEP_WINDOW = 2000;
   localparam real READ_KEEP_LIMIT = 0.7;
 
-  task automatic run_read_keep();
+  task automatic read_keep();
     real rate;
     link.slice_mode = SLICE_RANDOM;
     link.take_period = 1;
     xbar_delay_min = XBAR_LOOP_DELAY;
     xbar_delay_max = XBAR_LOOP_DELAY;
-    enable_port();
-    traffic_on = 1;
     foreach (xbar_hold[s])
       xbar_hold[s][1] = 1;
 
@@ -1579,6 +1577,8 @@ module rcm_port_tb;
     wait_quiet();
     check_counters();
     model.check_quiescent("after third_entry");
+
+    read_keep();
   endtask
 
   task automatic run_random();
@@ -1670,7 +1670,6 @@ module rcm_port_tb;
       "backpressure": run_backpressure();
       "random": run_random();
       "third_entry": run_third_entry();
-      "read_keep": run_read_keep();
       default: report($sformatf("unknown run %s", test));
     endcase
     finish_run();

@@ -14,7 +14,7 @@ TB_TOP_RTL := $(call tb_design_files,rcm_top,rtl/rcm_pkg.sv $(wildcard rtl/commo
 
 # runs, with ':' between the plusargs of one run
 TB_PORT_RUNS := test=workload test=latency test=bank_full test=snoop_order test=overrun test=chunks \
-  test=core_reset test=registers test=reenable test=backpressure test=third_entry test=read_keep test=random:seed=7
+  test=core_reset test=registers test=reenable test=backpressure test=third_entry test=random:seed=7
 TB_TOP_RUNS := test=workload test=random test=stalls:seed=3 test=class_block test=overrun test=resets \
   test=reset_min:seed=5 test=registers test=reenable test=ring test=snoop_wait test=snoop_turn
 
