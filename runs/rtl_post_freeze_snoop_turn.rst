@@ -107,8 +107,13 @@ testbench's README. Survivor 104 holds the hand-back condition at 1, so the
 read turns to the H2D Rsp queue whenever nothing else claims it, and every
 workload stream still passes. A new last phase of ``rcm_port_tb
 +test=third_entry`` holds GOs while one M2S Req queue drains and fails with
-that change made by hand (0.500 headers a cycle against 0.750). It was not
-run in a new mutant draw.
+that change made by hand (0.500 headers a cycle against 0.750). The top's
+draw left 92 and 101 in the same condition of port 0. A last phase of
+``rcm_top_tb +test=snoop_turn`` makes the same check on port 0 (0.996 headers
+a cycle, 0.500 with the condition at 1), which should catch 101. Top 92 lets
+a served snoop queue whose marked head does not drain give up the read, and
+no run tells it apart, so it is listed as a survivor in the testbench's
+README. Neither new check was run in a new mutant draw.
 
 Layout
 ------

@@ -1814,6 +1814,39 @@ module rcm_top_tb;
                        rate, late, SNOOP_TURN_LIMIT, worst_text));
   endtask
 
+  // One M2S Req queue drains beside GOs held in the H2D Rsp queue, which it
+  // can do at one header a cycle only while it keeps the table read.
+  localparam int READ_KEEP_WINDOW = 2000;
+  localparam real READ_KEEP_LIMIT = 0.8;
+
+  task automatic read_keep(input int p);
+    longint headers [NUM_PORTS];
+    real rate;
+    foreach (hdr_hold[s, c])
+      hdr_hold[s][c] = c == 1;
+    link[p].channel_weight = '{0, 1, 0, 0, 0};
+    link[p].context_count = 1;
+    link[p].flit_period_cycles = 4;
+    link[p].flit_period_flits = 1;
+    stream_start(p, STREAM_MIX);
+    wait_cycles(200);
+
+    link[p].channel_weight = '{0, 0, 0, 1, 0};
+    measure_window(200, READ_KEEP_WINDOW, headers);
+    streams_stop();
+    foreach (hdr_hold[s, c])
+      hdr_hold[s][c] = 0;
+    wait_quiet(6000);
+    link[p].context_count = SRC_CTX;
+
+    rate = real'(headers[p]) / real'(READ_KEEP_WINDOW);
+    $display("read_keep: port %0d, %0d M2S Req headers in %0d cycles beside held GOs", p, headers[p], READ_KEEP_WINDOW);
+    $display("FIGURE read_keep_rate %0.3f", rate);
+    if (rate < READ_KEEP_LIMIT)
+      report($sformatf("read_keep: port %0d, one M2S Req queue at %0.3f headers a cycle beside held GOs, below %0.3f",
+                       p, rate, READ_KEEP_LIMIT));
+  endtask
+
   task automatic run_snoop_turn();
     int p = SNOOP_TURN_PORT;
     string rate = "flit_4";
@@ -1847,6 +1880,9 @@ module rcm_top_tb;
     $display("FIGURE snoop_turn_%s %0d", rate, worst);
     check_quiescent("after snoop_turn");
     check_counters(p);
+
+    read_keep(p);
+    check_quiescent("after read_keep");
   endtask
 
   function automatic void finish_run();
