@@ -409,7 +409,8 @@ run that tests the case.
      - serious
      - An H2D Req queue that drains while another queue holds a useful read
        parks when its new head still waits for a GO. A served snoop queue
-       whose head waits for a GO hands the read to the H2D Rsp queue, so the
+       whose head or successor waits for a GO hands the read to the H2D Rsp
+       queue, so the
        GOs keep the read while the snoops wait for them. Waiting queues take
        the read in round-robin order, and after four refused cycles ahead of
        every restart but the H2D Rsp queue's, so a snoop whose earlier GOs

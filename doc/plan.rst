@@ -299,9 +299,10 @@ take was refused, takes go ahead of every restart but the H2D Rsp queue's
 until no queue waits. A waiting queue thus takes the read within a bounded
 time, whatever the other queues hold.
 
-When the served queue is an H2D Req queue whose head, or the head that its
-drain brings, waits for a GO, the read turns to the H2D Rsp queue if that
-queue holds more than two entries. The H2D Rsp queue keeps its third entry in
+When the served queue is an H2D Req queue whose head or successor waits for
+a GO, the read turns to the H2D Rsp queue if that queue holds more than two
+entries. The test reads only registers, so the drain's choice does not reach
+the read row through it. The H2D Rsp queue keeps its third entry in
 a register, so the read starts at that entry in the next cycle, and the next
 GO drains without a restart. A snoop queue that kept the read instead would
 hold it while its head waited, the next GO would restart the H2D Rsp queue,
@@ -315,7 +316,7 @@ The read takes its queue in this order of priority:
 2. a queue that drains from its successor while the read is not on it, as
    above, unless it parks;
 3. the H2D Rsp queue, while it holds more than two entries and the served
-   queue is an H2D Req queue whose head waits for a GO;
+   queue is an H2D Req queue whose head or successor waits for a GO;
 4. the queue that it serves, while that queue holds more than two entries;
 5. an empty queue that takes three or more headers in one append, the
    lowest-numbered first;

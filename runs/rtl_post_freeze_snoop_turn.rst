@@ -33,9 +33,9 @@ top port 5, three in equal parts  0.9993              0.9999
 one port, 24,000 cycles, three    0.9985 to 0.9992    0.9998 to 0.9999
 one port, 24,000 cycles, snoop    0.9991 to 0.9992    0.9997 to 0.9998
 partition, snoops and GOs         4.004               4.000
-partition worst drain latency     201                 43
-top ``flit_cycles``               4.014               4.019
-top ``random_gbps``               530.1               535.3
+partition worst drain latency     201                 41
+top ``flit_cycles``               4.014               4.014
+top ``random_gbps``               530.1               529.4
 ================================  ==================  ==================
 
 The one-port rows come from a trial run of 24,000 cycles after 2,000 (seeds 1
@@ -68,10 +68,9 @@ for its successor with the read, ``d`` the queue drained.)
 
 Three changes, with no other change to the queue unit or the drain:
 
-- A served H2D Req queue whose head, or the head that its drain brings, waits
-  for a GO hands the read to the H2D Rsp queue when that queue holds more than
-  two entries. The H2D Rsp queue holds its third entry, so its next GO drains
-  with the read.
+- A served H2D Req queue whose head or successor waits for a GO hands the
+  read to the H2D Rsp queue when that queue holds more than two entries. The
+  H2D Rsp queue holds its third entry, so its next GO drains with the read.
 - Waiting queues take the read in round-robin order after the last one taken,
   not lowest-numbered first.
 - After four cycles in which a take was refused, takes go ahead of every
@@ -101,8 +100,9 @@ Rate, state the new behaviour.
 Mutants
 -------
 
-``signoff run --only lock,design,bench,mutants,coverage`` passes on the
-partition with two survivors. Survivor 4 is the one listed in the
+``signoff run --only lock,design,bench,mutants,coverage`` passed on the
+first form of the change (e63e84a, below) at both levels, with two survivors
+in the partition. Survivor 4 is the one listed in the
 testbench's README. Survivor 104 holds the hand-back condition at 1, so the
 read turns to the H2D Rsp queue whenever nothing else claims it, and every
 workload stream still passes. A new last phase of ``rcm_port_tb
@@ -118,9 +118,15 @@ README. Neither new check was run in a new mutant draw.
 Layout
 ------
 
-Placed, the partition of this change reads -245.2 ps and a TNS of -778.9 ns,
-against -129.6 ps and -100.3 ns for 6d4845f. Before repair it read -910.9 ps
-at the queue read row against -787.9 ps, and after repair the worst paths
-run from the credit check into the free lists and from the unpacker into the
-line free list, which the change does not touch. This was not traced further
-before the route.
+The first form of the hand-back (e63e84a) chose between the head's and the
+successor's marks by the drain of that cycle, and did not yield while the
+H2D Rsp queue drained. Placed, that partition read -245.2 ps and a TNS of
+-778.9 ns, against -129.6 ps and -100.3 ns for 6d4845f, and after its tree
+and a global route without overflow -334.9 ps and hold -73.2 ps (6d4845f:
+-154.5 ps and -39.3 ps). The worst path ran from the drain's priority mask
+into the read row registers (``other_row``, 25 levels), since the hand-back
+sat among the read's choices behind the drain. The present form tests both
+marks from registers. It yields in one more case, a served snoop queue whose
+marked head does not drain while its successor waits, and the stream figures
+above are from this form, with the same rates as the first at every seed
+tried. Its own layout is the next run (runs.csv).

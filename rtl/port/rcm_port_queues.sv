@@ -553,17 +553,18 @@ module rcm_port_queues
     end
   end
 
-  // served snoop queue whose head waits for a GO
+  // served snoop queue whose head or successor waits for a GO
   // The read goes back to the H2D Rsp queue, which holds its third entry, so
-  // the next GO drains without a restart.
+  // the next GO drains without a restart. The test does not wait for this
+  // cycle's drain, which keeps the drain's choice off the read row.
   always_comb begin
     yield = 1'b0;
     for (int q = 0; q < SRC_CTX; q++) begin
-      if (refill_hit[q] && !head_wait[q] && (drain_hit[q] ? !succ_snoop_ok[q] : !head_snoop_ok[q])) begin
+      if (refill_hit[q] && !head_wait[q] && (!head_snoop_ok[q] || !succ_snoop_ok[q])) begin
         yield = 1'b1;
       end
     end
-    yield = yield && candidate[RSP_QUEUE] && !drain_hit[RSP_QUEUE];
+    yield = yield && candidate[RSP_QUEUE];
   end
 
   // queue heads

@@ -106,8 +106,8 @@ only, so every timing figure is an estimate.
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
 | flit every N cycles, partition | <= 4.0 | 4.001 for the uniform mix, 4.000 for the H2D Rsp queue alone, 4.000 for snoops and GOs in equal parts (headers at `hdr_*` over 24,000 cycles, slices from addresses and CQIDs) | `rcm_port_tb +test=workload`, e63e84a |
-| flit every N cycles, top | <= 4.0 | 4.019 (the single M2S Req queue of port 0, 0.9953 headers a cycle); H2D Rsp alone 0.9986, the uniform mix 0.9999, H2D Req, H2D Rsp and M2S Req in equal parts 0.9999, snoops and GOs 0.9998 (headers at the slices over 12,000 cycles); one queue to one slice over two relay stages 0.581 headers a cycle | `rcm_top_tb +test=workload`, e63e84a |
-| random-address rate, top | >= 512 Gb/s | 535.3 Gb/s, worst port with every port offered 543 Gb/s (6,000 cycles) | `rcm_top_tb +test=random`, e63e84a |
+| flit every N cycles, top | <= 4.0 | 4.014 (the single M2S Req queue of port 0, 0.9966 headers a cycle); H2D Rsp alone 0.9986, the uniform mix 0.9998, H2D Req, H2D Rsp and M2S Req in equal parts 0.9999, snoops and GOs 0.9998 (headers at the slices over 12,000 cycles); one queue to one slice over two relay stages 0.581 headers a cycle | `rcm_top_tb +test=workload`, e63e84a |
+| random-address rate, top | >= 512 Gb/s | 529.4 Gb/s, worst port with every port offered 543 Gb/s (6,000 cycles) | `rcm_top_tb +test=random`, e63e84a |
 | snoop behind a backlog of GOs, top | its turn in the round robin once its earlier GOs have drained | 0 to 2 cycles after its last earlier GO at a flit every four cycles, 1 cycle at the link rate (bound 16) | `rcm_top_tb +test=snoop_wait`, e63e84a |
 | snoop after a stop of every slice, top | its turn in the round robin once its earlier GOs and the snoop ahead of it have drained | at most 14 cycles at a flit every four cycles (seed 1), 13 to 15 over seeds 1 to 3 and both rates (bound 64) | `rcm_top_tb +test=snoop_turn`, e63e84a |
 | crossbar capacity, 3% over the link | 527 Gb/s | 527 Gb/s at depths of 7 (525 Gb/s at 4), with the relay stages | `xbar_queue.py --depths 4,7`, db0fd28 |
@@ -225,8 +225,8 @@ Open:
   wire in the strip
 - clk skew across the hierarchy 280.5 ps against 100 ps (runs/flat_timing.rst)
 - throughput (runs/rtl_post_freeze_snoop_turn.rst): the single M2S Req
-  queue of port 0 is carried at 0.9953 headers a cycle, so the top's
-  `flit_cycles` reads 4.019 against 4.0, and a queue whose headers all go to
+  queue of port 0 is carried at 0.9966 headers a cycle, so the top's
+  `flit_cycles` reads 4.014 against 4.0, and a queue whose headers all go to
   one slice over two relay stages at 7/12 of a header a cycle (review row A2)
 - the routed top of the current RTL (build rf) misses sign-off timing.
   The ring's stage hop takes 983.5 ps of repeated wire against the 833 ps
