@@ -168,3 +168,4 @@ relay_columns_reference_place,rcm_top,detailed placement,-56.8,-38141.1,,19884,,
 relay_columns_reference_cts,rcm_top,clock tree,-220.6,-245767.8,-136.4,,,,65d9faf,tree and repair of relay_columns_reference_place (build rcm_top) on the views of the routed partition of 6d4845f; TOP_THREADS 12; clk skew 342.1 ps (1031.2 to 1373.3); flow mode; the earlier tree on the 6891004 views read -214.8 and hold -93.7
 reference_grt_12,rcm_top,global route,,,-170.1,14342,,,e46f4df,relay_columns_reference_cts (build rcm_top) with 12 rip-up rounds on the views of the routed partition of 6d4845f; 8 threads 1 h 9 min; 8690 horizontal over slice group 1 north and the crossbar rows; scan_en bound -2837.1 not timed by sign-off
 snoop_turn_port_place,rcm_port,detailed placement,-245.2,-778901.9,-9.8,,,18503.6,e63e84a,bounded read take; 8 threads; -910.9 before repair at the queue read row (old -787.9); after repair the worst paths run from u_credit.at_least into the bank free lists; 16276 flops
+snoop_turn_port_grt,rcm_port,global route,-334.9,-1362028.0,-73.2,0,,,e63e84a,tree and 30-round global route of snoop_turn_port_place (0 overflow); worst u_drain.priority_mask into u_queues.other_row (25 levels); tree stage -249.6 and hold -70.1; superseded by f6cd078

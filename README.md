@@ -28,9 +28,11 @@ that read now takes it within a bounded time whatever the other queues hold,
 and a served snoop queue whose head waits for a GO hands the read back to the
 H2D Rsp queue, so both mixes with snoops are carried at 0.9998 headers a
 cycle or more and a snoop waits at most 15 cycles for its turn after a stop
-of every slice (e63e84a, runs/rtl_post_freeze_snoop_turn.rst). The partition
-of e63e84a is placed at -245.2 ps and not yet routed, so the layout figures
-that follow are those of 6d4845f. The partition of 6d4845f was placed (-129.6 ps), has its tree (-150.9 ps) and is globally routed
+of every slice (e63e84a and f6cd078, runs/rtl_post_freeze_snoop_turn.rst).
+The partition of e63e84a read -334.9 ps after its tree and global route, worst
+from the drain into the table read's row, and f6cd078 takes that path off the
+drain; its layout is the next run. The layout figures that follow are those
+of 6d4845f. The partition of 6d4845f was placed (-129.6 ps), has its tree (-150.9 ps) and is globally routed
 with no overflow on the router's first pass (-154.5 ps, hold -39.3 ps). Four
 rounds of detailed routing left 1,471 violations (-210.1 ps and -40.2 ps
 hold in the flow's estimate), with GDS and hand-off views
@@ -105,17 +107,17 @@ only, so every timing figure is an estimate.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| flit every N cycles, partition | <= 4.0 | 4.001 for the uniform mix, 4.000 for the H2D Rsp queue alone, 4.000 for snoops and GOs in equal parts (headers at `hdr_*` over 24,000 cycles, slices from addresses and CQIDs) | `rcm_port_tb +test=workload`, e63e84a |
-| flit every N cycles, top | <= 4.0 | 4.014 (the single M2S Req queue of port 0, 0.9966 headers a cycle); H2D Rsp alone 0.9986, the uniform mix 0.9998, H2D Req, H2D Rsp and M2S Req in equal parts 0.9999, snoops and GOs 0.9998 (headers at the slices over 12,000 cycles); one queue to one slice over two relay stages 0.581 headers a cycle | `rcm_top_tb +test=workload`, e63e84a |
-| random-address rate, top | >= 512 Gb/s | 529.4 Gb/s, worst port with every port offered 543 Gb/s (6,000 cycles) | `rcm_top_tb +test=random`, e63e84a |
-| snoop behind a backlog of GOs, top | its turn in the round robin once its earlier GOs have drained | 0 to 2 cycles after its last earlier GO at a flit every four cycles, 1 cycle at the link rate (bound 16) | `rcm_top_tb +test=snoop_wait`, e63e84a |
-| snoop after a stop of every slice, top | its turn in the round robin once its earlier GOs and the snoop ahead of it have drained | at most 14 cycles at a flit every four cycles (seed 1), 13 to 15 over seeds 1 to 3 and both rates (bound 64) | `rcm_top_tb +test=snoop_turn`, e63e84a |
+| flit every N cycles, partition | <= 4.0 | 4.001 for the uniform mix, 4.000 for the H2D Rsp queue alone, 4.000 for snoops and GOs in equal parts (headers at `hdr_*` over 24,000 cycles, slices from addresses and CQIDs) | `rcm_port_tb +test=workload`, f6cd078 |
+| flit every N cycles, top | <= 4.0 | 4.014 (the single M2S Req queue of port 0, 0.9966 headers a cycle); H2D Rsp alone 0.9986, the uniform mix 0.9998, H2D Req, H2D Rsp and M2S Req in equal parts 0.9999, snoops and GOs 0.9998 (headers at the slices over 12,000 cycles); one queue to one slice over two relay stages 0.581 headers a cycle | `rcm_top_tb +test=workload`, f6cd078 |
+| random-address rate, top | >= 512 Gb/s | 529.4 Gb/s, worst port with every port offered 543 Gb/s (6,000 cycles) | `rcm_top_tb +test=random`, f6cd078 |
+| snoop behind a backlog of GOs, top | its turn in the round robin once its earlier GOs have drained | 0 to 2 cycles after its last earlier GO at a flit every four cycles, 1 cycle at the link rate (bound 16) | `rcm_top_tb +test=snoop_wait`, f6cd078 |
+| snoop after a stop of every slice, top | its turn in the round robin once its earlier GOs and the snoop ahead of it have drained | at most 14 cycles at a flit every four cycles (seed 1), 13 to 15 over seeds 1 to 3 and both rates (bound 64) | `rcm_top_tb +test=snoop_turn`, f6cd078 |
 | crossbar capacity, 3% over the link | 527 Gb/s | 527 Gb/s at depths of 7 (525 Gb/s at 4), with the relay stages | `xbar_queue.py --depths 4,7`, db0fd28 |
 | drain latency without contention | 9 cycles | 9 cycles | `rcm_port_tb +test=latency`, 30d755f |
 | partition cells, planned 52,000 | at most 78,000 | 129,707 with buffers at synthesis, 151,205 after the tree | rcm_port_round3, e394095 |
 | top cells, planned 32,000 | at most 48,000 | 162,867 at synthesis with crossbar queues of 7 entries; 115,165 with queues of 4 and the relay stages | rtl_post_freeze_chunk_list_xbar_depth, 34e2782; rcm_top_relay_place, 10b19e4 |
 | partition starting utilization | 52% | 51.7% with the timing changes of the queue, drain and output units; 52.3% with the queue read of review row A15 and table rows without a hold path (54.4% before that cut); 53.4% with the west pin channels and the earlier RTL | port_timing_drain_place, 96c7834; rtl_queue_read_rows_place, 4b77ea5; rtl_queue_read_split_place, 60363a6; rcm_port_route, 0678e61 |
-| partition WNS, placed | >= -47 ps | -245.2 ps with the bounded read take (e63e84a; worst from the credit check into the free lists, TNS -778.9 ns against -100.3 ns); -129.6 ps with the parked snoop queues; -116.1 ps with the GO-first drain; -153.7 ps with the pending-chunk list of 32 slots (families with unchanged RTL moved up to 50 ps); -103.0 ps with the timing changes of the queue, drain and output units; -146.2 ps with the queue read of review row A15 and table rows without a hold path (-141.5 ps before that cut), against -267.9 ps for the RTL before the queue read with the same flow; -206.1 ps with the changes after the freeze and the earlier flow; -247.0 ps with the frozen RTL | park_port_place, 6d4845f; go_first_port_place, 6891004; rtl_post_freeze_chunk_list_xbar_depth, 34e2782; port_timing_drain_place, 96c7834; rtl_queue_read_rows_place, 4b77ea5; rtl_queue_read_split_place, 60363a6; rtl_queue_read_base_place, 91e9b49; rtl_post_freeze_place, 1c33e6a; rcm_port_rebuild, 957bb80 |
+| partition WNS, placed | >= -47 ps | -245.2 ps with the first form of the bounded read take (e63e84a; worst from the credit check into the free lists, TNS -778.9 ns against -100.3 ns; -334.9 ps after its tree and global route, from the drain into the read row); -129.6 ps with the parked snoop queues; -116.1 ps with the GO-first drain; -153.7 ps with the pending-chunk list of 32 slots (families with unchanged RTL moved up to 50 ps); -103.0 ps with the timing changes of the queue, drain and output units; -146.2 ps with the queue read of review row A15 and table rows without a hold path (-141.5 ps before that cut), against -267.9 ps for the RTL before the queue read with the same flow; -206.1 ps with the changes after the freeze and the earlier flow; -247.0 ps with the frozen RTL | park_port_place, 6d4845f; go_first_port_place, 6891004; rtl_post_freeze_chunk_list_xbar_depth, 34e2782; port_timing_drain_place, 96c7834; rtl_queue_read_rows_place, 4b77ea5; rtl_queue_read_split_place, 60363a6; rtl_queue_read_base_place, 91e9b49; rtl_post_freeze_place, 1c33e6a; rcm_port_rebuild, 957bb80 |
 | partition WNS after the tree and repair, global route | >= -47 ps | -150.9 ps, -154.5 ps with the parked snoop queues; -143.4 ps, -174.9 ps with the GO-first drain and rip-up rounds (-176.1 ps from the first pass); -165.1 ps, -197.9 ps with the pending-chunk list of 32 slots; -129.1 ps, -155.9 ps with the timing changes of the queue, drain and output units and the clock gate delays; -172.6 ps, -196.5 ps with the queue read of review row A15; -257.6 ps, -282.4 ps with the changes after the freeze and the queue buffers removed (-217.1 ps after the tree with the buffers kept); -317.6 ps, -285.4 ps with the frozen RTL | park_port_cts and park_port_grt, 6d4845f; go_first_port_cts, grt_rounds_port_grt and go_first_port_grt, 6891004; rtl_post_freeze_chunk_list_xbar_depth, 34e2782; port_timing_cts and port_timing_grt, e2f698a; rtl_queue_read_rows_cts and rtl_queue_read_rows_grt, 4b77ea5; rcm_port_post_freeze_grt, b66f67f; rtl_post_freeze_cts, 1c33e6a; rcm_port_rebuild, 957bb80 |
 | partition global route overflow | 0 | 0 on the first pass with the parked snoop queues; 0 with the GO-first drain and 30 rip-up rounds (four used); 6,892 (M3 4,306, M5 2,449) from the router's first pass of the same tree; 5,561 (M3 3,068, M5 2,039) with the pending-chunk list of 32 slots; 762 (M3 310, M5 291) with the timing changes of the queue, drain and output units; 5,176 with the queue read of review row A15; 3,117 (M3 1,868, M5 834) with the RTL after the freeze and the queue table's synthesis buffers removed; 1,423 with the frozen RTL; 39,472 before the removal | park_port_grt, 6d4845f; grt_rounds_port_grt, 6891004; go_first_port_grt, 6891004; rtl_post_freeze_chunk_list_xbar_depth, 34e2782; port_timing_grt, e2f698a; rtl_queue_read_rows_grt, 4b77ea5; rcm_port_post_freeze_grt, b66f67f; rcm_port_queue_buffers_grt, ce9eda1; rcm_port_rebuild, 957bb80 |
 | partition detailed route | 0 violations | 1,471 violations after four rounds with the parked snoop queues (74,411 after one), GDS and hand-off views written; 1,611 violations after four rounds with the GO-first drain from a global route without overflow (77,368 after one), GDS and hand-off views written; 12,175 after four rounds from the router's first pass (88,615 after one), GDS and hand-off views written; none for the current RTL (its first round was stopped at 60% by the out-of-memory killer); 4,096 after four rounds with the RTL after the freeze (83,498 after one), GDS written; 135,640 after two rounds of the round 3 RTL | park_port_route, 6d4845f; grt_rounds_port_route, 6891004; go_first_port_route, 6891004; rtl_post_freeze_chunk_list_xbar_depth, 34e2782; rcm_port_post_freeze_route, 776ee1f; rcm_port_detail_route, c2107d3 |
