@@ -93,11 +93,25 @@ Findings
 The tree stage on build ``rcm_top`` (``make top-cts TOP_THREADS=12``, 47
 minutes) reads -220.6 ps of setup and -136.4 ps of hold in mode flow after
 its repair, with 342.1 ps of clk skew (1,031.2 to 1,373.3 ps); the tree on
-the views of 6891004 read -214.8 ps and -93.7 ps. No global route was run
-on it.
+the views of 6891004 read -214.8 ps and -93.7 ps. Its global route with 12
+rip-up rounds (``make top-grt TOP_THREADS=8 TOP_GRT_ITERATIONS=12``, 1 h 9
+min) ends at an overflow of 14,342, against 12,021 on the earlier views, on
+the same horizontal layers:
+
+::
+
+  Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+  M2             3632026       1768573           48.69%             5 /  0 / 2726
+  M4             4584743       2603279           56.78%             6 /  0 / 6006
+  M6             3446002       2093326           60.75%             4 /  0 / 5438
+  Total         24820582       10060832           40.53%            17 /  8 / 14342
+
+The congestion map puts most of it north of the partitions at x = 400 to
+525 um, over slice group 1, and along the crossbar rows at y = 60 to 150 um.
+The ring's hop reads -79.6 ps and ``ring_out`` -170.5 ps at this stage.
 
 The relay columns lower the overflow, but every variant that keeps them
 misses timing by 380 ps or more on the core reset, so the flow keeps the
 placement of the reference, and the patch of variant 5 stays in ``runs/``
 for the next trial. No tree, global or detailed route of the top was run on
-any variant.
+any variant, and the reference has no detailed route.
