@@ -250,7 +250,9 @@ Open:
   is the next step for hold and slew, run with nothing beside it
 - the top's global route: overflow 12,021 over crossbar slice group 1
   (7,150 with the ring's hop nets left to the router), with two relay
-  columns of port 0 inside the group (runs/rcm_top_slice_congestion.rst).
+  columns of port 0 inside the group (runs/rcm_top_slice_congestion.rst),
+  and 14,342 with 12 rip-up rounds on the views of the routed partition of
+  6d4845f (runs/rcm_top_relay_columns.rst).
   Moving the columns out of the group, tried at placement, lowers the
   first-pass overflow (18,064 against 19,884 on the same views) but left
   the core reset copies with loads 1,000 um apart (-444.2 ps at best), so
