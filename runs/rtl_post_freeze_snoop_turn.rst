@@ -113,7 +113,8 @@ draw left 92 and 101 in the same condition of port 0. A last phase of
 a cycle, 0.500 with the condition at 1), which should catch 101. Top 92 lets
 a served snoop queue whose marked head does not drain give up the read, and
 no run tells it apart, so it is listed as a survivor in the testbench's
-README. Neither new check was run in a new mutant draw.
+README. On f6cd078 the draws of both levels (``make ci``) leave only the
+survivors that the testbench's README lists, partition 4 and top 10.
 
 Layout
 ------
