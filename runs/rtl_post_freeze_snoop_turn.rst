@@ -121,13 +121,48 @@ Layout
 
 The first form of the hand-back (e63e84a) chose between the head's and the
 successor's marks by the drain of that cycle, and did not yield while the
-H2D Rsp queue drained. Placed, that partition read -245.2 ps and a TNS of
--778.9 ns, against -129.6 ps and -100.3 ns for 6d4845f, and after its tree
-and a global route without overflow -334.9 ps and hold -73.2 ps (6d4845f:
--154.5 ps and -39.3 ps). The worst path ran from the drain's priority mask
-into the read row registers (``other_row``, 25 levels), since the hand-back
-sat among the read's choices behind the drain. The present form tests both
-marks from registers. It yields in one more case, a served snoop queue whose
-marked head does not drain while its successor waits, and the stream figures
-above are from this form, with the same rates as the first at every seed
-tried. Its own layout is the next run (runs.csv).
+H2D Rsp queue drained. Its partition placed at -245.2 ps and read -334.9 ps
+after its tree and global route, worst from the drain's priority mask into
+the read row registers (``other_row``, 25 levels), since the hand-back sat
+among the read's choices behind the drain. The present form (f6cd078) tests
+both marks from registers. It also yields for a served snoop queue whose
+marked head does not drain while its successor waits. The stream figures
+above are from this form, and they equal those of the first at every seed
+tried.
+
+The partition of f6cd078 was built from synthesis (``make port-grt
+PORT_THREADS=12``, 1 h).
+
+=========================  ==============  ==============  ==============
+Stage                      6d4845f         e63e84a         f6cd078
+=========================  ==============  ==============  ==============
+placed WNS, TNS            -129.6, -100.3  -245.2, -778.9  -150.2, -406.6
+tree WNS, hold (FF)        -150.9, -35.7   -249.6, -70.1   -169.4, -37.2
+global route WNS, hold     -154.5, -39.3   -334.9, -73.2   -228.5, -76.7
+global route overflow      0, first pass   0               0, 7 rounds
+flops                      16,257          16,276          16,276
+=========================  ==============  ==============  ==============
+
+(ps and ns, slow corner for setup, fast for hold, flow estimates.)
+
+At global route the read row is no longer the worst path. The accept path
+is, from the credit check (``u_credit.at_least``) through the accept fanout
+into the line list and the bank write queues:
+
+::
+
+  -228.5 17 u_credit.at_least[47]$_SDFF_PN1_/QN u_line_list.list_entry[225]$_DFF_P_/D
+  -225.1 26 u_credit.at_least[47]$_SDFF_PN1_/QN g_bank[1].u_write_queue.g_slot[3].held_msg[76]$_DFF_P_/D
+
+Its launch clock arrives at 545.4 ps and its capture clock at 474.9 ps, so
+the tree costs it 70 ps, and the accept fanout runs through five BUFx2 of
+ten loads each. The change does not touch this logic, and on 6d4845f this
+path was not the worst, so it moved with the placement. It was not traced
+further.
+
+.. image:: rcm_port_snoop_turn_congestion.png
+
+The partition of f6cd078 has no detailed route. At -228.5 ps the timing is
+not near its goal, and the route needs the machine alone for about 2.5 hours,
+which did not fit before this record was written. Sign-off has not read
+either layout of this change.

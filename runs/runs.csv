@@ -169,3 +169,6 @@ relay_columns_reference_cts,rcm_top,clock tree,-220.6,-245767.8,-136.4,,,,65d9fa
 reference_grt_12,rcm_top,global route,,,-170.1,14342,,,e46f4df,relay_columns_reference_cts (build rcm_top) with 12 rip-up rounds on the views of the routed partition of 6d4845f; 8 threads 1 h 9 min; 8690 horizontal over slice group 1 north and the crossbar rows; scan_en bound -2837.1 not timed by sign-off
 snoop_turn_port_place,rcm_port,detailed placement,-245.2,-778901.9,-9.8,,,18503.6,e63e84a,bounded read take; 8 threads; -910.9 before repair at the queue read row (old -787.9); after repair the worst paths run from u_credit.at_least into the bank free lists; 16276 flops
 snoop_turn_port_grt,rcm_port,global route,-334.9,-1362028.0,-73.2,0,,,e63e84a,tree and 30-round global route of snoop_turn_port_place (0 overflow); worst u_drain.priority_mask into u_queues.other_row (25 levels); tree stage -249.6 and hold -70.1; superseded by f6cd078
+snoop_turn_f6_port_place,rcm_port,detailed placement,-150.2,-406618.7,-7.2,,,18373.0,f6cd078,hand-back from registers; 12 threads; worst u_drain.xbar_credit_any into u_queues.other_entry_row (27 levels)
+snoop_turn_f6_port_cts,rcm_port,clock tree,-169.4,-592697.3,-37.2,,,,f6cd078,tree and repair of snoop_turn_f6_port_place
+snoop_turn_f6_port_grt,rcm_port,global route,-228.5,-875667.9,-76.7,0,,19619.4,f6cd078,0 after 7 rip-up rounds; worst u_credit.at_least into u_line_list.list_entry (17 levels) with launch clock 545.4 ps against capture 474.9 ps; M3 62.7% M2 56.7%; not detail-routed (runs/rcm_port_snoop_turn_congestion.png)
