@@ -162,7 +162,9 @@ further.
 
 .. image:: rcm_port_snoop_turn_congestion.png
 
-The partition of f6cd078 has no detailed route. At -228.5 ps the timing is
-not near its goal, and the route needs the machine alone for about 2.5 hours,
-which did not fit before this record was written. Sign-off has not read
-either layout of this change.
+The partition of f6cd078 has no detailed route. A route on 14 threads
+(``make port-final PORT_THREADS=14``) left 76,346 violations after its first
+round in 22 min 41 s (peak 46.7 GB, with 2 GB in swap). Its second round was
+still running after 37 minutes and was stopped, since the four rounds would
+not end within the time left for this record. Sign-off has not read either
+layout of this change.

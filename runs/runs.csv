@@ -172,3 +172,4 @@ snoop_turn_port_grt,rcm_port,global route,-334.9,-1362028.0,-73.2,0,,,e63e84a,tr
 snoop_turn_f6_port_place,rcm_port,detailed placement,-150.2,-406618.7,-7.2,,,18373.0,f6cd078,hand-back from registers; 12 threads; worst u_drain.xbar_credit_any into u_queues.other_entry_row (27 levels)
 snoop_turn_f6_port_cts,rcm_port,clock tree,-169.4,-592697.3,-37.2,,,,f6cd078,tree and repair of snoop_turn_f6_port_place
 snoop_turn_f6_port_grt,rcm_port,global route,-228.5,-875667.9,-76.7,0,,19619.4,f6cd078,0 after 7 rip-up rounds; worst u_credit.at_least into u_line_list.list_entry (17 levels) with launch clock 545.4 ps against capture 474.9 ps; M3 62.7% M2 56.7%; not detail-routed (runs/rcm_port_snoop_turn_congestion.png)
+snoop_turn_f6_port_route,rcm_port,detailed route,,,,,76346,,f6cd078,from snoop_turn_f6_port_grt; 14 threads; first round 22 min 41 s peak 46.7 GB; stopped 37 min into the second round for lack of time
