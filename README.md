@@ -122,7 +122,7 @@ only, so every timing figure is an estimate.
 | partition WNS, placed | >= -47 ps | -150.2 ps with the bounded read take (f6cd078, accept path from the credit check into the free lists and write queues); -245.2 ps with its first form of the bounded read take (e63e84a; worst from the credit check into the free lists, TNS -778.9 ns against -100.3 ns; -334.9 ps after its tree and global route, from the drain into the read row); -129.6 ps with the parked snoop queues; -116.1 ps with the GO-first drain; -153.7 ps with the pending-chunk list of 32 slots (families with unchanged RTL moved up to 50 ps); -103.0 ps with the timing changes of the queue, drain and output units; -146.2 ps with the queue read of review row A15 and table rows without a hold path (-141.5 ps before that cut), against -267.9 ps for the RTL before the queue read with the same flow; -206.1 ps with the changes after the freeze and the earlier flow; -247.0 ps with the frozen RTL | park_port_place, 6d4845f; go_first_port_place, 6891004; rtl_post_freeze_chunk_list_xbar_depth, 34e2782; port_timing_drain_place, 96c7834; rtl_queue_read_rows_place, 4b77ea5; rtl_queue_read_split_place, 60363a6; rtl_queue_read_base_place, 91e9b49; rtl_post_freeze_place, 1c33e6a; rcm_port_rebuild, 957bb80 |
 | partition WNS after the tree and repair, global route | >= -47 ps | -169.4 ps, -228.5 ps (hold -37.2 and -76.7 ps) with the bounded read take (f6cd078), worst from the credit check into the line list and write queues with 70 ps of clock skew against it; -150.9 ps, -154.5 ps with the parked snoop queues; -143.4 ps, -174.9 ps with the GO-first drain and rip-up rounds (-176.1 ps from the first pass); -165.1 ps, -197.9 ps with the pending-chunk list of 32 slots; -129.1 ps, -155.9 ps with the timing changes of the queue, drain and output units and the clock gate delays; -172.6 ps, -196.5 ps with the queue read of review row A15; -257.6 ps, -282.4 ps with the changes after the freeze and the queue buffers removed (-217.1 ps after the tree with the buffers kept); -317.6 ps, -285.4 ps with the frozen RTL | park_port_cts and park_port_grt, 6d4845f; go_first_port_cts, grt_rounds_port_grt and go_first_port_grt, 6891004; rtl_post_freeze_chunk_list_xbar_depth, 34e2782; port_timing_cts and port_timing_grt, e2f698a; rtl_queue_read_rows_cts and rtl_queue_read_rows_grt, 4b77ea5; rcm_port_post_freeze_grt, b66f67f; rtl_post_freeze_cts, 1c33e6a; rcm_port_rebuild, 957bb80 |
 | partition global route overflow | 0 | 0 after 7 rip-up rounds with the bounded read take (f6cd078); 0 on the first pass with the parked snoop queues; 0 with the GO-first drain and 30 rip-up rounds (four used); 6,892 (M3 4,306, M5 2,449) from the router's first pass of the same tree; 5,561 (M3 3,068, M5 2,039) with the pending-chunk list of 32 slots; 762 (M3 310, M5 291) with the timing changes of the queue, drain and output units; 5,176 with the queue read of review row A15; 3,117 (M3 1,868, M5 834) with the RTL after the freeze and the queue table's synthesis buffers removed; 1,423 with the frozen RTL; 39,472 before the removal | park_port_grt, 6d4845f; grt_rounds_port_grt, 6891004; go_first_port_grt, 6891004; rtl_post_freeze_chunk_list_xbar_depth, 34e2782; port_timing_grt, e2f698a; rtl_queue_read_rows_grt, 4b77ea5; rcm_port_post_freeze_grt, b66f67f; rcm_port_queue_buffers_grt, ce9eda1; rcm_port_rebuild, 957bb80 |
-| partition detailed route | 0 violations | f6cd078: 76,346 after the first round, stopped in the second;  1,471 violations after four rounds with the parked snoop queues (74,411 after one), GDS and hand-off views written; 1,611 violations after four rounds with the GO-first drain from a global route without overflow (77,368 after one), GDS and hand-off views written; 12,175 after four rounds from the router's first pass (88,615 after one), GDS and hand-off views written; none for the current RTL (its first round was stopped at 60% by the out-of-memory killer); 4,096 after four rounds with the RTL after the freeze (83,498 after one), GDS written; 135,640 after two rounds of the round 3 RTL | park_port_route, 6d4845f; grt_rounds_port_route, 6891004; go_first_port_route, 6891004; rtl_post_freeze_chunk_list_xbar_depth, 34e2782; rcm_port_post_freeze_route, 776ee1f; rcm_port_detail_route, c2107d3 |
+| partition detailed route | 0 violations | f6cd078: 76,346 after the first round, stopped in the second; 1,471 violations after four rounds with the parked snoop queues (74,411 after one), GDS and hand-off views written; 1,611 violations after four rounds with the GO-first drain from a global route without overflow (77,368 after one), GDS and hand-off views written; 12,175 after four rounds from the router's first pass (88,615 after one), GDS and hand-off views written; none for the current RTL (its first round was stopped at 60% by the out-of-memory killer); 4,096 after four rounds with the RTL after the freeze (83,498 after one), GDS written; 135,640 after two rounds of the round 3 RTL | park_port_route, 6d4845f; grt_rounds_port_route, 6891004; go_first_port_route, 6891004; rtl_post_freeze_chunk_list_xbar_depth, 34e2782; rcm_port_post_freeze_route, 776ee1f; rcm_port_detail_route, c2107d3 |
 | partition WNS and hold, routed and extracted | >= -47 ps, >= 0 | sign-off -210.1 ps (queue successors into the pick register, 7,291 endpoints), hold -40.2 ps SS and -40.6 ps FF, with the parked snoop queues (partial sign-off runs; post-route ECO repair, not routed: -200.8 ps and -13.3 ps); sign-off -336.4 ps (refill loop, 10,961 endpoints), hold -56.8 ps SS and -53.8 ps FF, with the RTL after the freeze (estimates, wires shorted) | rcm_port_park_signoff, 6d4845f and a55e2be; rcm_port_post_freeze_route, 776ee1f |
 | partition sign-off, every check with `--record` | SIGNOFF PASS | SIGNOFF OPEN: 21 checks pass; drc 113 markers in 7 rules (30,400 V1 enclosure markers and more before the final database kept the router's patches), lvs 361 shorts, routing 4,038 markers, 37 slew misses | rcm_port_final_patches, daf9219 |
 | top WNS, placed (mode flow) | >= -47 ps | -56.8 ps on the views of the routed partition of 6d4845f (slice internal -56.3 ps, ring output -56.8 ps, stage hop -50.5 ps), -444.2 ps at best with the relay columns moved out of the slice groups; -62.9 ps with crossbar queues of 7 entries on the placed partition's views, 78% of the core (slice queue fill -61.2 ps, ring output -61.8 ps, stage hop -50.5 ps); -90.6 ps with the reset copies of review row A14, a ring stage 2 data bit (ring input +251.2 ps, output +16.9 ps); -94.4 ps with A13 alone; -154.6 ps before, `ring_in` to stage 1 | relay_columns_reference_place, 65d9faf; relay_columns_v5_place, ed8758b; rtl_post_freeze_chunk_list_xbar_depth, 34e2782; rcm_top_ring_feeds (build rr), 11822e7; rcm_top_ring_trials (build rg), 2a03a27 and d2f65da; rcm_top_relay_place, 10b19e4 |
@@ -243,7 +243,7 @@ Open:
   repair on the routed extraction) took its own timing from -368.1 to
   -288.7 ps and hold from -63.7 to -45.6 ps, but its route was stopped in
   its first round (runs/rcm_top_stitch_fix_route.rst)
-- the current partition, routed in four rounds from a global route without
+- the partition of 6d4845f, routed in four rounds from a global route without
   overflow (1,471 router violations): sign-off reads -210.1 ps of setup on
   the queue successors into the pick register (7,291 endpoints), -40.6 ps
   of hold, 1,422 routing markers, 142 traced shorts, 13 deck markers and
