@@ -232,7 +232,8 @@ Open:
   queue of port 0 is carried at 0.9966 headers a cycle, so the top's
   `flit_cycles` reads 4.014 against 4.0, and a queue whose headers all go to
   one slice over two relay stages at 7/12 of a header a cycle (review row A2)
-- the routed top of the current RTL (build rf) misses sign-off timing.
+- the routed top of an earlier RTL (build rf, before the mends of the chunk
+  list, the crossbar depths and the drain) misses sign-off timing.
   The ring's stage hop takes 983.5 ps of repeated wire against the 833 ps
   period of `ring_clk` (-66.3 ps estimated at global route, -368.2 ps
   signed off), so two ring stages do not span the die (review row A13).
