@@ -5,9 +5,9 @@ The architecture plan was reviewed against the requirements by working
 concrete cases through it, and each fault shown is listed here with its
 failing case. Findings R1 to R13 come from that review and S1 to S4 from the
 second review of the plan. A1 to A16 are the later changes to the
-architecture, each with the case worked through it. The fix is the one now in
-the Glaucodot-RCM plan, and the last column names the bench run, model or flow
-run that tests the case.
+architecture, each with the case worked through it. The fix is the one that
+the Glaucodot-RCM plan states, and the last column names the bench run, model
+or flow run that tests the case.
 
 .. list-table::
    :header-rows: 1
@@ -35,8 +35,8 @@ run that tests the case.
      - Credits return on registered pulses, every crossing of the strip is
        registered at both ends, and queues and arbiters are placed by the
        track count.
-     - ``runs/rcm_top_placement.rst`` (worst crossbar path at the slow
-       corner)
+     - run record "rcm_top placement at 943 ps" (worst crossbar path at the
+       slow corner)
    * - R3
      - An H2D Rsp or H2D Data routed by the hash of an address that it does not
        carry reaches a slice that never issued the request, which then never
@@ -99,7 +99,7 @@ run that tests the case.
      - Two columns of four on each side, the outer one flush and the inner one
        3 um in behind a placement blockage, with the outer pins escaping on M5
        and M6.
-     - floorplan check, ``runs/rcm_port_placement.rst`` (global route
+     - floorplan check, run record "rcm_port placement at 943 ps" (global route
        overflow)
    * - R10
      - The fourth header of a beat drains at edge 8, or 9 when its queue
@@ -107,7 +107,7 @@ run that tests the case.
        at edge 10 or later, beyond the 9-cycle latency.
      - serious
      - The 9-cycle latency is held at the partition's drain outputs, and the
-       crossbar's latency, 3 to 5 cycles by (port, slice) since A11, is stated
+       crossbar's latency, 3 to 5 cycles by (port, slice) (A11), is stated
        separately.
      - ``rcm_port_tb +test=latency``
    * - R11
@@ -116,22 +116,22 @@ run that tests the case.
      - minor
      - Stage 1 at mid-width and stage 2 next to the east edge, with budgets
        counted from the mean clock arrival.
-     - ``runs/rcm_top_placement.rst`` (``ring_out_`` timing)
+     - run record "rcm_top placement at 943 ps" (``ring_out_`` timing)
    * - R12
      - B0 cannot change the clock tree, so the slice 2 and 3 lane registers
        must already meet 55% at their east-edge pin places.
      - serious
      - Those registers sit next to the north-east corner, and the A0 flow also
        times them against their B0 pin places at 55%.
-     - ``runs/rcm_top_placement.rst`` (B0 pin places at 55%),
-       ``runs/rcm_top_b0.rst``
+     - run record "rcm_top placement at 943 ps" (B0 pin places at 55%),
+       run record "rcm_top B0 pin places at 55%"
    * - R13
      - The flops of the plan take about 2,850 um2 as scan flops, which leaves
        less than a NAND2 for each other cell within the 4,700 um2 estimate.
      - minor
-     - A core of about 16,900 um2 (106 x 160 um), redone from the first
-       synthesis.
-     - ``runs/rcm_port_synthesis.rst``
+     - The core is sized from the synthesis and not from the estimate, at
+       162.0 x 263.52 um (A8).
+     - run record "rcm_port synthesis at SRC_CTX 4"
    * - S1
      - A snoop whose queue head is eligible leaves the drain arbiter before an
        earlier GO of the same port that waits for its crossbar credit, and it
@@ -181,22 +181,24 @@ run that tests the case.
      - The header lanes take a ready latency of two. ``hdr<s>_ready[c]`` is
        registered, a lane is loaded only with a class that was ready two
        cycles before its presentation, and every presented lane transfers, so
-       no lane ever holds a header. A lane for each class was rejected,
+       no lane ever holds a header. A lane for each class is not used,
        because it would limit a slice to one header of a class a cycle against
        up to 1.89 headers a cycle at the link rate.
      - ``rcm_top_tb +test=class_block``, ``rcm_top_tb +test=stalls``
    * - A2
      - Crossbar pipeline: the transport register and the three credit return
        stages make a credit's round trip 8 cycles, so four credits carry at
-       most 0.5 headers a cycle from one input to one (slice, class).
+       most 0.5 headers a cycle from one input to one (slice, class). One
+       queue drains in order, so a single queue with random slices is carried
+       at 0.82 to 0.85 headers a cycle with four credits.
      - serious
-     - One queue drains in order, so a single queue with random slices was
-       carried at 0.82 to 0.85 headers a cycle. ``XBAR_REQ_DEPTH`` and
-       ``XBAR_RSP_DEPTH`` are now 7, which carries it at 0.995 to 0.999. A
-       queue whose headers all go to one slice over two relay stages is
-       still carried at 7/12 of a header a cycle, and it stays open.
+     - ``XBAR_REQ_DEPTH`` and ``XBAR_RSP_DEPTH`` are 7, which carries such a
+       queue at 0.995 to 0.999 headers a cycle. A queue whose headers all go
+       to one slice over two relay stages is carried at 7/12 of a header a
+       cycle, and it stays open.
      - ``rcm_top_tb +test=workload`` (single-queue and one-slice streams),
-       queue model, ``runs/rtl_post_freeze_chunk_list_xbar_depth.rst``
+       queue model, run record "Pending-chunk list of 32 slots and crossbar
+       queues of seven entries"
    * - A3
      - Snoop count: with H2D Rsp in a queue for each context, a later GO of
        another context can drain first, and the drained count then lets the
@@ -213,7 +215,7 @@ run that tests the case.
      - In the partition, the head's mark is kept once set, and a request is
        also eligible when no H2D Rsp is held. In the crossbar every
        request-queue entry compares its count in every cycle and clears its
-       wait for good once the count is reached, so the 4-bit difference never
+       wait for good once the count is reached, so the 5-bit difference never
        wraps.
      - ``rcm_port_tb +test=backpressure``, ``rcm_top_tb +test=class_block``
    * - A5
@@ -228,8 +230,10 @@ run that tests the case.
      - Pending lines: a sender that lets more data-carrying headers owe chunks
        than the pending list holds would overrun the list.
      - minor
-     - The list holds 16 headers, and a 17th is dropped, counted as malformed,
-       takes no credit and is owed no chunks.
+     - At most 16 data-carrying headers may owe chunks, and a 17th is dropped,
+       counted as malformed, takes no credit and is owed no chunks. The
+       list's storage has 32 slots, because a beat's headers join it one edge
+       before the completing chunk removes the oldest.
      - ``rcm_port_tb +test=chunks``, ``rcm_top_tb +test=overrun``
    * - A7
      - Parity groups in the slice arbiter: each slice has one pick a cycle
@@ -243,8 +247,7 @@ run that tests the case.
        one round-robin order a class. The queue model gives a capacity of
        525 Gb/s a port at depths of four and ``SRC_CTX`` = 4, against
        510 Gb/s with the parity groups, so the link's 512 Gb/s is carried.
-       At the depths of 7 that A2 led to, it gives 527 Gb/s, the 3%
-       margin.
+       At depths of 7 (A2) it gives 527 Gb/s, the 3% margin.
      - queue model with ``--arbiter parity`` and ``--arbiter any``,
        ``rcm_top_tb +test=random``
    * - A8
@@ -253,42 +256,45 @@ run that tests the case.
        against the estimate of 26,000 cells and 4,700 um2, so the partition
        no longer fits the 106 x 160 um first cut.
      - serious
-     - ``SRC_CTX`` set to 4, within the accepted 4 to 12, which halves the
-       drain queues, credit counters and bundler counts. The reset credits
-       become 16 on channels 2 and 4 and 10 on the others (128 lines, 248
-       headers), and the floorplan is redone from the new synthesis. It only
-       partly helps. At 4 the partition still has 133,277 cells and 15,587
-       flops, because most of the storage does not depend on the contexts,
-       and it is open. With fewer drain queues the crossbar's capacity at
-       depths of four also falls from 519 to 510 Gb/s a port in the queue
-       model (see A7). Every run of both benches passes at 4 and at 8.
-     - ``runs/rcm_port_synthesis.rst``, ``runs/rcm_port_placement.rst``,
-       every ``rcm_port_tb`` and ``rcm_top_tb`` run at ``SRC_CTX`` = 4
+     - ``SRC_CTX`` is 4, within the accepted 4 to 12, which halves the drain
+       queues, credit counters and bundler counts. The reset credits are 16
+       on channels 2 and 4 and 10 on the others (128 lines, 248 headers), and
+       the floorplan is sized from the synthesis at 4. This helps only in
+       part, because most of the storage does not depend on the contexts. At
+       4 the partition has 133,277 cells and 15,587 flops, and the size stays
+       open. With fewer drain queues the capacity of the parity arbiter of A7
+       at depths of four is 510 Gb/s a port in the queue model, against
+       519 Gb/s at 8. Every run of both benches passes at 4 and at 8.
+     - run record "rcm_port synthesis at SRC_CTX 4", run record "rcm_port
+       placement at 943 ps", every ``rcm_port_tb`` and ``rcm_top_tb`` run at
+       ``SRC_CTX`` = 4
    * - A9
      - Placed at 943 ps, the partition misses by 788 ps. The queue refill
        reads the link table and then the written marks, two dependent reads
        of 256 rows in one cycle, and ``rst_n`` and ``data_ready`` each fan out
        to thousands of flops within the cycle.
      - serious
-     - The refill row index is copied for each group of 32 rows, the line
-       output queue is a ring so that ``data_ready`` reaches only enables and
-       pointers, and the core reset passes one more register stage inside the
-       partition before the units behind the input register. The ports enter
-       and leave reset on the same edges, the minimum reset length of 16
-       cycles keeps a margin of two, and no latency changes. The miss falls
-       to 547 ps and stays open: the refill loop needs the table read to end
-       in a register, which costs a third head register a queue or halves the
-       drain rate of one queue.
-     - ``runs/rcm_port_placement2.rst``, every ``rcm_port_tb`` and
-       ``rcm_top_tb`` run, ``rcm_top_tb +test=reset_min``
+     - The line output queue is a ring, so that ``data_ready`` reaches only
+       enables and pointers, and the core reset passes one more register
+       stage inside the partition before the units behind the input
+       register. The ports enter and leave reset on the same edges, the
+       minimum reset length of 16 cycles keeps a margin of two, and no
+       latency changes. With these changes and a copy of the refill row for
+       each group of 32 rows the miss is 547 ps. The refill loop needs the
+       table read to end in a register, which A15 does with a third entry
+       register a queue.
+     - run record "rcm_port placement after the refill, output and reset
+       changes", every ``rcm_port_tb`` and ``rcm_top_tb`` run, ``rcm_top_tb
+       +test=reset_min``
    * - A10
-     - Placed at 943 ps with the floorplan of ``runs/rcm_port_route.rst``, the
-       partition misses by 450 ps on the write queue clock gate enables, the
-       queue refill and the bundler's free count. A queue that drains from
-       its successor while the link table serves another queue must then wait
-       for the table, and a beat of three or four headers of one queue behind
-       more than two messages of another queue has its last header leave at
-       edge 9, the end of the 9-cycle latency.
+     - Placed at 943 ps with the floorplan of run record "rcm_port global route
+       with the macros at the ends", the partition misses by 450 ps on the
+       write queue clock gate enables, the queue refill and the bundler's free
+       count. A queue that drains from its successor while the link table
+       serves another queue must then wait for the table, and a beat of three
+       or four headers of one queue behind more than two messages of another
+       queue has its last header leave at edge 9, the end of the 9-cycle
+       latency.
      - moderate
      - Gate enables, the drain's flush and the bundler's free count come from
        registers, headers join their queue one edge after acceptance, and the
@@ -296,12 +302,13 @@ run that tests the case.
        stays within 9 cycles with no cycle to spare, and a freed credit
        reaches ``crd_field`` at D+2 or D+3 of its drain D.
      - every ``rcm_port_tb`` and ``rcm_top_tb`` run, ``rcm_port_tb
-       +test=latency`` (``head_wait_latency``), ``runs/rcm_port_route.rst``
+       +test=latency`` (``head_wait_latency``), run record "rcm_port global
+       route with the macros at the ends"
    * - A11
      - Placed with the round 3 partition views, the top misses by 673.8 ps at
        global route on a bare transfer from the transport register of input 0
-       to a request-queue entry of slice 3
-       (``u_xbar/u_input0/write_msg[103]`` to
+       to a request-queue entry of slice 3 (``u_xbar/u_input0/write_msg[103]``
+       to
        ``u_xbar/u_slice3/gen_port[0].u_request_queue/gen_entry[0].msg_q[103]``),
        1,256 um apart, while one cycle covers about 500 to 600 um. The credit
        returns of the far pairs cross the same distances.
@@ -310,13 +317,14 @@ run that tests the case.
        slice) pairs more than 500 um apart in the detailed placement, two of
        them on the 4 pairs more than 1,000 um apart, 19 stages and 2,204 flops
        in all. The crossbar takes 3 to 5 cycles by pair and keeps the order
-       of each pair. The credit term of the core reset becomes 5 cycles within
-       the same 16. At depths of four the queue model still gives a capacity
-       of 525 Gb/s, so the depths stay. The timing gain is not yet measured,
-       because the top has not been placed again with the stages.
+       of each pair. The credit term of the core reset is 5 cycles within
+       the same 16. With the stages the queue model gives a capacity of
+       525 Gb/s at depths of four and 527 Gb/s at depths of 7. Placed with
+       the stages (commit 10b19e4), the worst crossbar transfer meets with
+       121.4 ps and the worst credit return with 463.3 ps.
      - ``rcm_top_tb +test=workload`` (latency by pair), every ``rcm_top_tb``
-       run, queue model with ``--relay placed``, a new top placement (not yet
-       run)
+       run, queue model with ``--relay placed``, run record "rcm_top
+       placement with the crossbar relay stages"
    * - A12
      - After the top's clock tree, the core reset copy of slice 2 reaches
        the slice's credit registers through 1,264 ps of buffered wire and
@@ -333,8 +341,8 @@ run that tests the case.
        reset, and in the extra cycle at the start ``ready_q`` is already
        clear, so nothing is popped or lost. The ports enter and leave reset
        on the same edges, and the minimum length of 16 cycles still holds.
-     - every ``rcm_top_tb`` run, ``rcm_top_tb +test=resets``,
-       ``rcm_top_tb +test=reset_min``, ``runs/rtl_post_freeze_top.rst``
+     - every ``rcm_top_tb`` run, ``rcm_top_tb +test=resets``, ``rcm_top_tb
+       +test=reset_min``, run record "rcm_top RTL changes after the freeze"
    * - A13
      - On the die of the RTL freeze (1,402.7 um wide) the ring's three hops
        span 1,390 um. With stage 1 at mid-width, the routed top misses by
@@ -354,8 +362,8 @@ run that tests the case.
        give the hop nets the clock nets' layers. The 512
        data flops of stage 2 are clocked in every cycle, at the cost of
        their clock power.
-     - ``runs/rcm_top_ring_trials.rst`` (build rg: placed -94.4 ps, but
-       456 ps of ``ring_clk`` skew after the tree, still open), every
+     - run record "rcm_top ring trials at global route" (build rg: placed -94.4
+       ps, but 456 ps of ``ring_clk`` skew after the tree, still open), every
        ``rcm_top_tb`` run (the ``ring_out_data`` hold check)
    * - A14
      - With the stages 1,100 um apart, the one ring reset copy next to the
@@ -370,8 +378,8 @@ run that tests the case.
        with taps that land them on stage 2's arrival. At global route the
        stages stay within about 25 ps, and the stage hop still misses by
        -65.5 ps in its repeated wire (build rs), which is open.
-     - ``runs/rcm_top_ring_feeds.rst`` (build rr), ``rcm_top_tb +test=ring``
-       and the reset runs
+     - run record "rcm_top ring reset copies and ring_clk feeds" (build rr),
+       ``rcm_top_tb +test=ring`` and the reset runs
    * - A15
      - Placed at 943 ps with the flow of run record "rcm_port congestion at
        global route", the partition misses by 267.9 ps, and every worst
@@ -389,17 +397,17 @@ run that tests the case.
        row register loaded from the drain's choice, by a select registered
        with it. The successor loads from its own queue's third entry. A
        queue that restarts reads its new third entry in its ``head_wait``
-       cycle, so the wait stays where it was. Every cycle at the queue
-       unit's outputs is as before, so no latency or throughput changes.
+       cycle, so it waits one cycle as under A10, and no latency or
+       throughput changes.
        Each queue keeps only the stored bits that the drain reads, which
        brings the partition to 15,996 flops. The table rows load without a
        hold path, since a row's clock gate opens only for a write to it,
        which takes 875 um2 and brings the starting utilization from 54.4%
-       to 52.3%. Placed, the partition misses by 146.2 ps (-267.9 ps
-       before). Open: the read (-146.2 ps) still spans the whole table.
+       to 52.3%. Placed, the partition misses by 146.2 ps on the read, which
+       spans the whole table, and this stays open.
      - every ``rcm_port_tb`` and ``rcm_top_tb`` run (``rcm_port_tb
        +test=third_entry``, ``rcm_top_tb +test=stalls``), ``make
-       check-floorplan``, ``runs/rtl_post_freeze_queue_read.rst``
+       check-floorplan``, run record "rcm_port queue read after the RTL freeze"
    * - A16
      - Snoops and GOs of one port in equal parts are carried at 0.88 headers a
        cycle. A snoop drains and takes the table read, the GO after it
@@ -419,8 +427,8 @@ run that tests the case.
        headers a cycle, H2D Req, H2D Rsp and M2S Req in equal parts at
        0.9999, and after a stop of every slice a snoop waits at most 14
        cycles for its turn. The read's arbiter adds 20 flops.
-     - ``rcm_port_tb +test=workload`` (snoop and GO stream),
-       ``rcm_top_tb +test=workload`` (ports 4 and 5), ``rcm_top_tb
-       +test=snoop_wait``, ``rcm_top_tb +test=snoop_turn``, model rcm_pipe,
-       ``runs/rtl_post_freeze_snoop_park.rst``,
-       ``runs/rtl_post_freeze_snoop_turn.rst``
+     - ``rcm_port_tb +test=workload`` (snoop and GO stream), ``rcm_top_tb
+       +test=workload`` (ports 4 and 5), ``rcm_top_tb +test=snoop_wait``,
+       ``rcm_top_tb +test=snoop_turn``, model rcm_pipe, run record "Queue unit:
+       parked snoop queues in place of GOs ahead of snoops", run record "Queue
+       unit: waiting queues take the table read within a bounded time"

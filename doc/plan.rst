@@ -86,9 +86,9 @@ and 4 get 128 / (2 x 4) = 16 credits a context, and channels 0, 1 and 3 share
 the remaining 128 header entries at 10 a context (128 / 12, rounded down), so
 248 headers are advertised in all and eight entries are left over.
 
-``SRC_CTX`` was planned at 8 and set to 4 after the first synthesis of the
-partition, which gave 157,018 cells at 8 (Glaucodot-RCM design review, A8).
-It sets the number of drain queues, credit counters and bundler counts.
+``SRC_CTX`` is 4 to keep the partition's size down (Glaucodot-RCM design
+review, A8). It sets the number of drain queues, credit counters and bundler
+counts.
 Values from 4 to 12 need no other change to the design, but fewer contexts
 lower the crossbar's capacity (see Queue sizing).
 
@@ -129,10 +129,14 @@ Chunk assignment
 
 Data-carrying headers enter a pending list in header order, and each chunk,
 taken in slot order, goes to the oldest header in the list at that header's
-next chunk position. A header leaves the list with its fourth chunk. The list
-holds 16 headers. A data-carrying header that finds it full is dropped,
-counted as malformed, takes no credit and is owed no chunks. A chunk that finds
-the list empty is discarded and counted.
+next chunk position. A header leaves the list with its fourth chunk. At most
+16 headers may owe chunks. A data-carrying header that would be the 17th is
+dropped, counted as malformed, takes no credit and is owed no chunks. A chunk
+that finds the list empty is discarded and counted.
+
+The list's storage (``rcm_port_line_list``) has 32 slots. A beat's headers
+join it at edge 2, while the chunk that completes the oldest header removes
+that header only at edge 3, so for one edge it holds up to 17 headers.
 
 Chunk assignment does not depend on credits, so it is complete at edge 1. A
 header found to be an overrun at edge 2 keeps its place in the list, and its
@@ -372,12 +376,9 @@ drained. This costs time only, and it never depends on a request being taken.
 A snoop whose earlier GOs have all drained takes its turn in the round robin
 like any other head, however many GOs arrive after it. When its queue waits
 for the table read (section Queue heads) its head first takes the read, within
-a bounded time, and then waits one cycle for it. Snoops and GOs in equal parts
-are carried at 4.000 cycles a flit in the partition. Behind a backlog of GOs a
-snoop reached its slice 0 to 2 cycles after its last earlier GO
-(``rcm_top_tb +test=snoop_wait``), and after a stop of every slice, with every
-queue of the port holding a backlog, it waited at most 14 cycles for its turn
-(``rcm_top_tb +test=snoop_turn``).
+a bounded time, and then waits one cycle for it. The rates of snoop and GO
+streams and the measured waits of a snoop are given in Glaucodot-RCM
+testbenches, section Throughput results.
 
 Output and credit return
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -410,7 +411,7 @@ With no contention at the drain, the first header of a beat leaves at edge 5
 and the fourth at edge 8. When three or four headers of the beat go to one
 queue while another queue that holds more than two entries keeps the table
 read (section Queue heads), or while their own queue still holds the last
-message of an earlier beat, so that it is not empty at the append and rule 4
+message of an earlier beat, so that it is not empty at the append and rule 5
 does not pick it, the second of them waits one cycle and the last header of
 the beat leaves by edge 9. Two full beats of one queue captured four cycles
 apart leave the second beat at edges 5, 7, 8 and 9. Both meet the bound of 9 cycles at the
@@ -456,11 +457,11 @@ not take from holding back a response, and the reverse.
 Relay stages
 ~~~~~~~~~~~~
 
-In the top placed with the round 3 partition views (run record "rcm_top route
-with the round 3 partition views"), the worst path at global route ran from
-the transport register of input 0 straight to a request-queue entry of
-slice 3 and missed by 673.8 ps. Its 1,256 um of buffered wire took 1,317 ps,
-about 1.05 ps/um. A cycle leaves about 800 ps between two registers after the
+The wire delay is taken from the top placed with the round 3 partition views
+(run record "rcm_top route with the round 3 partition views"), in which a
+transfer from the transport register of input 0 to a request-queue entry of
+slice 3 at global route took 1,317 ps over 1,256 um of buffered wire, about
+1.05 ps/um. A cycle leaves about 800 ps between two registers after the
 clock-to-output delay, the setup time and the uncertainty, and about 700 ps
 once the 100 ps of skew is allowed for. The queue's write enable and head
 logic take up to another 230 ps at the slice end. One cycle therefore covers
@@ -474,13 +475,15 @@ for the pair's two write requests, its message and its two credit pulses. The
 message has no reset. The request and credit bits of a stage are cleared by
 the core reset copy of the input or of the slice, whichever end the stage is
 nearer, and by the input's copy for a stage midway. The stages of a pair are
-to be placed at even spacing along the strip between the input and the slice
-group. The top's global placement does not yet constrain them.
+placed at even spacing along the strip between the input and the slice
+group. The top's global placement gives each stage a region, a column 12 um
+wide across the strip at its share of the span (run record "rcm_top placement
+with the crossbar relay stages").
 
 The distances below were measured in the detailed placement
-(``3_3_detail_place.odb``) of that run, from the mean place of the input's
-transport register to the mean place of the pair's queues in the slice group,
-as the sum of the x and y distances. The credit return, from the slice's
+(``3_3_detail_place.odb``) of the top with the round 3 partition views, from
+the mean place of the input's transport register to the mean place of the
+pair's queues in the slice group, as the sum of the x and y distances. The credit return, from the slice's
 credit register to the input's return register, is shorter than the write on
 every pair with a relay stage and at most 467 um on the others. Relay stages
 are in parentheses.
@@ -504,8 +507,8 @@ pair is kept, and the go counts of a slice are taken behind the stages (see
 Snoop after GO in the crossbar). Each stage adds one cycle to the write and
 one to the credit return, so the credit loop of a (slice, class) grows by two
 cycles a stage for that input. Headers of one port for different slices
-already had no order between them, so the different latencies of the pairs
-change no ordering rule.
+have no order between them, so the different latencies of the pairs change
+no ordering rule.
 
 The workload run of the top bench (``rcm_top_tb +test=workload``) sends every
 port's headers to all four slices with no contention and holds each header to
@@ -539,66 +542,27 @@ holds back the other (Glaucodot-RCM design review, A1).
 With uniform slices at the link rate, the eight inputs offer
 8 x 0.943 / 4 = 1.89 headers a cycle to a slice against its limit of two, so
 only a cycle in which one input holds every candidate moves a single header.
-The queue model gives the capacity that results (see Queue sizing). An earlier
-arbiter split the inputs by parity into two groups with one pick each, which
-halved the read multiplexers but let a group of four inputs take only one
-header a cycle at a slice. Its modeled capacity is also given under Queue
-sizing.
+The queue model gives the capacity that results (see Queue sizing).
 
 Queue sizing
 ~~~~~~~~~~~~
 
 ``XBAR_REQ_DEPTH`` and ``XBAR_RSP_DEPTH`` are sized by the queue model of
 Glaucodot-RCM protocol models, section Crossbar queue sizing. It models the
-partition's drain, the credit loop above and the slice arbiter, with eight ports receiving four-header flits with uniformly random
-channels, contexts and slices. Each depth pair is run at the link's offered
-load of 0.943 headers a cycle a port and with saturated ports, and the worst
-port at saturation gives the crossbar's capacity. The goal is 3% above the
-offered load, 0.972 headers a cycle (527 Gb/s), to leave room for slice
-stalls and the snoop rules, which the model leaves out. The partition's
-crossbar credits start at the queue depths.
+partition's drain, the credit loop above and the slice arbiter, with eight
+ports receiving four-header flits with uniformly random channels, contexts
+and slices. Each depth pair is run at the link's offered load of 0.943
+headers a cycle a port and with saturated ports, and the worst port at
+saturation gives the crossbar's capacity. The goal is 3% above the offered
+load, 0.972 headers a cycle (527 Gb/s), to leave room for slice stalls and
+the snoop rules, which the model leaves out. The partition's crossbar credits
+start at the queue depths.
 
 The figures are from ``make queue-model`` (``python3
 model/queue/xbar_queue.py``, ``SRC_CTX`` = 4) and from the same script with
 ``--contexts 8``, each 60,000 cycles with the first 2,000 not measured, worst
-port over seeds 1 to 3. Backlog is the most headers held in one partition at
-the offered load.
-
-==========  ==========  =========  =========  =========  =========  =========  =========
-Req depth   Rsp depth   Carried    Backlog    Capacity   Carried    Backlog    Capacity
-                        4 ctx      4 ctx      4 ctx      8 ctx      8 ctx      8 ctx
-==========  ==========  =========  =========  =========  =========  =========  =========
-2           2           501        1,245      492        509        385        504
-4           2           512        115        515        512        79         518
-4           4           512        113        510        512        74         519
-6           4           512        91         518        512        65         523
-8           4           512        80         523        512        66         524
-12          4           512        69         527        512        50         529
-16          4           512        50         528        512        40         529
-16          16          512        50         529        512        41         530
-==========  ==========  =========  =========  =========  =========  =========  =========
-
-The table above is for the earlier parity-group arbiter (``--arbiter parity``).
-Rates are in Gb/s. Every pair from a request depth of four carries the
-offered 512 Gb/s, but depths of four give a capacity of only 510 Gb/s
-at ``SRC_CTX`` = 4, below the link rate, and 519 Gb/s at 8. The 3% margin
-needs a request depth of 16 at 4 contexts and 12 at 8. The response depth
-matters little, because responses are 2/5 of the headers. Two limits add up.
-A parity group takes at most one header a cycle at a slice (see Lanes), and
-with four contexts the partition has 17 drain queues, so a head that waits for
-its crossbar credit holds back a larger share of the traffic. Results differ
-by up to about 0.01 headers a cycle between seeds.
-
-The slice arbiter of the design takes its two headers from any of the eight
-inputs, and ``make queue-model`` runs it (``--arbiter any``). Each class keeps one round-robin
-order over all inputs and offers its first and second candidate. A request and
-a response are paired when they lie on different inputs, and two headers of
-one class are taken otherwise. When the first request and the first response
-share an input, one class gives way to its second candidate, the classes
-taking turns, so only a cycle in which one input holds every candidate moves a
-single header. The figures below are from the script with ``--arbiter any
---depths 2,3,4,6,8,12,16``, at four and at eight contexts, with the same
-cycles and seeds as above.
+port over seeds 1 to 3. Rates are in Gb/s. The table below has no relay
+stages (``--relay 0 --depths 2,3,4,6,8,12,16``).
 
 ==========  ==========  ==========  ==========
 Req depth   Rsp depth   Capacity    Capacity
@@ -615,24 +579,25 @@ Req depth   Rsp depth   Capacity    Capacity
 16          16          533         533
 ==========  ==========  ==========  ==========
 
-Every pair carries the offered 512 Gb/s from a request depth of three. At
-depths of four the capacity rises from 510 to 525 Gb/s at ``SRC_CTX`` = 4 and
-from 519 to 529 Gb/s at 8, where depths of 4 and 3 already reach the margin.
-At four contexts no pair up to 4 and 4 reaches 527 Gb/s, and seeds 1 to 6 give
-the same 525 Gb/s. The pairs with a request depth of 6 lie on either side of
-the goal, and a request depth of 8 clears it with any response depth from 3.
-What remains is the credit loop of a (slice, class), as the gain with deeper
-request queues shows. With a response depth of 2 the capacity stays between
-522 and 525 Gb/s at every request depth from four. On this uniform traffic,
-depths of four carry the link's 512 Gb/s with a capacity of 525 Gb/s at
-``SRC_CTX`` = 4.
+Every pair from a request depth of three carries the offered 512 Gb/s. At
+depths of four the capacity is 525 Gb/s at ``SRC_CTX`` = 4 and 529 Gb/s at 8,
+where depths of 4 and 3 already reach the margin. With four contexts the
+partition has 17 drain queues, so a head that waits for its crossbar credit
+holds back a larger share of the traffic. At four contexts no pair up to 4
+and 4 reaches 527 Gb/s, and seeds 1 to 6 give the same 525 Gb/s. The pairs
+with a request depth of 6 lie on either side of the goal, and a request
+depth of 8 clears it with any response depth from 3. What limits the
+capacity is the credit loop of a (slice, class), as the gain with deeper
+request queues shows. The response depth matters little, because responses
+are 2/5 of the headers. With a response depth of 2 the capacity stays
+between 522 and 525 Gb/s at every request depth from four. Results differ by
+up to about 0.01 headers a cycle between seeds.
 
-The two tables above have no relay stages, which the script now models by
-default (``--relay placed``, the stages of the table under Relay stages).
-``--relay 0`` gives the tables above, and ``--relay N`` puts N stages on every
-pair. The figures below are from ``--arbiter any --relay placed --depths
-2,3,4,6,8`` and ``--depths 16`` at four contexts, with the same cycles and
-seeds. The column without relays is from the table above.
+By default the script models the relay stages of the table under Relay
+stages (``--relay placed``), and ``--relay N`` puts N stages on every pair.
+The figures below are from ``--relay placed --depths 2,3,4,6,8`` and
+``--depths 16`` at four contexts, with the same cycles and seeds. The column
+without relays is from the table above.
 
 ==========  ==========  ==============  ==============  ==============
 Req depth   Rsp depth   Carried         Capacity        Capacity
@@ -650,28 +615,29 @@ Req depth   Rsp depth   Carried         Capacity        Capacity
 ==========  ==========  ==============  ==============  ==============
 
 A far pair's credit loop is two to four cycles longer, which costs capacity
-only where the queues are shallow. At depths of four the capacity stays at
-525 Gb/s and the offered 512 Gb/s is carried. Every pair from a request depth
-of three carries the offered load, and a request depth of two does not. With
-two stages on every pair (``--relay 2``) depths of four give 520 Gb/s. The
-figures at eight contexts were not run again with the stages. The same
-script with ``--depths 4,7`` gives a capacity of 527 Gb/s at depths of 7.
+only where the queues are shallow. At depths of four the capacity with the
+stages is 525 Gb/s and the offered 512 Gb/s is carried. Every pair from a
+request depth of three carries the offered load, and a request depth of two
+does not. With two stages on every pair (``--relay 2``) depths of four give
+520 Gb/s. The figures at eight contexts were not run with the stages. The
+same script with ``--depths 4,7`` gives a capacity of 527 Gb/s at depths
+of 7.
 
 The model's traffic is uniform, and a port's traffic need not be. A
 partition queue drains in order, so a single queue with random slices waits
 whenever its head's (slice, class) has spent its credits, although the other
 slices have credit. A pair carries at most its depth in headers per credit
-loop, 8 cycles and 2 more for each relay stage. The top bench's workload run
-measures such streams (Glaucodot-RCM testbenches, section Throughput
-results). At depths of four a single M2S Req or H2D Rsp queue is carried at
-0.82 to 0.85 headers a cycle, below the link's 0.943. At depths of 7 it is
-carried at 0.995 to 0.999, so ``XBAR_REQ_DEPTH`` and ``XBAR_RSP_DEPTH`` are
-both 7, which the partition's 3-bit credit counters hold. A depth of 8 would
-give about 0.9995 but needs a wider counter and another 7,168 flops. A queue
-whose headers all go to one slice over two relay stages is still carried at
-7/12 of a header a cycle, which stays open (Glaucodot-RCM design review, A2).
-Snoops and GOs in equal parts are carried at the link rate since the GOs
-drain first (section Drain arbiter).
+loop, 8 cycles and 2 more for each relay stage. In the top bench's workload
+run at depths of four, a single M2S Req or H2D Rsp queue is carried at 0.82
+to 0.85 headers a cycle, below the link's 0.943, and at depths of 7 at 0.995
+to 0.999 (run record "Pending-chunk list of 32 slots and crossbar queues of
+seven entries"). ``XBAR_REQ_DEPTH`` and ``XBAR_RSP_DEPTH`` are therefore both
+7, which the partition's 3-bit credit counters hold. A depth of 8 would give
+about 0.9995 but needs a wider counter and another 7,168 flops. A queue whose
+headers all go to one slice over two relay stages is carried at 7/12 of a
+header a cycle, which stays open (Glaucodot-RCM design review, A2). Snoops
+and GOs in equal parts are carried at the link rate (Glaucodot-RCM
+testbenches, section Throughput results).
 
 The crossbar's storage at depths of 7 is 64 queues of seven entries of 112
 bits. Its place in the strip follows from the horizontal track count, which
@@ -915,7 +881,7 @@ during shift. In the partition, each gate whose flops arrive more than 10 ps
 before the mean of the ungated flops gets a clock buffer in front of it, in
 up to four rounds, so that the gated flops are balanced with the others. The data registers of ring stage 1 are gated by the valid that
 they hold. Those of stage 2 load in every cycle, since their input changes
-only under that valid (review row A13).
+only under that valid (Glaucodot-RCM design review, A13).
 
 Port budgets
 ~~~~~~~~~~~~
@@ -985,9 +951,11 @@ clock domain and holds at most about 1,000 flops, and the flow stops at 1,024.
 The scan ports are in the RTL with their outputs tied to 0, and the chains are
 stitched in the flow.
 
-The partition has 16 chains in ``clk``. The synthesis at ``SRC_CTX`` = 4
-counts 16,257 flops, or 1,017 a chain. At 8 it counted 17,282, which 16
-chains could not hold.
+The partition has 16 chains in ``clk``. The synthesis of f6cd078 counts
+16,276 flops, or at most 1,018 a chain (run record "Queue unit: waiting
+queues take the table read within a bounded time"). At ``SRC_CTX`` = 8 the
+partition has 17,282 flops, which 16 chains cannot hold (run record
+"rcm_port synthesis at SRC_CTX 4").
 
 The top has 192 chains. Chain 16p + c is chain c of ``u_port<p>``, and chains
 128 to 191 are the top's own, 64 in all, shared among the three domains by
@@ -1007,13 +975,9 @@ them holds the crossbar, the ring stages, the splitter and the reset
 pipelines, and carries the 4,096 data bits, the header lanes and the ring. The
 die outline is about 4:1 and is fixed at RTL freeze.
 
-The arrangement in this section holds. Its sizes are the architecture's first
-cut, made before the first synthesis, and the following will be replaced by
-the figures of the partition and top placement runs: the partition's core
-area, width and height, the inner column offset and the logic width between
-the columns, the strip height and its track use, the east span's pin count
-against its height, and the die size. The first synthesis already puts the
-partition far above the first cut (see Sizes and margins).
+The partition's core, the strip height and the die are sized from the
+placement runs (section Sizes and margins). The strip's track use and the
+east span's pin count below are estimates made before placement.
 
 Partition
 ~~~~~~~~~
@@ -1031,11 +995,12 @@ LEF obstructs M1 to M4 only. No row shorter than 14 um is left beside a macro.
 The middle of the partition's height is kept free of macros because every
 path from the flit side to the output side crosses it, and a macro column
 takes M3 away over its width, which leaves only M5 for vertical wires. In the
-placement with the macros in the middle of each side, about 5,300 nets spanned
+placement with the macros in the middle of each side, about 5,300 nets span
 the middle cut against 3,200 at 20 um from the south edge and 2,300 at 15 um
-from the north edge, and global route overflowed on M3 and M5 across the
-macro band only. The east groups stand flush with the core edge. The west
-groups stand 4 um in from it, with the channel closed to placement, so that
+from the north edge, and global route overflows on M3 and M5 across the macro
+band only (run record "rcm_port global route with the macros at the
+ends"). The east groups stand flush with the core edge. The west groups
+stand 4 um in from it, with the channel closed to placement, so that
 the register, reset and scan pins beside them reach the logic on M3 and M5.
 
 ==================  ============================================
@@ -1055,7 +1020,8 @@ the port. The crossbar groups of slices 0 and 1 are in the west half of the
 strip and those of slices 2 and 3 next to the north-east corner. Ring stage 1
 stands 30 um in from the west edge, where its gate's enable still meets the
 input budget, and stage 2 250 um in from the east edge, so that the output hop,
-which has half a ``ring_clk`` period, stays short (review row A13). The splitter is at the west edge beside the
+which has half a ``ring_clk`` period, stays short (Glaucodot-RCM design
+review, A13). The splitter is at the west edge beside the
 register pins.
 
 =======  ===================================================================
@@ -1119,8 +1085,8 @@ channels, the top's strip and its sides make a die of about 4:1. The die
 width is eight partition widths, seven channels and the margins, and the die
 height is the partition height, the strip and the margins.
 
-The architecture's first cut is below. Every figure in it will be replaced
-by the partition placement run, and the die by the top placement run.
+The first cut below rests on the estimate of 26,000 cells. The placement
+runs give the sizes in the second table, and the floorplan uses those.
 
 =========================================  ===================================
 Quantity                                   First cut
@@ -1135,7 +1101,6 @@ logic width between the columns            106 - 2 x (8.36 + 3.0 + 8.36) = 66.6 
 die                                        about 950 x 240 um
 =========================================  ===================================
 
-The placement runs replace the first cut as follows.
 
 =========================================  ===================================
 Quantity                                   Placed (run record)
@@ -1153,14 +1118,14 @@ channels between partitions                11.88 um
 strip above the partitions                 84 um
 =========================================  ===================================
 
-The 4,700 um2 of the first cut is low. The first synthesis gave 157,018 cells,
-17,282 of them flops, and 18,529 um2 of standard cells at ``SRC_CTX`` = 8,
-about four times the estimate, which led to ``SRC_CTX`` = 4
-(Glaucodot-RCM design review, A8). At 4 the synthesis gives 133,277 cells,
-15,587 flops and 15,832 um2, or 16,969 um2 with every flop as a scan flop,
-because most of the storage does not depend on the number of contexts. The
-partition's synthesis and placement run records give the area and the
-utilization reached, and the floorplan is sized from them.
+The first cut's 4,700 um2 of cells is far below the synthesis. At
+``SRC_CTX`` = 4 the synthesis gives 133,277 cells, 15,587 flops and
+15,832 um2, or 16,969 um2 with every flop as a scan flop, and at 8 it gives
+157,018 cells and 18,529 um2, because most of the storage does not depend on
+the number of contexts (run record "rcm_port synthesis at SRC_CTX 4" and
+Glaucodot-RCM design review, A8). The partition's synthesis and placement run
+records give the area and the utilization reached, and the floorplan is sized
+from them.
 
 The top's first estimate of 16,000 cells leaves out the crossbar storage,
 which is derived here. The top synthesis run gives the top's cell count.
