@@ -16,7 +16,7 @@ of each level, and what sign-off reads on it, is as follows.
 
 - Partition: the present RTL is placed (-150.2 ps), has its tree (-169.4
   ps, hold -37.2 ps) and is globally routed without overflow (-228.5 ps,
-  hold -76.8 ps), worst on the accept path from the credit check
+  hold -76.7 ps), worst on the accept path from the credit check
   (runs/rtl_post_freeze_snoop_turn.rst). It has no finished detailed route.
   The last finished partition layout holds the RTL of 6d4845f, which has the
   pending-chunk list of 32 slots and the parked snoop queues but not the
@@ -60,7 +60,7 @@ only, so every timing figure is an estimate.
 | partition starting utilization | 52% | 52.6% (16,755.9 um2 of cells and 5,683.0 um2 of register files in a core of 42,690.2 um2) | `scripts/check_floorplan.tcl` in `make ci`, 0f5d8fa |
 | partition WNS, placed | >= -47 ps | -150.2 ps (accept path from the credit check into the line list and write queues) | snoop_turn_f6_port_place, f6cd078 |
 | partition after the tree and at global route | >= -47 ps, hold >= 0 | -169.4 ps and -228.5 ps, hold -37.2 ps and -76.7 ps, overflow 0 after 7 rip-up rounds | snoop_turn_f6_port_cts, snoop_turn_f6_port_grt, f6cd078 |
-| partition detailed route | 0 violations | f6cd078: no finished route (75,503 violations after the first round); 6d4845f: 1,471 after four rounds, GDS and hand-off views written | snoop_turn_f6_port_route, f6cd078; park_port_route, 6d4845f |
+| partition detailed route | 0 violations | f6cd078: no finished route (76,346 violations after the first round); 6d4845f: 1,471 after four rounds, GDS and hand-off views written | snoop_turn_f6_port_route, f6cd078; park_port_route, 6d4845f |
 | partition routed and extracted, sign-off | setup >= 0, hold >= 0 | RTL of 6d4845f: setup -210.1 ps (queue successors into the pick register), hold -40.6 ps at FF, output setup -70.1 ps (partial runs) | rcm_port_park_signoff, 6d4845f |
 | partition sign-off, every check with `--record` | SIGNOFF PASS | SIGNOFF OPEN on the RTL of daf9219, the only run of every check (first row of runs/signoff.csv) | rcm_port_final_patches, daf9219 |
 | SLVT share, partition | <= 32% | 13.8% after the tree | snoop_turn_f6_port_cts, f6cd078 |
@@ -82,7 +82,7 @@ only, so every timing figure is an estimate.
 ## Open items
 
 - Partition: timing (setup -210.1 ps and hold -40.6 ps signed off on the
-  routed RTL of 6d4845f, -228.5 ps and -76.8 ps at global route of the
+  routed RTL of 6d4845f, -228.5 ps and -76.7 ps at global route of the
   present RTL), routing violations, traced shorts and slew misses of the
   route. A post-route ECO stage repairs slew and hold on the routed
   extraction (`PORT_ECO = 1`, from a55e2be; -200.8 ps and -13.3 ps of hold
