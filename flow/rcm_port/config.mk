@@ -78,10 +78,12 @@ export SETUP_SLACK_MARGIN = 0
 # The same tree routed to no overflow in four rip-up rounds (run record
 # "rcm_port global route with rip-up rounds").
 # From that clean global route, four rounds of detailed routing took 3 h 12 min
-# on ten threads (peak 44.6 GB) and left 1,611 violations. The router is held
-# to four rounds, so that a route that does not converge ends with its
-# violations reported rather than running for hours. Antenna repair, which
-# would route again, stays off: the kit's technology LEF has no antenna rules.
+# on ten threads (peak 44.6 GB) and left 1,611 violations, most of them
+# cleared by the fourth round. Rounds after the fourth reroute only the
+# windows that hold violations. The router is held to twelve rounds, so that
+# a route that does not converge ends with its violations reported rather
+# than running for hours. Antenna repair, which would route again, stays off:
+# the kit's technology LEF has no antenna rules.
 export PORT_GRT_ROUNDS = 30
-export PORT_ROUTE_ROUNDS = 4
+export PORT_ROUTE_ROUNDS = 12
 export PORT_ANTENNA_REPAIR = 0
