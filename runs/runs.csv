@@ -173,3 +173,5 @@ snoop_turn_f6_port_place,rcm_port,detailed placement,-150.2,-406618.7,-7.2,,,183
 snoop_turn_f6_port_cts,rcm_port,clock tree,-169.4,-592697.3,-37.2,,,,f6cd078,tree and repair of snoop_turn_f6_port_place
 snoop_turn_f6_port_grt,rcm_port,global route,-228.5,-875667.9,-76.7,0,,19619.4,f6cd078,0 after 7 rip-up rounds; worst u_credit.at_least into u_line_list.list_entry (17 levels) with launch clock 545.4 ps against capture 474.9 ps; M3 62.7% M2 56.7%; not detail-routed (runs/rcm_port_snoop_turn_congestion.png)
 snoop_turn_f6_port_route,rcm_port,detailed route,,,,,76346,,f6cd078,from snoop_turn_f6_port_grt; 14 threads; first round 22 min 41 s peak 46.7 GB; stopped 37 min into the second round for lack of time
+bounded_take_port_grt,rcm_port,global route,-228.5,-875667.9,-76.7,0,,19619.4,f6cd078,rebuilt from an empty build folder with the flow of 27f2fba; every figure equal to snoop_turn_f6_port_grt; synthesis to global route 1 h 33 min on 12 threads
+bounded_take_port_route,rcm_port,detailed route,,,,,22130,,f6cd078,from bounded_take_port_grt; twelve rounds allowed on 12 threads; 76346 after round 1 (60 min peak 46.0 GB) and 22130 after round 2 (1 h 31 min peak 47.8 GB); stopped at 30% of round 3 (21173)

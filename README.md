@@ -17,7 +17,10 @@ of each level, and what sign-off reads on it, is as follows.
 - Partition: the present RTL is placed (-150.2 ps), has its tree (-169.4
   ps, hold -37.2 ps) and is globally routed without overflow (-228.5 ps,
   hold -76.7 ps), worst on the accept path from the credit check
-  (runs/rtl_post_freeze_snoop_turn.rst). It has no finished detailed route.
+  (runs/rtl_post_freeze_snoop_turn.rst). It has no finished detailed route:
+  the last route of it, held to twelve rounds, left 76,346 and 22,130
+  violations after its first two rounds and was stopped in its third
+  (runs/rcm_port_bounded_take_route.rst).
   The last finished partition layout holds the RTL of 6d4845f, which has the
   pending-chunk list of 32 slots and the parked snoop queues but not the
   bounded read take or the hand-back of the present drain. Sign-off reads
@@ -60,7 +63,7 @@ only, so every timing figure is an estimate.
 | partition starting utilization | 52% | 52.6% (16,755.9 um2 of cells and 5,683.0 um2 of register files in a core of 42,690.2 um2) | `scripts/check_floorplan.tcl` in `make ci`, 0f5d8fa |
 | partition WNS, placed | >= -47 ps | -150.2 ps (accept path from the credit check into the line list and write queues) | snoop_turn_f6_port_place, f6cd078 |
 | partition after the tree and at global route | >= -47 ps, hold >= 0 | -169.4 ps and -228.5 ps, hold -37.2 ps and -76.7 ps, overflow 0 after 7 rip-up rounds | snoop_turn_f6_port_cts, snoop_turn_f6_port_grt, f6cd078 |
-| partition detailed route | 0 violations | f6cd078: no finished route (76,346 violations after the first round); 6d4845f: 1,471 after four rounds, GDS and hand-off views written | snoop_turn_f6_port_route, f6cd078; park_port_route, 6d4845f |
+| partition detailed route | 0 violations | f6cd078: no finished route (76,346 and 22,130 violations after the first two of twelve rounds, stopped in the third); 6d4845f: 1,471 after four rounds, GDS and hand-off views written | bounded_take_port_route, f6cd078; park_port_route, 6d4845f |
 | partition routed and extracted, sign-off | setup >= 0, hold >= 0 | RTL of 6d4845f: setup -210.1 ps (queue successors into the pick register), hold -40.6 ps at FF, output setup -70.1 ps (partial runs) | rcm_port_park_signoff, 6d4845f |
 | partition sign-off, every check with `--record` | SIGNOFF PASS | SIGNOFF OPEN on the RTL of daf9219, the only run of every check (first row of runs/signoff.csv) | rcm_port_final_patches, daf9219 |
 | SLVT share, partition | <= 32% | 13.8% after the tree | snoop_turn_f6_port_cts, f6cd078 |
@@ -87,7 +90,10 @@ only, so every timing figure is an estimate.
   route. A post-route ECO stage repairs slew and hold on the routed
   extraction (`PORT_ECO = 1`, from a55e2be; -200.8 ps and -13.3 ps of hold
   in its own timing on the route of 6d4845f), but its route needs the
-  machine alone and has not been run, so it stays off.
+  machine alone and has not been run, so it stays off. On a machine of 15
+  cores at 2.0 GHz a round of the partition's detailed route takes 1 to 2
+  hours on 12 threads with up to 47.8 GB, and synthesis to the end of its
+  fourth round about seven hours (runs/rcm_port_bounded_take_route.rst).
 - Top: the global route of the present RTL overflows over crossbar slice
   group 1, where relay columns of port 0 stand among the group's queues.
   Moving them out needs a reset copy for the relay registers apart from the
